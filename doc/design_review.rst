@@ -1,0 +1,182 @@
+Askim-RRE design review
+=======================
+
+The plan was reviewed before design work by readers who had only the requirements and the plan.
+Each finding below was shown with a concrete failing case, and each fix is now part of the Askim-RRE
+plan. Bench runs are named by their ``+test`` argument. No run has been made yet, so every result
+reads "not yet run" until the run exists and passes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - Fifteen members sent round robin put consecutive beats on one row. Merging only into an
+       operation in X left the third beat unable to merge or read, so the row took 2 beats in 3
+       cycles (667 per 1,000). The planned forwarding path could never fire.
+     - High
+     - Merge into an operation in X or R, start a new operation against one in M or W, and drop
+       forwarding.
+     - ``+test=conflicts`` (one row, one beat a cycle), ``formal/rmw_pipeline.m``
+     - not yet run
+   * - R2
+     - With one request per port and strict host priority, the member's head lost its bank to the
+       host one cycle in eight at B = 8, capping the member port at 875 per 1,000 cycles.
+     - High
+     - Four-entry request window per inbound port, any entry with a free bank may issue, and a beat
+       for a waiting row is XORed into its entry.
+     - ``+test=workload`` (round-robin and random interleave, 950 or more)
+     - not yet run
+   * - R3
+     - Relocation at one beat a cycle needs a read-and-clear and a fold per beat, so demand reached
+       the banks' whole capacity at B = 8, and at B = 6 the member port got no grant for 128
+       cycles a chunk.
+     - High
+     - Pace the readout so readout and folds take at most B/2 - 2 operations a cycle, and pick
+       ``NUM_BANKS`` only where the workload meets its goal.
+     - ``+test=workload`` with relocations at B = 8, and the same run at B = 6
+     - not yet run
+   * - R4
+     - A beat that waited four cycles for its bank was granted late. A later beat to the same row
+       no longer found it in a window counted from ingress, and its write overwrote the first.
+     - High
+     - An operation stays in the in-flight table from its grant to its write.
+     - ``+test=conflicts`` (a delayed beat, then one to its row), ``formal/rmw_pipeline.m``
+     - not yet run
+   * - R5
+     - ``eg_tready`` fell during a relocate pass, and the beats already granted had nowhere to go
+       while their rows already read zero.
+     - High
+     - The readout issues only against a reserved entry of an eight-beat output buffer.
+     - ``+test=backpressure``
+     - not yet run
+   * - R6
+     - The bank depended on the offset alone, so three slots interleaved at one offset hit one bank
+       and got 500 beats per 1,000 cycles.
+     - Medium
+     - Skew the bank by slot, with a bijective map for B = 6 and 7.
+     - ``+test=conflicts`` (several slots at one offset), address-map bijection test at B = 6, 7
+       and 8
+     - not yet run
+   * - R7
+     - The slot check asked only whether a slot was open. A flush overtook a waiting host beat,
+       which then landed in the freed slot. A member beat resent after its last cancelled its own
+       data with no error. An open during a relocate pass mixed new beats into unread rows.
+     - High
+     - Track beats not yet landed per slot, close a flushed slot at D and start its pass once all
+       have landed, and drop and flag beats after a member's last, beats for a slot not receiving
+       and opens of a busy slot.
+     - ``+test=config`` (each error alone), ``+test=flush``, ``+test=crc`` (slot reused after a
+       discard pass), ``formal/slot_life.m``
+     - not yet run
+   * - R8
+     - ASAP7 scan flops have no reset pin. A transfer completed at the first edge after ``rst_n``
+       fell because ``tready`` is registered. A stalled egress register behind a closed clock gate
+       kept its beat through reset.
+     - High
+     - Synchronous reset for every flop but the synchroniser, the readies and ``eg_tvalid`` gated
+       by the synchroniser's asynchronous output, and reset in every clock-gate enable.
+     - ``+test=reset`` (each port in mid-transfer, an access in the first cycle of ready, egress
+       stalled)
+     - not yet run
+   * - R9
+     - Changing only the member's loss term let the member advance while a bank still took the
+       host beat, so B0 would lose member beats.
+     - Medium
+     - Mask the host's request ahead of the per-bank arbiters with a kept net ``member_first``
+       (tied low in A0), and bring reserved status bit 15 from a kept tie.
+     - B0 patches' bench runs (member starvation, sticky status bit), and equivalence of A0 with
+       its RTL
+     - not yet run
+   * - R10
+     - A loss counter fed from the one-cycle grant added endpoints at about 850 ps after derate,
+       against 834 ps available, and spares cannot be upsized.
+     - Medium
+     - Count losses from the registered grant outcome (``member_lost_q``), so only the
+       ``member_first`` gate joins the grant path, and keep 150 ps of setup slack there in A0.
+     - A0 timing through ``member_first`` at SS, and B0's own sign-off
+     - not yet run
+   * - R11
+     - Spares at 3% fell to 2.4 to 2.7% once the tree and repair had grown the cell area. ASAP7
+       scan flops have no reset and no MUX2 exists.
+     - Medium
+     - Place spares at about 3.6%, measure the share at both sign-offs, clear B0 flops through a
+       spare AND, use AO22 as a mux, and put spare flops on ungated clock leaves.
+     - Spare check (share, tiles, clock leaves, chains) at A0 and B0
+     - not yet run
+   * - R12
+     - At the estimated area the macro row left 2.8 um at each end and the strips 0.5 um for
+       halos, so a netlist 3% smaller would not fit.
+     - Medium
+     - Derive the channel width and strip heights from the measured area at RTL freeze, keep the
+       north strip at 20 um or more, and redesign if a channel cannot hold its registers, pin
+       access and straps.
+     - Floorplan check and the floorplan run record
+     - not yet run
+   * - R13
+     - Each bank channel's rows are short islands between macros. M8 runs parallel to them and a
+       uniform 50 um M9 pitch misses most channels (45 um apart), leaving cells unpowered.
+     - Medium
+     - A VDD and VSS M9 pair on each channel centreline, clear of the reserved M7 stripes, with
+       the channel's tracks counted after its via columns.
+     - Sign-off's ``grid`` and ``ir`` checks
+     - not yet run
+
+The review also recomputed these budgets and found them sound: about 409 ps inside the block on
+the host port and about 479 ps on egress before the register's own setup or clock-to-output, hold
+into the SRAMs at FF near +8 ps with their clocks 50 ps early, and about 190 spare groups for about
+114 tiles with rows.
+
+Second review
+-------------
+
+A second reading of the plan found three more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R14
+     - Packets on the member port were not ordered against host beats. An ``OPEN_PARITY`` waiting
+       in the member skid buffer let host beats for its slot arrive first and be dropped. A
+       ``FLUSH`` passed D while the last host beat for its slot still waited in the host skid
+       buffer.
+     - High
+     - Every packet returns a ``COMMAND`` record when it takes effect, and firmware sends host
+       beats for a parity slot only after its open's record. A ``FLUSH`` counts the host beats in
+       the host port register and skid buffer when it reaches D and waits until they have passed
+       host D.
+     - ``+test=flush``
+     - not yet run
+   * - R15
+     - The port delays named no clock latency reference, so input paths could sign off with the
+       300 ps clock tree counted as budget.
+     - High
+     - Budgets count from the mean clock arrival at the port registers (``at_mean_arrival``), and
+       the integration notes state the block's insertion delay as a condition on the chip's clock
+       tree.
+     - Sign-off timing (``sdc`` and ``slack`` checks)
+     - not yet run
+   * - R16
+     - A rebuild slot whose member never arrives could only be freed by reset, which also drops
+       every other slot's work.
+     - Medium
+     - A ``DISCARD`` command closes a receiving rebuild slot at D, waits until its beats have
+       landed, runs a discard pass and returns an ``ABANDONED`` record.
+     - ``+test=discard``
+     - not yet run

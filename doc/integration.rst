@@ -1,0 +1,148 @@
+Askim-RRE integration notes
+===========================
+
+Askim-RRE is delivered as one hard block, ``askim_rre``, placed beside the flash channel fabric.
+It is a 2:1 rectangle with its long edges north and south, about 380 x 190 um (estimate, the LEF
+gives the final outline), with one clock at 1.1 GHz. Signals use M1 to M7, a third of M7 is kept
+free for a chip-level bus, and M8 and M9 carry the block's power. What the ports carry is specified
+in the Askim-RRE interface page, and how the block is built in the Askim-RRE plan.
+
+Ports and sides
+---------------
+
+==================  =================================================  =====  =========================
+Group               Ports                                              Side   Position
+==================  =================================================  =====  =========================
+Member (inbound)    ``mbr_tvalid``, ``mbr_tready``, ``mbr_tdata``,     South  West of centre
+                    ``mbr_tuser``, ``mbr_tlast``
+Egress (outbound)   ``eg_tvalid``, ``eg_tready``, ``eg_tdata``,        South  East of centre
+                    ``eg_tuser``, ``eg_tlast``
+Host-write          ``hw_tvalid``, ``hw_tready``, ``hw_tdata``,        North  Over the centre
+(inbound)           ``hw_tuser``, ``hw_tlast``
+Clock and reset     ``clk``, ``rst_n``                                 West   Height of the south strip
+Scan                ``scan_en``, ``scan_in[7:0]``,                     West   Height of the south strip
+                    ``scan_out[7:0]``
+==================  =================================================  =====  =========================
+
+The member port faces the fabric and the host-write port comes from across the die, which is why
+they sit on opposite edges. Every output is driven from a register. The LEF gives each pin's layer
+and place.
+
+Clock and reset
+---------------
+
+``clk`` is the only clock, in both modes of the plan's Clocks and modes section. ``rst_n`` is
+active low and may be asserted at any time, with no timing against ``clk``. Its assertion drops
+``mbr_tready``, ``hw_tready`` and ``eg_tvalid`` at once through gates, so no transfer completes in
+that cycle. Its release is synchronised inside the block by two flops, so ``clk`` must run while
+``rst_n`` is low and for two edges after it rises. The inbound readies rise once the banks have
+been cleared, as the interface page's Reset section states. A chunk cut short on egress by a
+reset is never resent, and the receiver must drop it.
+
+Port timing
+-----------
+
+The port budgets and what they leave inside the block are given in the plan's Port budgets
+section. They count from the mean clock arrival at the block's port registers, not from its
+``clk`` pin. Inputs are timed as driven by ``BUFx4_ASAP7_75t_L`` and outputs into 5 fF, and a
+weaker driver or a larger load at the chip takes time out of the outside budget. The minimum delay
+is 0 on every port.
+
+The budgets hold under one condition on the chip's clock tree. The tree must deliver ``clk`` to
+the block's pin earlier than to the neighbouring registers by the block's own insertion delay, so
+that the block's port registers and the neighbours' registers are clocked together within the
+chip's skew budget. A tree that reaches the block's pin at the same time as the neighbours'
+registers clocks the port registers one insertion delay late. Outputs then lose that time from
+their budget, and inputs lose it from their hold margin.
+
+=========================================  ==================================================
+Clock figure                               Value
+=========================================  ==================================================
+Insertion delay, pin to port registers     about 300 ps (estimate), not yet measured
+Port registers around their mean arrival   within 30 ps
+=========================================  ==================================================
+
+Routing over the block
+----------------------
+
+A third of the M7 tracks is kept for a chip-level bus. They are reserved as vertical stripes
+evenly spaced across the block, one over each inner bank boundary, and the LEF carries them as M7
+obstructions with the block's own M7 routing in between. The chip may route north to south through
+those stripes on M7 and nowhere else below M8. M8 and M9 over the block carry its power mesh.
+
+Power
+-----
+
+VDD and VSS reach the block as its M8 and M9 mesh, with M9 straps running north to south and a
+VDD and VSS M9 pair on the centreline of each bank channel. The LEF gives the supply pins. The
+block's static IR drop is analysed with each rail fed at flip-chip bumps about 50 um apart, so the
+chip's bump plan must give each rail at least that density over the block. Because M9 is thin,
+a sparser pattern raises the drop inside the block.
+
+The specification's 2.5% per rail is the block's own share, from its supply pins to its cells.
+The chip's grid from the bumps to those pins drops a further amount, and since the two add, the
+chip's IR budget must hold its own drop within what remains after the block's share.
+
+The macro power taken for the analysis is given in the plan's Power grid section.
+
+=====================================  ===================================================
+Power figure                           Value
+=====================================  ===================================================
+Block power at the sign-off workload   not yet measured
+Static IR drop per rail                not yet measured
+=====================================  ===================================================
+
+Scan
+----
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. They hold every flop but
+the two of the reset synchroniser, spare flops included, are balanced in length (about 2,100 flops
+each, estimate) and are stitched by location after placement. ``scan_en`` high shifts them in shift
+mode and also opens every clock gate, so all chains shift together. In functional mode
+``scan_en`` must be held low. ASAP7's scan flops have only an inverted output, so a chain may
+invert between its input and output, and each chain's length and polarity are delivered with the
+netlist. Until the chains are stitched, ``scan_out`` is tied low.
+
+Firmware rules
+--------------
+
+The block orders packets against member beats but not against host beats, so firmware must keep
+these rules:
+
+* Member beats for a rebuild slot may follow its ``OPEN_REBUILD`` at once, because packets and
+  member beats take effect in member-port order.
+* Host beats for a parity slot are sent only after the ``COMMAND`` record of its ``OPEN_PARITY``
+  has been received.
+* A ``FLUSH`` is sent only after every host write that it covers has been accepted and every
+  relocation that it covers has returned its ``RELOCATED`` record.
+* A rebuild slot whose members cannot all arrive is closed with ``DISCARD``. Its ``ABANDONED``
+  record frees it.
+* A slot is opened again only after the record of its last job. An open of a busy slot is refused
+  with ``OPEN_BUSY``.
+* Every ``COMMAND`` record's refused bit is checked, since a refused packet has no other effect.
+* In A0, host beats win every bank conflict with member beats, so firmware throttles host writes
+  while rebuilds run. B0 bounds the member's losses in hardware.
+
+Views handed over
+-----------------
+
+The top Makefile builds the views from the routed database of each revision, A0 and B0. None of
+them has been built yet.
+
+============  ==============================================================  ===============
+View          Content                                                         Status
+============  ==============================================================  ===============
+GDS           Full layout of the block                                        not yet built
+LEF           Outline, pins, supply pins, obstructions including the M7       not yet built
+              reservation
+Liberty       Timing model at SS, TT and FF, each written alone from the      not yet built
+              routed block without the port driving cell
+Netlist       Final Verilog, scan chains stitched, spares included            not yet built
+SPEF          Parasitics extracted from the final layout                      not yet built
+SDC           The block's constraints for func and shift                      in
+                                                                              ``constraints/``,
+                                                                              not yet signed
+                                                                              off
+============  ==============================================================  ===============
+
+The sign-off results of both revisions are handed over with the views.

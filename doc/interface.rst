@@ -1,0 +1,298 @@
+Askim-RRE interface
+===================
+
+Askim-RRE takes the surviving members of a failed 4 KiB chunk on the member port, XORs them
+together in one of its slots, checks the recovered chunk's CRC-32C, regenerates the CRC for the
+new location and sends the chunk out on the egress port. Each relocated chunk is also XORed into
+the parity slot of its destination stripe, which the host-write port feeds as well, and a flushed
+parity slot leaves on the egress port too. This page gives everything that can be seen at the
+ports, enough to verify the block without reading its RTL.
+
+Sizes
+-----
+
+The block is built with ``NUM_BANKS`` = B accumulator banks, from 6 to 8. It holds 2B slots of
+one chunk each.
+
+=============================  ======================================
+Item                           Value
+=============================  ======================================
+Beat                           256 bits (32 bytes)
+Chunk                          128 beats (4,096 bytes), offsets 0 to 127
+Slots                          2B (16 at B = 8, numbered 0 to 2B - 1)
+Members of a stripe            up to 16, numbered 0 to 15
+Egress output buffer           8 beats
+Completion queue               128 records
+=============================  ======================================
+
+Ports
+-----
+
+All three data ports are AXI4-Stream. A transfer takes place at a rising edge of ``clk`` where
+``tvalid`` and ``tready`` are both high. ``tvalid`` is never withdrawn and ``tdata``, ``tuser`` and
+``tlast`` never change while ``tvalid`` waits for ``tready``, on the egress port as on the
+inbound ports (the block expects the same of its senders).
+
+================  =====  =======  ====================================================
+Port              Dir    Width    Use
+================  =====  =======  ====================================================
+``clk``           in     1        Clock, 1.1 GHz
+``rst_n``         in     1        Reset, active low, asynchronous assertion
+``mbr_tvalid``    in     1        Member port: beat or configuration packet valid
+``mbr_tready``    out    1        Member port ready
+``mbr_tdata``     in     256      Beat data or packet
+``mbr_tuser``     in     16       Offset, slot, member, configuration flag
+``mbr_tlast``     in     1        Last beat of this member's chunk
+``hw_tvalid``     in     1        Host-write port: beat valid
+``hw_tready``     out    1        Host-write port ready
+``hw_tdata``      in     256      Beat data
+``hw_tuser``      in     16       Offset and slot
+``hw_tlast``      in     1        Ignored
+``eg_tvalid``     out    1        Egress: beat or completion record valid
+``eg_tready``     in     1        Egress ready
+``eg_tdata``      out    256      Beat data or completion record
+``eg_tuser``      out    16       Offset, slot, parity and record flags
+``eg_tlast``      out    1        Last beat of a chunk, and every record
+``scan_en``       in     1        Scan shift enable, low in functional mode
+``scan_in``       in     8        Scan chain inputs
+``scan_out``      out    8        Scan chain outputs
+================  =====  =======  ====================================================
+
+``tdata`` carries byte k of a beat in bits ``8k+7`` to ``8k``. Byte 32n + k of a chunk travels in
+byte k of the beat at offset n.
+
+TUSER
+~~~~~
+
+=========  ==================  ==================  ==============================
+Bits       Member port         Host-write port     Egress port
+=========  ==================  ==================  ==============================
+[6:0]      offset              offset              offset (0 on records)
+[10:7]     slot                slot                slot
+[14:11]    member number       ignored             [11] parity chunk, others 0
+[15]       configuration       ignored             completion record
+=========  ==================  ==================  ==============================
+
+On the member port, a beat with ``tuser[15]`` high is a configuration packet and the offset,
+member and ``tlast`` fields are ignored. A slot field of 2B or more on any port is treated as a
+slot that is not open, so the beat is dropped with the port's slot error.
+
+Address map
+-----------
+
+Beat (slot s, offset o) is stored in bank ``(o + s) mod B`` at row
+``base(s, bank) + floor(o / B)``, where ``base(s, b)`` counts the beats of slots 0 to s - 1 that
+fall in bank b. A slot therefore has ``floor(128 / B)`` rows in each bank, plus one more in the
+``128 mod B`` banks that follow ``s mod B``. At B = 8 this reduces to bank ``(o + s) mod 8`` and
+row ``16s + o / 8``. The map is a bijection onto the 256 rows of each bank for B = 6, 7 and 8. A
+stream in offset order visits the banks in turn, the 128 beats of a chunk spread evenly over
+the banks, and the same offset of B consecutive slots falls in B different banks. The map is
+internal. It is given here because it decides which requests meet on one bank or row.
+
+Slots
+-----
+
+A slot is free, receiving, draining or in its passes. A free slot holds zeros.
+
+============  =====================================================================
+State         Meaning
+============  =====================================================================
+free          May be opened. Its rows are all zero.
+receiving     Open. A rebuild slot takes member beats, a parity slot host beats and folds.
+draining      Takes nothing more. Waits until every beat it accepted has landed.
+passes        Its job is queued or running on egress. Returns to free at the job's end.
+============  =====================================================================
+
+A rebuild slot is opened with its expected member mask, old seed, new seed and destination
+parity slot. Each accepted member beat is XORed into the slot at its offset. The member's beat
+with ``tlast`` marks that member as complete, and when every expected member is complete the
+slot drains. Once drained, its job verifies the CRC. On a match the chunk is relocated: it is
+sent on egress with the new CRC in place of the old one, each sent beat is XORed into the
+destination parity slot (the fold), the rows are cleared, and a ``RELOCATED`` record follows
+the chunk. On a mismatch the rows are cleared without output and a ``CRC_FAILED`` record is sent.
+
+A parity slot is opened empty. Host beats and folds are XORed into it. A flush command drains
+it, and its job then sends the parity chunk on egress as stored (``tuser[11]`` high), clears the
+rows and sends a ``FLUSHED`` record.
+
+A discard command abandons a receiving rebuild slot whose members will not all arrive. The slot
+drains, its rows are cleared without output and an ``ABANDONED`` record is sent.
+
+Jobs run one at a time, in the order in which their slots finished draining.
+
+CRC-32C
+~~~~~~~
+
+The CRC is CRC-32C (Castagnoli, polynomial 0x1EDC6F41, bits taken least significant first, as in
+iSCSI) over the first 4,092 bytes of the chunk, with the register preset to the seed in place of
+0xFFFFFFFF and the result inverted. With the seed 0xFFFFFFFF it is the standard CRC-32C, so the
+nine bytes "123456789" give 0xE3069283. The CRC is stored in bytes 4,092 to 4,095, least
+significant byte first, which is ``tdata[255:224]`` of the beat at offset 127.
+
+The check takes the old seed, and the chunk passes when the CRC computed over bytes 0 to 4,091
+equals the stored value. The relocated chunk carries the CRC computed with the new seed over the
+same 4,092 bytes.
+
+Configuration packets
+---------------------
+
+A configuration packet is one member-port beat with ``tuser[15]`` high. It names its slot in
+``tuser[10:7]`` and its command in ``tdata[3:0]``. Packets take effect in member-port order with
+member beats: a beat sent after a packet sees that packet's effect, and a beat sent before does
+not.
+
+======  ================  ==========================================================
+Code    Command           Fields of ``tdata``
+======  ================  ==========================================================
+1       ``OPEN_REBUILD``  [31:16] expected member mask, [63:32] old seed,
+                          [95:64] new seed, [99:96] destination parity slot
+2       ``OPEN_PARITY``   none
+3       ``FLUSH``         none
+4       ``DISCARD``       none
+5       ``STATUS_CLEAR``  [31:16] bits of the status register to clear
+======  ================  ==========================================================
+
+Every packet returns exactly one ``COMMAND`` record when it takes effect or is refused. A packet
+is refused, with no other effect, in these cases:
+
+=================  ===================================================  =============
+Command            Refused when                                         Status bit
+=================  ===================================================  =============
+``OPEN_REBUILD``   the slot is not free                                 ``OPEN_BUSY``
+``OPEN_REBUILD``   the mask is zero, the destination equals the slot,   ``CMD_BAD``
+                   or the destination is not a receiving parity slot
+``OPEN_PARITY``    the slot is not free                                 ``OPEN_BUSY``
+``FLUSH``          the slot is not a receiving parity slot              ``CMD_BAD``
+``DISCARD``        the slot is not a receiving rebuild slot             ``CMD_BAD``
+any other code                                                          ``CMD_BAD``
+=================  ===================================================  =============
+
+A slot field of 2B or more counts as a slot that is not free and not receiving.
+
+Status register
+---------------
+
+The 16-bit status register collects errors. A bit is set by its event and cleared by a
+``STATUS_CLEAR`` packet with a one in that bit. When an event and a clear meet in one cycle, the
+bit stays set. The dropped beat or refused packet has no other effect.
+
+====  ===================  ==============================================================
+Bit   Name                 Set when
+====  ===================  ==============================================================
+0     ``MBR_SLOT``         a member beat names a slot that is not a receiving rebuild slot
+1     ``MBR_MEMBER``       a member beat comes from a member not in the expected mask
+2     ``MBR_AFTER_LAST``   a member beat without ``tlast`` comes from a complete member
+3     ``MBR_SECOND_LAST``  a member beat with ``tlast`` comes from a complete member
+4     ``HW_SLOT``          a host beat names a slot that is not a receiving parity slot
+5     ``OPEN_BUSY``        an open names a slot that is not free
+6     ``CMD_BAD``          another command is refused, as in the table above
+7     ``FOLD_SLOT``        a fold finds its destination not a receiving parity slot
+15    reserved             reads zero
+====  ===================  ==============================================================
+
+Member beat errors are checked in this order, and only the first that applies is flagged:
+``MBR_SLOT``, ``MBR_MEMBER``, then ``MBR_AFTER_LAST`` or ``MBR_SECOND_LAST``. A fold that
+fails is dropped from the parity, while the relocated chunk is still sent and its record is
+still ``RELOCATED``.
+
+Egress
+------
+
+The egress port carries relocated chunks, flushed parity chunks and completion records. A chunk
+is sent as its 128 beats in offset order, with ``tlast`` on offset 127, and no record comes between
+them. ``eg_tvalid`` may fall between beats of a chunk. Records leave in the order in which they
+were made. A job's record follows its chunk's last beat. Between chunks, records and chunks may
+come in any order.
+
+Completion records
+~~~~~~~~~~~~~~~~~~
+
+A record is one beat with ``tuser[15]`` and ``tlast`` high, its slot in ``tuser[10:7]`` and zero
+offset.
+
+============  ==========================================================================
+Bits          Field
+============  ==========================================================================
+[3:0]         kind: 1 ``COMMAND``, 2 ``RELOCATED``, 3 ``CRC_FAILED``, 4 ``FLUSHED``,
+              5 ``ABANDONED``
+[7:4]         command code (``COMMAND`` records)
+[8]           refused (``COMMAND`` records)
+[15:12]       slot
+[47:32]       status register, as described below
+[95:64]       CRC computed with the old seed (``RELOCATED`` and ``CRC_FAILED``)
+others        zero
+============  ==========================================================================
+
+A ``COMMAND`` record carries the status register as its packet found it, before the packet's own
+clear. It therefore holds the errors of every member beat sent ahead of the packet and none of
+those sent after it. Host beats and folds are not ordered against packets: an error of a host
+beat or fold still in flight may or may not appear, but every host beat error appears once the
+host port has been idle for 16 cycles before the packet is accepted, and every fold error of a
+relocation whose record has left. A job record carries the status register as it stood when the
+job ended.
+
+Records wait in the completion queue while ``eg_tready`` is low. A packet is held, and with it
+the member port, while the queue lacks room for its own record and for the records of every
+slot that is not free.
+
+Where requests meet
+-------------------
+
+============================================  ================================================
+Case                                          Outcome
+============================================  ================================================
+Beats for one row from any ports, any order   Every accepted beat is XORed in exactly once.
+                                              The order in which they land is free.
+Member and host beats for one bank in one     The host beat wins (strict priority in A0). A
+cycle                                         member beat waits for as long as host beats
+                                              keep taking its bank, which firmware avoids by
+                                              throttling host writes during a rebuild.
+Member beats and packets                      Taken in member-port order.
+Host beat and ``OPEN_PARITY`` of its slot     A host beat accepted after the open's
+                                              ``COMMAND`` record has left is taken. One
+                                              accepted earlier is taken or dropped with
+                                              ``HW_SLOT``: the order is free.
+Host beat and ``FLUSH`` of its slot           A host beat accepted in a cycle before the flush
+                                              was accepted is in the flushed parity. One
+                                              accepted in the same cycle or later is in it or
+                                              dropped with ``HW_SLOT``: the order is free.
+Fold and ``FLUSH`` of its parity slot         A relocation whose ``RELOCATED`` record left
+                                              before the flush was accepted is in the parity.
+                                              An earlier one's folds may be in it or be
+                                              dropped with ``FOLD_SLOT``: the order is free.
+Two jobs                                      Run in the order their slots finished draining.
+Records and chunks                            As under Egress above.
+Event and clear of one status bit             The bit stays set.
+Beat for a draining slot or a slot in its     Dropped with ``MBR_SLOT`` or ``HW_SLOT``.
+passes
+============================================  ================================================
+
+Throughput
+----------
+
+Both inbound ports together sustain one beat a cycle each. With 15 members interleaved beat by
+beat or at random on the member port, host beats at one a cycle and relocations in progress,
+each inbound port accepts at least 950 beats in every 1,000 cycles. A relocation or flush reads
+one row every second cycle at B = 8, every third at B = 7 and every fourth at B = 6, so a
+chunk leaves in 256 cycles at B = 8 when ``eg_tready`` stays high. The verify pass before a
+relocation takes as long again.
+
+Reset
+-----
+
+The block has one clock and one reset. Asserting ``rst_n`` drops ``mbr_tready``, ``hw_tready``
+and ``eg_tvalid`` at once, without waiting for a clock edge, so no transfer completes in the
+cycle in which reset is asserted. Reset discards every beat in flight, every queued job and
+record, frees every slot and clears the status register. After ``rst_n`` rises, the block clears
+every row of every bank, which takes 256 cycles, and only then raises ``mbr_tready`` and
+``hw_tready``. Both rise within 270 cycles of ``rst_n`` rising, and a transfer in the first cycle
+of ready is taken like any other. ``eg_tvalid`` stays low until a record or chunk is ready.
+
+``clk`` must run while ``rst_n`` is low for the synchroniser to pass the release, which takes
+two edges.
+
+Scan
+----
+
+``scan_en`` high shifts the eight scan chains from ``scan_in`` to ``scan_out``. In functional mode
+``scan_en`` must be low, and ``scan_out`` carries no function.

@@ -1,0 +1,527 @@
+Askim-RRE plan
+==============
+
+Askim-RRE rebuilds a 4 KiB chunk that failed LDPC decode and relocates it. The flash channel
+fabric returns the surviving members of the chunk's stripe on the member port, in any order and
+with beats interleaved, and we XOR each beat into one of 2B slots held in SRAM (B is the bank
+count, ``NUM_BANKS``, 6 to 8). Once every expected member has landed, the slot's chunk is read
+back, its CRC-32C is checked with the old location's seed, the CRC is regenerated with the new
+location's seed, and the chunk leaves on the egress port. Each beat that leaves is also XORed
+into the parity slot of the destination open stripe, which the host-write port feeds as well.
+A flushed parity slot leaves on the egress port too.
+
+The block is one level, ``askim_rre``, closed flat in ASAP7 at 1.1 GHz. A0 carries spare cells
+and two kept hooks, and B0 is a metal-only respin that uses them. What is seen at the ports and
+registers is specified in the Askim-RRE interface page. This page says how the block is built,
+where it sits and how its sizes were derived. Figures marked "estimate" have not been measured.
+
+Data and slots
+--------------
+
+A chunk is 128 beats of 256 bits, and a slot holds one chunk. A rebuild slot accumulates the
+members of one failed chunk. A parity slot accumulates the parity of one destination open stripe
+from host beats and from relocated chunks (the fold). Firmware assigns the slots and tags every
+beat with its slot and offset.
+
+A free slot reads as zero, and we keep it that way without a separate clearing step. Every pass
+that empties a slot reads each row and writes zero behind it (read-and-clear), and after reset
+the banks write zero to every row before the inbound ports open.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 46 14
+
+   * - Unit
+     - Module
+     - Job
+     - Cells at B = 8 (estimate)
+   * - Member ingress
+     - ``rre_mbr_ingress``, ``rre_cfg_decoder``
+     - Port register and skid buffer, TUSER decode, address map, four-entry request window,
+       configuration packets and the status register
+     - 4,000
+   * - Host ingress
+     - ``rre_hw_ingress``
+     - Port register and skid buffer, decode, address map, four-entry request window
+     - 3,000
+   * - Stripe tracker
+     - ``rre_stripe_tracker``
+     - Slot table, slot checks at D, drain detection, job pushes
+     - 5,000
+   * - Bank allocator
+     - ``rre_bank_alloc``
+     - One-cycle grant with the in-flight compare, merges, in-flight table, 256-bit crossbar
+     - 8,000
+   * - Accumulator banks
+     - ``rre_acc_bank`` (B copies)
+     - Two ``rre_sram_256x128`` each, bank input, read and write registers, merge XOR, clear
+       sweep
+     - 20,000
+   * - CRC unit
+     - ``rre_crc``
+     - CRC-32C over 256 bits a cycle, check value and new CRC from one pass
+     - 6,000
+   * - Egress
+     - ``rre_egress``
+     - Command and completion queues, pass sequencer, paced readout, eight-beat output buffer,
+       CRC substitution, fold requester
+     - 7,000
+   * - Common modules
+     - ``rre_pkg``, ``rre_addr_map``, ``rre_sram_256x128``, ``rre_sram_2p_128x64``,
+       ``rre_clock_gate``, ``rre_reset_sync``, ``rre_tie_hook``
+     - Sizes and codes, the address map, wrappers around ``fakeram_256x128``,
+       ``fakeregfile_128x64``, ``ICGx1`` and ``TIELOx1``, and the reset synchroniser
+     - (in the units above)
+
+The total is about 53,000 cells, 17,000 of them flops (estimate). The first synthesis counts them,
+and ``NUM_BANKS`` is then set to the value from 6 to 8 that comes nearest 50,000 cells among those
+at which the sustained workload reaches 950 beats per 1,000 cycles. At B = 8 the block holds all
+18 macros (16 ``fakeram_256x128`` and 2 ``fakeregfile_128x64``).
+
+Pipeline
+--------
+
+Every beat, whether from a port or from the fold, becomes a read-modify-write (RMW) of one bank
+row. Cycle numbers count from the port register. For a beat that wins its bank at once, with the
+grant in cycle t = 2:
+
+=====  =====  ============================================================  ==============
+Cycle  Stage  Action                                                        Unit
+=====  =====  ============================================================  ==============
+0      I      Port register, skid buffer behind a registered ``tready``     Ingress
+1      D      TUSER decode, slot check, bank and row, request window entry  Ingress, tracker
+2      G      Grant per bank, compare against the in-flight table, merge    Allocator
+3      X      Crossbar drives the bank input, registered at the bank        Bank
+4      R      SRAM read                                                     Bank
+5      M      Read data XORed with the beat, result registered              Bank
+6      W      Row written                                                   Bank
+=====  =====  ============================================================  ==============
+
+So an RMW granted in cycle t has its bank input registered at t + 1, reads at t + 2, XORs at
+t + 3 and writes at t + 4, and a beat that is not delayed lands within 7 cycles of its port
+register. A bank's SRAM port is busy at R and W of every new operation, two cycles apart, so a
+new operation granted at t bars new operations at t - 2 and t + 2 on that bank. The allocator
+treats a bank as free in cycle t when it granted no new operation to it in cycle t - 2. A bank
+therefore takes at most one new operation every second cycle on average, and B banks take at
+most B/2 a cycle.
+
+A run of beats to one row still goes at one beat a cycle, because the second and third beats
+join the first operation instead of starting their own. Six member beats A to F for one row,
+arriving one a cycle, go as follows:
+
+=====  ===============================  ===============================================
+Cycle  Grant                            Bank
+=====  ===============================  ===============================================
+2      A, new operation
+3      B, merged (A is in X)            A's input registered
+4      C, merged (A is in R)            A reads the row
+5      D, new operation (A is in M)     Row XOR A XOR B XOR C registered
+6      E, merged (D is in X)            A writes the row, D's input registered
+7      F, merged (D is in R)            D reads the row that A wrote
+=====  ===============================  ===============================================
+
+There is no forwarding path. A candidate for a row whose operation is in M or W starts a new
+operation, and its read falls after that write.
+
+Address map
+-----------
+
+Slots are spread across the banks by offset and skewed by slot, as the Address map section of
+the interface page defines (bank ``(o + s) mod B``, row ``base(s, bank) + floor(o / B)``). A
+stream in offset order visits the banks in turn, a chunk's 128 beats spread evenly, and the same
+offset of B consecutive slots falls in B different banks. Where 128 is not a multiple of B, each
+slot takes one extra row in the ``128 mod B`` banks starting at bank ``s mod B``:
+
+===  =====  ========================  ==============  =====================
+B    Slots  Rows a slot has per bank  Banks with one  Rows used per bank
+                                      extra row
+===  =====  ========================  ==============  =====================
+6    12     21 or 22                  2               256
+7    14     18 or 19                  2               256
+8    16     16                        0               256
+===  =====  ========================  ==============  =====================
+
+At B = 6 the map is a bijection because every bank holds the extra row of exactly four of the 12
+slots, and 4 x 22 + 8 x 21 = 256. As an example, take slot 3 at B = 6. Slots 0, 1 and 2 have
+used 64, 65, 65, 64, 63 and 63 rows of banks 0 to 5, which are slot 3's base rows. Offset 100
+goes to bank (100 + 3) mod 6 = 1, row 65 + floor(100 / 6) = 81. Offset 127, which carries the
+CRC, goes to bank 4, row 63 + 21 = 84. Slot 3 gets 22 rows in banks 3 and 4 and 21 in the
+others. ``rre_addr_map`` builds the map as constants from ``NUM_BANKS``, and both ingresses and
+egress use it.
+
+Request windows and grant
+-------------------------
+
+Each inbound port keeps its decoded beats in a four-entry request window. An entry holds valid,
+bank, row, slot, the 256-bit beat and its age. At D a beat whose bank and row match an entry is
+XORed into that entry, unless the entry is granted in the same cycle, in which case it takes a
+new entry. Otherwise it takes a free entry, and when all four are in use D stalls and the port's
+skid buffer fills. A blocked bank therefore holds back only the beats that need it.
+
+The grant (G) is one cycle. Each requester offers at most one candidate a cycle. For each port
+this is its oldest entry whose bank it can win, for the readout its next row, and for the fold
+the head of its queue. Per bank, the candidates are taken in the order fold, readout, host,
+member. A candidate wins its bank when no higher requester takes it and one of these holds:
+
+* its row equals the row of a new operation granted to that bank one or two cycles ago (in X or
+  R), and it merges into that operation, whose M stage then XORs its beat too, or
+* the bank is free, and it starts a new operation.
+
+Host and fold candidates for the same row of one bank in the same cycle go as one operation on
+the XOR of both beats. Only they can meet this way, because they are the only requesters that
+share a slot kind. At most one operation enters each bank a cycle.
+
+The host's requests are masked ahead of the per-bank arbiters by ``member_first`` and the
+conflict with the member's candidate. In A0 ``member_first`` is tied low, so the host wins every
+conflict with the member. B0 drives it (see B0 hooks).
+
+At the end of G each winner's entry moves into its requester's issue register (valid, bank, row,
+slot, beat, operation), and in X the crossbar drives each bank's input from the member, host and
+fold issue registers. The readout carries no data.
+
+In-flight table and outstanding flag
+------------------------------------
+
+Per bank, the in-flight table holds row and slot of the new operations granted one, two, three
+and four cycles ago (X, R, M and W). An operation enters it at its grant and leaves when its write
+lands, however long it waited for the grant, so the table covers every hazard. Only the X and R
+rows are compared at G. The M and W entries are kept for their slots.
+
+A slot's outstanding flag is the OR of the one-hot slot tags of every window entry, issue
+register, in-flight entry and pending fold. A draining slot has landed every beat it accepted
+when its flag is clear. The flag replaces a per-slot counter of beats not yet landed, raised at
+D and lowered at W. One slot can land beats in several banks in one cycle and merged beats land
+together, so that counter would need a many-input adder per slot in the loop from D to W, and a
+miscount would leave a slot stuck or release it early. The flag needs no arithmetic and is exact
+by construction.
+
+Slot life
+---------
+
+The tracker keeps per slot its state, its kind, the expected and received member masks, both
+seeds, the destination parity slot and the job to push once drained.
+
+============  =============================================  =================================
+State         Entered when                                   Left when
+============  =============================================  =================================
+FREE          Reset, or its job's record is written          An open takes effect at D
+RECV_REBUILD  ``OPEN_REBUILD`` takes effect                  The last expected member's
+                                                             ``tlast`` beat passes D (job
+                                                             RELOCATE), or ``DISCARD`` takes
+                                                             effect (job ABANDON)
+RECV_PARITY   ``OPEN_PARITY`` takes effect                   ``FLUSH`` takes effect (job FLUSH)
+DRAINING      A receiving state is left as above             Its outstanding flag is clear and
+                                                             its job is pushed
+PASSES        Its job is pushed into the command queue       Egress reports ``job_done``
+============  =============================================  =================================
+
+A draining slot whose flag is clear pushes its job into the command queue, one push a cycle,
+lowest slot first. Beats for a slot that is not receiving are dropped at D with an error, as the
+interface page's Status register section lists.
+
+Jobs and passes
+---------------
+
+Egress runs one job at a time from the command queue. Every pass reads 128 rows in offset order,
+paced as below.
+
+=========  =====================================================  ===============================
+Job        Passes                                                 Record
+=========  =====================================================  ===============================
+RELOCATE   Verify (plain reads into the CRC unit), then relocate  ``RELOCATED``, or ``CRC_FAILED``
+           (read-and-clear, beats out on egress with the new      after a discard pass
+           CRC in beat 127, each beat also a fold request), or
+           on a CRC mismatch discard (read-and-clear, no output)
+FLUSH      Flush (read-and-clear, beats out with ``tuser[11]``)   ``FLUSHED``
+ABANDON    Discard                                                ``ABANDONED``
+=========  =====================================================  ===============================
+
+Each job ends by writing its record into the completion queue and pulsing ``job_done``, which
+frees the slot. The ``RELOCATED`` record is written only after the chunk's last fold request has
+entered the fold queue. A fold's destination is checked as it enters the queue, and the queued
+fold already counts in the parity slot's outstanding flag, so a flush sent after the record has
+left covers the whole relocated chunk. A fold whose destination is not a receiving parity slot is
+dropped and flagged, while the chunk is still sent.
+
+Readout pacing
+--------------
+
+At full rate the two inbound ports start up to two new operations a cycle, and B banks take at
+most B/2, so the readout and its folds may use at most B/2 - 2 a cycle. A relocated beat costs
+two operations (its read-and-clear and its fold), a verified, discarded or flushed beat one. We
+therefore issue one row every ``READ_PACE`` cycles:
+
+===  =====  =========  ================================  ==========================
+B    B/2-2  READ_PACE  Operations a cycle in a relocate  Cycles for one 128-beat pass
+===  =====  =========  ================================  ==========================
+8    2      2          1                                 256
+7    1.5    3          0.67                              384
+6    1      4          0.5                               512
+===  =====  =========  ================================  ==========================
+
+Each pace stays well under the bound, because the ports' demand does not fall evenly on the
+banks in every cycle. Without pacing, a relocation at one beat a cycle needs two operations a
+cycle on top of the ports' two, which at B = 6 kept the member port from any grant for 128 cycles
+a chunk.
+
+Egress output buffer
+--------------------
+
+The readout requests a row only when it has reserved a free entry in the eight-beat output
+buffer, and a pass stops issuing while no entry is free. A row that has been read and cleared
+therefore always has a place to wait, however long ``eg_tready`` stays low. From a reservation to
+the beat reaching the output register takes about seven cycles when the grant does not wait, so
+four entries would keep a pace of two. The other four cover grants that wait and short stalls.
+Records leave only between chunks.
+
+CRC-32C
+-------
+
+The convention (polynomial, bit order, seed in place of the preset, stored position) is given in
+the CRC-32C section of the interface page. The check uses the old seed and the new CRC the new
+seed, both over bytes 0 to 4,091, so beat 127 contributes only its first 28 bytes.
+
+The CRC unit gets both values from one verify pass. Without its final inversion a CRC is linear
+in data and preset together, so ``crc(seed, data) = crc(0, data) XOR L(seed)``, where ``L`` is
+the effect of the preset after exactly 4,092 bytes together with the final inversion. Because the
+length never changes, ``L`` is a fixed 32 x 32 matrix over GF(2) plus a constant. The unit runs
+the zero-preset CRC over the data at 256 bits a cycle and, at the end, adds ``L(old seed)`` for
+the check and ``L(new seed)`` for the CRC that relocate substitutes into ``tdata[255:224]`` of
+beat 127. Beat 127 goes in whole with its stored CRC bytes set to zero, and a fixed map then steps
+the value back over those four bytes. The relocate pass reads the same rows again, and nothing can
+write them in between, because the slot is in its passes.
+
+Configuration packets
+---------------------
+
+The commands, their fields and refusals, the status bits and the completion record are those of
+the interface page's Configuration packets, Status register and Completion records sections.
+Here we give how the block applies them.
+
+A packet is decoded at member D and takes effect at the end of that cycle, in member-port order
+with member beats, and its ``COMMAND`` record is written into the completion queue in the same
+cycle. A packet waits at D while the completion queue has fewer than ``NUM_SLOTS`` + 1 free
+entries, which leaves room for its own record and for the job record of every slot that could be
+busy. This bound is simpler than the interface's and holds a packet a little more often.
+
+Host beats travel on their own port, so packets are ordered against them by one firmware rule
+and one hardware rule:
+
+* Firmware sends host beats for a parity slot only after that slot's ``OPEN_PARITY`` record has
+  left. An earlier host beat could meet the slot still free and be dropped.
+* A ``FLUSH`` waits at D until every host beat accepted before it has passed host D. When it first
+  reaches D it counts the host beats in the host port register and skid buffer (0 to 3) and waits
+  until that many have passed host D. Those beats then count in the slot's outstanding flag, and
+  the flush pass starts only when it is clear.
+
+``DISCARD`` closes a receiving rebuild slot at D, so a rebuild slot whose member will never
+arrive can be freed without a reset. The slot drains until every beat it accepted has landed, its
+discard pass clears it and an ``ABANDONED`` record follows.
+
+The status register sits in the decoder and collects error pulses from both ingresses and the
+fold. Bit 15 is reserved and comes from a kept tie (see B0 hooks).
+
+Reset
+-----
+
+There is one reset. ``rst_n`` enters ``rre_reset_sync``, whose two flops are asserted
+asynchronously and released after two edges of ``clk``. ASAP7's scan flops have no reset pin, so
+every other flop is reset synchronously from the synchroniser's output, and every clock gate's
+enable includes reset so that gated registers see it. ``mbr_tready``, ``hw_tready`` and
+``eg_tvalid`` are their registers ANDed with the synchroniser's output, so they fall as soon as
+``rst_n`` falls and no transfer completes in that cycle.
+
+After release each bank writes zero to rows 0 to 255, one a cycle, and the inbound readies rise
+when every bank has finished. Reset drops every beat in flight, every queued job and record and
+the status register, and frees every slot.
+
+B0 hooks
+--------
+
+A0 is built so that B0 changes only metal.
+
+* ``member_first`` is the output of an ``rre_tie_hook`` (a kept ``TIELOx1``) and masks the host's
+  request to a bank ahead of the per-bank arbiters. Only its gate is on the one-cycle grant path,
+  and A0 must close that path with at least 150 ps of setup slack at SS.
+* ``member_lost_q`` registers the grant outcome when the member's candidate lost its bank to the
+  host. It has no load in A0 and is kept with every other register. B0 counts losses from it
+  (three flops and about 15 gates of spares), so the counter's flops are not endpoints of the
+  grant path, and after four losses in a row it drives ``member_first``.
+* Status bit 15 comes from a second ``rre_tie_hook``. B0 sets it with one spare flop and a few
+  gates from the CRC failure pulse and clears it from the status write strobe. Both pulses already
+  exist as nets in A0.
+
+Both B0 flops clear synchronously through a spare AND gate, as the rest of the design does.
+Spares lie within 20 um of the grant logic and of the status register.
+
+Clocks and modes
+----------------
+
+There is one clock, ``clk``, and no divided or generated clock.
+
+=======  ==========================  =========  =========================
+Mode     Period                      scan_en    Uncertainty (hold, setup)
+=======  ==========================  =========  =========================
+func     909 ps (1.1 GHz)            0          8 ps, 30 ps
+shift    5,000 ps (200 MHz)          1          8 ps, 30 ps
+=======  ==========================  =========  =========================
+
+Setup is signed off at SS (0.63 V, 100 C), hold at SS, TT and FF, with 5% OCV on cells and nets
+and 10% on the SRAM macros, whose views are typical only. The block is one level, so the flat
+timing of the whole block is the sign-off timing and no separate flat run across levels is needed.
+
+Port budgets
+------------
+
+Each port budget is the delay outside the block, counted from the mean clock arrival at the port
+registers (the sign-off procedure ``at_mean_arrival`` adds a ``-reference_pin`` once the tree is
+built). It must not be read as counted from the clock pin, or a 300 ps tree would pass as spare
+budget. What is left inside the block is 909 ps less the 30 ps setup uncertainty, the budget,
+and the register's setup (about 25 ps for ``SDFHx1`` at SS) for an input or its clock-to-output
+with the port buffer and 5 fF load (about 100 ps) for an output. All figures are at SS in func
+and are estimates.
+
+=====================  ======  ========  =================  ======================
+Port group             Budget  909 - 30  Register           Left inside
+                               - budget
+=====================  ======  ========  =================  ======================
+``mbr_*`` inputs       380 ps  499 ps    setup 25 ps        about 474 ps
+``mbr_tready``         380 ps  499 ps    output 100 ps      about 399 ps
+``hw_*`` inputs        470 ps  409 ps    setup 25 ps        about 384 ps
+``hw_tready``          470 ps  409 ps    output 100 ps      about 309 ps
+``eg_tready``          400 ps  479 ps    setup 25 ps        about 454 ps
+``eg_*`` outputs       400 ps  479 ps    output 100 ps      about 379 ps
+other ports, and all   40% of  515 ps    as above           (``scan_en`` is held
+ports in shift         period  (func)                       constant in func)
+=====================  ======  ========  =================  ======================
+
+OCV on the capturing or launching branch of the tree takes up to about 15 ps more (5% of about
+300 ps). The minimum delay is 0 on every port. The host port is the tight one. Its pins are on the
+north edge, across the macro row from the allocator, so its port register and skid buffer are
+placed right at the north pins, where the input path is only a buffer and a few micrometres of
+wire, and ``hw_tready`` is driven from a register beside its pin. The long crossing to the south
+then happens between registers with a whole cycle.
+
+Clock budget
+------------
+
+The tree is built from the west edge as a trunk east along the south strip, with taps up into
+each bank channel and one branch through a channel to the north strip. We aim at an insertion
+delay of about 300 ps (estimate), with the port registers within 30 ps of their mean arrival.
+With 5% OCV early and late, a 300 ps tree costs an internal path up to about 30 ps (late launch,
+early capture), and common-path pessimism removal gives back the part that both registers share.
+An internal path at SS therefore has about 909 - 30 - 30 - 25 (setup) - 70 (clock-to-output) =
+754 ps for logic and wire (estimate).
+
+The ``fakeram_256x128`` inputs need 50 ps of hold at every corner. We tap the SRAM clock pins
+about 50 ps ahead of the bank registers, so that data launched by those registers arrives after
+the hold window without buffer chains. This leaves about +8 ps of hold into the macros at FF
+(estimate). The cost is 50 ps of setup into the macros, which have a whole cycle from the bank
+input register, and the read path gains the same 50 ps: read data (218 ps after the macro's
+clock, typical view, plus 10% derate) reaches the M stage XOR 50 ps earlier. This skew is built
+on purpose, and each run record reports it. Clock gates (``rre_clock_gate`` around ``ICGx1``, test
+enable on ``scan_en``) gate each bank's data registers, the CRC unit and the egress datapath.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle with its long edges north and south. The sixteen ``fakeram_256x128``
+macros (16.72 x 84 um, every pin on the west edge on M4) form one row across it. Each bank is a
+pair whose pin edges face a common channel, the left macro mirrored (MY) and the right one R0, and
+the eight banks abut back to back from west to east. The channel holds the bank's registers next
+to the macro pins, the pin access and the channel's power straps, and the rest of the bank's
+datapath sits directly below it in the south strip.
+
+The south strip, below the row, holds member ingress, the configuration decoder, the tracker, the
+allocator, the CRC unit and egress. The allocator is at the centre to keep its grant wires to the
+outer banks short, and the two ``fakeregfile_128x64`` queue macros are at the east end next to
+egress. A north strip of at least 20 um holds host ingress. Member pins are on the south edge
+west of centre, egress pins east of centre, host pins on the north edge over the centre, and
+clock, reset and scan on the west edge at the height of the south strip. Note that the host
+window's valid, bank and row bits still cross the macro row inside the one-cycle grant, so those
+few dozen wires must cross over the centre banks by the shortest route.
+
+Signals use M1 to M7. A third of the M7 tracks (M7 runs north to south) is reserved for a
+top-level bus, as routing blockages in evenly spaced stripes across the whole block, one over the
+backs of the macros at each inner bank boundary, and the LEF view carries them. The channels and
+their power straps lie between the stripes. The three 256-bit buses (member and fold up from
+the south, host down from the north, read data down to egress) cross the macro row on M5 to M7
+over the macros and in the channels. Across one bank pitch (about 45 um) the row offers about 950
+M5 tracks and 430 unreserved M7 tracks north to south (estimate), against about 530 signals of
+each bank's own input and output between its channel and the south strip, and the host bus of
+about 275 over the centre banks. This is where congestion is expected.
+
+Spare groups (one scan flop and about a dozen gates: NAND2, NOR2, INV, AND2, AOI22, OAI22, AO22,
+XOR2 and two buffers, since ASAP7 has no MUX2) are placed at about 3.6% of the standard-cell area,
+so that they still make up 3% after the tree, repair and B0. Every 25 x 25 um tile that has rows
+gets at least one group, with more near the grant logic and the status register. Their inputs are
+tied, and their flops sit on ungated clock leaves and in the scan chains.
+
+Power grid
+----------
+
+VDD and VSS run as M1 and M2 rails under a mesh of M8 (east to west, parallel to the rails) and M9
+(north to south) straps, joined by via stacks, with no straps on M3 to M7 in the cell area. The
+rows in each bank channel are short islands between macros that M8 cannot reach, so each channel
+gets its own VDD and VSS M9 pair on its centreline. These pairs are stepped at the bank pitch and
+kept clear of the reserved M7 stripes, and the channel's track budget is counted after their via
+columns. The macros' M4 supply pins are strapped up to M8. Static IR drop is held to 2.5% per
+rail at the sign-off workload, with 1.5 mW per ``fakeram_256x128`` and 0.5 mW per
+``fakeregfile_128x64``, and each rail is fed at a bump pattern of about 50 um pitch.
+
+Sizes
+-----
+
+Utilization is the standard-cell area of the scan-inserted netlist plus the macro area, over the
+core area, and the outline is sized at 46%. All figures here are estimates until the first
+synthesis.
+
+====================================  =====================================  =============
+Item                                  Derivation                             Value
+====================================  =====================================  =============
+Standard-cell area                    17,000 scan flops at 0.36 um2 and      about 9,000
+                                      36,000 other cells at about 0.08 um2   um2
+``fakeram_256x128`` area              16 x 16.72 x 84 um2                    22,472 um2
+``fakeregfile_128x64`` area           2 x 8.36 x 33.6 um2                    562 um2
+Core area                             (9,000 + 23,034) / 0.46                about 69,640
+                                                                             um2
+Core (2:1)                            width = sqrt(2 x area)                 about 373 x
+                                                                             187 um
+Macro row, macros only                16 x 16.72 um                          267.5 um
+Bank channel                          (373 - 267.5 - 2 x 5 end margins) / 8  about 12 um
+Bank pitch                            2 x 16.72 + 12                         about 45.4 um
+North strip                           at least 20 um                         20 um
+South strip                           187 - 84 (row) - 2 x 2 (halos) - 20    about 79 um
+Spare groups                          3.6% of 9,000 um2 at about 1.7 um2     about 190
+                                      a group with its ties
+Spare tiles                           25 x 25 um tiles over 373 x 187 um     15 x 8, fewer
+                                                                             with rows
+====================================  =====================================  =============
+
+The channel width is (core width - 267.5 um - end margins) / 8, and it is fixed at RTL freeze from
+the measured area. The end margins (5 um) and the halos above and below the row (2 um) are
+estimates that the floorplan script settles. At B = 6 or 7 the same rule holds with 2B macros
+and B channels. The strips give about 29,300 um2 (south), 7,500 um2 (north) and 8,000 um2
+(channels) of placement area for about 9,000 um2 of cells, so local density stays low. If the
+derived channel cannot hold its registers, pin access and M9 pair, the floorplan is redesigned
+before the outline is locked.
+
+Measured at first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The measured column is filled from the first synthesis at ``NUM_BANKS`` = 8, and the core, channel
+and strip figures above are then recomputed from it.
+
+================================  ================  ====================
+Figure                            Estimate          Measured
+================================  ================  ====================
+Cells                             53,000            not yet measured
+Flops                             17,000            not yet measured
+Standard-cell area (scan)         9,000 um2         not yet measured
+Core (width x height)             373 x 187 um      not yet measured
+Bank channel width                12 um             not yet measured
+South strip height                79 um             not yet measured
+================================  ================  ====================
