@@ -1,0 +1,85 @@
+source [file dirname [info script]]/platform.tcl
+
+read_db $flow_dir/scan/scan.odb
+set block [ord::get_db_block]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Bank channel centrelines, from the RAM row
+set rams [lsort -real -index 0 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]] [$inst getOrient]
+}]]
+set channel_centres {}
+foreach {west east} $rams {
+  lassign $west west_x0 west_x1 west_orient
+  lassign $east east_x0 east_x1 east_orient
+  if {$west_orient ne "MY" || $east_orient ne "R0"} {
+    error "RAM pair at $west_x0 is $west_orient and $east_orient, not MY and R0"
+  }
+  lappend channel_centres [expr {($west_x1 + $east_x0) / 2}]
+}
+set bank_pitch [expr {[lindex $channel_centres 1] - [lindex $channel_centres 0]}]
+set core_x0 [microns [[$block getCoreArea] xMin]]
+
+# Core grid
+# M1 and M2 rails under an M8 and M9 mesh, with nothing on M3 to M7 over the cells. The
+# channel rows are islands between RAMs, so each channel gets its own M9 pair on its
+# centreline. Two more pairs, 11.5 um to either side, feed the rails of the strips and lie
+# over the RAMs' supply straps next to their pins; all three stay clear of the M7 bus
+# stripes, which the via stacks down to the rails cross. A rail then runs at most about
+# 20 um between stacks, across a bus stripe.
+# The stacks pass M6 to M9, whose cuts need the wider pitch, and keep to four columns of
+# cuts so that they take few of the vertical tracks below.
+set m9_width 1.6
+set m9_spacing 1.6
+set m9_pair_offsets {-11.5 0.0 11.5}
+
+# M8 runs along the rails, so an M8 strap over a rail would stop that rail's stack. The M8
+# straps are thin and lie mid-row between the rails, one every two rows, VDD and VSS in
+# turn, which gives about as much M8 as wide straps at a wide pitch would.
+set row_height 0.27
+set m8_width 0.08
+define_pdn_grid -name core -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {2 * $row_height - $m8_width}] -pitch [expr {4 * $row_height}] -offset [expr {$row_height / 2 - $m8_width / 2}]
+foreach pair_offset $m9_pair_offsets {
+  set offset [expr {[lindex $channel_centres 0] + $pair_offset - $core_x0 - $m9_width - $m9_spacing / 2}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bank_pitch -offset $offset
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# RAM grids
+# The RAMs' M4 supply pins are strapped up by M5 over the macro and joined to M8. The M5
+# straps lie in the third of the RAM next to its pins, clear of the M7 bus stripes over
+# the RAM backs that their via stacks must not enter.
+define_pdn_grid -macro -name ram_pins_east -cells fakeram_256x128 -orient MY -starts_with POWER
+add_pdn_stripe -grid ram_pins_east -layer M5 -width 0.216 -spacing 0.744 -pitch 1.92 -offset 11.52 -number_of_straps 2
+add_pdn_connect -grid ram_pins_east -layers {M4 M5}
+add_pdn_connect -grid ram_pins_east -layers {M5 M8} -cut_pitch 0.078
+
+define_pdn_grid -macro -name ram_pins_west -cells fakeram_256x128 -orient R0 -starts_with POWER
+add_pdn_stripe -grid ram_pins_west -layer M5 -width 0.216 -spacing 0.744 -pitch 1.92 -offset 1.44 -number_of_straps 2
+add_pdn_connect -grid ram_pins_west -layers {M4 M5}
+add_pdn_connect -grid ram_pins_west -layers {M5 M8} -cut_pitch 0.078
+
+define_pdn_grid -macro -name queue -cells fakeregfile_128x64 -starts_with POWER
+add_pdn_stripe -grid queue -layer M5 -width 0.216 -spacing 0.744 -pitch 1.92 -offset 1.44 -number_of_straps 3
+add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M8} -cut_pitch 0.078
+
+pdngen -failed_via_report $flow_dir/pdn/failed_vias.rpt
+
+# Every cell and macro must reach the grid.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $flow_dir/pdn/pdn.odb
+write_def $flow_dir/pdn/pdn.def
