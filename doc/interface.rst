@@ -272,10 +272,11 @@ Throughput
 
 Both inbound ports together sustain one beat a cycle each. With 15 members interleaved beat by
 beat or at random on the member port, host beats at one a cycle and relocations in progress,
-each inbound port accepts at least 950 beats in every 1,000 cycles. A relocation or flush reads
-one row every second cycle at B = 8, every third at B = 7 and every fourth at B = 6, so a
-chunk leaves in 256 cycles at B = 8 when ``eg_tready`` stays high. The verify pass before a
-relocation takes as long again.
+each inbound port accepts on average at least 950 beats per 1,000 cycles over the workload.
+Single windows of 1,000 cycles can fall lower while a relocation and a flush run together.
+A relocation or flush reads one row every second cycle at B = 8, every third at B = 7 and
+every fourth at B = 6, so a chunk leaves in 512 cycles at B = 6 when ``eg_tready`` stays high
+and no bank conflict delays a read. The verify pass before a relocation takes as long again.
 
 Reset
 -----

@@ -3,7 +3,7 @@
 package rre_pkg;
 
   // sizes
-  localparam int NUM_BANKS = 8;
+  localparam int NUM_BANKS = 6;
   localparam int NUM_SLOTS = 2 * NUM_BANKS;
   localparam int BEAT_BITS = 256;
   localparam int USER_BITS = 16;
