@@ -103,19 +103,33 @@ foreach index [lsort -integer [dict keys $banks]] {
   place_macro -macro_name [[lindex $pair 1] getName] -location [list $east_x $ram_y] -orientation R0 -exact
 }
 
-# Queue RAMs at the east end of the south strip, pins facing west into egress
-set queue_y $core_y0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst [$block getInsts] {
+# Queue RAMs at the east end of the south strip, pins facing west into egress. They stack
+# when the strip is tall enough, and otherwise stand side by side with a pin channel between.
+set queues [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
     set inst
-  }]] {
-  set master [$inst getMaster]
-  set queue_x [expr {floor(($core_x1 - [microns [$master getWidth]]) / $site_width) * $site_width}]
-  place_macro -macro_name [$inst getName] -location [list $queue_x $queue_y] -orientation R0 -exact
-  set queue_y [expr {$queue_y + ceil([microns [$master getHeight]] / $macro_grid) * $macro_grid}]
+  }]]
+set queue_stack_height 0.0
+foreach inst $queues {
+  set queue_stack_height [expr {$queue_stack_height + ceil([microns [[$inst getMaster] getHeight]] / $macro_grid) * $macro_grid}]
 }
-if {$queue_y > $ram_y - 2 * $macro_halo_y} {
-  error "the queue RAMs do not fit under the RAM row"
+set queue_stacked [expr {$core_y0 + $queue_stack_height <= $ram_y - 2 * $macro_halo_y}]
+set queue_channel 5.4
+set queue_x $core_x1
+set queue_y $core_y0
+foreach inst $queues {
+  set master [$inst getMaster]
+  if {$queue_stacked} {
+    set queue_x [expr {floor(($core_x1 - [microns [$master getWidth]]) / $site_width) * $site_width}]
+  } else {
+    set queue_x [expr {floor(($queue_x - [microns [$master getWidth]]) / $site_width) * $site_width}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $queue_x $queue_y] -orientation R0 -exact
+  if {$queue_stacked} {
+    set queue_y [expr {$queue_y + ceil([microns [$master getHeight]] / $macro_grid) * $macro_grid}]
+  } else {
+    set queue_x [expr {$queue_x - $queue_channel}]
+  }
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
