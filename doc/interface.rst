@@ -286,8 +286,10 @@ and ``eg_tvalid`` at once, without waiting for a clock edge, so no transfer comp
 cycle in which reset is asserted. Reset discards every beat in flight, every queued job and
 record, frees every slot and clears the status register. After ``rst_n`` rises, the block clears
 every row of every bank, which takes 256 cycles, and only then raises ``mbr_tready`` and
-``hw_tready``. Both rise within 270 cycles of ``rst_n`` rising, and a transfer in the first cycle
-of ready is taken like any other. ``eg_tvalid`` stays low until a record or chunk is ready.
+``hw_tready``. Both rise together at the 259th rising edge of ``clk`` after ``rst_n`` rises (two
+edges for the synchroniser, one to apply the reset and 256 for the sweep), or one edge later when
+``rst_n`` rises within a setup time of an edge. A transfer in the first cycle of ready is taken
+like any other. ``eg_tvalid`` stays low until a record or chunk is ready.
 
 ``clk`` must run while ``rst_n`` is low for the synchroniser to pass the release, which takes
 two edges.

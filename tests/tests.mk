@@ -23,3 +23,30 @@ test-crc:
 	    exit 1; \
 	  fi; \
 	done
+
+# Four-state run: no control output is unknown after reset
+RESET_X_DIR := $(BUILD)/tests/reset_x
+RESET_X_FILES = $(shell sed -e 's://.*$$::' -e 's:#.*$$::' rtl/files.f) \
+                model/fakeram_256x128.sv model/fakeregfile_128x64.sv model/asap7_cells.sv tests/reset_x_tb.sv
+
+.PHONY: test-reset-x
+test-reset-x:
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not set (tools/tools.mk)"; exit 1; }
+	@mkdir -p $(RESET_X_DIR)
+	@$(SIM_RUN) --timescale 1ns/1ps --top reset_x_tb $(RESET_X_FILES) > $(RESET_X_DIR)/run.log 2>&1; \
+	  status=$$?; \
+	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(RESET_X_DIR)/run.log); \
+	  echo "test-reset-x: $${result:-no result}"; \
+	  if [ $$status -ne 0 ] || ! echo "$$result" | grep -q ' 0 failed$$'; then \
+	    grep -m 5 unknown $(RESET_X_DIR)/run.log; \
+	    echo "test-reset-x failed, see $(RESET_X_DIR)/run.log"; exit 1; \
+	  fi
+	@rm -rf $(RESET_X_DIR)/fault && mkdir -p $(RESET_X_DIR)/fault && cp -r rtl $(RESET_X_DIR)/fault/
+	@patch -s -d $(RESET_X_DIR)/fault -p1 < tests/faults/ungated_member_ready.patch
+	@$(SIM_RUN) --timescale 1ns/1ps --top reset_x_tb \
+	  $(patsubst rtl/%,$(RESET_X_DIR)/fault/rtl/%,$(RESET_X_FILES)) > $(RESET_X_DIR)/fault/run.log 2>&1; \
+	  if grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $(RESET_X_DIR)/fault/run.log; then \
+	    echo "bad case ungated_member_ready: the check fails as it must"; \
+	  else \
+	    echo "bad case ungated_member_ready: the check did not fail on it"; exit 1; \
+	  fi
