@@ -7,6 +7,10 @@ module askim_rre_tb;
   localparam int NUM_BANKS = rre_pkg::NUM_BANKS;
   localparam int NUM_SLOTS = 2 * NUM_BANKS;
   localparam int QUEUE_RECORDS = 128;
+  localparam int QUEUE_JOBS = 128;
+
+  // readies rise at this rising edge after rst_n rises
+  localparam int READY_EDGE = 259;
 
   // ports
   logic         clk;
@@ -202,6 +206,14 @@ module askim_rre_tb;
     longint       member_last_accept;
     longint       host_last_accept;
     longint       member_waits;
+    int           resets_released;
+    int           resets_checked;
+
+    // the relocated chunk on egress, and a flush sent as soon as a record leaves
+    bit           relocated_live;
+    int           relocated_offset;
+    int           flush_after_record [16];
+    rre_ticket    flush_after_ticket [16];
 
     // rebuilds being watched until their job record
     rre_stripe    watched [$];
@@ -214,6 +226,10 @@ module askim_rre_tb;
     int           host_slot;
     int           host_focus_bank;
     bit           host_focus;
+    bit           chase_run;
+    int           chase_slot;
+    int           chase_lead;
+    int           chase_span;
 
     function new();
       if (!$value$plusargs("test=%s", test_name))
@@ -266,6 +282,18 @@ module askim_rre_tb;
       member_last_accept = -1;
       host_last_accept = -1;
       member_waits = 0;
+      resets_released = 0;
+      resets_checked = 0;
+      relocated_live = 0;
+      relocated_offset = 0;
+      chase_run = 0;
+      chase_slot = 0;
+      chase_lead = -2;
+      chase_span = 8;
+      foreach (flush_after_record[i]) begin
+        flush_after_record[i] = -1;
+        flush_after_ticket[i] = null;
+      end
       foreach (parity_ready[i])
         parity_ready[i] = 0;
     endfunction
@@ -493,6 +521,12 @@ module askim_rre_tb;
           bench_fail("egress beat with unknown bits");
         if (eg_tvalid === 1'b1 && eg_tready) begin
           model.egress_transfer(cycle, eg_tdata, eg_tuser, eg_tlast);
+          if (!eg_tuser[15] && !eg_tuser[11]) begin
+            relocated_offset = int'(eg_tuser[6:0]);
+            relocated_live = !eg_tlast;
+          end
+          if (eg_tuser[15] && eg_tdata[3:0] == 4'(RECORD_RELOCATED))
+            flush_on_record(int'(eg_tdata[15:12]));
         end else if (eg_tvalid === 1'b1 && model.idle()) begin
           bench_fail($sformatf("eg_tvalid high with nothing to send (tuser %04h)", eg_tuser));
         end
@@ -561,6 +595,8 @@ module askim_rre_tb;
       watched.delete();
       foreach (parity_pending[i])
         parity_pending[i] = 0;
+      foreach (flush_after_record[i])
+        flush_after_record[i] = -1;
       packet_counter = 0;
     endfunction
 
@@ -583,26 +619,29 @@ module askim_rre_tb;
       #(period_ns * 0.4);
       rst_n = 1'b1;
       release_cycle = cycle;
+      resets_released++;
       member_ready_cycle = -1;
       host_ready_cycle = -1;
     endtask
 
-    // both ready within the clear sweep and the limit after rst_n rises
+    // The monitor samples before each edge takes effect, so it first sees the
+    // readies high at the edge after the one that raises them.
     task check_ready_rise();
       while (member_ready_cycle < 0 || host_ready_cycle < 0) begin
         tick();
-        if (cycle - release_cycle > 400) begin
-          bench_fail($sformatf("ready not raised 400 cycles after reset (member %0d, host %0d)",
-                               member_ready_cycle, host_ready_cycle));
+        if (cycle - release_cycle > READY_EDGE + 40) begin
+          bench_fail($sformatf("ready not raised %0d edges after reset (member %0d, host %0d)",
+                               READY_EDGE + 40, member_ready_cycle, host_ready_cycle));
           return;
         end
       end
-      if (member_ready_cycle - release_cycle < 256 || member_ready_cycle - release_cycle > 270)
-        bench_fail($sformatf("mbr_tready rose %0d cycles after rst_n, expected 256 to 270",
-                             member_ready_cycle - release_cycle));
-      if (host_ready_cycle - release_cycle < 256 || host_ready_cycle - release_cycle > 270)
-        bench_fail($sformatf("hw_tready rose %0d cycles after rst_n, expected 256 to 270",
-                             host_ready_cycle - release_cycle));
+      if (member_ready_cycle - release_cycle != READY_EDGE + 1)
+        bench_fail($sformatf("mbr_tready rose at edge %0d after rst_n rose, expected edge %0d",
+                             member_ready_cycle - release_cycle - 1, READY_EDGE));
+      if (host_ready_cycle - release_cycle != READY_EDGE + 1)
+        bench_fail($sformatf("hw_tready rose at edge %0d after rst_n rose, expected edge %0d",
+                             host_ready_cycle - release_cycle - 1, READY_EDGE));
+      resets_checked++;
     endtask
 
     // ----------------------------------------------------------------------
@@ -907,6 +946,34 @@ module askim_rre_tb;
       end
     endtask
 
+    // host beats near the offset of the relocated chunk now on egress, so that some
+    // meet the fold of their row in its first cycles
+    task host_chase();
+      forever begin
+        int offset;
+        tick();
+        if (!chase_run || !relocated_live || host_stream.size() > 0)
+          continue;
+        offset = (relocated_offset + chase_lead + rng.below(chase_span) + 128) % 128;
+        void'(push_host(chase_slot, offset, rng.beat()));
+      end
+    endtask
+
+    // a FLUSH of the destination goes out in the cycle after the RELOCATED record
+    function void flush_on_record(int slot);
+      rre_beat item;
+      if (flush_after_record[slot] < 0)
+        return;
+      item = packet_beat(CMD_FLUSH, flush_after_record[slot], '0);
+      flush_after_ticket[slot] = item.ticket;
+      member_control.push_front(item);
+      flush_after_record[slot] = -1;
+    endfunction
+
+    function int jobs_ended();
+      return model.relocations + model.flushes + model.crc_failures + model.abandons;
+    endfunction
+
     // ----------------------------------------------------------------------
     // Run end
     // ----------------------------------------------------------------------
@@ -931,6 +998,11 @@ module askim_rre_tb;
       wait_quiet(20000);
       ticks(64);
       model.final_check();
+      if (resets_checked != resets_released)
+        bench_fail($sformatf("%0d resets released, ready edge checked after %0d", resets_released,
+                             resets_checked));
+      $display("test %s: %0d resets, readies at edge %0d after each", test_name, resets_checked,
+               READY_EDGE);
       $display("test %s: %0d member beats, %0d host beats, %0d records, %0d relocations, %0d flushes, %0d CRC failures, %0d abandoned, %0d cycles",
                test_name, model.member_beats, model.host_beats, model.records, model.relocations,
                model.flushes, model.crc_failures, model.abandons, cycle);
@@ -1385,6 +1457,26 @@ module askim_rre_tb;
       while (parity_pending[parity] > 0)
         tick();
       flush_and_wait(parity);
+
+      // host beats for the rows that the fold is writing, several to each row
+      for (int k = 0; k < 4; k++) begin
+        int dest = parity_slot(k);
+        int host_before = model.host_beats;
+        open_parity(dest);
+        stripe = make_stripe(k, dest, 2, 0, 0);
+        open_stripe(stripe);
+        push_stripe(stripe, 16);
+        chase_slot = dest;
+        chase_lead = -2 - k;
+        chase_span = 6 + 2 * k;
+        chase_run = 1;
+        wait_stripe(stripe);
+        chase_run = 0;
+        wait_host_sent();
+        flush_and_wait(dest);
+        $display("conflicts: %0d host beats chased the fold into slot %0d", model.host_beats - host_before,
+                 dest);
+      end
     endtask
 
     // ----------------------------------------------------------------------
@@ -1544,6 +1636,9 @@ module askim_rre_tb;
         if (port == 2 && eg_tvalid === 1'b1 && eg_tready && eg_tuser[15] == 1'b0 &&
             eg_tuser[6:0] > 20)
           break;
+        if (port == 3 && eg_tvalid === 1'b1 && eg_tready && eg_tuser[15] == 1'b0 &&
+            eg_tuser[11] == 1'b1 && eg_tuser[6:0] > 40)
+          break;
       end
       rst_n = 1'b0;
       model.reset(cycle);
@@ -1595,6 +1690,56 @@ module askim_rre_tb;
       reset_when(2);
       first_cycle_transfers(1, parity, parity);
       rebuild_and_flush(1, parity, 0);
+
+      // flush pass in mid-chunk, then traffic on every bank from the first ready cycle
+      open_parity(parity);
+      host_chunks(parity, 1, 8);
+      wait_host_sent();
+      void'(control_packet(CMD_FLUSH, parity, '0));
+      reset_when(3);
+      traffic_at_ready(2, 7);
+
+      // relocation in mid-chunk, the same again
+      open_parity(parity);
+      stripe = make_stripe(3, parity, 2, 0, 0);
+      open_stripe(stripe);
+      push_stripe(stripe, 8);
+      reset_when(2);
+      traffic_at_ready(NUM_SLOTS - 1, 0);
+
+      // verify pass under way, nothing on egress yet
+      open_parity(parity);
+      stripe = make_stripe(4, parity, 1, 0, 0);
+      open_stripe(stripe);
+      push_stripe(stripe, 8);
+      wait_member_sent();
+      ticks(150);
+      stripe.aborted = 1;
+      pulse_reset(2);
+      traffic_at_ready(5, 4);
+    endtask
+
+    // Packets, member beats and host beats wait for the first ready cycle. The host
+    // beats race the open's record, so they are in the parity or dropped.
+    task traffic_at_ready(int rebuild, int parity);
+      rre_stripe stripe = make_stripe(rebuild, parity, 1, 0, 0);
+      void'(control_packet(CMD_OPEN_PARITY, parity, '0));
+      stripe.open_ticket = control_packet(CMD_OPEN_REBUILD, rebuild,
+                                          rebuild_fields(stripe.mask, stripe.old_seed,
+                                                         stripe.new_seed, parity));
+      parity_pending[parity]++;
+      watched.push_back(stripe);
+      while (stripe.next < stripe.beats())
+        push_stripe_beat(stripe);
+      for (int n = 0; n < 2 * NUM_BANKS; n++)
+        void'(push_host(parity, (n * 5) % 128, rng.beat()));
+      check_ready_rise();
+      wait_member_sent();
+      host_chunks(parity, 1, 8);
+      wait_stripe(stripe);
+      wait_host_sent();
+      flush_and_wait(parity);
+      clear_status(16'hFFFF);
     endtask
 
     task test_reset_stall();
@@ -1731,6 +1876,26 @@ module askim_rre_tb;
       flush_and_wait(first);
       open_parity(first);
       rebuild_and_flush(4, first, 0);
+
+      // a FLUSH of the destination in the cycle after the RELOCATED record, while the
+      // last folds may still be in flight, into slots with bit 2 set
+      for (int dest = 4; dest < 8; dest++) begin
+        int rebuild = dest ^ 4;
+        open_parity(dest);
+        host_chunks(dest, 1, 8);
+        stripe = make_stripe(rebuild, dest, 2, 1, 0);
+        flush_after_record[rebuild] = dest;
+        open_stripe(stripe);
+        push_stripe(stripe, 8);
+        wait_host_sent();
+        wait_stripe(stripe);
+        while (flush_after_ticket[rebuild] == null || flush_after_ticket[rebuild].accept < 0)
+          tick();
+        $display("flush_order: FLUSH of slot %0d taken %0d cycles after the RELOCATED record of slot %0d",
+                 dest, flush_after_ticket[rebuild].accept - stripe.record_time, rebuild);
+        while (!model.slot_free(dest))
+          tick();
+      end
     endtask
 
     // ----------------------------------------------------------------------
@@ -1741,7 +1906,7 @@ module askim_rre_tb;
       int        parity = parity_slot(0);
       rre_stripe stripe;
       bit        refused;
-      watchdog_cycles = 20000;
+      watchdog_cycles = 120000;
       open_parity(parity);
       host_chunks(parity, 1, 8);
 
@@ -1777,6 +1942,52 @@ module askim_rre_tb;
         tick();
       flush_and_wait(parity);
       clear_status(16'hFFFF);
+
+      // every slot as the destination of a relocation and as a rebuild slot
+      for (int dest = 0; dest < NUM_SLOTS; dest++) begin
+        int rebuild = (dest + 1) % NUM_SLOTS;
+        open_parity(dest);
+        for (int n = 0; n < 16; n++)
+          void'(push_host(dest, rng.below(128), rng.beat()));
+        stripe = make_stripe(rebuild, dest, 2, dest % 3, 0);
+        open_stripe(stripe);
+        push_stripe(stripe, 8);
+        wait_stripe(stripe);
+        wait_host_sent();
+        flush_and_wait(dest);
+      end
+      clear_status(16'hFFFF);
+
+      // short jobs until the job queue has been passed through more than once
+      job_churn(QUEUE_JOBS + 4);
+      $display("discard: %0d jobs and %0d records in the run", jobs_ended(), model.records);
+    endtask
+
+    // Pairs of slots, each an empty parity slot and a rebuild into it that is
+    // discarded at once: two jobs a pair, packets only.
+    task job_churn(int jobs);
+      int pairs = NUM_SLOTS / 2;
+      int pushed = jobs_ended();
+      while (pushed < jobs) begin
+        for (int i = 0; i < pairs && pushed < jobs; i++) begin
+          int parity = 2 * i + (pushed / NUM_SLOTS) % 2;
+          int rebuild = (parity % 2 == 0) ? parity + 1 : parity - 1;
+          if (!model.slot_free(parity) || !model.slot_free(rebuild))
+            continue;
+          void'(control_packet(CMD_OPEN_PARITY, parity, '0));
+          void'(control_packet(CMD_OPEN_REBUILD, rebuild,
+                               rebuild_fields(16'(1 << rng.below(16)), 32'(rng.next()),
+                                              32'(rng.next()), parity)));
+          void'(control_packet(CMD_DISCARD, rebuild, '0));
+          void'(control_packet(CMD_FLUSH, parity, '0));
+          wait_member_sent();
+          pushed += 2;
+        end
+        tick();
+      end
+      wait_member_sent();
+      while (!model.idle())
+        tick();
     endtask
 
     // ----------------------------------------------------------------------
@@ -2111,6 +2322,7 @@ module askim_rre_tb;
       bench.watchdog();
       bench.watch_rebuilds();
       bench.host_background();
+      bench.host_chase();
     join_none
 
     #(bench.period_ns * 0.1);
