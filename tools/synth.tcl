@@ -94,11 +94,16 @@ write_register_record -flat $out_dir/registers.tsv
 set kept [open $out_dir/dont_touch.txt w]
 foreach cell [get_cells -hierarchical *] {
   set name [get_full_name $cell]
-  set keep [string match ICG* [get_property $cell ref_name]]
+  set master [get_property $cell ref_name]
+  set keep [string match ICG* $master]
   foreach hook_name $hook_names {
     if {[string match $hook_name.* $name]} {
       set keep 1
     }
+  }
+  # The flat netlist has lost the hook wrappers, but keeps their cell's instance name.
+  if {[string match TIELO* $master] && [string match *.u_cell $name]} {
+    set keep 1
   }
   if {$keep} {
     puts $kept $name
