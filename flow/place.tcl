@@ -12,6 +12,10 @@ set kept [lmap name [split [string trim [read $channel]] "\n"] { if {$name eq ""
 close $channel
 foreach name $kept {
   set_dont_touch [get_cells $name]
+  set inst [$block findInst $name]
+  if {[string match TIELO* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_nets [[[$inst findITerm L] getNet] getName]]
+  }
 }
 
 # Utilization at the start of placement, taps aside
