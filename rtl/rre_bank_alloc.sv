@@ -229,19 +229,38 @@ module rre_bank_alloc
     end
   end
 
-  // The member's oldest entry. With member_first the host keeps off its bank.
-  entries_t mbr_oldest;
-  entries_t hw_yield;
+  // The member's oldest entry. With member_first the host keeps off its bank
+  // from the next cycle on. The mask is registered so that member_first only
+  // reaches register inputs, and the grant path starts at the mask register
+  // whether member_first is tied or live.
+  entries_t     mbr_oldest;
+  entries_t     hw_yield;
+  logic [B-1:0] host_mask;
+  logic [B-1:0] host_mask_q;
 
   assign mbr_oldest = pick_oldest(mbr_win_valid, mbr_win_older);
 
   always_comb begin
-    for (int h = 0; h < E; h++) begin
-      hw_yield[h] = 1'b0;
-      for (int m = 0; m < E; m++) begin
-        hw_yield[h] = hw_yield[h] | (mbr_oldest[m] && |(hw_win_bank[h] & mbr_win_bank[m]));
+    host_mask = '0;
+    for (int m = 0; m < E; m++) begin
+      if (mbr_oldest[m]) begin
+        host_mask = mbr_win_bank[m];
       end
-      hw_yield[h] = hw_yield[h] && member_first;
+    end
+    host_mask = host_mask & {B{member_first}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      host_mask_q <= '0;
+    end else begin
+      host_mask_q <= host_mask;
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < E; h++) begin
+      hw_yield[h] = |(hw_win_bank[h] & host_mask_q);
     end
   end
 
