@@ -160,7 +160,16 @@ foreach inst [concat $rams $queues] {
     }
   }
 }
-report macros [expr {[llength $bad] == 0 && [llength $rams] == 16 && [llength $queues] == 2}] \
+# Two RAMs a bank, with the bank count that the package sets
+set package [open [file dirname [info script]]/../rtl/rre_pkg.sv r]
+if {![regexp {localparam int NUM_BANKS = (\d+);} [read $package] -> bank_count]} {
+  error "NUM_BANKS not found in rtl/rre_pkg.sv"
+}
+close $package
+if {[llength $rams] != 2 * $bank_count} {
+  lappend bad "[llength $rams] RAMs for $bank_count banks"
+}
+report macros [expr {[llength $bad] == 0 && [llength $queues] == 2}] \
   [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "[llength $rams] RAMs and [llength $queues] queue RAMs fixed in the core, on the site grid and the ${macro_grid} um row and M4 grid"}]
 
 # RAM row and orientation
@@ -210,11 +219,17 @@ set north_strip [expr {$core_y1 - $ram_top - $halo_y}]
 if {$north_strip < $north_strip_min} {
   lappend bad [format "north strip %.2f um" $north_strip]
 }
+# The queue RAMs stack or stand side by side, within 40 um of the east edge.
+set queue_east 0.0
 foreach inst $queues {
   set box [$inst getBBox]
-  if {[$inst getOrient] ne "R0" || [um [$box yMax]] > $ram_y - $halo_y || $core_x1 - [um [$box xMax]] > 1.0} {
+  set queue_east [expr {max($queue_east, [um [$box xMax]])}]
+  if {[$inst getOrient] ne "R0" || [um [$box yMax]] > $ram_y - $halo_y || $core_x1 - [um [$box xMin]] > 40.0} {
     lappend bad "[clean [$inst getName]] is not at the east end of the south strip facing west"
   }
+}
+if {[llength $queues] && $core_x1 - $queue_east > 1.0} {
+  lappend bad "the queue RAMs stand off the east edge"
 }
 report orientation [expr {[llength $bad] == 0}] \
   [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : [format "%d banks in one row, MY west and R0 east, channels %.3f um, north strip %.2f um, queues at the east end" [llength $channels] $channel_min $north_strip]}]
