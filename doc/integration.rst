@@ -1,32 +1,36 @@
 Askim-RRE integration notes
 ===========================
 
-Askim-RRE is delivered as one hard block, ``askim_rre``, placed beside the flash channel fabric.
-It is a 2:1 rectangle with its long edges north and south, about 380 x 190 um (estimate, the LEF
-gives the final outline), with one clock at 1.1 GHz. Signals use M1 to M7, a third of M7 is kept
-free for a chip-level bus, and M8 and M9 carry the block's power. What the ports carry is specified
-in the Askim-RRE interface page, and how the block is built in the Askim-RRE plan.
+Askim-RRE is delivered as one hard block, ``askim_rre``, placed beside the flash channel fabric. It
+is built with ``NUM_BANKS`` = 6, so it holds 12 slots in 12 ``fakeram_256x128`` macros, plus two
+``fakeregfile_128x64`` queues. The outline is a 2:1 rectangle of 347.76 x 173.88 um with its long
+edges north and south, and the block has one clock at 1.1 GHz. Signals use M1 to M7, a third of M7
+is kept free for a chip-level bus, and M8 and M9 carry the block's power. What the ports carry is
+specified in the Askim-RRE interface page, and how the block is built in the Askim-RRE plan.
 
 Ports and sides
 ---------------
 
-==================  =================================================  =====  =========================
-Group               Ports                                              Side   Position
-==================  =================================================  =====  =========================
-Member (inbound)    ``mbr_tvalid``, ``mbr_tready``, ``mbr_tdata``,     South  West of centre
+Pins on the north and south edges are on M5, and pins on the west edge on M4. The floorplan
+places each group inside the span below, measured from the die's south-west corner.
+
+==================  =================================================  =====  ===================
+Group               Ports                                              Side   Span (um)
+==================  =================================================  =====  ===================
+Member (inbound)    ``mbr_tvalid``, ``mbr_tready``, ``mbr_tdata``,     South  x = 4.00 to 169.88
                     ``mbr_tuser``, ``mbr_tlast``
-Egress (outbound)   ``eg_tvalid``, ``eg_tready``, ``eg_tdata``,        South  East of centre
+Egress (outbound)   ``eg_tvalid``, ``eg_tready``, ``eg_tdata``,        South  x = 177.88 to 343.76
                     ``eg_tuser``, ``eg_tlast``
-Host-write          ``hw_tvalid``, ``hw_tready``, ``hw_tdata``,        North  Over the centre
+Host-write          ``hw_tvalid``, ``hw_tready``, ``hw_tdata``,        North  x = 86.94 to 260.82
 (inbound)           ``hw_tuser``, ``hw_tlast``
-Clock and reset     ``clk``, ``rst_n``                                 West   Height of the south strip
-Scan                ``scan_en``, ``scan_in[7:0]``,                     West   Height of the south strip
+Clock and reset     ``clk``, ``rst_n``                                 West   y = 6.16 to 58.64
+Scan                ``scan_en``, ``scan_in[7:0]``,                     West   y = 6.16 to 58.64
                     ``scan_out[7:0]``
-==================  =================================================  =====  =========================
+==================  =================================================  =====  ===================
 
 The member port faces the fabric and the host-write port comes from across the die, which is why
-they sit on opposite edges. Every output is driven from a register. The LEF gives each pin's layer
-and place.
+they sit on opposite edges. The west pins lie beside the south strip, below the macro row. Every
+output is driven from a register. The LEF gives each pin's exact place.
 
 Clock and reset
 ---------------
@@ -58,15 +62,20 @@ their budget, and inputs lose it from their hold margin.
 =========================================  ==================================================
 Clock figure                               Value
 =========================================  ==================================================
-Insertion delay, pin to port registers     about 300 ps (estimate), not yet measured
+Insertion delay, pin to port registers     not yet measured at ``NUM_BANKS`` = 6
 Port registers around their mean arrival   within 30 ps
 =========================================  ==================================================
+
+No clock tree has been built at ``NUM_BANKS`` = 6 yet. The trees built at 8 banks give the size to
+expect: a mean insertion delay of 479 ps at SS (447 to 501 ps) and about 340 ps at TT, with the
+port registers within 28.0 ps of their mean at SS (``runs/clock_tree.rst``). The chip's tree
+should plan for a delay of this order until the figure at 6 banks is measured.
 
 Routing over the block
 ----------------------
 
 A third of the M7 tracks is kept for a chip-level bus. They are reserved as vertical stripes
-evenly spaced across the block, one over each inner bank boundary, and the LEF carries them as M7
+of 23.18 um, one over each of the five inner bank boundaries, and the LEF carries them as M7
 obstructions with the block's own M7 routing in between. The chip may route north to south through
 those stripes on M7 and nowhere else below M8. M8 and M9 over the block carry its power mesh.
 
@@ -96,12 +105,12 @@ Scan
 ----
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. They hold every flop but
-the two of the reset synchroniser, spare flops included, are balanced in length (about 2,100 flops
-each, estimate) and are stitched by location after placement. ``scan_en`` high shifts them in shift
-mode and also opens every clock gate, so all chains shift together. In functional mode
-``scan_en`` must be held low. ASAP7's scan flops have only an inverted output, so a chain may
-invert between its input and output, and each chain's length and polarity are delivered with the
-netlist. Until the chains are stitched, ``scan_out`` is tied low.
+the four of the two reset synchronisers, spare flops included, are balanced in length (1,817 or
+1,818 flops each after placement) and are stitched by location after placement. ``scan_en`` high
+shifts them in shift mode and also opens every clock gate, so all chains shift together. In
+functional mode ``scan_en`` must be held low. ASAP7's scan flops have only an inverted output, so a
+chain may invert between its input and output, and each chain's length and polarity are delivered
+with the netlist. Until the chains are stitched, ``scan_out`` is tied low.
 
 Firmware rules
 --------------

@@ -1,19 +1,20 @@
 Askim-RRE plan
 ==============
 
-Askim-RRE rebuilds a 4 KiB chunk that failed LDPC decode and relocates it. The flash channel
-fabric returns the surviving members of the chunk's stripe on the member port, in any order and
-with beats interleaved, and we XOR each beat into one of 2B slots held in SRAM (B is the bank
-count, ``NUM_BANKS``, 6 to 8). Once every expected member has landed, the slot's chunk is read
-back, its CRC-32C is checked with the old location's seed, the CRC is regenerated with the new
-location's seed, and the chunk leaves on the egress port. Each beat that leaves is also XORed
-into the parity slot of the destination open stripe, which the host-write port feeds as well.
-A flushed parity slot leaves on the egress port too.
+Askim-RRE rebuilds a 4 KiB chunk that failed LDPC decode and relocates it. The flash channel fabric
+returns the surviving members of the chunk's stripe on the member port, in any order and with beats
+interleaved, and we XOR each beat into one of 2B slots held in SRAM (B is the bank count,
+``NUM_BANKS``, which may be 6 to 8 and is set to 6, so there are 12 slots). Once every expected
+member has landed, the slot's chunk is read back, its CRC-32C is checked with the old location's
+seed, the CRC is regenerated with the new location's seed, and the chunk leaves on the egress port.
+Each beat that leaves is also XORed into the parity slot of the destination open stripe, which the
+host-write port feeds as well. A flushed parity slot leaves on the egress port too.
 
 The block is one level, ``askim_rre``, closed flat in ASAP7 at 1.1 GHz. A0 carries spare cells
 and two kept hooks, and B0 is a metal-only respin that uses them. What is seen at the ports and
 registers is specified in the Askim-RRE interface page. This page says how the block is built,
-where it sits and how its sizes were derived. Figures marked "estimate" have not been measured.
+where it sits and how its sizes were derived. Figures marked "estimate" have not been measured,
+and measured figures name the run record in ``runs/`` that gives them.
 
 Data and slots
 --------------
@@ -32,54 +33,59 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 46 14
+   :widths: 18 28 54
 
    * - Unit
      - Module
      - Job
-     - Cells at B = 8 (estimate)
    * - Member ingress
      - ``rre_mbr_ingress``, ``rre_cfg_decoder``
      - Port register and skid buffer, TUSER decode, address map, four-entry request window,
        configuration packets and the status register
-     - 4,000
    * - Host ingress
      - ``rre_hw_ingress``
      - Port register and skid buffer, decode, address map, four-entry request window
-     - 3,000
    * - Stripe tracker
      - ``rre_stripe_tracker``
      - Slot table, slot checks at D, drain detection, job pushes
-     - 5,000
    * - Bank allocator
      - ``rre_bank_alloc``
      - One-cycle grant with the in-flight compare, merges, in-flight table, 256-bit crossbar
-     - 8,000
    * - Accumulator banks
      - ``rre_acc_bank`` (B copies)
      - Two ``rre_sram_256x128`` each, bank input, read and write registers, merge XOR, clear
        sweep
-     - 20,000
    * - CRC unit
      - ``rre_crc``
      - CRC-32C over 256 bits a cycle, check value and new CRC from one pass
-     - 6,000
    * - Egress
      - ``rre_egress``
      - Command and completion queues, pass sequencer, paced readout, eight-beat output buffer,
        CRC substitution, fold requester
-     - 7,000
    * - Common modules
      - ``rre_pkg``, ``rre_addr_map``, ``rre_sram_256x128``, ``rre_sram_2p_128x64``,
        ``rre_clock_gate``, ``rre_reset_sync``, ``rre_tie_hook``
      - Sizes and codes, the address map, wrappers around ``fakeram_256x128``,
        ``fakeregfile_128x64``, ``ICGx1`` and ``TIELOx1``, and the reset synchroniser
-     - (in the units above)
 
-The total is about 53,000 cells, 17,000 of them flops (estimate). The first synthesis counts them,
-and ``NUM_BANKS`` is then set to the value from 6 to 8 that comes nearest 50,000 cells among those
-at which the sustained workload reaches 950 beats per 1,000 cycles. At B = 8 the block holds all
-18 macros (16 ``fakeram_256x128`` and 2 ``fakeregfile_128x64``).
+The bank count was chosen at the first synthesis, which was run at each bank count from 6 to 8
+(``runs/first_synthesis.rst``). The sustained workload met its goal of 950 beats per 1,000 cycles
+at all three, so the rule of taking the count nearest the planned 50,000 cells gave
+``NUM_BANKS`` = 6.
+
+===  ======  ======  ===========================  ======
+B    Cells   Flops   Workload, beats per 1,000    Macros
+                     cycles (six seeds)
+===  ======  ======  ===========================  ======
+6    52,613  14,325  960 to 964                   12 + 2
+7    56,870  15,371  977 to 979                   14 + 2
+8    58,272  16,417  986 to 987                   16 + 2
+===  ======  ======  ===========================  ======
+
+At B = 6 the block therefore holds 14 macros, twelve ``fakeram_256x128`` and the two
+``fakeregfile_128x64`` queues. We had estimated 53,000 cells at B = 8. Most of the gap is in
+the two inbound ports, whose port register, skid buffer and four 256-bit window entries come to
+about 2,000 registers each, twice what we had allowed. No count per unit has been taken.
 
 Pipeline
 --------
@@ -174,9 +180,11 @@ Host and fold candidates for the same row of one bank in the same cycle go as on
 the XOR of both beats. Only they can meet this way, because they are the only requesters that
 share a slot kind. At most one operation enters each bank a cycle.
 
-The host's requests are masked ahead of the per-bank arbiters by ``member_first`` and the
-conflict with the member's candidate. In A0 ``member_first`` is tied low, so the host wins every
-conflict with the member. B0 drives it (see B0 hooks).
+The host's requests are masked ahead of the per-bank arbiters by ``host_mask_q``, a register
+that holds the bank of the member's oldest entry whenever ``member_first`` was high in the cycle
+before. A host entry for that bank then offers no candidate. In A0 ``member_first`` is tied low, so
+``host_mask_q`` stays zero and the host wins every conflict with the member. B0 drives it (see B0
+hooks).
 
 At the end of G each winner's entry moves into its requester's issue register (valid, bank, row,
 slot, beat, operation), and in X the crossbar drives each bank's input from the member, host and
@@ -267,6 +275,12 @@ banks in every cycle. Without pacing, a relocation at one beat a cycle needs two
 cycle on top of the ports' two, which at B = 6 kept the member port from any grant for 128 cycles
 a chunk.
 
+At B = 6 the paced readout still costs the ports something. Over the whole workload the lower port
+takes 960 to 964 beats per 1,000 cycles, but while a relocation and a flush run together its
+worst single window of 1,000 cycles falls to 879, against 947 at B = 8
+(``runs/first_synthesis.rst``). This is why the interface page's Throughput section states the
+goal as an average over the workload.
+
 Egress output buffer
 --------------------
 
@@ -274,7 +288,8 @@ The readout requests a row only when it has reserved a free entry in the eight-b
 buffer, and a pass stops issuing while no entry is free. A row that has been read and cleared
 therefore always has a place to wait, however long ``eg_tready`` stays low. From a reservation to
 the beat reaching the output register takes about seven cycles when the grant does not wait, so
-four entries would keep a pace of two. The other four cover grants that wait and short stalls.
+at B = 6, with one row every four cycles, two entries keep the pace. The other six cover grants
+that wait and short stalls. Eight entries also cover B = 8, where a pace of two needs four.
 Records leave only between chunks.
 
 CRC-32C
@@ -328,14 +343,18 @@ Reset
 -----
 
 There is one reset. ``rst_n`` enters ``rre_reset_sync``, whose two flops are asserted
-asynchronously and released after two edges of ``clk``. ASAP7's scan flops have no reset pin, so
+asynchronously and released after two edges of ``clk``. A second copy sits at the north pins and
+drives only ``hw_tready``'s gate, because the main one drives the reset tree from the south strip
+and could not also meet the host port's output budget. ASAP7's scan flops have no reset pin, so
 every other flop is reset synchronously from the synchroniser's output, and every clock gate's
 enable includes reset so that gated registers see it. ``mbr_tready``, ``hw_tready`` and
 ``eg_tvalid`` are their registers ANDed with the synchroniser's output, so they fall as soon as
 ``rst_n`` falls and no transfer completes in that cycle.
 
 After release each bank writes zero to rows 0 to 255, one a cycle, and the inbound readies rise
-when every bank has finished. Reset drops every beat in flight, every queued job and record and
+when every bank has finished. After ``rst_n`` rises, two edges pass in the synchroniser, one more
+applies the reset and 256 go to the sweep, so the readies rise at the 259th edge, as the interface
+page's Reset section states. Reset drops every beat in flight, every queued job and record and
 the status register, and frees every slot.
 
 B0 hooks
@@ -343,9 +362,13 @@ B0 hooks
 
 A0 is built so that B0 changes only metal.
 
-* ``member_first`` is the output of an ``rre_tie_hook`` (a kept ``TIELOx1``) and masks the host's
-  request to a bank ahead of the per-bank arbiters. Only its gate is on the one-cycle grant path,
-  and A0 must close that path with at least 150 ps of setup slack at SS.
+* ``member_first`` is the output of an ``rre_tie_hook`` (a kept ``TIELOx1``). It gates the bank of
+  the member's oldest entry into ``host_mask_q``, which masks the host's requests in the next
+  cycle, so ``member_first`` reaches only register inputs and the grant path starts at
+  ``host_mask_q`` in both revisions. We had first put the mask straight into the grant. Timed with
+  ``member_first`` driven as a register would drive it, that left -131.2 ps at SS after placement,
+  where we ask for at least 150 ps. With the registered mask ``scripts/member_first_slack.tcl``
+  measures 360.8 ps on the placed design of commit 99c333c.
 * ``member_lost_q`` registers the grant outcome when the member's candidate lost its bank to the
   host. It has no load in A0 and is kept with every other register. B0 counts losses from it
   (three flops and about 15 gates of spares), so the counter's flops are not endpoints of the
@@ -378,8 +401,8 @@ Port budgets
 
 Each port budget is the delay outside the block, counted from the mean clock arrival at the port
 registers (the sign-off procedure ``at_mean_arrival`` adds a ``-reference_pin`` once the tree is
-built). It must not be read as counted from the clock pin, or a 300 ps tree would pass as spare
-budget. What is left inside the block is 909 ps less the 30 ps setup uncertainty, the budget,
+built). It must not be read as counted from the clock pin, or a tree of about 480 ps would pass as
+spare budget. What is left inside the block is 909 ps less the 30 ps setup uncertainty, the budget,
 and the register's setup (about 25 ps for ``SDFHx1`` at SS) for an input or its clock-to-output
 with the port buffer and 5 fF load (about 100 ps) for an output. All figures are at SS in func
 and are estimates.
@@ -398,67 +421,87 @@ other ports, and all   40% of  515 ps    as above           (``scan_en`` is held
 ports in shift         period  (func)                       constant in func)
 =====================  ======  ========  =================  ======================
 
-OCV on the capturing or launching branch of the tree takes up to about 15 ps more (5% of about
-300 ps). The minimum delay is 0 on every port. The host port is the tight one. Its pins are on the
-north edge, across the macro row from the allocator, so its port register and skid buffer are
-placed right at the north pins, where the input path is only a buffer and a few micrometres of
-wire, and ``hw_tready`` is driven from a register beside its pin. The long crossing to the south
-then happens between registers with a whole cycle.
+OCV on the capturing or launching branch of the tree takes up to about 24 ps more (5% of the 480 ps
+insertion delay measured at B = 8, see Clock budget). The minimum delay is 0 on every port. The
+host port is the tight one. Its pins are on the north edge, across the macro row from the
+allocator, so its port register and skid buffer are placed right at the north pins, where the input
+path is only a buffer and a few micrometres of wire, and ``hw_tready`` is driven from a register
+beside its pin. The long crossing to the south then happens between registers with a whole cycle.
 
 Clock budget
 ------------
 
-The tree is built from the west edge as a trunk east along the south strip, with taps up into
-each bank channel and one branch through a channel to the north strip. We aim at an insertion
-delay of about 300 ps (estimate), with the port registers within 30 ps of their mean arrival.
-With 5% OCV early and late, a 300 ps tree costs an internal path up to about 30 ps (late launch,
-early capture), and common-path pessimism removal gives back the part that both registers share.
-An internal path at SS therefore has about 909 - 30 - 30 - 25 (setup) - 70 (clock-to-output) =
-754 ps for logic and wire (estimate).
+The tree starts at a root buffer beside the west clock pin and runs as a trunk east along the top
+of the south strip. The trunk splits down to a tap at the foot of every bank channel, and one
+branch goes up the channel nearest the host pins to a tap in the north strip. Each register and
+clock gate hangs on the tap nearest it. The trees behind the clock gates are built first, and the
+tap trees then clock each gate early by the delay of its own tree. Finally the taps are brought
+into step with the latest one. The port registers must lie within 30 ps of their
+mean arrival.
 
-The ``fakeram_256x128`` inputs need 50 ps of hold at every corner. We tap the SRAM clock pins
-about 50 ps ahead of the bank registers, so that data launched by those registers arrives after
-the hold window without buffer chains. This leaves about +8 ps of hold into the macros at FF
-(estimate). The cost is 50 ps of setup into the macros, which have a whole cycle from the bank
-input register, and the read path gains the same 50 ps: read data (218 ps after the macro's
-clock, typical view, plus 10% derate) reaches the M stage XOR 50 ps earlier. This skew is built
-on purpose, and each run record reports it. Clock gates (``rre_clock_gate`` around ``ICGx1``, test
-enable on ``scan_en``) gate each bank's data registers, the CRC unit and the egress datapath.
+We had aimed at an insertion delay of about 300 ps. The trees built so far are all at B = 8, and
+the final layout there (r07 in ``runs/clock_tree.rst``) gave 447 to 501 ps at SS with a mean of
+479 ps, and the port registers within 28.0 ps of their mean at SS, 18.7 ps at TT and 15 ps at FF.
+The trunk alone takes about 250 ps at SS to reach the taps, and every tap is padded to the
+slowest gate tree (bank 0). No tree has been built at B = 6 yet. With 5% OCV early and late, a
+480 ps tree costs an internal path up to about 48 ps (late launch, early capture), and
+common-path pessimism removal gives back the part that both registers share. An internal path at
+SS therefore has about 909 - 30 - 48 - 25 (setup) - 70 (clock-to-output) = 736 ps for logic and
+wire (estimate).
+
+The ``fakeram_256x128`` inputs need 50 ps of hold at every corner. We tap the SRAM clock pins about
+50 ps ahead of the bank registers, so that data launched by those registers arrives after the hold
+window without buffer chains. This leaves about +8 ps of hold into the macros at FF (estimate). The
+cost is 50 ps of setup into the macros, which have a whole cycle from the bank input register, and
+the read path gains the same 50 ps: read data (218 ps after the macro's clock, typical view, plus
+10% derate) reaches the M stage XOR 50 ps earlier. This skew is built on purpose, and each run
+record reports it. Each macro takes its clock from the tap of its own bank channel through a buffer
+at its pin, with delay buffers in front of that buffer to set the lead. At B = 8 the lead came to
+25 to 52 ps at SS and 16 to 35 ps at FF (r07), which still meets hold into the macros without delay
+cells on the data. Clock gates (``rre_clock_gate`` around ``ICGx1``, test enable on ``scan_en``)
+gate each bank's data registers, the CRC unit and the egress datapath.
 
 Floorplan
 ---------
 
-The core is a 2:1 rectangle with its long edges north and south. The sixteen ``fakeram_256x128``
+The core is a 2:1 rectangle with its long edges north and south. The twelve ``fakeram_256x128``
 macros (16.72 x 84 um, every pin on the west edge on M4) form one row across it. Each bank is a
 pair whose pin edges face a common channel, the left macro mirrored (MY) and the right one R0, and
-the eight banks abut back to back from west to east. The channel holds the bank's registers next
+the six banks abut back to back from west to east. The channel holds the bank's registers next
 to the macro pins, the pin access and the channel's power straps, and the rest of the bank's
 datapath sits directly below it in the south strip.
 
 The south strip, below the row, holds member ingress, the configuration decoder, the tracker, the
 allocator, the CRC unit and egress. The allocator is at the centre to keep its grant wires to the
 outer banks short, and the two ``fakeregfile_128x64`` queue macros are at the east end next to
-egress. A north strip of at least 20 um holds host ingress. Member pins are on the south edge
-west of centre, egress pins east of centre, host pins on the north edge over the centre, and
-clock, reset and scan on the west edge at the height of the south strip. Note that the host
-window's valid, bank and row bits still cross the macro row inside the one-cycle grant, so those
-few dozen wires must cross over the centre banks by the shortest route.
+egress, with their pins facing west. At B = 6 the south strip (60.48 um) is lower than the two
+queue macros stacked (67.2 um), so they stand side by side with a 5.4 um pin channel between
+them. The first route at B = 6 (r08 in ``runs/runs.csv``) ended with 218 markers, 12 of them M4
+shorts at the two queue macros, so this corner of the floorplan is not settled yet.
+
+A north strip of at least 20 um holds host ingress. Member pins are on the south edge west of
+centre, egress pins east of centre, host pins on the north edge over the centre, and clock, reset
+and scan on the west edge at the height of the south strip. Note that the host window's valid,
+bank and row bits still cross the macro row inside the one-cycle grant, so those few dozen wires
+must cross over the centre banks by the shortest route.
 
 Signals use M1 to M7. A third of the M7 tracks (M7 runs north to south) is reserved for a
-top-level bus, as routing blockages in evenly spaced stripes across the whole block, one over the
-backs of the macros at each inner bank boundary, and the LEF view carries them. The channels and
-their power straps lie between the stripes. The three 256-bit buses (member and fold up from
-the south, host down from the north, read data down to egress) cross the macro row on M5 to M7
-over the macros and in the channels. Across one bank pitch (about 45 um) the row offers about 950
-M5 tracks and 430 unreserved M7 tracks north to south (estimate), against about 530 signals of
-each bank's own input and output between its channel and the south strip, and the host bus of
-about 275 over the centre banks. This is where congestion is expected.
+top-level bus, as routing blockages in five stripes of 23.18 um, one over the backs of the macros
+at each inner bank boundary, and the LEF view carries them. The channels and their power straps
+lie between the stripes. The three 256-bit buses (member and fold up from the south, host down
+from the north, read data down to egress) cross the macro row on M5 to M7 over the macros and in
+the channels. Across one bank pitch (57.24 um) the row offers about 1,190 M5 tracks and about 530
+unreserved M7 tracks north to south (estimate), against about 530 signals of each bank's own
+input and output between its channel and the south strip, and the host bus of about 275 over the
+centre banks. This is where congestion is expected.
 
 Spare groups (one scan flop and about a dozen gates: NAND2, NOR2, INV, AND2, AOI22, OAI22, AO22,
 XOR2 and two buffers, since ASAP7 has no MUX2) are placed at about 3.6% of the standard-cell area,
 so that they still make up 3% after the tree, repair and B0. Every 25 x 25 um tile that has rows
 gets at least one group, with more near the grant logic and the status register. Their inputs are
-tied, and their flops sit on ungated clock leaves and in the scan chains.
+tied, and their flops sit on ungated clock leaves and in the scan chains. After placement at
+B = 6 there are 217 groups, 3.61% of the cell area, covering all 85 tiles that have rows
+(``runs/first_synthesis.rst``). The share after the tree and repair has not been measured yet.
 
 Power grid
 ----------
@@ -472,56 +515,67 @@ columns. The macros' M4 supply pins are strapped up to M8. Static IR drop is hel
 rail at the sign-off workload, with 1.5 mW per ``fakeram_256x128`` and 0.5 mW per
 ``fakeregfile_128x64``, and each rail is fed at a bump pattern of about 50 um pitch.
 
+The grid has only been routed at B = 8 so far (``runs/power_grid.rst``). There, once the strap
+offsets were given as centre lines, the grid itself left no routing marker, and our own static
+estimate on the final layout (typical corner, uniform switching) gave 1.99% on VDD and 2.06% on
+VSS. The worst spots lie in the south strip under the M7 stripes, where no via stack may pass and
+the rails run about 25 um between stacks. Sign-off's grid and IR checks have not run yet.
+
 Sizes
 -----
 
 Utilization is the standard-cell area of the scan-inserted netlist plus the macro area, over the
-core area, and the outline is sized at 46%. All figures here are estimates until the first
-synthesis.
+core area, and the outline is sized at 46%. ``flow/floorplan.tcl`` derives every size below from
+the measured area, as follows. The figures are those of the floorplan stage at commit 99c333c,
+and ``runs/first_synthesis.rst`` gives the same outline, channel and strips at commit e62f57d.
 
-====================================  =====================================  =============
-Item                                  Derivation                             Value
-====================================  =====================================  =============
-Standard-cell area                    17,000 scan flops at 0.36 um2 and      about 9,000
-                                      36,000 other cells at about 0.08 um2   um2
-``fakeram_256x128`` area              16 x 16.72 x 84 um2                    22,472 um2
-``fakeregfile_128x64`` area           2 x 8.36 x 33.6 um2                    562 um2
-Core area                             (9,000 + 23,034) / 0.46                about 69,640
-                                                                             um2
-Core (2:1)                            width = sqrt(2 x area)                 about 373 x
-                                                                             187 um
-Macro row, macros only                16 x 16.72 um                          267.5 um
-Bank channel                          (373 - 267.5 - 2 x 5 end margins) / 8  about 12 um
-Bank pitch                            2 x 16.72 + 12                         about 45.4 um
-North strip                           at least 20 um                         20 um
-South strip                           187 - 84 (row) - 2 x 2 (halos) - 20    about 79 um
-Spare groups                          3.6% of 9,000 um2 at about 1.7 um2     about 190
-                                      a group with its ties
-Spare tiles                           25 x 25 um tiles over 373 x 187 um     15 x 8, fewer
-                                                                             with rows
-====================================  =====================================  =============
+====================================  ==========================================  ==============
+Item                                  Derivation                                  Value
+====================================  ==========================================  ==============
+Standard-cell area                    Synthesized netlist, every flop counted at  9,449 um2
+                                      the size of its scan flop
+``fakeram_256x128`` area              12 x 16.72 x 84 um2                         16,854 um2
+``fakeregfile_128x64`` area           2 x 8.36 x 33.6 um2                         562 um2
+Core area at 46%                      (9,449 + 17,416) / 0.46                     58,402 um2
+Core height                           h (2h + 2 x 2.16) = 58,402, rounded to a    169.56 um
+                                      multiple of four 0.27 um rows (628)
+Die                                   Core and 2.16 um on every side, 2:1         347.76 x
+                                                                                  173.88 um
+Core width                            347.76 - 2 x 2.16, or 6,360 sites           343.44 um
+RAM on the site grid                  16.72 um rounded up to 310 sites            16.74 um
+Bank channel                          (6,360 - 12 x 310) / 6 = 440 sites, plus    23.78 um
+                                      the 0.02 um that a RAM leaves of its sites
+End margins                           6,360 - 6 x 1,060 sites                     0
+Bank pitch                            2 x 310 + 440 sites                         57.24 um
+Macro row origin                      Highest 2.16 um grid line that leaves       64.80 um
+                                      20 um above the row's top halo
+North strip                           171.72 (core top) - 64.80 - 84 - 2.16       20.76 um
+South strip                           64.80 - 2.16 (halo) - 2.16 (core edge)      60.48 um
+M7 stripes                            347.76 / 3 over 5 inner bank boundaries     5 x 23.18 um
+Start utilization                     (9,449 + 17,416) / (343.44 x 169.56)        46.13%
+====================================  ==========================================  ==============
 
-The channel width is (core width - 267.5 um - end margins) / 8, and it is fixed at RTL freeze from
-the measured area. The end margins (5 um) and the halos above and below the row (2 um) are
-estimates that the floorplan script settles. At B = 6 or 7 the same rule holds with 2B macros
-and B channels. The strips give about 29,300 um2 (south), 7,500 um2 (north) and 8,000 um2
-(channels) of placement area for about 9,000 um2 of cells, so local density stays low. If the
-derived channel cannot hold its registers, pin access and M9 pair, the floorplan is redesigned
-before the outline is locked.
+The channel is wide enough. Below about 8 um it could not hold its M9 pair (4.8 um), two halos and
+the cells at the RAM pins, and the floorplan would be drawn anew. The strips give about
+19,800 um2 (south, after the queue macros), 7,100 um2 (north) and 10,900 um2 (channels) of
+placement area for 9,449 um2 of cells, so local density stays low. Utilization after placement
+is about 48% (48.18% in ``runs/first_synthesis.rst``).
 
-Measured at first synthesis
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Before the first synthesis we had sized the block at B = 8 from estimates. The table keeps them
+next to what B = 6 measured, since the change of bank count moved most of them. Cells, flops,
+spare groups and chain lengths are from ``runs/first_synthesis.rst``, the rest from the table
+above.
 
-The measured column is filled from the first synthesis at ``NUM_BANKS`` = 8, and the core, channel
-and strip figures above are then recomputed from it.
-
-================================  ================  ====================
-Figure                            Estimate          Measured
-================================  ================  ====================
-Cells                             53,000            not yet measured
-Flops                             17,000            not yet measured
-Standard-cell area (scan)         9,000 um2         not yet measured
-Core (width x height)             373 x 187 um      not yet measured
-Bank channel width                12 um             not yet measured
-South strip height                79 um             not yet measured
-================================  ================  ====================
+================================  ==========================  ================================
+Figure                            Estimate at B = 8           Measured at B = 6
+================================  ==========================  ================================
+Cells                             53,000                      52,613
+Flops                             17,000                      14,325
+Standard-cell area (scan)         9,000 um2                   9,449 um2
+Macro area                        23,034 um2 (16 + 2)         17,416 um2 (12 + 2)
+Core (width x height)             373 x 187 um                343.44 x 169.56 um
+Bank channel width                12 um                       23.78 um
+South strip height                79 um                       60.48 um
+Spare groups                      about 190                   217
+Scan chain length                 about 2,100 flops           1,817 to 1,818 flops
+================================  ==========================  ================================
