@@ -115,7 +115,7 @@ First review
        registered host mask (``host_mask_q``), so it reaches only register inputs, and keep 150 ps
        of setup slack there in A0.
      - ``scripts/member_first_slack.tcl`` at SS after placement, and B0's own sign-off
-     - 360.8 ps after placement, where the unregistered mask gave -131.2 ps. B0 not yet run.
+     - 360.8 ps after placement, where the unregistered mask gave -145.8 ps (scripts/member_first_slack.tcl, which fails on it). B0 not yet run.
    * - R11
      - Spares at 3% fell to 2.4 to 2.7% once the tree and repair had grown the cell area. ASAP7
        scan flops have no reset and no MUX2 exists.

@@ -366,7 +366,7 @@ A0 is built so that B0 changes only metal.
   the member's oldest entry into ``host_mask_q``, which masks the host's requests in the next
   cycle, so ``member_first`` reaches only register inputs and the grant path starts at
   ``host_mask_q`` in both revisions. We had first put the mask straight into the grant. Timed with
-  ``member_first`` driven as a register would drive it, that left -131.2 ps at SS after placement,
+  ``member_first`` driven as a register would drive it, that left -145.8 ps at SS after placement,
   where we ask for at least 150 ps. With the registered mask ``scripts/member_first_slack.tcl``
   measures 360.8 ps on the placed design of commit 99c333c.
 * ``member_lost_q`` registers the grant outcome when the member's candidate lost its bank to the
