@@ -32,7 +32,7 @@ EQUIV_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t
                     $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-EQUIV_WALL_S := 3600
+EQUIV_WALL_S ?= 3600
 
 # $(call equiv_job,FOLDER,EXTRA_LINES): the job file of one comparison
 define equiv_job
