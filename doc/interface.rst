@@ -186,7 +186,8 @@ Bit   Name                 Set when
 4     ``HW_SLOT``          a host beat names a slot that is not a receiving parity slot
 5     ``OPEN_BUSY``        an open names a slot that is not free
 6     ``CMD_BAD``          another command is refused, as in the table above
-7     ``FOLD_SLOT``        a fold finds its destination not a receiving parity slot
+7     ``FOLD_SLOT``        a fold finds its destination not a receiving parity slot, or
+                           flushed since the rebuild was opened
 15    reserved             reads zero
 ====  ===================  ==============================================================
 
@@ -260,6 +261,9 @@ Fold and ``FLUSH`` of its parity slot         A relocation whose ``RELOCATED`` r
                                               before the flush was accepted is in the parity.
                                               An earlier one's folds may be in it or be
                                               dropped with ``FOLD_SLOT``: the order is free.
+                                              Folds made after the flush took effect are
+                                              dropped with ``FOLD_SLOT``, even when the slot
+                                              has been opened again for another stripe.
 Two jobs                                      Run in the order their slots finished draining.
 Records and chunks                            As under Egress above.
 Event and clear of one status bit             The bit stays set.

@@ -254,6 +254,7 @@ module askim_rre
   logic [NUM_SLOTS-1:0][SEED_BITS-1:0] slot_old_seed;
   logic [NUM_SLOTS-1:0][SEED_BITS-1:0] slot_new_seed;
   logic [NUM_SLOTS-1:0][SLOT_BITS-1:0] slot_destination;
+  logic [NUM_SLOTS-1:0]                slot_destination_live;
 
   rre_stripe_tracker u_tracker (
     .clk                 (clk),
@@ -285,7 +286,8 @@ module askim_rre
     .job_done_slot       (job_done_slot),
     .slot_old_seed       (slot_old_seed),
     .slot_new_seed       (slot_new_seed),
-    .slot_destination    (slot_destination)
+    .slot_destination    (slot_destination),
+    .slot_destination_live (slot_destination_live)
   );
 
   // bank allocator and crossbar
@@ -397,6 +399,7 @@ module askim_rre
     .slot_old_seed     (slot_old_seed),
     .slot_new_seed     (slot_new_seed),
     .slot_destination  (slot_destination),
+    .slot_destination_live (slot_destination_live),
     .parity_receiving  (parity_receiving),
     .record_valid      (record_valid),
     .record_opcode     (record_opcode),

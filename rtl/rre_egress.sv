@@ -25,6 +25,7 @@ module rre_egress
   input  logic [NUM_SLOTS-1:0][SEED_BITS-1:0] slot_old_seed,
   input  logic [NUM_SLOTS-1:0][SEED_BITS-1:0] slot_new_seed,
   input  logic [NUM_SLOTS-1:0][SLOT_BITS-1:0] slot_destination,
+  input  logic [NUM_SLOTS-1:0]                slot_destination_live,
   input  logic [NUM_SLOTS-1:0]                parity_receiving,
 
   // command records from the decoder
@@ -144,6 +145,7 @@ module rre_egress
   logic [SEED_BITS-1:0] active_old_seed;
   logic [SEED_BITS-1:0] active_new_seed;
   logic [SLOT_BITS-1:0] active_destination;
+  logic                 active_destination_live;
   logic destination_receiving;
 
   // readout
@@ -374,20 +376,23 @@ module rre_egress
     active_old_seed = '0;
     active_new_seed = '0;
     active_destination = '0;
+    active_destination_live = 1'b0;
     for (int slot = 0; slot < NUM_SLOTS; slot++) begin
       if (active_slot_q == SLOT_BITS'(slot)) begin
         active_old_seed = slot_old_seed[slot];
         active_new_seed = slot_new_seed[slot];
         active_destination = slot_destination[slot];
+        active_destination_live = slot_destination_live[slot];
       end
     end
   end
 
+  // The destination must still hold the stripe that the rebuild was opened for.
   always_comb begin
     destination_receiving = 1'b0;
     for (int slot = 0; slot < NUM_SLOTS; slot++) begin
       if (active_destination == SLOT_BITS'(slot)) begin
-        destination_receiving = parity_receiving[slot];
+        destination_receiving = parity_receiving[slot] && active_destination_live;
       end
     end
   end

@@ -47,7 +47,8 @@ module rre_stripe_tracker
   // rebuild fields for egress
   output logic [NUM_SLOTS-1:0][SEED_BITS-1:0]  slot_old_seed,
   output logic [NUM_SLOTS-1:0][SEED_BITS-1:0]  slot_new_seed,
-  output logic [NUM_SLOTS-1:0][SLOT_BITS-1:0]  slot_destination
+  output logic [NUM_SLOTS-1:0][SLOT_BITS-1:0]  slot_destination,
+  output logic [NUM_SLOTS-1:0]                 slot_destination_live
 );
 
   slot_state_t [NUM_SLOTS-1:0]                 state_q;
@@ -208,6 +209,26 @@ module rre_stripe_tracker
   assign slot_old_seed = old_seed_q;
   assign slot_new_seed = new_seed_q;
   assign slot_destination = destination_q;
+
+  // A flush closes the stripe that every rebuild naming its slot was opened
+  // for, so that a later fold cannot reach the slot's next stripe.
+  logic [NUM_SLOTS-1:0] destination_live_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      destination_live_q <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (open_slot[s]) begin
+          destination_live_q[s] <= 1'b1;
+        end else if (flush && destination_q[s] == command_slot) begin
+          destination_live_q[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign slot_destination_live = destination_live_q;
 
   // commands reach only slots in the right state
   open_free : assert property (@(posedge clk) disable iff (!rst_sync_n)
