@@ -643,12 +643,12 @@ package rre_ref_model_pkg;
             error = new(HW_SLOT, cycle, NEVER, 1, EVENT_DEFINITE);
             async_events.push_back(error);
           end else begin
-            add_unsure(target, offset, slot, cycle, transfer.data, null);
+            add_unsure(target, offset, slot, cycle, transfer.data);
           end
         end else if (target.open_record < cycle) begin
           target.data.beat[offset] ^= transfer.data;
         end else begin
-          add_unsure(target, offset, slot, cycle, transfer.data, null);
+          add_unsure(target, offset, slot, cycle, transfer.data);
         end
         return;
       end
@@ -659,15 +659,13 @@ package rre_ref_model_pkg;
       orphans.push_back(item);
     endfunction
 
+    // a host beat that may be in the parity or dropped with HW_SLOT
     function void add_unsure(rre_incarnation target, int offset, int slot, longint cycle,
-                             beat_t data, rre_incarnation source);
-      rre_event error = null;
+                             beat_t data);
+      rre_event error = new(HW_SLOT, cycle, NEVER, 1, EVENT_POSSIBLE);
       rre_item  item;
-      if (source == null) begin
-        error = new(HW_SLOT, cycle, NEVER, 1, EVENT_POSSIBLE);
-        async_events.push_back(error);
-      end
-      item = new(offset, slot, cycle, data, error, source);
+      async_events.push_back(error);
+      item = new(offset, slot, cycle, data, error, null);
       target.unsure.push_back(item);
       unsure_total++;
     endfunction
@@ -941,7 +939,6 @@ package rre_ref_model_pkg;
     function void relocated_beat(rre_incarnation job, int offset, beat_t data);
       beat_t          expected = job.expected.beat[offset];
       rre_incarnation dest = job.dest;
-      rre_incarnation later;
       rre_item        item;
       if (data !== expected) begin
         job.chunk_errors++;
@@ -955,14 +952,10 @@ package rre_ref_model_pkg;
         dest.folds.push_back(item);
         return;
       end
-      later = current[dest.slot];
-      if (later != null && later != dest && later.parity && later.state == SLOT_RECEIVING &&
-          later.open_accept < now) begin
-        add_unsure(later, offset, dest.slot, now, expected, job);
-        job.fold_unsure++;
-      end else begin
-        job.fold_dropped++;
-      end
+
+      // The destination's flush pass has started, so the fold is dropped even when the
+      // slot has been opened again for another stripe.
+      job.fold_dropped++;
       update_fold_error(job);
     endfunction
 

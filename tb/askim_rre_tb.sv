@@ -212,8 +212,13 @@ module askim_rre_tb;
     // the relocated chunk on egress, and a flush sent as soon as a record leaves
     bit           relocated_live;
     int           relocated_offset;
+    longint       relocated_first;
     int           flush_after_record [16];
     rre_ticket    flush_after_ticket [16];
+
+    // the last job record of each slot
+    logic [15:0]  record_status [16];
+    longint       record_cycle [16];
 
     // rebuilds being watched until their job record
     rre_stripe    watched [$];
@@ -286,6 +291,7 @@ module askim_rre_tb;
       resets_checked = 0;
       relocated_live = 0;
       relocated_offset = 0;
+      relocated_first = -1;
       chase_run = 0;
       chase_slot = 0;
       chase_lead = -2;
@@ -296,6 +302,10 @@ module askim_rre_tb;
       end
       foreach (parity_ready[i])
         parity_ready[i] = 0;
+      foreach (record_status[i]) begin
+        record_status[i] = '0;
+        record_cycle[i] = -1;
+      end
     endfunction
 
 
@@ -524,6 +534,12 @@ module askim_rre_tb;
           if (!eg_tuser[15] && !eg_tuser[11]) begin
             relocated_offset = int'(eg_tuser[6:0]);
             relocated_live = !eg_tlast;
+            if (relocated_offset == 0)
+              relocated_first = cycle;
+          end
+          if (eg_tuser[15] && eg_tdata[3:0] != 4'(RECORD_COMMAND)) begin
+            record_status[eg_tdata[15:12]] = eg_tdata[47:32];
+            record_cycle[eg_tdata[15:12]] = cycle;
           end
           if (eg_tuser[15] && eg_tdata[3:0] == 4'(RECORD_RELOCATED))
             flush_on_record(int'(eg_tdata[15:12]));
@@ -845,6 +861,26 @@ module askim_rre_tb;
         end
       end
       return stripe;
+    endfunction
+
+    // a rebuild whose one surviving member is member 0
+    function rre_stripe member_zero_stripe(int slot, int dest);
+      rre_stripe stripe = make_stripe(slot, dest, 1, 0, 0);
+      stripe.part[0] = stripe.part[stripe.members[0]];
+      stripe.members[0] = 0;
+      stripe.mask = 16'd1;
+      foreach (stripe.order_member[i])
+        stripe.order_member[i] = 0;
+      return stripe;
+    endfunction
+
+    // cycles between the rows that a verify, relocate or flush pass reads
+    function int read_pace();
+      if (NUM_BANKS == 8)
+        return 2;
+      if (NUM_BANKS == 7)
+        return 3;
+      return 4;
     endfunction
 
     // The rebuild open goes into the stream, ahead of the stripe's beats
@@ -1477,6 +1513,55 @@ module askim_rre_tb;
         $display("conflicts: %0d host beats chased the fold into slot %0d", model.host_beats - host_before,
                  dest);
       end
+
+      // A host chunk in offset order meets the fold of its rows at every relative timing.
+      // The first sweep starts it late cycles after the verify pass should have ended,
+      // which puts it ahead of the readout. The second starts it late cycles after the
+      // first relocated beat has left, so that it catches the readout up from behind and
+      // crosses the fold within its first rows. The parity must hold both exactly once.
+      while (!model.idle())
+        tick();
+      clear_status(16'hFFFF);
+      host_load = 100;
+      watchdog_cycles = cycle + 60000;
+      for (int sweep = 0; sweep < 2; sweep++) begin
+        longint lead_low = 1000;
+        longint lead_high = -1000;
+        for (int late = 0; late < 16; late++) begin
+          int     unsure = model.unsure_total;
+          longint start;
+          open_parity(1);
+          stripe = member_zero_stripe(0, 1);
+          open_stripe(stripe);
+          push_stripe(stripe, 16);
+          while (stripe.last_ticket.accept < 0)
+            tick();
+          if (sweep == 0) begin
+            start = stripe.last_ticket.accept + 128 * read_pace() + late;
+          end else begin
+            while (relocated_first < stripe.last_ticket.accept)
+              tick();
+            start = relocated_first + late;
+          end
+          while (cycle < start)
+            tick();
+          for (int n = 0; n < 128; n++)
+            void'(push_host(1, n, rng.beat()));
+          wait_stripe(stripe);
+          lead_low = (start - relocated_first < lead_low) ? start - relocated_first : lead_low;
+          lead_high = (start - relocated_first > lead_high) ? start - relocated_first : lead_high;
+          wait_host_sent();
+          flush_and_wait(1);
+          if (record_status[0] != 0 || record_status[1] != 0)
+            bench_fail($sformatf("host chunk at %0d cycles from the first relocated beat: RELOCATED status %04h, FLUSHED status %04h, expected none",
+                                 start - relocated_first, record_status[0], record_status[1]));
+          if (model.unsure_total != unsure)
+            bench_fail($sformatf("host chunk at %0d cycles from the first relocated beat: %0d beats or folds of the parity left open",
+                                 start - relocated_first, model.unsure_total - unsure));
+        end
+        $display("conflicts: host chunk against the fold of its rows, started %0d to %0d cycles from the first relocated beat, rows read %0d cycles apart",
+                 lead_low, lead_high, read_pace());
+      end
     endtask
 
     // ----------------------------------------------------------------------
@@ -1896,6 +1981,37 @@ module askim_rre_tb;
         while (!model.slot_free(dest))
           tick();
       end
+
+      // The destination of a rebuild is flushed and opened again for another stripe
+      // before the member arrives. The relocation must not reach the new stripe's parity.
+      while (!model.idle())
+        tick();
+      clear_status(16'hFFFF);
+      watchdog_cycles = cycle + 20000;
+      begin
+        int unsure = model.unsure_total;
+        open_parity(1);
+        stripe = member_zero_stripe(0, 1);
+        open_stripe(stripe);
+        wait_command(stripe.open_ticket);
+        flush_and_wait(1);
+        open_parity(1);
+        for (int n = 0; n < 128; n++)
+          void'(push_host(1, n, rng.beat()));
+        push_stripe(stripe, 8);
+        wait_stripe(stripe);
+        if (!record_status[0][FOLD_SLOT])
+          bench_fail($sformatf("RELOCATED record of slot 0 at cycle %0d: status %04h, expected FOLD_SLOT set",
+                               record_cycle[0], record_status[0]));
+        wait_host_sent();
+        flush_and_wait(1);
+        if (model.unsure_total != unsure)
+          bench_fail($sformatf("reopened parity slot 1: %0d beats or folds left open, expected none",
+                               model.unsure_total - unsure));
+        $display("flush_order: relocation into a flushed and reopened slot, record status %04h at cycle %0d",
+                 record_status[0], record_cycle[0]);
+      end
+      clear_status(16'hFFFF);
     endtask
 
     // ----------------------------------------------------------------------
