@@ -71,8 +71,8 @@ Sizes and what the model leaves out
 The model runs with two slots, two members and a chunk of one beat, with slots and members as
 Murphi scalarsets. It leaves out:
 
-* A third slot and chunks of two beats. Each ran past five minutes (SLOT3 and OFFSET2 states at
-  300 s). So the model cannot show a
+* A third slot and chunks of two beats. Each ran past five minutes, with 31.7 and 38.4 million
+  states explored at 300 s and more than two million still queued. So the model cannot show a
   relocation split by a ``FLUSH``, with some folds in the flushed parity and the rest dropped,
   which the interface page's Fold and ``FLUSH`` row allows fold by fold.
 * Packets sent back to back. Firmware waits for each ``COMMAND`` record.
@@ -159,7 +159,8 @@ Slots 0 and 1 are rebuild slots and the last is their parity slot. The model lea
 
 * Six to eight banks, 128-beat chunks, four-entry windows, most of the ports' skid buffers (the
   member port holds one item and the host port two beats), and seven of the eight output buffer
-  entries. Three slots with two member beats per life ran past five minutes (PIPE3 at 300 s).
+  entries. Three slots with two member beats per life ran past five minutes (7.3 million states
+  explored at 300 s).
 * The completion queue, records and the status register (the slot life model has them), the
   CRC (each rebuild's outcome is chosen with its open), reset and the clear sweep.
 * B0's ``host_mask_q``. The model has A0's priorities, with the host ahead of the member.
