@@ -34,7 +34,7 @@ First review
      - Merge into an operation in X or R, start a new operation against one in M or W, and drop
        forwarding.
      - ``+test=conflicts`` (one row, one beat a cycle), ``formal/rmw_pipeline.m``
-     - ``conflicts`` passes. Murphi not yet run.
+     - ``conflicts`` passes. ``make model`` passes: the pipeline model finds no lost or doubled beat, and its copy that merges into an operation in M fails.
    * - R2
      - With one request per port and strict host priority, the member's head lost its bank to the
        host one cycle in eight at B = 8, capping the member port at 875 per 1,000 cycles.
@@ -59,7 +59,7 @@ First review
      - High
      - An operation stays in the in-flight table from its grant to its write.
      - ``+test=conflicts`` (a delayed beat, then one to its row), ``formal/rmw_pipeline.m``
-     - ``conflicts`` passes. Murphi not yet run.
+     - ``conflicts`` passes. ``make model`` passes: the pipeline model finds no lost beat, and its copy without the X compare fails.
    * - R5
      - ``eg_tready`` fell during a relocate pass, and the beats already granted had nowhere to go
        while their rows already read zero.
@@ -85,7 +85,7 @@ First review
        and opens of a busy slot.
      - ``+test=errors`` (each error alone), ``+test=flush_order``, ``+test=crc_fail`` (slot
        reused after a discard pass), ``formal/slot_life.m``
-     - The three runs pass. Murphi not yet run.
+     - The three runs pass. ``make model`` passes the slot life model, which found the fold into a later stripe (fixed, see the model checking page).
    * - R8
      - ASAP7 scan flops have no reset pin. A transfer completed at the first edge after ``rst_n``
        fell because ``tready`` is registered. A stalled egress register behind a closed clock gate
@@ -187,7 +187,8 @@ A second reading of the plan found three more cases.
        the integration notes state the block's insertion delay as a condition on the chip's clock
        tree.
      - Sign-off timing (``sdc`` and ``slack`` checks)
-     - Not yet run
+     - The early sign-off run passes ``sdc``, ``constrained`` and ``exceptions`` on the placed
+       design. Slack after the tree is not yet run at six banks.
    * - R16
      - A rebuild slot whose member never arrives could only be freed by reset, which also drops
        every other slot's work.
@@ -195,4 +196,29 @@ A second reading of the plan found three more cases.
      - A ``DISCARD`` command closes a receiving rebuild slot at D, waits until its beats have
        landed, runs a discard pass and returns an ``ABANDONED`` record.
      - ``+test=discard``
+     - Passes
+
+Model checking
+--------------
+
+The slot life model found one more case in the plan's rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 17 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R17
+     - A rebuild names parity slot 1, firmware flushes slot 1 before the rebuild relocates and
+       opens it again for another stripe. The fold only asked whether slot 1 was receiving parity,
+       so the relocated chunk went into the new stripe's parity with no error.
+     - High
+     - A ``FLUSH`` clears a flag on every rebuild slot that names its slot, and a fold without the
+       flag is dropped with ``FOLD_SLOT``.
+     - ``formal/slot_life.m`` (copy ``fold-into-later-life`` fails), ``+test=flush_order``
      - Passes

@@ -254,6 +254,18 @@ fold already counts in the parity slot's outstanding flag, so a flush sent after
 left covers the whole relocated chunk. A fold whose destination is not a receiving parity slot is
 dropped and flagged, while the chunk is still sent.
 
+A ``FLUSH`` also ends the stripe for every rebuild that names its slot as destination: the tracker
+clears a flag of each such rebuild slot, set at its open, and egress drops a fold without the flag
+with ``FOLD_SLOT``. Without it, a parity slot flushed early and opened again for another stripe
+took the old rebuild's chunk into the new stripe's parity, as the slot life model showed (the
+model checking page, Findings).
+
+Model checking also settled these points, which the RTL follows: a relocate read also needs a
+free fold queue entry (the guard never binds at the model sizes); a record leaves only when the
+output buffer is empty and no chunk is partly sent; a host beat that passes host D in the cycle in
+which a ``FLUSH`` takes effect is in the flushed parity; a joint host and fold operation is always
+a new operation, never a merge; and merges take no in-flight entry and need no free bank.
+
 Readout pacing
 --------------
 
