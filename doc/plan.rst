@@ -260,7 +260,8 @@ with ``FOLD_SLOT``. Without it, a parity slot flushed early and opened again for
 took the old rebuild's chunk into the new stripe's parity, as the slot life model showed (the
 model checking page, Findings).
 
-Model checking also settled these points, which the RTL follows: a relocate read also needs a
+Model checking also settled these points, which the models assume and the RTL's design follows
+(the bench reaches them only through its traffic; no proof ties the RTL to them): a relocate read also needs a
 free fold queue entry (the guard never binds at the model sizes); a record leaves only when the
 output buffer is empty and no chunk is partly sent; a host beat that passes host D in the cycle in
 which a ``FLUSH`` takes effect is in the flushed parity; a joint host and fold operation is always
