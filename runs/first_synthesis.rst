@@ -29,7 +29,7 @@ banks and the 58,272 measured.
 
 At 6 banks the floorplan first failed: the south strip (60.48 um) is lower than the two queue
 macros stacked (67.2 um), so ``flow/floorplan.tcl`` now stands them side by side with a pin
-channel. Placement then gave these figures (``build/lead/flow``, commit e62f57d):
+channel. Placement then gave these figures (commit e62f57d):
 
 =============================  =====================
 Item                           Value
