@@ -1,4 +1,5 @@
-# Layout flow: synthesis, floorplan with scan swap, power grid, placement.
+# Layout flow: synthesis, floorplan with scan swap, power grid, placement, clock tree,
+# routing, ECO, final database, GDS and hand-off views.
 # A stage runs again when the content of its inputs changes: each stage keeps the hashes
 # of its inputs in a file that is rewritten only when they differ.
 
@@ -112,4 +113,140 @@ check-floorplan: $(PLACED_DB) $(PDN_DEF)
 	    echo "bad case pin_on_wrong_side: the check fails as it must"; grep '^FAIL' $(CHECK_CASE_DIR)/check_floorplan.log; \
 	  else \
 	    echo "bad case pin_on_wrong_side: the check did not fail on it (exit $$status)"; exit 1; \
+	  fi
+
+# Clock tree, routing, ECO, final database, GDS and hand-off views
+CTS_DB := $(FLOW_DIR)/cts/cts.odb
+ROUTE_DB := $(FLOW_DIR)/route/route.odb
+ECO_DB := $(FLOW_DIR)/eco/eco.odb
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_DB := $(FINAL_DIR)/askim_rre.odb
+FINAL_DEF := $(FINAL_DIR)/askim_rre.def
+FINAL_NETLIST := $(FINAL_DIR)/askim_rre.v
+FINAL_SPEF := $(FINAL_DIR)/askim_rre.spef
+FINAL_GDS := $(FINAL_DIR)/askim_rre.gds
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_CORNERS := ss tt ff
+VIEWS := $(VIEWS_DIR)/askim_rre.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/askim_rre_$(corner).lib)
+LAYOUT_PICTURE := $(FLOW_DIR)/picture/layout.png
+LATER_COMMON := flow/corners.tcl flow/clock_report.tcl
+
+.PHONY: cts route eco final gds views layout-picture
+
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+eco: $(ECO_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+views: $(VIEWS)
+layout-picture: $(LAYOUT_PICTURE)
+
+# clock tree, with repair after it
+$(FLOW_DIR)/cts/inputs.sha256: flow-inputs $(PLACED_DB)
+	$(call inputs_stamp,$@,$(PLACED_DB) flow/cts.tcl $(LATER_COMMON) constraints/func.sdc,$(PNR_RUN) $(PNR_VERSION))
+
+$(CTS_DB): $(FLOW_DIR)/cts/inputs.sha256
+	$(call run_stage,cts,$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl)
+	@cat $(FLOW_DIR)/cts/cts.txt $(FLOW_DIR)/cts/clock.txt
+
+# global and detailed routing; detailed routing takes eight threads of its own
+$(FLOW_DIR)/route/inputs.sha256: flow-inputs $(CTS_DB)
+	$(call inputs_stamp,$@,$(CTS_DB) flow/route.tcl $(LATER_COMMON) constraints/func.sdc,$(PNR_RUN) $(PNR_VERSION))
+
+$(ROUTE_DB): $(FLOW_DIR)/route/inputs.sha256
+	$(call run_stage,route,$(FLOW_ENV) $(PNR_RUN) flow/route.tcl)
+	@cat $(FLOW_DIR)/route/row_crossing.txt $(FLOW_DIR)/route/route.txt
+
+# repair on extracted wires
+$(FLOW_DIR)/eco/inputs.sha256: flow-inputs $(ROUTE_DB)
+	$(call inputs_stamp,$@,$(ROUTE_DB) flow/eco.tcl $(LATER_COMMON) constraints/func.sdc,$(PNR_RUN) $(PNR_VERSION))
+
+$(ECO_DB): $(FLOW_DIR)/eco/inputs.sha256
+	$(call run_stage,eco,$(FLOW_ENV) $(PNR_RUN) flow/eco.tcl)
+	@cat $(FLOW_DIR)/eco/eco.txt
+
+# fill, final database, DEF, netlist and parasitics
+$(FLOW_DIR)/final/inputs.sha256: flow-inputs $(ECO_DB)
+	$(call inputs_stamp,$@,$(ECO_DB) flow/final.tcl $(LATER_COMMON) constraints/func.sdc,$(PNR_RUN) $(PNR_VERSION))
+
+$(FINAL_DB): $(FLOW_DIR)/final/inputs.sha256
+	$(call run_stage,final,$(FLOW_ENV) $(PNR_RUN) flow/final.tcl)
+	@cat $(FINAL_DIR)/final.txt $(FINAL_DIR)/clock.txt
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DB)
+
+# GDS: the DEF with the kit's cell layouts
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	@$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -n 1 $(FINAL_DIR)/gds.log
+
+# Liberty for each corner in a session of its own; the slow one also writes LEF, netlist and SDC
+$(VIEWS_DIR)/askim_rre_%.lib: $(FINAL_DB) flow/views.tcl flow/corners.tcl constraints/func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	@$(FLOW_ENV) CORNERS=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	@echo "views $*"
+
+$(VIEWS_DIR)/askim_rre.lef $(VIEWS_DIR)/askim_rre.v $(VIEWS_DIR)/askim_rre.sdc: $(VIEWS_DIR)/askim_rre_ss.lib
+
+# picture of the final layout
+$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	@PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(@D)/layout.log 2>&1 \
+	  || { tail -n 20 $(@D)/layout.log; exit 1; }
+	@test -s $@ && echo "picture $@"
+
+# IR drop estimate at the bump pattern, which also writes the bump points for sign-off
+IR_DIR := $(FLOW_DIR)/ir
+.PHONY: ir check-cells scan-shift
+
+ir: $(FINAL_DB) flow/ir.tcl
+	@mkdir -p $(IR_DIR)
+	@$(FLOW_ENV) IR_DESIGN=$(FINAL_DB) $(PNR_RUN) flow/ir.tcl > $(IR_DIR)/ir.log 2>&1 || { tail -n 20 $(IR_DIR)/ir.log; exit 1; }
+	@grep -E '^(VDD|VSS):|Percentage drop' $(IR_DIR)/ir.txt
+
+# SLVT share and spare check of the final layout
+# It must pass on the final layout and fail on a copy with a spare flop on a gated clock
+# and 40% of the cells in SLVT.
+check-cells: $(FINAL_DB)
+	@mkdir -p $(CHECK_CASE_DIR)
+	@CHECK_DESIGN=$(FINAL_DB) $(PNR_RUN) scripts/check_cells.tcl > $(FINAL_DIR)/check_cells.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|check_cells)' $(FINAL_DIR)/check_cells.log; \
+	  test $$status -eq 0 && grep -q '^check_cells: all' $(FINAL_DIR)/check_cells.log
+	@CASE_IN=$(FINAL_DB) CASE_OUT=$(CHECK_CASE_DIR)/slvt_and_gated_spare.odb $(PNR_RUN) tests/cases/slvt_and_gated_spare.tcl \
+	  > $(CHECK_CASE_DIR)/slvt_and_gated_spare.log 2>&1 || { tail -n 20 $(CHECK_CASE_DIR)/slvt_and_gated_spare.log; exit 1; }
+	@CHECK_DESIGN=$(CHECK_CASE_DIR)/slvt_and_gated_spare.odb $(PNR_RUN) scripts/check_cells.tcl \
+	  > $(CHECK_CASE_DIR)/check_cells.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL slvt' $(CHECK_CASE_DIR)/check_cells.log \
+	    && grep -q '^FAIL spare_flops: .*spare_000_flop' $(CHECK_CASE_DIR)/check_cells.log; then \
+	    echo "bad case slvt_and_gated_spare: the check fails as it must"; grep '^FAIL' $(CHECK_CASE_DIR)/check_cells.log; \
+	  else \
+	    echo "bad case slvt_and_gated_spare: the check did not fail on it (exit $$status)"; exit 1; \
+	  fi
+
+# Scan shift simulation of the final netlist through every chain, with the kit's cell
+# models; the chain lengths come from the stitch. It must fail on a copy of the netlist
+# with one scan input cut.
+SCAN_SHIFT_DIR := $(FLOW_DIR)/scan_shift
+CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
+               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+SCAN_SHIFT_SOURCES = scripts/scan_shift_tb.sv $(SCAN_SHIFT_DIR)/cells_L.v $(SCAN_SHIFT_DIR)/cells_SL.v
+CHAIN_LENGTHS = $(shell awk '$$1 == "chain_lengths" { n = split($$2, length_of, ","); for (i = 1; i <= n; i++) printf "+length%d=%s ", i - 1, length_of[i] }' $(FLOW_DIR)/place/place.txt)
+
+scan-shift: $(FINAL_NETLIST) scripts/scan_shift_tb.sv
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	@for flavour in L SL; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODELS) > $(SCAN_SHIFT_DIR)/cells_$$flavour.v; \
+	done
+	@$(SIM_RUN) -nospecify --top scan_shift_tb $(SCAN_SHIFT_SOURCES) $(FINAL_NETLIST) $(CHAIN_LENGTHS) \
+	  > $(SCAN_SHIFT_DIR)/shift.log 2>&1; status=$$?; \
+	  grep -E '^(chain|SCAN SHIFT)' $(SCAN_SHIFT_DIR)/shift.log; \
+	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_SHIFT_DIR)/shift.log
+	@awk '/\.SI\(/ { count++; if (count == 5000) sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)") } { print }' $(FINAL_NETLIST) \
+	  > $(SCAN_SHIFT_DIR)/cut_chain.v
+	@$(SIM_RUN) -nospecify --top scan_shift_tb $(SCAN_SHIFT_SOURCES) $(SCAN_SHIFT_DIR)/cut_chain.v $(CHAIN_LENGTHS) \
+	  > $(SCAN_SHIFT_DIR)/cut_chain.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^SCAN SHIFT FAIL' $(SCAN_SHIFT_DIR)/cut_chain.log; then \
+	    echo "bad case cut_chain: the shift fails as it must"; grep -E '^chain .* [1-9][0-9]* of' $(SCAN_SHIFT_DIR)/cut_chain.log; \
+	  else \
+	    echo "bad case cut_chain: the shift did not fail (exit $$status)"; exit 1; \
 	  fi

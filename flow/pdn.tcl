@@ -42,14 +42,17 @@ set m9_pair_offsets {-11.5 0.0 11.5}
 # M8 runs along the rails, so an M8 strap over a rail would stop that rail's stack. The M8
 # straps are thin and lie mid-row between the rails, one every two rows, VDD and VSS in
 # turn, which gives about as much M8 as wide straps at a wide pitch would.
+# A stripe's offset places its centre line. Placed by its edge, each strap came within
+# 15 nm of the M8 pad of the next stack, which broke M8 spacing and V8 cut spacing at
+# every crossing; mid-row it keeps 55 nm to both.
 set row_height 0.27
 set m8_width 0.08
 define_pdn_grid -name core -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {2 * $row_height - $m8_width}] -pitch [expr {4 * $row_height}] -offset [expr {$row_height / 2 - $m8_width / 2}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {2 * $row_height - $m8_width}] -pitch [expr {4 * $row_height}] -offset [expr {$row_height / 2}]
 foreach pair_offset $m9_pair_offsets {
-  set offset [expr {[lindex $channel_centres 0] + $pair_offset - $core_x0 - $m9_width - $m9_spacing / 2}]
+  set offset [expr {[lindex $channel_centres 0] + $pair_offset - $core_x0 - $m9_width / 2 - $m9_spacing / 2}]
   add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bank_pitch -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}

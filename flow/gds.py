@@ -1,0 +1,47 @@
+"""Stream the final DEF to GDS with the kit's cell layouts.
+
+python3 flow/gds.py DEF GDS
+"""
+
+import os
+import sys
+
+import klayout.db as db
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+def_file, gds_file = sys.argv[1:3]
+
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.read_lef_with_def = False
+lefdef.lef_files = [os.path.join(platform, "lef", name) for name in (
+    "asap7_tech_1x_201209.lef",
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "fakeram_256x128.lef",
+    "fakeregfile_128x64.lef",
+)]
+
+# Cells take their drawn layout from the kit; the RAMs have none and stay empty.
+lefdef.macro_resolution_mode = 2
+lefdef.macro_layout_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds") for flavour in ("L", "SL")]
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+if top is None or top.name != "askim_rre":
+    sys.exit(f"{def_file}: the top cell is {top and top.name}, not askim_rre")
+
+empty = []
+for cell in layout.each_cell():
+    if cell.is_ghost_cell():
+        cell.ghost_cell = False
+        empty.append(cell.name)
+unknown = [name for name in empty if not name.startswith(("fakeram_", "fakeregfile_"))]
+if unknown:
+    sys.exit(f"cells without a layout: {', '.join(sorted(unknown))}")
+
+layout.write(gds_file)
+print(f"{gds_file}: {layout.cells()} cells, empty: {', '.join(sorted(empty)) or 'none'}")

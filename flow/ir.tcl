@@ -1,0 +1,97 @@
+# Static IR drop estimate of the grid, fed at the bump pattern, at the typical corner.
+# IR_DESIGN is the database; the results and the bump list go to $FLOW_DIR/ir.
+set ::env(CORNERS) tt
+source [file dirname [info script]]/corners.tcl
+
+read_db $::env(IR_DESIGN)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set ir_dir $flow_dir/ir
+file mkdir $ir_dir
+
+# The platform gives M8 and M9 no resistance; these are its extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Power
+# Cells switch at a tenth of the clock rate, and the macros take the specification's
+# fixed power.
+set_power_activity -global -activity 0.1
+set_power_activity -input -activity 0.1
+set macro_power {fakeram_256x128 1.5e-3 fakeregfile_128x64 0.5e-3}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+  }
+}
+report_power > $ir_dir/power.txt
+
+# Bumps
+# Each rail is fed by bumps of 16 um at about 50 um pitch: a column over every bank
+# channel's centre pair of M9 straps and rows every 50 um, the VSS rows halfway between
+# the VDD rows and both a quarter pitch in from the core's edges. A bump lands on the
+# strap of its rail nearest its centre.
+set bump_size 16.0
+set bump_pitch 50.0
+set core [$block getCoreArea]
+set core_y0 [microns [$core yMin]]
+set core_y1 [microns [$core yMax]]
+set rams [lsort -real -index 0 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]
+}]]
+set channel_x {}
+foreach {west east} $rams {
+  lappend channel_x [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
+}
+
+proc strap_centres {net_name} {
+  set centres {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend centres [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  return [lsort -real -unique $centres]
+}
+
+set points {}
+foreach {net first_row} [list VDD [expr {$bump_pitch / 4}] VSS [expr {3 * $bump_pitch / 4}]] {
+  set straps [strap_centres $net]
+  set channel [open $ir_dir/bumps_$net.csv w]
+  for {set y [expr {$core_y0 + $first_row}]} {$y < $core_y1} {set y [expr {$y + $bump_pitch}]} {
+    foreach x $channel_x {
+      set strap [lindex [lsort -real -index 1 [lmap strap $straps {list $strap [expr {abs($strap - $x)}]}]] 0 0]
+      puts $channel [format "%.3f, %.3f, %.1f, %.2f" $strap $y $bump_size [expr {$net eq "VDD" ? 0.7 : 0.0}]]
+      # Points along the strap under the bump, for the sign-off configuration
+      for {set offset [expr {-$bump_size / 2}]} {$offset <= $bump_size / 2} {set offset [expr {$offset + $bump_size / 4}]} {
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $strap [expr {min(max($y + $offset, $core_y0), $core_y1)}]]
+      }
+    }
+  }
+  close $channel
+}
+set channel [open $ir_dir/sources.toml w]
+dict for {net list} $points {
+  puts $channel "sources.$net = \[[join $list {, }]\]"
+}
+close $channel
+
+# Drop
+set report [open $ir_dir/ir.txt w]
+foreach net {VDD VSS} {
+  set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? 0.7 : 0.0}]
+  with_output_to_variable text {
+    analyze_power_grid -net $net -vsrc $ir_dir/bumps_$net.csv -voltage_file $ir_dir/voltage_$net.csv -error_file $ir_dir/errors_$net.txt
+  }
+  puts $text
+  puts $report "$net:"
+  puts $report $text
+}
+close $report
