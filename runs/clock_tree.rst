@@ -1,0 +1,86 @@
+Clock tree
+==========
+
+These runs built the clock tree of the placed design at ``NUM_BANKS`` = 8 (RTL of commit
+f5beba5, flow scripts of this change, 2026-12-20). Figures are at SS from placement
+estimates unless a run says otherwise.
+
+Tree builder alone
+------------------
+
+Run r01 gave the whole clock net to the tree builder, with clock wires estimated on M5,
+``BUFx4`` to ``BUFx12`` cells and ``-max_skew 30``. It balanced every register, the clock
+gates' registers included, and paid for it in depth::
+
+    [INFO CTS-0018]     Created 1270 clock buffers.
+    [INFO CTS-0017]     Max level of the clock tree: 14.
+    [INFO CTS-0901]  Latency 546.9 - 559.0 ps, skew 12.1 ps, ...
+    [WARNING CTS-0927] clk reaches a clock gate or divider 324.8 ps before its last register.
+
+Its shape followed no part of the floorplan, so we built the trunk ourselves.
+
+Trunk and taps
+--------------
+
+``flow/cts.tcl`` places a root buffer at the west clock pin and a spine along the top of the
+south strip, which splits in halves down to a tap at the foot of every bank channel, plus a
+branch up the channel nearest the host pins to a tap in the north strip. Every tap is five
+buffers from the pin. Each register and clock gate hangs on the tap nearest it, and the tree
+builder builds the trees below the taps.
+
+In r02 one call built the trees of the taps and of the clock gates together. The builder
+then balanced neither against the other: the bank 0 gate sat in the north strip near its
+enable logic, 200 um from most of its registers, and the registers spread from 200 to 779 ps.
+
+In r03 the gates first move to the middle of their registers, the trees behind the gates are
+built first, and the tap trees are built after them, so that they see how late each gate's
+registers lie and clock the gate that much earlier. The taps are then brought in step by
+buffers at their inputs, against the latest tap.
+
+====================================  =========  =========  =========
+Figure (SS)                           r01        r02        r03
+====================================  =========  =========  =========
+Register latency, min to max (ps)     311 - 587  200 - 779  472 - 519
+Port registers from their mean (ps)   not read   not read   25.4
+Hold buffers after repair             not run    not run    8,637
+====================================  =========  =========  =========
+
+Macros ahead of their registers
+-------------------------------
+
+The RAM clock pins lie at the top of the RAMs, next to the north strip, where only late leaves
+of the north tap run. Picking the tree net nearest in time gave leads from -64 to +59 ps (r05),
+because the nearest suitable net lay far away and its wire was slow. From r06 on each macro
+takes its clock from the tap of its own bank channel through a buffer at its pin, and delay
+buffers are added in front of that buffer until the pin is about 50 ps ahead of the registers
+that feed the macro. Hold buffers fell from 9,466 to 4,635, since hold into the macros no
+longer needs them.
+
+Port registers
+--------------
+
+Repair of setup changed the tree where it met near misses, which moved the port registers
+apart (55.9 ps at SS in r05). Setup repair now runs with ``-skip_last_gasp``, the tap and gate
+trees take ``-max_skew 10``, and from r07 every port has a buffer, which also evens the port
+registers' own loads.
+
+=========================================  ===========  ===========  ===========
+Figure after routing and extraction        r05          r06          r07
+=========================================  ===========  ===========  ===========
+Insertion at SS, min / mean / max (ps)     414/447/507  481/511/544  447/479/501
+Port registers from their mean, SS/TT/FF   56.0/33.7/22 31.0/19.3/16 28.0/18.7/15
+Macro lead at SS (ps)                      -64 to +59   21 to 57     25 to 52
+Macro lead at FF (ps)                      -35 to +44   15 to 51     16 to 35
+=========================================  ===========  ===========  ===========
+
+The r06 column is from the tree stage, the others from the final layout.
+
+Open
+----
+
+Insertion at SS stays near 480 ps, against the plan's estimate of about 300 ps (at TT the
+port registers see about 340 ps). The trunk alone takes about 250 ps at SS to reach the taps,
+and the slowest gate tree, that of bank 0, whose registers placement spread over 260 um, sets
+the pace that every other tap is padded to. The macro lead reaches 50 ps at SS for some
+macros only; it is 16 to 35 ps at FF, which still leaves hold into the RAMs met without delay
+cells on the data.

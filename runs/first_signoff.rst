@@ -1,0 +1,89 @@
+First sign-off of a routed layout
+=================================
+
+The first layouts to reach GDS were built at ``NUM_BANKS`` = 8 (RTL of commit f5beba5, flow
+scripts of this change on commit 99c333c, 2026-12-20), in ``build/backend/a8``, because the
+floorplan could not yet place the queue RAMs at 6 banks when the back-end stages were written.
+The layout at ``NUM_BANKS`` = 6 is covered at the end.
+
+Timing between layouts (r05)
+----------------------------
+
+``signoff run signoff/askim_rre.toml --only slack,electrical,clocks --out build/so_timing`` on
+r05 failed on three points::
+
+    FAIL  electrical   10 of 13 items passed
+            fail slew/func/SS: 4 pins over; worst rebuffer8/A 0.3247 ns (at most 0.32), ...
+            fail port_buffers: 495 ports meet logic with no buffer or pad between: eg_tready, ...
+    FAIL  slack        36 of 42 items passed
+            fail hold/func/SS: -0.003845 ns (at least 0), u_egress.g_entry[1].data_q[126]$_DFF_P_/QN
+                 to u_mbr_ingress.u_window.data_q[18]$_DFFE_PP_/SI; 1 of 35389 endpoints miss
+
+The slew misses sat on the ``scan_en`` net, which case analysis holds constant in both modes,
+so repair had left it alone. The port check wants a buffer at every port that switches. The
+hold miss was a scan step that the flow had closed with 3.5 ps in hand, less than sign-off's
+extraction takes away. The clock tree stage now buffers every port (``scan_en`` by hand, since
+case analysis hides it), repairs the ``scan_en`` net with its case lifted, and keeps 10% of the
+slew and load limits and 10 ps of hold in hand; the ECO stage repairs until hold has 5 ps. The
+run was stopped after these checks, before its clock check ended, once r07 had replaced the
+layout.
+
+Whole run (r09)
+---------------
+
+r07 and r09 are one layout; r09 differs only in the names of the trunk's buffers. In r07 each
+trunk buffer had the name of the net it drives, and sign-off's netlist reader refused the
+final netlist (``Cannot add cell `\clock_feed' because a signal with the same name was
+already created``), which stopped every check that reads it. ``signoff run
+signoff/askim_rre.toml -D flow=build2/flow --out build2/so_full`` on r09 gave::
+
+    PASS  lock, size, design, bench, coverage, mutants, crossings, equiv, rtl, gatesim
+    PASS  placement, grid, macros, lvs, drc, parasitics, corners, power
+    PASS  slack        42 of 42 items passed
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 6 unread inputs not listed under [[allow]] what = "unread_input":
+                 hw_tlast, hw_tuser[11], hw_tuser[12], hw_tuser[13], hw_tuser[14] and 1 more
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 16 pins over; worst g_bank[1].u_bank.u_clock_gate.u_cell/SE
+                 0.375 ns (at most 0.32), g_bank[3].u_bank.u_clock_gate.u_cell/SE 0.3654 ns
+
+The unread inputs are the host port's ``tlast`` and upper TUSER bits, which the interface
+ignores; ``[[allow]]`` now lists them with that reason. The slew misses are the test enables
+of the clock gates: the gates were moved to the middle of their registers, and repair left
+their ``SE`` pins on long wires. The clock tree stage now gives each gate's ``SE`` a buffer
+beside the gate.
+
+Own checks on r07
+-----------------
+
+================================================  ========================================
+Check (make target)                               Result
+================================================  ========================================
+SLVT share (``check-cells``)                      2,571 of 79,438 cells, 3.2%
+Spares (``check-cells``)                          3.24% of 12,795 um2, 247 groups in all
+                                                  110 tiles with rows, flops on ungated
+                                                  leaves and in the chains
+Bad case (40% SLVT, spare flop on a gated clock)  fails on ``slvt`` and ``spare_flops``
+Scan shift (``scan-shift``)                       8 chains of 2,082 and 2,083 flops, every
+                                                  bit in place
+Bad case (one scan input cut)                     chain 7: 120 of 256 bits out of place
+IR estimate (``ir``)                              VDD 1.99%, VSS 2.06% (power_grid.rst)
+================================================  ========================================
+
+Layout at NUM_BANKS = 6 (r08)
+-----------------------------
+
+At commit 99c333c, with the queue RAMs side by side and a 5.4 um pin channel between them, the
+flow ran through the clock tree (insertion 441 to 502 ps at SS, port registers within 23.9 ps
+of their mean, macro leads 25 to 52 ps) and global routing without overflow, but detailed
+routing ended with 218 markers, all at the two queue RAMs (x from 320 to 336 um, y from 2 to
+35 um)::
+
+    59 Metal Spacing M4, 59 EolKeepOut M4, 39 SpacingEndOfLine M4, 28 Metal Spacing M6,
+    12 Short M4, 12 Metal Spacing M5, 6 Cut Spacing V8, 3 on M5
+
+Extraction refuses a layout with shorts (``RCX-0577 12 faults of the layout``), so the ECO
+stage stops there. Keeping the pin channel and a 3 um band beside the west RAM's pins free of
+cells left 254 markers at the same places, so the cells are not the cause. The markers lie at
+both RAMs' pin edges, on pin access, and need the floorplan of the queue RAMs to change; no
+layout at 6 banks has reached sign-off yet.
