@@ -87,3 +87,21 @@ stage stops there. Keeping the pin channel and a 3 um band beside the west RAM's
 cells left 254 markers at the same places, so the cells are not the cause. The markers lie at
 both RAMs' pin edges, on pin access, and need the floorplan of the queue RAMs to change; no
 layout at 6 banks has reached sign-off yet.
+
+Whole run r09, all checks
+-------------------------
+
+The whole run on r09 (eight banks) ended after about two hours. Besides the two failures above,
+four checks could not finish and one failed::
+
+    ERROR sdc          0 of 1 items passed, 7443 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    ERROR exceptions, clocks, constrained: the same audit
+    FAIL  ir           0 of 2 items passed, 7571 s
+            fail drop/VDD: 3.7494 % (at most 2.5), 26.2 mV at u_egress.u_cmd_queue.u_macro (382.45, 19.104)
+            fail drop/VSS: 3.956 % (at most 2.5), 27.7 mV at u_egress.u_cmd_queue.u_macro (382.45, 18.72)
+
+The sign-off drop is almost twice our own estimate, and its worst point is the command queue RAM
+in the south-east corner, which our estimate did not single out. The cause has not been found
+yet. The timing audit passed in under five minutes on the placed design in the early runs, so
+its time-out on the routed design is not understood either. Both stand in ``signoff/pending``.
