@@ -87,3 +87,10 @@ equiv-place: $$(PLACED_FUNCTIONAL_NETLIST) $$(SYNTH_NETLIST)
 	@cp $(PLACED_FUNCTIONAL_NETLIST) $(EQUIV_DIR)/place/in/askim_rre.v
 	@$(call equiv_job,$(EQUIV_DIR)/place,echo "constants: {scan_en: 0}";)
 	@$(call equiv_run,$(EQUIV_DIR)/place)
+
+# The four tools must be on the path; CI stops at once without them.
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
