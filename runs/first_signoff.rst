@@ -105,3 +105,20 @@ The sign-off drop is almost twice our own estimate, and its worst point is the c
 in the south-east corner, which our estimate did not single out. The cause has not been found
 yet. The timing audit passed in under five minutes on the placed design in the early runs, so
 its time-out on the routed design is not understood either. Both stand in ``signoff/pending``.
+
+The run's last lines::
+
+    PASS  routing      6 of 6 items passed, 8402 s
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for askim_rre: run once with --record, and commit it
+    figures: ... power_mw=136.96 period_ns=0.909 setup_slack_ns=0.042201 hold_slack_ns=0.010296
+    SIGNOFF FAIL askim_rre (not signed off): 21 passed; failed: structure, ir, clocks, electrical,
+    sdc, constrained, exceptions, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Sign-off's drop map (``ir/VDD.voltage.csv``) places the excess at the queue RAMs alone. Over the
+rest of the die the worst drop in any 25 um tile is 14.1 mV on VDD and 14.9 mV on VSS (2.0% and
+2.1%); the tiles of the two queue RAMs, at the east end of the south strip, read 18 to 26 mV on
+VDD and 16 to 28 mV on VSS. Each queue RAM takes its 0.5 mW through its M4 pins, three M5 straps
+and the 0.08 um M8 straps, and its nearest bump lies about 20 um west, on the centre pair of the
+last bank channel. The structure failure is answered by the ``[[allow]]`` entry for the host
+port's unread inputs, and ``patience = 3`` now gives the timing audit three hours.

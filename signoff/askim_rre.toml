@@ -1,6 +1,9 @@
 include = "signoff/askim_rre.limits.toml"
 design = "design.json"
 
+# At about 80,000 cells the timing audit at SS ran past the hour that a tool is given.
+patience = 3
+
 # The flow's build folder; a run on another build gives -D flow=FOLDER.
 [vars]
 flow = "build/flow"
