@@ -122,3 +122,31 @@ VDD and 16 to 28 mV on VSS. Each queue RAM takes its 0.5 mW through its M4 pins,
 and the 0.08 um M8 straps, and its nearest bump lies about 20 um west, on the centre pair of the
 last bank channel. The structure failure is answered by the ``[[allow]]`` entry for the host
 port's unread inputs, and ``patience = 3`` now gives the timing audit three hours.
+
+Layout at NUM_BANKS = 6 through GDS (r11)
+-----------------------------------------
+
+For this run, extraction was told to keep its result despite the router's markers, which the
+route stage and sign-off's routing check still count, so the six-bank layout ran through GDS
+(commit 3353d41 with that edit). The edit uses an option of the router's own rather than
+OpenROAD's, so it is not in ``flow/`` yet: it has to move into ``tools/`` as a hook first. Detailed routing left 253 markers, all at the two queue RAMs, and the flow's own
+figures after extraction are:
+
+==========================================  ==============================
+Figure                                      r11
+==========================================  ==============================
+Setup WNS at SS, TT, FF (ps)                +25.5, +119.4, +166.9
+Hold WNS at SS, TT, FF (ps)                 +19.2, +15.0, +9.0
+Insertion at SS, min / mean / max (ps)      414 / 454 / 487
+Port registers from their mean, SS/TT/FF    35.3 / 32.1 / 33.0 ps
+Macro lead at SS and FF (ps)                24 to 56, 21 to 40
+Cells, SLVT share                           73,769, 16.3%
+Spares                                      3.17%, 219 groups in all 85 tiles with rows
+Scan shift                                  8 chains of 1,819 and 1,820 flops, every bit
+IR estimate (VDD, VSS)                      3.07%, 3.19%
+==========================================  ==============================
+
+The grid builder also drew extra M9 shapes over the narrow channel between the queue RAMs,
+where its straps could not reach the rows, and several of the markers (V8 cut spacing) lie on
+them. The picture ``runs/layout.png`` is this layout.
+

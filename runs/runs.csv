@@ -9,3 +9,4 @@ r07,2026-12-20,f5beba5,working tree on 99c333c,build/backend/a8/build,final,32.9
 r08,2026-12-20,99c333c,working tree on 99c333c,build/backend/flow,route,-6.8,-37.0,10.3,0,218,,"NUM_BANKS 6: 218 markers, 12 of them M4 shorts, all at the two queue RAMs; extraction refuses the shorts, so the ECO stage stops"
 r09,2026-12-20,f5beba5,working tree on 99c333c,build/backend/a8/build2,final,32.9,0,10.3,0,7,12794.9,"r07 with the trunk buffers renamed; whole sign-off run in build2/so_full"
 r10,2026-12-20,f5beba5,working tree on 99c333c,build/backend/a8/build3,final,33.4,0,11.3,0,7,12787.6,"own buffer on each clock gate's scan enable; port registers within 25.9 ps at SS; IR estimate 2.01% and 2.05%"
+r11,2026-12-20,3353d41,working tree on 3353d41,build/backend/flow,final,25.5,0,9.0,0,254,11589.7,"NUM_BANKS 6 to GDS, extraction kept despite the router's markers; markers all at the queue RAMs; port registers within 35.3 ps at SS; IR estimate 3.07% and 3.19%"
