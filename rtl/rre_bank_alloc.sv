@@ -155,6 +155,13 @@ module rre_bank_alloc
 
   assign bank_free = ~r_new_q;
 
+  // Widened to every code of a bank index with zeros beyond the last bank. With six
+  // banks a read of bank_free at codes 6 and 7 was undefined, which left the netlist
+  // free to differ from the RTL there and kept the equivalence proof open.
+  logic [(1 << BANK_BITS)-1:0] bank_free_by_index;
+
+  assign bank_free_by_index = (1 << BANK_BITS)'(bank_free);
+
   // New parity operations in X and R, as bank and row, for the fold's compare.
   // Kept apart from the one-hot issue banks to keep the fold's grant short.
   localparam int KEY_BITS = BANK_BITS + ROW_BITS;
@@ -181,7 +188,7 @@ module rre_bank_alloc
   assign fold_key = {fold_bank, fold_row};
   assign fold_hit_x = (hw_x_parity_q && hw_x_key_q == fold_key) || (fold_x_parity_q && fold_x_key_q == fold_key);
   assign fold_hit_r = (hw_r_parity_q && hw_r_key_q == fold_key) || (fold_r_parity_q && fold_r_key_q == fold_key);
-  assign fold_win = fold_valid && (fold_hit_x || fold_hit_r || bank_free[fold_bank]);
+  assign fold_win = fold_valid && (fold_hit_x || fold_hit_r || bank_free_by_index[fold_bank]);
   assign fold_take = fold_win ? fold_bank_oh : '0;
   assign fold_grant = fold_win;
 
