@@ -48,12 +48,14 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Bank macro row
 # Each bank is a pair of RAMs with their pin edges facing a common channel: the west RAM
 # mirrored (MY), the east one as drawn (R0). Banks abut back to back from west to east.
-# A RAM takes 310 sites (16.74 um) so that every RAM sits on the site grid, which leaves
-# 20 nm between the backs of neighbouring banks.
+# A RAM takes 311 sites (16.794 um), so that every RAM sits on the site grid and 74 nm
+# lie between the backs of neighbouring banks. With 310 sites the 20 nm gap broke M4
+# spacing between the RAMs' obstructions over their whole height.
 set ram_master [[ord::get_db] findMaster fakeram_256x128]
 set ram_width [microns [$ram_master getWidth]]
 set ram_height [microns [$ram_master getHeight]]
-set ram_sites [expr {int(ceil($ram_width / $site_width))}]
+set m4_spacing 0.04
+set ram_sites [expr {int(ceil(($ram_width + $m4_spacing) / $site_width))}]
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
@@ -104,7 +106,9 @@ foreach index [lsort -integer [dict keys $banks]] {
 }
 
 # Queue RAMs at the east end of the south strip, pins facing west into egress. They stack
-# when the strip is tall enough, and otherwise stand side by side with a pin channel between.
+# when the strip is tall enough, and otherwise stand side by side. The channel in front of
+# the east one then takes its pins as a bank channel takes a RAM's: at 5.4 um, detailed
+# routing left over 200 markers at the two pin edges.
 set queues [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
     set inst
@@ -114,7 +118,7 @@ foreach inst $queues {
   set queue_stack_height [expr {$queue_stack_height + ceil([microns [[$inst getMaster] getHeight]] / $macro_grid) * $macro_grid}]
 }
 set queue_stacked [expr {$core_y0 + $queue_stack_height <= $ram_y - 2 * $macro_halo_y}]
-set queue_channel 5.4
+set queue_channel 10.8
 set queue_x $core_x1
 set queue_y $core_y0
 foreach inst $queues {
