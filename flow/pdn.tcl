@@ -28,16 +28,17 @@ set core_x0 [microns [[$block getCoreArea] xMin]]
 
 # Core grid
 # M1 and M2 rails under an M8 and M9 mesh, with nothing on M3 to M7 over the cells. The
-# channel rows are islands between RAMs, so each channel gets its own M9 pair on its
-# centreline. Two more pairs, 11.5 um to either side, feed the rails of the strips and lie
-# over the RAMs' supply straps next to their pins; all three stay clear of the M7 bus
-# stripes, which the via stacks down to the rails cross. A rail then runs at most about
-# 20 um between stacks, across a bus stripe.
+# channel rows are islands between RAMs, so each channel gets M9 pairs of its own: one on
+# its centreline and two on either side, 7.2 and 14.4 um out, the outer ones just clear of
+# the M7 bus stripes (17.0 um from the centreline), which no via stack down to the rails
+# may cross. Under a stripe a rail then runs 23 um between stacks. With three pairs
+# (0 and 11.5 um out) our estimate at the kit's resistances read 3.2% of drop in the south
+# strip under the stripes; with five, 2.3%.
 # The stacks pass M6 to M9, whose cuts need the wider pitch, and keep to four columns of
 # cuts so that they take few of the vertical tracks below.
 set m9_width 1.6
 set m9_spacing 1.6
-set m9_pair_offsets {-11.5 0.0 11.5}
+set m9_pair_offsets {-14.4 -7.2 0.0 7.2 14.4}
 
 # M8 runs along the rails, so an M8 strap over a rail would stop that rail's stack. The M8
 # straps are thin and lie mid-row between the rails, one every two rows, VDD and VSS in
@@ -61,10 +62,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # RAM grids
 # The RAMs' M4 supply pins are strapped up by M5 over the macro and joined to M8. The M5
-# straps lie in the third of the RAM next to its pins, clear of the M7 bus stripes over
-# the RAM backs that their via stacks must not enter.
+# straps lie within 5 um of the RAM's pin edge, clear of the M7 bus stripes over the RAM
+# backs that their via stacks must not enter. At an offset of 11.52 um in the mirrored
+# RAMs the first VDD strap touched a stripe, and all 390 of its vias to M8 were dropped.
 define_pdn_grid -macro -name ram_pins_east -cells fakeram_256x128 -orient MY -starts_with POWER
-add_pdn_stripe -grid ram_pins_east -layer M5 -width 0.216 -spacing 0.744 -pitch 1.92 -offset 11.52 -number_of_straps 2
+add_pdn_stripe -grid ram_pins_east -layer M5 -width 0.216 -spacing 0.744 -pitch 1.92 -offset 12.0 -number_of_straps 2
 add_pdn_connect -grid ram_pins_east -layers {M4 M5}
 add_pdn_connect -grid ram_pins_east -layers {M5 M8} -cut_pitch 0.078
 
@@ -78,7 +80,13 @@ add_pdn_stripe -grid queue -layer M5 -width 0.216 -spacing 0.744 -pitch 1.92 -of
 add_pdn_connect -grid queue -layers {M4 M5}
 add_pdn_connect -grid queue -layers {M5 M8} -cut_pitch 0.078
 
+file delete $flow_dir/pdn/failed_vias.rpt
 pdngen -failed_via_report $flow_dir/pdn/failed_vias.rpt
+
+# A via that the grid builder drops is only reported, so the stage stops on any.
+if {[file exists $flow_dir/pdn/failed_vias.rpt] && [file size $flow_dir/pdn/failed_vias.rpt] > 0} {
+  error "the grid builder dropped vias, see $flow_dir/pdn/failed_vias.rpt"
+}
 
 # Every cell and macro must reach the grid.
 check_power_grid -net VDD
