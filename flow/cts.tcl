@@ -372,9 +372,10 @@ report_checks -path_delay min -group_path_count 2000 -format end > $flow_dir/cts
 
 # Repair at the slow corner for setup and at the fast and typical ones for hold. Setup
 # repair leaves the tree as built, so that the port registers and the macros keep
-# their arrivals. Slew, load and hold keep a margin for what extraction adds.
+# their arrivals. Slew, load, setup and hold keep a margin for what routing adds: with none,
+# setup came out at +1.0 ps after routing.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin 20 -skip_last_gasp
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect

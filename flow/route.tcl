@@ -124,7 +124,7 @@ close $report
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
