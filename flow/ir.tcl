@@ -12,16 +12,26 @@ set block [ord::get_db_block]
 set ir_dir $flow_dir/ir
 file mkdir $ir_dir
 
-# The platform gives M8 and M9 no resistance; these are its extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# Sheet resistance in ohms a square and via resistance in ohms a cut, as the kit gives
+# them. The platform's RC figures, which our first estimates used, read about half the drop
+# that sign-off found.
+set sheet_ohms {
+  M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
+  V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+}
+dict for {layer ohms} $sheet_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
 # Power
-# Cells switch at a tenth of the clock rate, and the macros take the specification's
-# fixed power.
+# Cells switch at a tenth of the clock rate, which gives about the cell power of the
+# sign-off workload (44 mW), and the macros take the specification's fixed power.
 set_power_activity -global -activity 0.1
 set_power_activity -input -activity 0.1
 set macro_power {fakeram_256x128 1.5e-3 fakeregfile_128x64 0.5e-3}
+if {[info exists ::env(IR_MACRO_POWER)]} {
+  set macro_power $::env(IR_MACRO_POWER)
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_power $master]} {
