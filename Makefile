@@ -52,5 +52,13 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-signoff:
+# The layout to GDS with its views, the project's own checks, then the whole sign-off run.
+# An own check that fails stands as a listed miss.
+signoff: gds views layout-picture
+	$(call listed_miss,test-reset-x,)
+	$(call listed_miss,check-floorplan,)
+	$(call listed_miss,check-cells,)
+	$(call listed_miss,scan-shift,)
+	$(call listed_miss,ir,)
+	$(call listed_miss,hook-slack,)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full

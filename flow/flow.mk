@@ -197,12 +197,27 @@ $(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
 
 # IR drop estimate at the bump pattern, which also writes the bump points for sign-off
 IR_DIR := $(FLOW_DIR)/ir
-.PHONY: ir check-cells scan-shift
+.PHONY: ir hook-slack check-cells scan-shift
 
+# Sign-off must be fed at the same points: the target fails while signoff/askim_rre.toml
+# holds others.
 ir: $(FINAL_DB) flow/ir.tcl
 	@mkdir -p $(IR_DIR)
 	@$(FLOW_ENV) IR_DESIGN=$(FINAL_DB) $(PNR_RUN) flow/ir.tcl > $(IR_DIR)/ir.log 2>&1 || { tail -n 20 $(IR_DIR)/ir.log; exit 1; }
 	@grep -E '^(VDD|VSS):|Percentage drop' $(IR_DIR)/ir.txt
+	@grep '^sources\.' signoff/askim_rre.toml > $(IR_DIR)/sources_committed.toml; \
+	  if cmp -s $(IR_DIR)/sources.toml $(IR_DIR)/sources_committed.toml; then \
+	    echo "bump points: signoff/askim_rre.toml holds the floorplan's $$(grep -o '"M9"' $(IR_DIR)/sources.toml | wc -l)"; \
+	  else \
+	    echo "bump points: signoff/askim_rre.toml differs from $(IR_DIR)/sources.toml"; exit 1; \
+	  fi
+
+# Setup slack that the respin's member_first hook will have, on the final layout
+hook-slack: $(FINAL_DB)
+	@$(FLOW_ENV) CHECK_DESIGN=$(FINAL_DB) CHECK_SDC=constraints/func.sdc $(PNR_RUN) scripts/member_first_slack.tcl \
+	  > $(FINAL_DIR)/hook_slack.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(FINAL_DIR)/hook_slack.log; \
+	  test $$status -eq 0 && grep -q '^PASS' $(FINAL_DIR)/hook_slack.log
 
 # SLVT share and spare check of the final layout
 # It must pass on the final layout and fail on a copy with a spare flop on a gated clock

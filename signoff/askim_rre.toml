@@ -34,8 +34,8 @@ model = ["model/fakeregfile_128x64.sv"]
 # between the VDD rows. Each bump is its points along the one strap under it. The points
 # follow the floorplan and are written by make ir.
 [power]
-sources.VDD = [["M9", 29.170, 6.660], ["M9", 29.170, 10.660], ["M9", 29.170, 14.660], ["M9", 29.170, 18.660], ["M9", 29.170, 22.660], ["M9", 86.410, 6.660], ["M9", 86.410, 10.660], ["M9", 86.410, 14.660], ["M9", 86.410, 18.660], ["M9", 86.410, 22.660], ["M9", 143.650, 6.660], ["M9", 143.650, 10.660], ["M9", 143.650, 14.660], ["M9", 143.650, 18.660], ["M9", 143.650, 22.660], ["M9", 200.890, 6.660], ["M9", 200.890, 10.660], ["M9", 200.890, 14.660], ["M9", 200.890, 18.660], ["M9", 200.890, 22.660], ["M9", 258.130, 6.660], ["M9", 258.130, 10.660], ["M9", 258.130, 14.660], ["M9", 258.130, 18.660], ["M9", 258.130, 22.660], ["M9", 315.370, 6.660], ["M9", 315.370, 10.660], ["M9", 315.370, 14.660], ["M9", 315.370, 18.660], ["M9", 315.370, 22.660], ["M9", 29.170, 56.660], ["M9", 29.170, 60.660], ["M9", 29.170, 64.660], ["M9", 29.170, 68.660], ["M9", 29.170, 72.660], ["M9", 86.410, 56.660], ["M9", 86.410, 60.660], ["M9", 86.410, 64.660], ["M9", 86.410, 68.660], ["M9", 86.410, 72.660], ["M9", 143.650, 56.660], ["M9", 143.650, 60.660], ["M9", 143.650, 64.660], ["M9", 143.650, 68.660], ["M9", 143.650, 72.660], ["M9", 200.890, 56.660], ["M9", 200.890, 60.660], ["M9", 200.890, 64.660], ["M9", 200.890, 68.660], ["M9", 200.890, 72.660], ["M9", 258.130, 56.660], ["M9", 258.130, 60.660], ["M9", 258.130, 64.660], ["M9", 258.130, 68.660], ["M9", 258.130, 72.660], ["M9", 315.370, 56.660], ["M9", 315.370, 60.660], ["M9", 315.370, 64.660], ["M9", 315.370, 68.660], ["M9", 315.370, 72.660], ["M9", 29.170, 106.660], ["M9", 29.170, 110.660], ["M9", 29.170, 114.660], ["M9", 29.170, 118.660], ["M9", 29.170, 122.660], ["M9", 86.410, 106.660], ["M9", 86.410, 110.660], ["M9", 86.410, 114.660], ["M9", 86.410, 118.660], ["M9", 86.410, 122.660], ["M9", 143.650, 106.660], ["M9", 143.650, 110.660], ["M9", 143.650, 114.660], ["M9", 143.650, 118.660], ["M9", 143.650, 122.660], ["M9", 200.890, 106.660], ["M9", 200.890, 110.660], ["M9", 200.890, 114.660], ["M9", 200.890, 118.660], ["M9", 200.890, 122.660], ["M9", 258.130, 106.660], ["M9", 258.130, 110.660], ["M9", 258.130, 114.660], ["M9", 258.130, 118.660], ["M9", 258.130, 122.660], ["M9", 315.370, 106.660], ["M9", 315.370, 110.660], ["M9", 315.370, 114.660], ["M9", 315.370, 118.660], ["M9", 315.370, 122.660], ["M9", 29.170, 156.660], ["M9", 29.170, 160.660], ["M9", 29.170, 164.660], ["M9", 29.170, 168.660], ["M9", 29.170, 171.720], ["M9", 86.410, 156.660], ["M9", 86.410, 160.660], ["M9", 86.410, 164.660], ["M9", 86.410, 168.660], ["M9", 86.410, 171.720], ["M9", 143.650, 156.660], ["M9", 143.650, 160.660], ["M9", 143.650, 164.660], ["M9", 143.650, 168.660], ["M9", 143.650, 171.720], ["M9", 200.890, 156.660], ["M9", 200.890, 160.660], ["M9", 200.890, 164.660], ["M9", 200.890, 168.660], ["M9", 200.890, 171.720], ["M9", 258.130, 156.660], ["M9", 258.130, 160.660], ["M9", 258.130, 164.660], ["M9", 258.130, 168.660], ["M9", 258.130, 171.720], ["M9", 315.370, 156.660], ["M9", 315.370, 160.660], ["M9", 315.370, 164.660], ["M9", 315.370, 168.660], ["M9", 315.370, 171.720]]
-sources.VSS = [["M9", 32.370, 31.660], ["M9", 32.370, 35.660], ["M9", 32.370, 39.660], ["M9", 32.370, 43.660], ["M9", 32.370, 47.660], ["M9", 89.610, 31.660], ["M9", 89.610, 35.660], ["M9", 89.610, 39.660], ["M9", 89.610, 43.660], ["M9", 89.610, 47.660], ["M9", 146.850, 31.660], ["M9", 146.850, 35.660], ["M9", 146.850, 39.660], ["M9", 146.850, 43.660], ["M9", 146.850, 47.660], ["M9", 204.090, 31.660], ["M9", 204.090, 35.660], ["M9", 204.090, 39.660], ["M9", 204.090, 43.660], ["M9", 204.090, 47.660], ["M9", 261.330, 31.660], ["M9", 261.330, 35.660], ["M9", 261.330, 39.660], ["M9", 261.330, 43.660], ["M9", 261.330, 47.660], ["M9", 318.570, 31.660], ["M9", 318.570, 35.660], ["M9", 318.570, 39.660], ["M9", 318.570, 43.660], ["M9", 318.570, 47.660], ["M9", 32.370, 81.660], ["M9", 32.370, 85.660], ["M9", 32.370, 89.660], ["M9", 32.370, 93.660], ["M9", 32.370, 97.660], ["M9", 89.610, 81.660], ["M9", 89.610, 85.660], ["M9", 89.610, 89.660], ["M9", 89.610, 93.660], ["M9", 89.610, 97.660], ["M9", 146.850, 81.660], ["M9", 146.850, 85.660], ["M9", 146.850, 89.660], ["M9", 146.850, 93.660], ["M9", 146.850, 97.660], ["M9", 204.090, 81.660], ["M9", 204.090, 85.660], ["M9", 204.090, 89.660], ["M9", 204.090, 93.660], ["M9", 204.090, 97.660], ["M9", 261.330, 81.660], ["M9", 261.330, 85.660], ["M9", 261.330, 89.660], ["M9", 261.330, 93.660], ["M9", 261.330, 97.660], ["M9", 318.570, 81.660], ["M9", 318.570, 85.660], ["M9", 318.570, 89.660], ["M9", 318.570, 93.660], ["M9", 318.570, 97.660], ["M9", 32.370, 131.660], ["M9", 32.370, 135.660], ["M9", 32.370, 139.660], ["M9", 32.370, 143.660], ["M9", 32.370, 147.660], ["M9", 89.610, 131.660], ["M9", 89.610, 135.660], ["M9", 89.610, 139.660], ["M9", 89.610, 143.660], ["M9", 89.610, 147.660], ["M9", 146.850, 131.660], ["M9", 146.850, 135.660], ["M9", 146.850, 139.660], ["M9", 146.850, 143.660], ["M9", 146.850, 147.660], ["M9", 204.090, 131.660], ["M9", 204.090, 135.660], ["M9", 204.090, 139.660], ["M9", 204.090, 143.660], ["M9", 204.090, 147.660], ["M9", 261.330, 131.660], ["M9", 261.330, 135.660], ["M9", 261.330, 139.660], ["M9", 261.330, 143.660], ["M9", 261.330, 147.660], ["M9", 318.570, 131.660], ["M9", 318.570, 135.660], ["M9", 318.570, 139.660], ["M9", 318.570, 143.660], ["M9", 318.570, 147.660]]
+sources.VDD = [["M9", 29.143, 6.660], ["M9", 29.143, 10.660], ["M9", 29.143, 14.660], ["M9", 29.143, 18.660], ["M9", 29.143, 22.660], ["M9", 86.383, 6.660], ["M9", 86.383, 10.660], ["M9", 86.383, 14.660], ["M9", 86.383, 18.660], ["M9", 86.383, 22.660], ["M9", 143.623, 6.660], ["M9", 143.623, 10.660], ["M9", 143.623, 14.660], ["M9", 143.623, 18.660], ["M9", 143.623, 22.660], ["M9", 200.863, 6.660], ["M9", 200.863, 10.660], ["M9", 200.863, 14.660], ["M9", 200.863, 18.660], ["M9", 200.863, 22.660], ["M9", 258.103, 6.660], ["M9", 258.103, 10.660], ["M9", 258.103, 14.660], ["M9", 258.103, 18.660], ["M9", 258.103, 22.660], ["M9", 315.343, 6.660], ["M9", 315.343, 10.660], ["M9", 315.343, 14.660], ["M9", 315.343, 18.660], ["M9", 315.343, 22.660], ["M9", 29.143, 56.660], ["M9", 29.143, 60.660], ["M9", 29.143, 64.660], ["M9", 29.143, 68.660], ["M9", 29.143, 72.660], ["M9", 86.383, 56.660], ["M9", 86.383, 60.660], ["M9", 86.383, 64.660], ["M9", 86.383, 68.660], ["M9", 86.383, 72.660], ["M9", 143.623, 56.660], ["M9", 143.623, 60.660], ["M9", 143.623, 64.660], ["M9", 143.623, 68.660], ["M9", 143.623, 72.660], ["M9", 200.863, 56.660], ["M9", 200.863, 60.660], ["M9", 200.863, 64.660], ["M9", 200.863, 68.660], ["M9", 200.863, 72.660], ["M9", 258.103, 56.660], ["M9", 258.103, 60.660], ["M9", 258.103, 64.660], ["M9", 258.103, 68.660], ["M9", 258.103, 72.660], ["M9", 315.343, 56.660], ["M9", 315.343, 60.660], ["M9", 315.343, 64.660], ["M9", 315.343, 68.660], ["M9", 315.343, 72.660], ["M9", 29.143, 106.660], ["M9", 29.143, 110.660], ["M9", 29.143, 114.660], ["M9", 29.143, 118.660], ["M9", 29.143, 122.660], ["M9", 86.383, 106.660], ["M9", 86.383, 110.660], ["M9", 86.383, 114.660], ["M9", 86.383, 118.660], ["M9", 86.383, 122.660], ["M9", 143.623, 106.660], ["M9", 143.623, 110.660], ["M9", 143.623, 114.660], ["M9", 143.623, 118.660], ["M9", 143.623, 122.660], ["M9", 200.863, 106.660], ["M9", 200.863, 110.660], ["M9", 200.863, 114.660], ["M9", 200.863, 118.660], ["M9", 200.863, 122.660], ["M9", 258.103, 106.660], ["M9", 258.103, 110.660], ["M9", 258.103, 114.660], ["M9", 258.103, 118.660], ["M9", 258.103, 122.660], ["M9", 315.343, 106.660], ["M9", 315.343, 110.660], ["M9", 315.343, 114.660], ["M9", 315.343, 118.660], ["M9", 315.343, 122.660], ["M9", 29.143, 156.660], ["M9", 29.143, 160.660], ["M9", 29.143, 164.660], ["M9", 29.143, 168.660], ["M9", 29.143, 171.720], ["M9", 86.383, 156.660], ["M9", 86.383, 160.660], ["M9", 86.383, 164.660], ["M9", 86.383, 168.660], ["M9", 86.383, 171.720], ["M9", 143.623, 156.660], ["M9", 143.623, 160.660], ["M9", 143.623, 164.660], ["M9", 143.623, 168.660], ["M9", 143.623, 171.720], ["M9", 200.863, 156.660], ["M9", 200.863, 160.660], ["M9", 200.863, 164.660], ["M9", 200.863, 168.660], ["M9", 200.863, 171.720], ["M9", 258.103, 156.660], ["M9", 258.103, 160.660], ["M9", 258.103, 164.660], ["M9", 258.103, 168.660], ["M9", 258.103, 171.720], ["M9", 315.343, 156.660], ["M9", 315.343, 160.660], ["M9", 315.343, 164.660], ["M9", 315.343, 168.660], ["M9", 315.343, 171.720]]
+sources.VSS = [["M9", 32.343, 31.660], ["M9", 32.343, 35.660], ["M9", 32.343, 39.660], ["M9", 32.343, 43.660], ["M9", 32.343, 47.660], ["M9", 89.583, 31.660], ["M9", 89.583, 35.660], ["M9", 89.583, 39.660], ["M9", 89.583, 43.660], ["M9", 89.583, 47.660], ["M9", 146.823, 31.660], ["M9", 146.823, 35.660], ["M9", 146.823, 39.660], ["M9", 146.823, 43.660], ["M9", 146.823, 47.660], ["M9", 204.063, 31.660], ["M9", 204.063, 35.660], ["M9", 204.063, 39.660], ["M9", 204.063, 43.660], ["M9", 204.063, 47.660], ["M9", 261.303, 31.660], ["M9", 261.303, 35.660], ["M9", 261.303, 39.660], ["M9", 261.303, 43.660], ["M9", 261.303, 47.660], ["M9", 318.543, 31.660], ["M9", 318.543, 35.660], ["M9", 318.543, 39.660], ["M9", 318.543, 43.660], ["M9", 318.543, 47.660], ["M9", 32.343, 81.660], ["M9", 32.343, 85.660], ["M9", 32.343, 89.660], ["M9", 32.343, 93.660], ["M9", 32.343, 97.660], ["M9", 89.583, 81.660], ["M9", 89.583, 85.660], ["M9", 89.583, 89.660], ["M9", 89.583, 93.660], ["M9", 89.583, 97.660], ["M9", 146.823, 81.660], ["M9", 146.823, 85.660], ["M9", 146.823, 89.660], ["M9", 146.823, 93.660], ["M9", 146.823, 97.660], ["M9", 204.063, 81.660], ["M9", 204.063, 85.660], ["M9", 204.063, 89.660], ["M9", 204.063, 93.660], ["M9", 204.063, 97.660], ["M9", 261.303, 81.660], ["M9", 261.303, 85.660], ["M9", 261.303, 89.660], ["M9", 261.303, 93.660], ["M9", 261.303, 97.660], ["M9", 318.543, 81.660], ["M9", 318.543, 85.660], ["M9", 318.543, 89.660], ["M9", 318.543, 93.660], ["M9", 318.543, 97.660], ["M9", 32.343, 131.660], ["M9", 32.343, 135.660], ["M9", 32.343, 139.660], ["M9", 32.343, 143.660], ["M9", 32.343, 147.660], ["M9", 89.583, 131.660], ["M9", 89.583, 135.660], ["M9", 89.583, 139.660], ["M9", 89.583, 143.660], ["M9", 89.583, 147.660], ["M9", 146.823, 131.660], ["M9", 146.823, 135.660], ["M9", 146.823, 139.660], ["M9", 146.823, 143.660], ["M9", 146.823, 147.660], ["M9", 204.063, 131.660], ["M9", 204.063, 135.660], ["M9", 204.063, 139.660], ["M9", 204.063, 143.660], ["M9", 204.063, 147.660], ["M9", 261.303, 131.660], ["M9", 261.303, 135.660], ["M9", 261.303, 139.660], ["M9", 261.303, 143.660], ["M9", 261.303, 147.660], ["M9", 318.543, 131.660], ["M9", 318.543, 135.660], ["M9", 318.543, 139.660], ["M9", 318.543, 143.660], ["M9", 318.543, 147.660]]
 
 # Scan is stitched after placement. The RTL declares its ports and ties scan_out low.
 [[inserted]]
