@@ -95,8 +95,12 @@ proc add_buffer {name master x y input} {
 # at the split, so that no buffer drives more than one long wire. The middle of the
 # spine also feeds a branch up the bank channel nearest the host pins to a tap in the
 # north strip, at the same depth.
-set trunk_cell BUFx16f_ASAP7_75t_L
-set tap_cell BUFx12f_ASAP7_75t_L
+# Trunk, tap, tree and macro clock buffers are SLVT. With LVT ones the port registers lay
+# up to 37.0 ps from their mean at SS after routing (r16), with SLVT 27.4 ps (r17), and the
+# mean insertion fell from 454 to 423 ps. Pad and delay buffers stay LVT, since they are
+# there for their delay.
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set tap_cell BUFx12f_ASAP7_75t_SL
 set pin_box [$clock_port getBBox]
 set pin_x [microns [$pin_box xMax]]
 set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
@@ -158,7 +162,7 @@ detailed_placement
 
 # Trees behind the clock gates first, so that the trees under the taps see how late
 # each gate's registers lie behind it and clock the gate that much earlier.
-set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 clock_tree_synthesis -clk_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}] -buf_list $tree_cells -max_skew 10
 clock_tree_synthesis -clk_nets [lmap net [dict values $taps] {$net getName}] -buf_list $tree_cells -max_skew 10
 set_propagated_clock [all_clocks]
@@ -228,7 +232,7 @@ estimate_parasitics -placement
 # macro. The lead meets the macros' 50 ps input hold with no delay cells on the data,
 # and the read data reaches its registers that much earlier.
 set macro_lead 50.0
-set hang_cell BUFx12f_ASAP7_75t_L
+set hang_cell BUFx12f_ASAP7_75t_SL
 set delay_cell BUFx4_ASAP7_75t_L
 set hung {}
 foreach iterm $macro_clock_pins {
