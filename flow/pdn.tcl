@@ -27,7 +27,7 @@ set bank_pitch [expr {[lindex $channel_centres 1] - [lindex $channel_centres 0]}
 set core_x0 [microns [[$block getCoreArea] xMin]]
 
 # Core grid
-# M1 and M2 rails under an M8 and M9 mesh, with nothing on M3 to M7 over the cells. The
+# M1 and M2 rails under an M8 and M9 mesh, with nothing on M4 to M7 over the cells. The
 # channel rows are islands between RAMs, so each channel gets M9 pairs of its own: one on
 # its centreline and two on either side, 7.2 and 14.4 um out, the outer ones just clear of
 # the M7 bus stripes (17.0 um from the centreline), which no via stack down to the rails
@@ -87,6 +87,68 @@ pdngen -failed_via_report $flow_dir/pdn/failed_vias.rpt
 if {[file exists $flow_dir/pdn/failed_vias.rpt] && [file size $flow_dir/pdn/failed_vias.rpt] > 0} {
   error "the grid builder dropped vias, see $flow_dir/pdn/failed_vias.rpt"
 }
+
+# Rail ties under the bus stripes
+# No via stack may cross a stripe, so the rails under one run 23 um between stacks, and a
+# few clock buffers side by side on one rail there dropped 18 mV. M3 ties every 2.7 um,
+# VDD and VSS in turn, join each rail under a stripe to the rails of its net above and
+# below, which share the load. They take one M3 track in 75.
+set tie_pitch 2.7
+set m3_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M3]]
+lassign [$m3_grid getGridPatternX 0] m3_origin m3_count m3_step
+set via23 [[ord::get_db_tech] findVia VIA23]
+set core [$block getCoreArea]
+set ram_boxes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  $inst getBBox
+}]
+set strips {}
+set ram_y0 [tcl::mathfunc::min {*}[lmap box $ram_boxes {$box yMin}]]
+set ram_y1 [tcl::mathfunc::max {*}[lmap box $ram_boxes {$box yMax}]]
+lappend strips [list [$core yMin] [expr {$ram_y0 - [dbu 2.16]}]] [list [expr {$ram_y1 + [dbu 2.16]}] [$core yMax]]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set ties($net_name) [odb::dbSWire_create $net ROUTED]
+  set rails($net_name) {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M2" && [$box getDX] > [$box getDY]} {
+        lappend rails($net_name) [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set tie_count 0
+foreach obstruction [$block getObstructions] {
+  set stripe [$obstruction getBBox]
+  if {[[$stripe getTechLayer] getName] ne "M7"} {
+    continue
+  }
+  set index 0
+  for {set x [expr {[$stripe xMin] + [dbu 1.35]}]} {$x < [$stripe xMax] - [dbu 1.0]} {set x [expr {$x + [dbu $tie_pitch]}]} {
+    set x [expr {$m3_origin + round(double($x - $m3_origin) / $m3_step) * $m3_step}]
+    set net_name [lindex {VDD VSS} [expr {$index % 2}]]
+    incr index
+    foreach strip $strips {
+      lassign $strip y0 y1
+      set ys [lsort -integer [lmap rail $rails($net_name) {
+        lassign $rail y x0 x1
+        if {$y < $y0 || $y > $y1 || $x < $x0 || $x > $x1} continue
+        set y
+      }]]
+      if {[llength $ys] < 2} {
+        continue
+      }
+      odb::dbSBox_create $ties($net_name) [[ord::get_db_tech] findLayer M3] [expr {$x - [dbu 0.009]}] [expr {[lindex $ys 0] - [dbu 0.014]}] \
+        [expr {$x + [dbu 0.009]}] [expr {[lindex $ys end] + [dbu 0.014]}] STRIPE
+      foreach y $ys {
+        odb::dbSBox_create $ties($net_name) $via23 $x $y STRIPE
+      }
+      incr tie_count
+    }
+  }
+}
+puts "rail ties: $tie_count"
 
 # Every cell and macro must reach the grid.
 check_power_grid -net VDD

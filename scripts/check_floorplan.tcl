@@ -311,9 +311,27 @@ report pins [expr {[llength $bad] == 0}] \
   [expr {[llength $bad] ? "[llength $bad] misplaced: [join [lrange $bad 0 4] {; }]" : "$pin_count pins: mbr south west of centre, eg south east of centre, hw north over the centre, clock, reset and scan west beside the south strip"}]
 
 # Routing layers
-# Signals from M2 to M7, pins among them, and no supply strap on M3 to M7 outside macros.
-# The placed design has no signal wiring yet.
+# Signals from M2 to M7, pins among them, and no supply strap on M3 to M7 outside macros
+# but the thin M3 rail ties under the M7 bus stripes. The placed design has no signal
+# wiring yet.
 set bad {}
+set tie_stripes [lmap obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne $top_signal_layer} continue
+  list [$box xMin] [$box xMax]
+}]
+proc rail_tie {sbox} {
+  global tie_stripes units
+  if {[[$sbox getTechLayer] getName] ne "M3" || [$sbox getDX] > round(0.018 * $units)} {
+    return 0
+  }
+  foreach stripe $tie_stripes {
+    if {[$sbox xMin] >= [lindex $stripe 0] && [$sbox xMax] <= [lindex $stripe 1]} {
+      return 1
+    }
+  }
+  return 0
+}
 set min_layer [$block getMinRoutingLayer]
 set max_layer [$block getMaxRoutingLayer]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
@@ -338,7 +356,7 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       # Via stacks carry small fill pieces of metal, which are no straps.
-      if {[$sbox isVia] || [$sbox getWireShapeType] eq "DRCFILL"} {
+      if {[$sbox isVia] || [$sbox getWireShapeType] eq "DRCFILL" || [rail_tie $sbox]} {
         continue
       }
       set level [[$sbox getTechLayer] getRoutingLevel]
@@ -350,7 +368,7 @@ foreach net [$block getNets] {
   }
 }
 report routing_layers [expr {[llength $bad] == 0}] \
-  [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "signals on $bottom_signal_layer to $top_signal_layer, pins among them, no supply strap on M3 to $top_signal_layer over cells"}]
+  [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "signals on $bottom_signal_layer to $top_signal_layer, pins among them, no supply strap on M3 to $top_signal_layer over cells but rail ties under the stripes"}]
 
 # M7 bus reservation
 # Stripes of equal width at an even pitch over the full die height, a third of the M7
