@@ -199,12 +199,26 @@ $(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
 IR_DIR := $(FLOW_DIR)/ir
 .PHONY: ir hook-slack check-cells scan-shift
 
-# Sign-off must be fed at the same points: the target fails while signoff/askim_rre.toml
-# holds others.
+# The drop must stay within the specification's 2.5% on each rail. Sign-off must be fed at
+# the same points: the target fails while signoff/askim_rre.toml holds others. The check
+# must fail on the same layout with the macro power that sign-off takes.
+IR_LIMIT_PCT := 2.5
+ir_verdict = awk -v limit=$(IR_LIMIT_PCT) '/^(VDD|VSS):/ { net = $$1 } /Percentage drop/ { count++; \
+	  printf "%s %s%% (at most %s)\n", net, $$4, limit; if ($$4 + 0 > limit) bad++ } \
+	  END { exit (count == 2 && bad == 0) ? 0 : 1 }' $(1)
+
 ir: $(FINAL_DB) flow/ir.tcl
 	@mkdir -p $(IR_DIR)
 	@$(FLOW_ENV) IR_DESIGN=$(FINAL_DB) $(PNR_RUN) flow/ir.tcl > $(IR_DIR)/ir.log 2>&1 || { tail -n 20 $(IR_DIR)/ir.log; exit 1; }
-	@grep -E '^(VDD|VSS):|Percentage drop' $(IR_DIR)/ir.txt
+	@$(call ir_verdict,$(IR_DIR)/ir.txt)
+	@mkdir -p $(CHECK_CASE_DIR)/ir
+	@$(FLOW_ENV) FLOW_DIR=$(CHECK_CASE_DIR)/ir IR_DESIGN=$(FINAL_DB) IR_MACRO_POWER="fakeram_256x128 4.63e-3 fakeregfile_128x64 6.55e-3" \
+	  $(PNR_RUN) flow/ir.tcl > $(CHECK_CASE_DIR)/ir/ir.log 2>&1 || { tail -n 20 $(CHECK_CASE_DIR)/ir/ir.log; exit 1; }
+	@if $(call ir_verdict,$(CHECK_CASE_DIR)/ir/ir/ir.txt) > $(CHECK_CASE_DIR)/ir/verdict.txt; then \
+	  echo "bad case sign-off macro power: the check did not fail"; cat $(CHECK_CASE_DIR)/ir/verdict.txt; exit 1; \
+	else \
+	  echo "bad case sign-off macro power: the check fails as it must"; cat $(CHECK_CASE_DIR)/ir/verdict.txt; \
+	fi
 	@grep '^sources\.' signoff/askim_rre.toml > $(IR_DIR)/sources_committed.toml; \
 	  if cmp -s $(IR_DIR)/sources.toml $(IR_DIR)/sources_committed.toml; then \
 	    echo "bump points: signoff/askim_rre.toml holds the floorplan's $$(grep -o '"M9"' $(IR_DIR)/sources.toml | wc -l)"; \
