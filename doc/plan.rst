@@ -452,11 +452,11 @@ tap trees then clock each gate early by the delay of its own tree. Finally the t
 into step with the latest one. The port registers must lie within 30 ps of their
 mean arrival.
 
-We had aimed at an insertion delay of about 300 ps. The trees built so far are all at B = 8, and
-the final layout there (r07 in ``runs/clock_tree.rst``) gave 447 to 501 ps at SS with a mean of
-479 ps, and the port registers within 28.0 ps of their mean at SS, 18.7 ps at TT and 15 ps at FF.
+We had aimed at an insertion delay of about 300 ps. The final layout at B = 6 (r16 in
+``runs/runs.csv``) gives 421 to 491 ps at SS with a mean of 454 ps, and the port registers
+within 37.0 ps of their mean at SS, 32.8 ps at TT and 30.6 ps at FF, above the 30 ps we aim at.
 The trunk alone takes about 250 ps at SS to reach the taps, and every tap is padded to the
-slowest gate tree (bank 0). No tree has been built at B = 6 yet. With 5% OCV early and late, a
+slowest tree, that of bank 2 with 4,239 registers. With 5% OCV early and late, a
 480 ps tree costs an internal path up to about 48 ps (late launch, early capture), and
 common-path pessimism removal gives back the part that both registers share. An internal path at
 SS therefore has about 909 - 30 - 48 - 25 (setup) - 70 (clock-to-output) = 736 ps for logic and
@@ -471,8 +471,9 @@ the read path gains the same 50 ps: read data (218 ps after the macro's clock, t
 record reports it. Each macro takes its clock from the tap of its own bank channel through a buffer
 at its pin, with delay buffers in front of that buffer to set the lead. At B = 8 the lead came to
 25 to 52 ps at SS and 16 to 35 ps at FF (r07), which still meets hold into the macros without delay
-cells on the data. Clock gates (``rre_clock_gate`` around ``ICGx1``, test enable on ``scan_en``)
-gate each bank's data registers, the CRC unit and the egress datapath.
+cells on the data. At B = 6 the lead is 28 to 51 ps at SS and 22 to 40 ps at FF (r16). Clock
+gates (``rre_clock_gate`` around ``ICGx1``, test enable on ``scan_en``) gate each bank's data
+registers, the CRC unit and the egress datapath.
 
 Floorplan
 ---------
@@ -488,9 +489,9 @@ The south strip, below the row, holds member ingress, the configuration decoder,
 allocator, the CRC unit and egress. The allocator is at the centre to keep its grant wires to the
 outer banks short, and the two ``fakeregfile_128x64`` queue macros are at the east end next to
 egress, with their pins facing west. At B = 6 the south strip (60.48 um) is lower than the two
-queue macros stacked (67.2 um), so they stand side by side with a 5.4 um pin channel between
-them. The first route at B = 6 (r08 in ``runs/runs.csv``) ended with 218 markers, 12 of them M4
-shorts at the two queue macros, so this corner of the floorplan is not settled yet.
+queue macros stacked (67.2 um), so they stand side by side, the east one flush with the core's
+edge, with a 10.8 um channel in front of its pins. With a 5.4 um channel detailed routing left
+218 and 253 markers at their pin edges (r08, r11); with 10.8 um it left none (r13).
 
 A north strip of at least 20 um holds host ingress. Member pins are on the south edge west of
 centre, egress pins east of centre, host pins on the north edge over the centre, and clock, reset
@@ -520,59 +521,66 @@ Power grid
 ----------
 
 VDD and VSS run as M1 and M2 rails under a mesh of M8 (east to west, parallel to the rails) and M9
-(north to south) straps, joined by via stacks, with no straps on M3 to M7 in the cell area. The
+(north to south) straps, joined by via stacks, with no straps on M4 to M7 in the cell area. The
 rows in each bank channel are short islands between macros that M8 cannot reach, so each channel
-gets its own VDD and VSS M9 pair on its centreline. These pairs are stepped at the bank pitch and
-kept clear of the reserved M7 stripes, and the channel's track budget is counted after their via
-columns. The macros' M4 supply pins are strapped up to M8. Static IR drop is held to 2.5% per
-rail at the sign-off workload, with 1.5 mW per ``fakeram_256x128`` and 0.5 mW per
+gets VDD and VSS M9 pairs of its own: one on its centreline and two on either side, 7.2 and
+14.4 um out. They are stepped at the bank pitch and kept clear of the reserved M7 stripes, and
+the channel's track budget is counted after their via columns. Under a stripe no via stack may
+pass, so the rails there run 23 um between stacks. In the strips under each stripe, thin M3
+ties every 2.7 um, VDD and VSS in turn, join every rail to the rails of its net above and below,
+so that a rail with a few clock buffers side by side shares their current. They are the only
+supply shapes on M3 to M7 over cells and take one M3 track in 75. The macros' M4 supply pins are strapped up to
+M8 by M5 straps within 5 um of their pin edges, clear of the stripes. Static IR drop is held to
+2.5% per rail at the sign-off workload, with 1.5 mW per ``fakeram_256x128`` and 0.5 mW per
 ``fakeregfile_128x64``, and each rail is fed at a bump pattern of about 50 um pitch.
 
-The grid has only been routed at B = 8 so far (``runs/power_grid.rst``). There, once the strap
-offsets were given as centre lines, the grid itself left no routing marker, and our own static
-estimate on the final layout (typical corner, uniform switching) gave 1.99% on VDD and 2.06% on
-VSS. The worst spots lie in the south strip under the M7 stripes, where no via stack may pass and
-the rails run about 25 um between stacks. Sign-off's grid and IR checks have not run yet.
+Our estimate at the kit's resistances is in ``runs/power_grid.rst``. Without the rail ties the
+final layouts read up to 2.50% on VDD and 2.64% on VSS (r17), worst at clock buffers side by
+side on one rail under a stripe; the ties took that layout to 1.67% and 1.35%. Sign-off's ``ir`` check adds each macro's Liberty power to the figures above,
+which feeds 4.6 mW to a RAM and 6.5 mW to a queue RAM, and its figure is listed in
+``signoff/pending``.
 
 Sizes
 -----
 
 Utilization is the standard-cell area of the scan-inserted netlist plus the macro area, over the
 core area, and the outline is sized at 46%. ``flow/floorplan.tcl`` derives every size below from
-the measured area, as follows. The figures are those of the floorplan stage at commit 99c333c,
-and ``runs/first_synthesis.rst`` gives the same outline, channel and strips at commit e62f57d.
+the measured area, as follows. The figures are those of the floorplan stage of r16 (RTL of
+commit 1ba69fd, floorplan of commit 959bfea).
 
 ====================================  ==========================================  ==============
 Item                                  Derivation                                  Value
 ====================================  ==========================================  ==============
-Standard-cell area                    Synthesized netlist, every flop counted at  9,449 um2
+Standard-cell area                    Synthesized netlist, every flop counted at  9,432 um2
                                       the size of its scan flop
 ``fakeram_256x128`` area              12 x 16.72 x 84 um2                         16,854 um2
 ``fakeregfile_128x64`` area           2 x 8.36 x 33.6 um2                         562 um2
-Core area at 46%                      (9,449 + 17,416) / 0.46                     58,402 um2
-Core height                           h (2h + 2 x 2.16) = 58,402, rounded to a    169.56 um
+Core area at 46%                      (9,432 + 17,416) / 0.46                     58,365 um2
+Core height                           h (2h + 2 x 2.16) = 58,365, rounded to a    169.56 um
                                       multiple of four 0.27 um rows (628)
 Die                                   Core and 2.16 um on every side, 2:1         347.76 x
                                                                                   173.88 um
 Core width                            347.76 - 2 x 2.16, or 6,360 sites           343.44 um
-RAM on the site grid                  16.72 um rounded up to 310 sites            16.74 um
-Bank channel                          (6,360 - 12 x 310) / 6 = 440 sites, plus    23.78 um
-                                      the 0.02 um that a RAM leaves of its sites
+RAM on the site grid                  16.72 um and 0.04 um of M4 spacing, rounded 16.794 um
+                                      up to 311 sites
+Bank channel                          (6,360 - 12 x 311) / 6 = 438 sites, plus    23.726 um
+                                      the 0.074 um that a RAM leaves of its sites
 End margins                           6,360 - 6 x 1,060 sites                     0
-Bank pitch                            2 x 310 + 440 sites                         57.24 um
+Bank pitch                            2 x 311 + 438 sites                         57.24 um
 Macro row origin                      Highest 2.16 um grid line that leaves       64.80 um
                                       20 um above the row's top halo
 North strip                           171.72 (core top) - 64.80 - 84 - 2.16       20.76 um
 South strip                           64.80 - 2.16 (halo) - 2.16 (core edge)      60.48 um
 M7 stripes                            347.76 / 3 over 5 inner bank boundaries     5 x 23.18 um
-Start utilization                     (9,449 + 17,416) / (343.44 x 169.56)        46.13%
+Start utilization                     (9,432 + 17,416) / (343.44 x 169.56)        46.10%
 ====================================  ==========================================  ==============
 
 The channel is wide enough. Below about 8 um it could not hold its M9 pair (4.8 um), two halos and
 the cells at the RAM pins, and the floorplan would be drawn anew. The strips give about
 19,800 um2 (south, after the queue macros), 7,100 um2 (north) and 10,900 um2 (channels) of
-placement area for 9,449 um2 of cells, so local density stays low. Utilization after placement
-is about 48% (48.18% in ``runs/first_synthesis.rst``).
+placement area for 9,432 um2 of cells, so local density stays low. Utilization after placement
+is about 48% (48.06% in r16). The queue RAMs take 10.8 um of the south strip's east end
+besides their own width, for the pin channel of the east one.
 
 Before the first synthesis we had sized the block at B = 8 from estimates. The table keeps them
 next to what B = 6 measured, since the change of bank count moved most of them. Cells, flops,
@@ -587,7 +595,7 @@ Flops                             17,000                      14,325
 Standard-cell area (scan)         9,000 um2                   9,449 um2
 Macro area                        23,034 um2 (16 + 2)         17,416 um2 (12 + 2)
 Core (width x height)             373 x 187 um                343.44 x 169.56 um
-Bank channel width                12 um                       23.78 um
+Bank channel width                12 um                       23.73 um
 South strip height                79 um                       60.48 um
 Spare groups                      about 190                   217
 Scan chain length                 about 2,100 flops           1,817 to 1,818 flops

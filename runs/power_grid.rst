@@ -52,9 +52,63 @@ The feed pattern mattered most for VSS: with three rows of VSS bumps against fou
 top of the core lay 40 um from the nearest VSS bump. Wider M8 straps and more via columns gave
 little and cost vertical tracks, so they were left out.
 
+Six banks and the kit's resistances
+-----------------------------------
+
+Sign-off's ``ir`` check on the six-bank layout r11 (``signoff run ... --only power,ir``)
+read 6.31% on VDD (44.2 mV at ``u_egress.u_cmd_queue.u_macro``), against our own 3.07%. Two
+things made the difference. First, sign-off takes the kit's sheet and via resistances (its log
+lists 1.268 ohm a square on M1, 0.832 on M2, 0.401 on M7 to M9, 17.2 ohm a cut on V1 to V3
+and 6.3 on V8), where our estimate used the platform's RC figures. Second, it adds
+``[power] macro_mw`` to each macro's Liberty power, and the kit's fake macro views carry
+internal power of their own::
+
+    u_egress.u_cmd_queue.u_macro   fakeregfile_128x64   internal 5.92 mW   fed 6.55 mW
+    g_bank[0].u_bank.u_sram_hi...  fakeram_256x128      internal 2.97 mW   fed 4.63 mW
+
+So sign-off feeds 4.6 mW to each 256 x 128 RAM and 6.5 mW to each queue RAM, where the
+specification takes 1.5 and 0.5 mW. ``flow/ir.tcl`` now sets the kit's resistances and keeps
+the specification's macro power, with cells at a tenth of the clock rate, which gives about the
+cell power of sign-off's workload (44 mW). Run with sign-off's macro figures
+(``IR_MACRO_POWER``) on r11 it read 6.59% at the same queue RAM pin, so the two models agree.
+
+At the specification's macro power the worst spots were cells in the south strip under the M7
+bus stripes (3.13% on VDD and 3.26% on VSS on r11), where the rails ran 34 um between the
+via stacks of the outer M9 pairs. The grid builder had also dropped the 390 vias from one VDD
+M5 strap to M8 in each mirrored RAM of banks 1 to 5, whose strap touched a bus stripe. With
+those straps moved 0.48 um towards the pins and five M9 pairs a channel (0, 7.2 and 14.4 um
+out) in place of three (0 and 11.5 um), the estimate read as below. Each variant was tried on
+the layout r16 with its grid built again and its signal wires removed (``build/irx``), which
+takes 15 s a try; the last two rows are final layouts as routed.
+
+==================================================  ========  ========
+Grid (estimate at the specification's macro power)  VDD       VSS
+==================================================  ========  ========
+Three pairs at 0 and 11.5 um (390 vias dropped)     3.36%     3.58%
+Three pairs, M9 3.2 um wide                         3.32%     3.43%
+Three pairs at 0 and 14.4 um                        3.24%     3.46%
+Five pairs at 0, 7.2 and 14.4 um, no via dropped    2.41%     2.49%
+Five pairs, final layout r15                        2.27%     2.36%
+Five pairs, final layout r16 (current RTL)          2.41%     2.49%
+Five pairs, r15, sign-off's macro power             3.65%     4.83%
+Five pairs, final layout r17 (SLVT clock tree)      2.50%     2.64%
+Five pairs and M3 rail ties, on r17                 1.67%     1.35%
+==================================================  ========  ========
+
+The SLVT clock tree of r17 drew more current at its buffers, and three of them stood side by
+side on one VSS rail under a stripe (18.4 mV at ``clkbuf_2_0__f__016017_``, against 9 to
+13 mV on the rails above and below). M3 straps of the grid builder crossed the via stacks of
+the M9 pairs (9,116 vias dropped), so ``flow/pdn.tcl`` draws the ties itself, under the
+stripes only: an M3 line every 2.7 um, VDD and VSS in turn, with a VIA23 at each rail of its
+net.
+
+With sign-off's macro power the queue RAMs stay the worst spots (25.6 mV on VDD). Each draws
+9 mA there through its M4 pins, three M5 straps and the thin M8 straps, 10 to 18 um east of the
+nearest M9 pair. At the specification's 0.5 mW a queue RAM is not among the worst spots.
+
 Not checked
 -----------
 
 These are estimates of our own, with uniform switching. Sign-off's ``ir`` check takes the power
-of the workload on the final netlist and the kit's resistances, and its figure is the one that
-counts. No layout at ``NUM_BANKS`` = 6 has reached this stage yet.
+of the workload on the final netlist, and its figure counts, but it feeds the macros more than
+the specification states (above), which ``signoff/pending`` lists.

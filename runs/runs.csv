@@ -10,3 +10,10 @@ r08,2026-12-20,99c333c,working tree on 99c333c,build/backend/flow,route,-6.8,-37
 r09,2026-12-20,f5beba5,working tree on 99c333c,build/backend/a8/build2,final,32.9,0,10.3,0,7,12794.9,"r07 with the trunk buffers renamed; whole sign-off run in build2/so_full"
 r10,2026-12-20,f5beba5,working tree on 99c333c,build/backend/a8/build3,final,33.4,0,11.3,0,7,12787.6,"own buffer on each clock gate's scan enable; port registers within 25.9 ps at SS; IR estimate 2.01% and 2.05%"
 r11,2026-12-20,3353d41,working tree on 3353d41,build/backend/flow,final,25.5,0,9.0,0,254,11589.7,"NUM_BANKS 6 to GDS, extraction kept despite the router's markers; markers all at the queue RAMs; port registers within 35.3 ps at SS; IR estimate 3.07% and 3.19%"
+r12,2026-12-20,99c333c,working tree on a74c7e4,build/flow,final,10.0,0,10.7,0,5,11578.3,"queue RAMs 10.8 um apart: their markers are gone; 5 M4 spacing markers between the obstructions of neighbouring RAM backs, 20 nm apart"
+r13,2026-12-20,99c333c,working tree on a74c7e4,build/flow,final,1.0,0,8.5,0,0,11489.0,"RAMs on 311 sites (74 nm between backs): no marker; setup only +1.0 ps after routing"
+r14,2026-12-20,99c333c,working tree on a74c7e4,build/flow,final,18.7,0,5.6,0,0,11567.9,"setup repaired with a 20 ps margin after the tree and 10 ps at global route"
+r15,2026-12-20,99c333c,working tree on a74c7e4,build/flow,final,17.2,0,7.5,0,0,11549.1,"five M9 pairs a channel and the mirrored RAMs' straps off the bus stripes: own IR estimate at the kit's resistances 2.27% VDD and 2.36% VSS"
+r16,2026-12-20,1ba69fd,071e3c0,build/r16,final,11.0,0,11.2,0,0,11566.1,"bank_free read widened to eight codes; whole sign-off run in build/signoff/full_r16; port registers within 37.0 ps of their mean at SS; own IR estimate 2.41% VDD and 2.49% VSS"
+r17,2026-12-20,1ba69fd,working tree on 758c315 (then its commit),build/r17,final,5.1,0,10.0,0,0,11394.5,"SLVT clock tree: insertion 396 to 454 ps at SS, port registers within 27.4 ps of their mean at SS; whole sign-off run in build/signoff/full_r17; the flow rebuilt the same DEF"
+r18,2026-12-20,1ba69fd,cb079c9,build/r18,final,8.2,0,7.5,0,0,11396.0,"M3 rail ties under the bus stripes: own IR estimate 1.67% VDD and 1.34% VSS; insertion 392 to 459 ps at SS, port registers within 29.6 ps of their mean at SS; whole sign-off run in build/signoff/full_r18"
