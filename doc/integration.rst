@@ -62,14 +62,13 @@ their budget, and inputs lose it from their hold margin.
 =========================================  ==================================================
 Clock figure                               Value
 =========================================  ==================================================
-Insertion delay, pin to port registers     not yet measured at ``NUM_BANKS`` = 6
-Port registers around their mean arrival   within 30 ps
+Insertion delay, pin to port registers     391 ps at SS, 309 ps at TT, 265 ps at FF (mean)
+Port registers around their mean arrival   within 29.6 ps at SS, 26.4 at TT, 25.3 at FF
 =========================================  ==================================================
 
-No clock tree has been built at ``NUM_BANKS`` = 6 yet. The trees built at 8 banks give the size to
-expect: a mean insertion delay of 479 ps at SS (447 to 501 ps) and about 340 ps at TT, with the
-port registers within 28.0 ps of their mean at SS (``runs/clock_tree.rst``). The chip's tree
-should plan for a delay of this order until the figure at 6 banks is measured.
+The figures are those of the final layout r18 (``runs/clock_tree.rst``). Over all registers the
+insertion delay at SS runs from 392 to 459 ps, with a mean of 429 ps. The chip's tree should
+plan for the port registers' mean.
 
 Routing over the block
 ----------------------
@@ -82,8 +81,8 @@ those stripes on M7 and nowhere else below M8. M8 and M9 over the block carry it
 Power
 -----
 
-VDD and VSS reach the block as its M8 and M9 mesh, with M9 straps running north to south and a
-VDD and VSS M9 pair on the centreline of each bank channel. The LEF gives the supply pins. The
+VDD and VSS reach the block as its M8 and M9 mesh, with M9 straps running north to south in
+five VDD and VSS pairs over each bank channel. The LEF gives the supply pins. The
 block's static IR drop is analysed with each rail fed at flip-chip bumps about 50 um apart, so the
 chip's bump plan must give each rail at least that density over the block. Because M9 is thin,
 a sparser pattern raises the drop inside the block.
@@ -105,8 +104,8 @@ Scan
 ----
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. They hold every flop but
-the four of the two reset synchronisers, spare flops included, are balanced in length (1,817 or
-1,818 flops each after placement) and are stitched by location after placement. ``scan_en`` high
+the four of the two reset synchronisers, spare flops included, are balanced in length (1,819 or
+1,820 flops each after placement) and are stitched by location after placement. ``scan_en`` high
 shifts them in shift mode and also opens every clock gate, so all chains shift together. In
 functional mode ``scan_en`` must be held low. ASAP7's scan flops have only an inverted output, so a
 chain may invert between its input and output, and each chain's length and polarity are delivered

@@ -75,12 +75,32 @@ Macro lead at FF (ps)                      -35 to +44   15 to 51     16 to 35
 
 The r06 column is from the tree stage, the others from the final layout.
 
+Six banks (r16 to r18)
+----------------------
+
+At ``NUM_BANKS`` = 6 the same stages built the tree on the layouts r16 to r18 (RTL of commit
+1ba69fd). The biggest tap tree is bank 2's, with about 4,200 registers, and the others are
+padded to it. With LVT buffers (r16) the port registers lay 37.0 ps from their mean at SS after
+routing, over the 30 ps we aim at. The same stages with SLVT trunk, tap, tree and macro clock
+buffers (r17, built first in ``build/exp1`` from r16's placement, then by the flow, which gave
+the same DEF) brought them within 27.4 ps and the mean insertion down by 31 ps. r18 differs
+from r17 in its power grid only.
+
+=========================================  ===========  ===========  ===========
+Figure after routing and extraction        r16 (LVT)    r17 (SLVT)   r18 (SLVT)
+=========================================  ===========  ===========  ===========
+Insertion at SS, min / mean / max (ps)     421/454/491  396/423/454  392/429/459
+Port registers from their mean, SS/TT/FF   37.0/32.8/31 27.4/25.9/26 29.6/26.4/25
+Macro lead at SS (ps)                      28 to 51     20 to 48     29 to 45
+Macro lead at FF (ps)                      22 to 40     19 to 34     21 to 34
+=========================================  ===========  ===========  ===========
+
 Open
 ----
 
-Insertion at SS stays near 480 ps, against the plan's estimate of about 300 ps (at TT the
-port registers see about 340 ps). The trunk alone takes about 250 ps at SS to reach the taps,
-and the slowest gate tree, that of bank 0, whose registers placement spread over 260 um, sets
-the pace that every other tap is padded to. The macro lead reaches 50 ps at SS for some
-macros only; it is 16 to 35 ps at FF, which still leaves hold into the RAMs met without delay
-cells on the data.
+Insertion at SS stays near 430 ps, against the plan's estimate of about 300 ps (at TT the
+port registers see about 310 ps, r18). The trunk alone takes about 250 ps at SS to reach the taps,
+and the slowest tree sets the pace that every other tap is padded to: at B = 8 the gate tree
+of bank 0, whose registers placement spread over 260 um, and at B = 6 the tap tree of bank 2.
+The macro lead stays under 50 ps at SS for most macros; it is 21 to 34 ps at FF (r18), which
+still leaves hold into the RAMs met without delay cells on the data.

@@ -1,0 +1,80 @@
+Six-bank layout to sign-off
+===========================
+
+The runs r12 to r18 took the layout at ``NUM_BANKS`` = 6 from the first six-bank route (r11,
+253 markers at the queue RAMs) to a clean route and a whole sign-off run. Each run went through
+the whole flow (``make gds``, 4 threads, detailed routing on 8), which takes 6 to 8 minutes on
+this machine; the figures are the flow's own after extraction, from ``runs/runs.csv``.
+
+Queue RAMs and RAM backs (r12, r13)
+-----------------------------------
+
+At six banks the south strip (60.48 um) is lower than the two queue RAMs stacked, so they stand
+side by side at its east end. With a 5.4 um channel in front of the east one, detailed routing
+left 253 markers at the pin edges of both (r11): M4 spacing, end-of-line rules and shorts where
+about 150 pins had 3.2 um of rows. With 10.8 um the queue RAMs left none (r12). Five markers
+remained, one on every inner bank boundary::
+
+    Metal Spacing  M4  (59.38, 64.80) - (59.40, 148.80)   and four more, one per boundary
+
+A RAM took 310 sites (16.74 um) for its 16.72 um, so the backs of neighbouring banks stood
+20 nm apart, and their M4 obstructions broke the 40 nm spacing over the RAMs' whole height.
+With 311 sites they stand 74 nm apart, each channel loses 0.054 um, and the route of r13 had
+no marker.
+
+Setup margin (r14)
+------------------
+
+r13 met setup by only +1.0 ps after routing. The tree stage now repairs setup with a 20 ps
+margin and the global route stage with 10 ps, and r14 came out at +18.7 ps (hold +5.6 ps at
+FF) with no marker.
+
+Equivalence at six banks (r16)
+------------------------------
+
+The proof of the synthesized netlist against the RTL had ended INCONCLUSIVE at six banks
+since the bank count moved (577 s in CI). Synthesis had warned of the cause::
+
+    Warning: [SV-276] rtl/rre_bank_alloc.sv:184: this read of bank_free can pass the end of [5:0]
+
+``fold_bank`` is three bits wide, so at codes 6 and 7 the read was undefined. The reference
+held an x there, and the netlist could not be proved equal to it from every start state
+(``tools/logs/equiv_synth_six_banks.txt``). Commit 1ba69fd reads the flags zero-extended to
+eight codes. The proof now passes in 22.7 s, the testbench passes its 12 runs, and the netlist at
+8 banks is unchanged. r16 is the first layout of this RTL.
+
+Clock tree (r17)
+----------------
+
+With LVT clock buffers, r16's port registers lay up to 37.0 ps from their mean at SS. The SLVT
+tree of r17 brought them within 27.4 ps (``runs/clock_tree.rst``).
+
+Power grid (r15, r18)
+---------------------
+
+``runs/power_grid.rst`` has the figures. In short, sign-off's first IR run at six banks (on
+r11) read 6.31%, twice our estimate, because it takes the kit's sheet and via resistances and
+adds the fake macros' Liberty power to the specification's. With the estimate set to the same
+resistances, three changes took it from 3.36% and 3.58% to 1.67% and 1.34% on VDD and VSS:
+
+* the mirrored RAMs' M5 straps moved off the bus stripes, where the grid builder had dropped
+  390 vias of one VDD strap in each of five RAMs (the pdn stage now stops on any dropped via),
+* five M9 pairs a bank channel in place of three (r15),
+* M3 ties across the rails under the M7 bus stripes (r18), after the SLVT tree of r17 put three
+  clock buffers side by side on one VSS rail there (2.64%).
+
+Results
+-------
+
+==============================  ========  ========  ========  ========  ========  ========
+Figure                          r12       r13       r14       r16       r17       r18
+==============================  ========  ========  ========  ========  ========  ========
+Router markers                  5         0         0         0         0         0
+Setup at SS (ps)                +10.0     +1.0      +18.7     +11.0     +5.1      +8.2
+Hold at FF (ps)                 +10.7     +8.5      +5.6      +11.2     +10.0     +7.5
+Port registers, SS (ps)         28.0      23.5      27.6      37.0      27.4      29.6
+IR estimate VDD / VSS (%)                                     2.41/2.49 2.50/2.64 1.67/1.34
+SLVT share of cells             18.2%     16.1%     17.5%     18.9%     16.6%     19.4%
+==============================  ========  ========  ========  ========  ========  ========
+
+The IR estimate of r12 to r14 was not taken at the kit's resistances.
