@@ -352,10 +352,10 @@ estimate_parasitics -placement
 # scan_en tree
 # Case analysis holds scan_en constant in both modes, and repair leaves such a net as it
 # is. With the case lifted its net is buffered for slew and load like any other. Repair
-# still leaves the test enables of the kept clock gates on long wires, so each gets a
-# buffer of its own beside it.
+# alone left the test enables of the kept clock gates on long wires, so each gets a buffer
+# of its own beside it first. Added after the repair, those buffers' inputs reached sign-off
+# at 0.332 ns of slew against 0.32 (r18).
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
 foreach gate $gates {
   set cell [get_cells [string map {\\ ""} [$gate getName]]]
   lassign [$gate getLocation] x y
@@ -364,6 +364,7 @@ foreach gate $gates {
     -buffer_name scan_en_gate_buffer -net_name scan_en_gate -location [list [microns $x] [microns $y]]
   set_dont_touch $cell
 }
+repair_design -slew_margin 10 -cap_margin 10
 
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
