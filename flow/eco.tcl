@@ -49,6 +49,38 @@ set before [figures]
 report_checks -path_delay max -group_path_count 10 > $flow_dir/eco/paths_setup_before.txt
 report_checks -path_delay min -group_path_count 10 > $flow_dir/eco/paths_hold_before.txt
 
+# Hold from the input ports
+# Sign-off times an input from the clock pin of the register nearest the mean arrival,
+# with the early derate on that pin's whole tree, and read scan_in[1] to its first flop
+# 12 ps worse than we do (-3.5 ps against +8.8 ps at FF, r18). Each input's paths keep
+# 20 ps of hold in hand, by a buffer at a time in front of the register.
+set port_hold_margin 20.0
+
+proc port_hold_pins {margin} {
+  set pins {}
+  foreach port [all_inputs -no_clocks] {
+    foreach path [find_timing_paths -from $port -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      lappend pins [get_full_name [get_property $path endpoint]]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc port_hold_repair {margin} {
+  set added 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set pins [port_hold_pins $margin]
+    if {[llength $pins] == 0} {
+      break
+    }
+    foreach pin $pins {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name port_hold -net_name port_hold
+      incr added
+    }
+  }
+  return $added
+}
+
 # Repair rounds
 # Each round repairs setup and hold on the extracted wires, legalizes, routes again the
 # nets whose pins were added, moved, resized or rewired, and extracts once more. Hold
@@ -57,11 +89,13 @@ report_checks -path_delay min -group_path_count 10 > $flow_dir/eco/paths_hold_be
 set hold_margin 5.0
 set rounds 0
 set current $before
-while {$rounds < 3 && ([lindex $current 0] < 0 || [lindex $current 2] < $hold_margin)} {
+set port_buffers 0
+while {$rounds < 3 && ([lindex $current 0] < 0 || [lindex $current 2] < $hold_margin || [llength [port_hold_pins $port_hold_margin]])} {
   set start [connections]
   global_route -start_incremental
   repair_timing -setup -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin
+  incr port_buffers [port_hold_repair $port_hold_margin]
   detailed_placement
   set changed 0
   dict for {name pins} [connections] {
@@ -112,5 +146,6 @@ foreach {label values} [list routed $before eco $current] {
   puts $report [format "%-24s %10.1f" ${label}_hold_tns_ps $hold_tns]
 }
 puts $report [format "%-24s %10d" rounds $rounds]
+puts $report [format "%-24s %10d" port_hold_buffers $port_buffers]
 puts $report [format "%-24s %10d" drc_violations $violations]
 close $report
