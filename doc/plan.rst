@@ -561,10 +561,10 @@ Core height                           h (2h + 2 x 2.16) = 58,365, rounded to a  
 Die                                   Core and 2.16 um on every side, 2:1         347.76 x
                                                                                   173.88 um
 Core width                            347.76 - 2 x 2.16, or 6,360 sites           343.44 um
-RAM on the site grid                  16.72 um and 0.04 um of M4 spacing, rounded 16.794 um
-                                      up to 311 sites
+RAM on the site grid                  16.72 um and 0.04 um of M4 spacing,         16.794 um
+                                      rounded up to 311 sites
 Bank channel                          (6,360 - 12 x 311) / 6 = 438 sites, plus    23.726 um
-                                      the 0.074 um that a RAM leaves of its sites
+                                      the 0.074 um a RAM leaves of its sites
 End margins                           6,360 - 6 x 1,060 sites                     0
 Bank pitch                            2 x 311 + 438 sites                         57.24 um
 Macro row origin                      Highest 2.16 um grid line that leaves       64.80 um

@@ -64,14 +64,14 @@ apart (55.9 ps at SS in r05). Setup repair now runs with ``-skip_last_gasp``, th
 trees take ``-max_skew 10``, and from r07 every port has a buffer, which also evens the port
 registers' own loads.
 
-=========================================  ===========  ===========  ===========
-Figure after routing and extraction        r05          r06          r07
-=========================================  ===========  ===========  ===========
-Insertion at SS, min / mean / max (ps)     414/447/507  481/511/544  447/479/501
-Port registers from their mean, SS/TT/FF   56.0/33.7/22 31.0/19.3/16 28.0/18.7/15
-Macro lead at SS (ps)                      -64 to +59   21 to 57     25 to 52
-Macro lead at FF (ps)                      -35 to +44   15 to 51     16 to 35
-=========================================  ===========  ===========  ===========
+=========================================  =============  =============  =============
+Figure after routing and extraction        r05            r06            r07
+=========================================  =============  =============  =============
+Insertion at SS, min / mean / max (ps)     414/447/507    481/511/544    447/479/501
+Port registers from their mean, SS/TT/FF   56.0/33.7/22   31.0/19.3/16   28.0/18.7/15
+Macro lead at SS (ps)                      -64 to +59     21 to 57       25 to 52
+Macro lead at FF (ps)                      -35 to +44     15 to 51       16 to 35
+=========================================  =============  =============  =============
 
 The r06 column is from the tree stage, the others from the final layout.
 
@@ -86,14 +86,14 @@ buffers (r17, built first in ``build/exp1`` from r16's placement, then by the fl
 the same DEF) brought them within 27.4 ps and the mean insertion down by 31 ps. r18 differs
 from r17 in its power grid only.
 
-=========================================  ===========  ===========  ===========
-Figure after routing and extraction        r16 (LVT)    r17 (SLVT)   r18 (SLVT)
-=========================================  ===========  ===========  ===========
-Insertion at SS, min / mean / max (ps)     421/454/491  396/423/454  392/429/459
-Port registers from their mean, SS/TT/FF   37.0/32.8/31 27.4/25.9/26 29.6/26.4/25
-Macro lead at SS (ps)                      28 to 51     20 to 48     29 to 45
-Macro lead at FF (ps)                      22 to 40     19 to 34     21 to 34
-=========================================  ===========  ===========  ===========
+=========================================  ===============  ===============  ===============
+Figure after routing and extraction        r16 (LVT)        r17 (SLVT)       r18 (SLVT)
+=========================================  ===============  ===============  ===============
+Insertion at SS, min / mean / max (ps)     421/454/491      396/423/454      392/429/459
+Port registers from their mean, SS/TT/FF   37.0/32.8/30.6   27.4/25.9/25.8   29.6/26.4/25.3
+Macro lead at SS (ps)                      28 to 51         20 to 48         29 to 45
+Macro lead at FF (ps)                      22 to 40         19 to 34         21 to 34
+=========================================  ===============  ===============  ===============
 
 Open
 ----

@@ -36,14 +36,14 @@ router's analyzer: cells switching at a tenth of the clock rate, 1.5 mW per
 about 50 um pitch over the centre pair of M9 straps of each bank channel. It also writes the
 bump points that ``signoff/askim_rre.toml`` gives as ``[power]`` sources.
 
-======================================================  ========  ========  =========
-Grid and bumps (estimate)                               VDD       VSS       Power
-======================================================  ========  ========  =========
-First grid, VDD rows at 25 um, VSS rows at 50 um (r04)  1.87%     2.41%     71.2 mW
-M8 mid-row, bump rows a quarter pitch in from the edges 1.89%     2.06%     71.2 mW
-Same, M8 0.1 um wide and eight via columns              1.76%     1.91%     71.2 mW
-Final layout r07 (M8 and M9 on their centre lines)      1.99%     2.06%     73.9 mW
-======================================================  ========  ========  =========
+=======================================================  ========  ========  =========
+Grid and bumps (estimate)                                VDD       VSS       Power
+=======================================================  ========  ========  =========
+First grid, VDD rows at 25 um, VSS rows at 50 um (r04)   1.87%     2.41%     71.2 mW
+M8 mid-row, bump rows a quarter pitch in from the edges  1.89%     2.06%     71.2 mW
+Same, M8 0.1 um wide and eight via columns               1.76%     1.91%     71.2 mW
+Final layout r07 (M8 and M9 on their centre lines)       1.99%     2.06%     73.9 mW
+=======================================================  ========  ========  =========
 
 The worst spots lie in the dense south strip (egress, clock leaves) under the M7 bus stripes.
 No via stack may pass M7 inside a stripe, so the rails there run about 25 um between stacks,

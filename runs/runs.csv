@@ -17,3 +17,4 @@ r15,2026-12-20,99c333c,working tree on a74c7e4,build/flow,final,17.2,0,7.5,0,0,1
 r16,2026-12-20,1ba69fd,071e3c0,build/r16,final,11.0,0,11.2,0,0,11566.1,"bank_free read widened to eight codes; whole sign-off run in build/signoff/full_r16; port registers within 37.0 ps of their mean at SS; own IR estimate 2.41% VDD and 2.49% VSS"
 r17,2026-12-20,1ba69fd,working tree on 758c315 (then its commit),build/r17,final,5.1,0,10.0,0,0,11394.5,"SLVT clock tree: insertion 396 to 454 ps at SS, port registers within 27.4 ps of their mean at SS; whole sign-off run in build/signoff/full_r17; the flow rebuilt the same DEF"
 r18,2026-12-20,1ba69fd,cb079c9,build/r18,final,8.2,0,7.5,0,0,11396.0,"M3 rail ties under the bus stripes: own IR estimate 1.67% VDD and 1.34% VSS; insertion 392 to 459 ps at SS, port registers within 29.6 ps of their mean at SS; whole sign-off run in build/signoff/full_r18"
+r19,2026-12-20,1ba69fd,7eb9344,build/r19,final,8.5,0,10.9,0,0,11402.3,"scan_en repaired after the gate buffers, 20 ps of hold kept on input paths (none needed): scan_in[1] to its first flop +28.3 ps at FF; port registers within 30.9 ps of their mean at SS; whole sign-off run in build/signoff/full_r19"

@@ -63,18 +63,41 @@ resistances, three changes took it from 3.36% and 3.58% to 1.67% and 1.34% on VD
 * M3 ties across the rails under the M7 bus stripes (r18), after the SLVT tree of r17 put three
   clock buffers side by side on one VSS rail there (2.64%).
 
+Sign-off of r18 and the fixes of r19
+------------------------------------
+
+``signoff run signoff/askim_rre.toml -D flow=build/r18 --record -j 8`` was stopped after 40
+minutes, once r19 was built, with these results::
+
+    PASS  lock, size, design, structure, bench, coverage, crossings, equiv, lvs, gatesim,
+          rtl, grid, parasitics, corners, placement
+    OPEN  electrical   11 of 13 items passed, 1741 s
+            fail slew/func/SS: 10 pins over; worst scan_en_gate_buffer16847/A 0.3323 ns (at most 0.32)
+    FAIL  slack        40 of 42 items passed, 1748 s
+            fail hold/func/FF: -0.003453 ns (at least 0), scan_in[1] to
+                 u_mbr_ingress.u_port_buffer.port_payload_q[32]$_DFFE_PP_/SI; 2 of 30652 endpoints miss
+
+The slew misses sat on the inputs of the buffers that the tree stage puts at each clock gate's
+test enable. They were added after the ``scan_en`` net had been repaired, so repair never saw
+their load; the stage now places them first (r19). The hold miss is an input path. Sign-off
+times an input from the clock pin of the register nearest the mean arrival, with the early
+derate on that pin's whole tree (258 ps at FF, against 308 ps with the late derate at the
+capturing flop), where our flow read the path at +8.8 ps. The ECO stage now keeps 20 ps of hold
+on every path from an input. In r19 its ordinary hold rounds had already lifted that path to
++28.3 ps, so it added no buffer.
+
 Results
 -------
 
-==============================  ========  ========  ========  ========  ========  ========
-Figure                          r12       r13       r14       r16       r17       r18
-==============================  ========  ========  ========  ========  ========  ========
-Router markers                  5         0         0         0         0         0
-Setup at SS (ps)                +10.0     +1.0      +18.7     +11.0     +5.1      +8.2
-Hold at FF (ps)                 +10.7     +8.5      +5.6      +11.2     +10.0     +7.5
-Port registers, SS (ps)         28.0      23.5      27.6      37.0      27.4      29.6
-IR estimate VDD / VSS (%)                                     2.41/2.49 2.50/2.64 1.67/1.34
-SLVT share of cells             18.2%     16.1%     17.5%     18.9%     16.6%     19.4%
-==============================  ========  ========  ========  ========  ========  ========
+=========================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                     r12         r13         r14         r16         r17         r18         r19
+=========================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Router markers             5           0           0           0           0           0           0
+Setup at SS (ps)           +10.0       +1.0        +18.7       +11.0       +5.1        +8.2        +8.5
+Hold at FF (ps)            +10.7       +8.5        +5.6        +11.2       +10.0       +7.5        +10.9
+Port registers, SS (ps)    28.0        23.5        27.6        37.0        27.4        29.6        30.9
+IR estimate VDD/VSS (%)                                        2.41/2.49   2.50/2.64   1.67/1.34   1.67/1.34
+SLVT share of cells        18.2%       16.1%       17.5%       18.9%       16.6%       19.4%       18.4%
+=========================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 The IR estimate of r12 to r14 was not taken at the kit's resistances.
