@@ -2012,6 +2012,46 @@ module askim_rre_tb;
                  record_status[0], record_cycle[0]);
       end
       clear_status(16'hFFFF);
+
+      // Empty parity slots flushed one by one while a relocation folds into another
+      // slot. None of them has a beat in flight, so each drains as its flush is taken
+      // and their jobs must run in that order. The first four differ from the
+      // destination's number in one bit each.
+      watchdog_cycles = cycle + 20000;
+      begin
+        int        dest = 3;
+        int        rebuild = 4;
+        int        order [$];
+        rre_ticket ticket;
+        for (int b = 0; b < 4; b++)
+          order.push_back(dest ^ (1 << b));
+        order.push_back(0);
+        open_parity(dest);
+        foreach (order[i])
+          open_parity(order[i]);
+        stripe = make_stripe(rebuild, dest, 2, 0, 0);
+        open_stripe(stripe);
+        push_stripe(stripe, 8);
+        while (!(eg_tvalid === 1'b1 && !eg_tuser[15] && eg_tuser[10:7] == 4'(rebuild) && eg_tuser[6:0] >= 7'd16))
+          tick();
+        foreach (order[i]) begin
+          ticket = control_packet(CMD_FLUSH, order[i], '0);
+          while (ticket.accept < 0)
+            tick();
+          ticks(8);
+        end
+        wait_stripe(stripe);
+        foreach (order[i])
+          while (!model.slot_free(order[i]))
+            tick();
+        for (int i = 1; i < order.size(); i++)
+          if (record_cycle[order[i]] <= record_cycle[order[i - 1]])
+            bench_fail($sformatf("FLUSHED record of slot %0d at cycle %0d, ahead of slot %0d at cycle %0d, whose flush was taken first",
+                                 order[i], record_cycle[order[i]], order[i - 1], record_cycle[order[i - 1]]));
+        flush_and_wait(dest);
+        $display("flush_order: %0d empty slots flushed during the folds into slot %0d, records from cycle %0d to %0d",
+                 order.size(), dest, record_cycle[order[0]], record_cycle[order[order.size() - 1]]);
+      end
     endtask
 
     // ----------------------------------------------------------------------
