@@ -86,6 +86,28 @@ capturing flop), where our flow read the path at +8.8 ps. The ECO stage now keep
 on every path from an input. In r19 its ordinary hold rounds had already lifted that path to
 +28.3 ps, so it added no buffer.
 
+Mutants
+-------
+
+Sign-off's draw of 30 mutants over all modules left three survivors (27 of 30 caught, 20 of 20
+in control logic). A directed check in ``+test=flush_order`` now catches survivor 17, and the
+draw stands at 28 of 30 (``signoff run ... --only lock,design,bench,coverage,mutants`` in a
+copy of the project, 7 min 26 s; coverage 100% of lines and 99.65% of branches there). The other
+two cannot change anything at the ports, which we found by reading the RTL and by probes on
+scratch copies, so no test was forced:
+
+* Survivor 0 drops the reset of ``u_alloc.rd_issue_bank_q`` (``rtl/rre_bank_alloc.sv`` near
+  line 437). The read request that loads it is cleared on the first reset edge, and the
+  synchroniser holds the reset for two edges, so the register is zero again before anything
+  that reads it leaves reset. A probe with resets timed on read grants gave the same 1,669
+  egress transfers as the RTL.
+* Survivor 16 inverts bit 1 of ``u_alloc.fold_x_key_q``, which only the compare of a fold
+  against the fold one or two cycles before it reads. Such folds are offsets 1 or 2 apart in
+  one chunk and so always in different banks at six banks or more, and the compare never
+  matches. Those fold-against-fold terms are therefore dead logic at every bank count that the
+  specification allows. The RTL is frozen, so they stay, and this is listed as a weakness of
+  the design.
+
 Results
 -------
 
