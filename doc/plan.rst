@@ -546,7 +546,9 @@ Sizes
 Utilization is the standard-cell area of the scan-inserted netlist plus the macro area, over the
 core area, and the outline is sized at 46%. ``flow/floorplan.tcl`` derives every size below from
 the measured area, as follows. The figures are those of the floorplan stage of r16 (RTL of
-commit 1ba69fd, floorplan of commit 959bfea).
+commit 1ba69fd, floorplan of commit 959bfea). The RTL is frozen at commit 1ba69fd, so this
+outline is the one that sign-off holds the block to; from here on an RTL change needs a reason
+from a report, a review or a failing test.
 
 ====================================  ==========================================  ==============
 Item                                  Derivation                                  Value
