@@ -115,7 +115,7 @@ First review
        registered host mask (``host_mask_q``), so it reaches only register inputs, and keep 150 ps
        of setup slack there in A0.
      - ``scripts/member_first_slack.tcl`` at SS after placement, and B0's own sign-off
-     - 360.8 ps after placement, where the unregistered mask gave -145.8 ps (scripts/member_first_slack.tcl, which fails on it). B0 not yet run.
+     - 360.8 ps after placement, where the unregistered mask gave -145.8 ps (scripts/member_first_slack.tcl, which fails on it); 514.4 ps on the final layout r19. B0 not yet run.
    * - R11
      - Spares at 3% fell to 2.4 to 2.7% once the tree and repair had grown the cell area. ASAP7
        scan flops have no reset and no MUX2 exists.
@@ -124,7 +124,8 @@ First review
        spare AND, use AO22 as a mux, and put spare flops on ungated clock leaves.
      - Spare check (share, tiles, clock leaves, chains) at A0 and B0
      - After placement 217 groups, 3.61%, all 85 tiles with rows (``runs/first_synthesis.rst``).
-       Not yet run after the tree, nor at B0.
+       On the final layout r19, 218 groups, 3.21% of the cell area, all 86 tiles, every spare
+       flop on an ungated leaf and in a chain (``make check-cells``). B0 not yet run.
    * - R12
      - At the estimated area the macro row left 2.8 um at each end and the strips 0.5 um for
        halos, so a netlist 3% smaller would not fit.
@@ -133,10 +134,9 @@ First review
        north strip at 20 um or more, and redesign if a channel cannot hold its registers, pin
        access and straps.
      - Floorplan check and the floorplan run record
-     - The derived channel is 23.78 um, the strips 20.76 um (north) and 60.48 um (south)
-       (``runs/first_synthesis.rst``). The check passed at B = 8 and failed on its bad case
-       (a host pin on the south edge). At B = 6 it fails 2 of its 12 items on the placed design,
-       because it still expects 16 RAMs and stacked queue macros.
+     - At the RTL freeze (commit 1ba69fd) the derived channel is 23.726 um, the strips 20.76 um
+       (north) and 60.48 um (south) (``doc/plan.rst``, Sizes). The check passes all 12 items at
+       B = 6 (r19) and fails on its bad case (a host pin on the south edge).
    * - R13
      - Each bank channel's rows are short islands between macros. M8 runs parallel to them and a
        uniform 50 um M9 pitch misses most channels (45 um apart), leaving cells unpowered.
@@ -144,8 +144,10 @@ First review
      - A VDD and VSS M9 pair on each channel centreline, clear of the reserved M7 stripes, with
        the channel's tracks counted after its via columns.
      - Sign-off's ``grid`` and ``ir`` checks
-     - Not yet run. At B = 8 the routed grid left no marker once its strap offsets were mended,
-       and our own estimate gave 1.99% (VDD) and 2.06% (VSS) (``runs/power_grid.rst``).
+     - Sign-off's ``grid`` passes (r19). Its ``ir`` adds the fake macros' Liberty power to the
+       specification's and reads 5.13% at a queue RAM; it is listed in ``signoff/pending``. Our
+       estimate at the specification's macro power reads 1.67% (VDD) and 1.34% (VSS) with five
+       M9 pairs a channel and M3 rail ties under the stripes (``runs/power_grid.rst``).
 
 The review also recomputed these budgets and found them sound: about 409 ps inside the block on
 the host port and about 479 ps on egress before the register's own setup or clock-to-output, hold
@@ -188,7 +190,7 @@ A second reading of the plan found three more cases.
        tree.
      - Sign-off timing (``sdc`` and ``slack`` checks)
      - The early sign-off run passes ``sdc``, ``constrained`` and ``exceptions`` on the placed
-       design. Slack after the tree is not yet run at six banks.
+       design, and the whole run on the final layout r19 passes ``slack`` (42 of 42 items).
    * - R16
      - A rebuild slot whose member never arrives could only be freed by reset, which also drops
        every other slot's work.
