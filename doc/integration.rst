@@ -96,9 +96,15 @@ The macro power taken for the analysis is given in the plan's Power grid section
 =====================================  ===================================================
 Power figure                           Value
 =====================================  ===================================================
-Block power at the sign-off workload   not yet measured
-Static IR drop per rail                not yet measured
+Block power at the sign-off workload   113.0 mW at TT (sign-off ``power``, r19)
+Static IR drop per rail                1.67% on VDD, 1.34% on VSS (own estimate, r19)
 =====================================  ===================================================
+
+The block power is sign-off's: the cells' 94.0 mW from the workload's activity and the fake
+macros' Liberty views, plus the specification's 19 mW for the macros, which sign-off adds on top.
+The IR figures are our own estimate at the specification's macro power (``runs/power_grid.rst``);
+sign-off's own ``ir`` check counts the macros' Liberty power as well and reads 5.13% at a queue
+RAM, which ``signoff/pending`` lists.
 
 Scan
 ----

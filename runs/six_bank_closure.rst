@@ -86,6 +86,36 @@ capturing flop), where our flow read the path at +8.8 ps. The ECO stage now keep
 on every path from an input. In r19 its ordinary hold rounds had already lifted that path to
 +28.3 ps, so it added no buffer.
 
+Whole sign-off of r19
+---------------------
+
+``signoff run signoff/askim_rre.toml -D flow=build/r19 --record -j 10 --out
+build/signoff/full_r19`` took 93 minutes, of which the timing audit (``sdc``, ``constrained``,
+``exceptions``, ``clocks``) took 81, and wrote ``runs/signoff.csv``::
+
+    PASS  lock, size, design, structure, bench, coverage, crossings, equiv, gatesim, rtl, grid,
+          mutants, lvs, placement, macros, electrical, parasitics, corners, drc, power,
+          exceptions, constrained, clocks, sdc, routing, goals
+    PASS  slack        42 of 42 items passed, 1830 s
+    PASS  clocks       port_skew/func/SS/clk 0.02698 ns (at most 0.04545); slew/func/TT 21.834 ps (at most 60)
+    OPEN  ir           0 of 2 items passed, 2442 s
+            fail drop/VDD: 5.1279 % (at most 2.5), 35.9 mV at u_egress.u_cmd_queue.u_macro (341.41, 19.104)
+            fail drop/VSS: 4.9433 % (at most 2.5), 34.6 mV at u_egress.u_cmd_queue.u_macro (341.41, 18.72)
+    figures: bench_sustained_beats_per_kcycle=961 synth_cells=53090 power_mw=113.02
+             setup_slack_ns=0.020252 hold_slack_ns=0.009087
+    SIGNOFF OPEN askim_rre (not signed off): 27 passed; open: ir
+
+The ``ir`` row of ``signoff/pending`` gives the cause: sign-off feeds each queue RAM 6.5 mW
+(its Liberty view's 5.92 mW of internal power, leakage and the specification's 0.5 mW), and
+the drop stays within 15 mV (2.1%) everywhere away from the two queue RAMs. Two attempts to
+feed the east queue RAM better at that power were tried on r19 in ``build/irx`` and not taken
+into the flow: an extra M9 pair over it (our estimate at sign-off's macro power went from
+3.65% and 4.84% to 3.10% and 3.83%) and eight M5 straps a net over it in place of three (2.79%
+and 3.29%). Neither reaches 2.5% at sign-off's power, and the specification's 0.5 mW does not
+need them.
+
+The mutants in this run (27 of 30) predate the new check in ``+test=flush_order`` below.
+
 Mutants
 -------
 
