@@ -84,7 +84,9 @@ times an input from the clock pin of the register nearest the mean arrival, with
 derate on that pin's whole tree (258 ps at FF, against 308 ps with the late derate at the
 capturing flop), where our flow read the path at +8.8 ps. The ECO stage now keeps 20 ps of hold
 on every path from an input. In r19 its ordinary hold rounds had already lifted that path to
-+28.3 ps, so it added no buffer.
++28.3 ps, so it added no buffer. To see the step work, it was run once in a scratch session on
+r19's final database with a 30 ps margin: 210 register inputs lay below 30 ps, it added 213
+buffers, and none was left below 30 ps (the lowest at +30.1 ps).
 
 Whole sign-off of r19
 ---------------------
