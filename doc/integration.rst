@@ -104,7 +104,8 @@ The block power is sign-off's: the cells' 94.0 mW from the workload's activity a
 macros' Liberty views, plus the specification's 19 mW for the macros, which sign-off adds on top.
 The IR figures are our own estimate at the specification's macro power (``runs/power_grid.rst``);
 sign-off's own ``ir`` check counts the macros' Liberty power as well and reads 5.13% at a queue
-RAM, which ``signoff/pending`` lists.
+RAM, which ``signoff/pending`` lists. With the macros at the specification's power it read 1.70%
+on VDD and 1.88% on VSS (``runs/six_bank_closure.rst``).
 
 Scan
 ----

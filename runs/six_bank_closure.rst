@@ -116,6 +116,19 @@ into the flow: an extra M9 pair over it (our estimate at sign-off's macro power 
 and 3.29%). Neither reaches 2.5% at sign-off's power, and the specification's 0.5 mW does not
 need them.
 
+To see what sign-off reads at the specification's macro power, the check was run once more on
+r19 outside the sign-off configuration: a copy of the configuration (``build/libx``) named
+copies of the two macro Liberty views with their ``internal_power`` groups removed, so that each
+macro took the specification's figure and its leakage (``--only power,ir``, 27 minutes)::
+
+    PASS  ir           2 of 2 items passed, 1627 s
+            drop/VDD 1.7016 % (at most 2.5), 11.9 mV at u_egress_u_cmd_queue_u_macro_clock_delay16765 (335.961, 33.75)
+            drop/VSS 1.8784 % (at most 2.5), 13.1 mV at clock_root_buffer (2.754, 58.32)
+    figures: power_mw=65.53
+
+That configuration is not the sign-off one, since it changes the kit's views, so ``ir`` stays
+open in ``signoff/pending`` with both figures.
+
 The mutants in this run (27 of 30) predate the new check in ``+test=flush_order`` below.
 
 Mutants
