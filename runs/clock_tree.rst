@@ -10,12 +10,9 @@ Tree builder alone
 
 Run r01 gave the whole clock net to the tree builder, with clock wires estimated on M5,
 ``BUFx4`` to ``BUFx12`` cells and ``-max_skew 30``. It balanced every register, the clock
-gates' registers included, and paid for it in depth::
-
-    [INFO CTS-0018]     Created 1270 clock buffers.
-    [INFO CTS-0017]     Max level of the clock tree: 14.
-    [INFO CTS-0901]  Latency 546.9 - 559.0 ps, skew 12.1 ps, ...
-    [WARNING CTS-0927] clk reaches a clock gate or divider 324.8 ps before its last register.
+gates' registers included, and paid for it in depth: 1,270 clock buffers in 14 levels, a
+latency of 546.9 to 559.0 ps with 12.1 ps of skew, and ``clk`` reaching a clock gate 324.8 ps
+before its last register (the tree builder's report, ``tools/logs/tree_builder_r01.txt``).
 
 Its shape followed no part of the floorplan, so we built the trunk ourselves.
 

@@ -82,7 +82,7 @@ routing ended with 218 markers, all at the two queue RAMs (x from 320 to 336 um,
     59 Metal Spacing M4, 59 EolKeepOut M4, 39 SpacingEndOfLine M4, 28 Metal Spacing M6,
     12 Short M4, 12 Metal Spacing M5, 6 Cut Spacing V8, 3 on M5
 
-Extraction refuses a layout with shorts (``RCX-0577 12 faults of the layout``), so the ECO
+Extraction refuses a layout with shorts (it counted 12, ``tools/logs/extraction_shorts_r08.txt``), so the ECO
 stage stops there. Keeping the pin channel and a 3 um band beside the west RAM's pins free of
 cells left 254 markers at the same places, so the cells are not the cause. The markers lie at
 both RAMs' pin edges, on pin access, and need the floorplan of the queue RAMs to change; no

@@ -5,10 +5,8 @@ Markers on the grid
 -------------------
 
 The first detailed route of the full design (r04, RTL of commit f5beba5, 2026-12-20,
-``build/backend/flow/route``) converged on the signals and still ended with 17,464 markers::
-
-    [INFO DRT-0199]   Number of violations = 17464.
-    [WARNING DRT-9910] 17464 violations are left after 5 rounds; this layout does not close.
+``build/backend/flow/route``) converged on the signals and still ended with 17,464 markers
+after five rounds (``tools/logs/route_r04.txt``)::
 
     11648 Cut Spacing      V8  VSS
      5809 Metal Spacing    M8  VDD VSS

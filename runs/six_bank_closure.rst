@@ -33,11 +33,9 @@ Equivalence at six banks (r16)
 ------------------------------
 
 The proof of the synthesized netlist against the RTL had ended INCONCLUSIVE at six banks
-since the bank count moved (577 s in CI). Synthesis had warned of the cause::
-
-    Warning: [SV-276] rtl/rre_bank_alloc.sv:184: this read of bank_free can pass the end of [5:0]
-
-``fold_bank`` is three bits wide, so at codes 6 and 7 the read was undefined. The reference
+since the bank count moved (577 s in CI). Synthesis had warned of the cause: the read of
+``bank_free[fold_bank]`` at line 184 of ``rtl/rre_bank_alloc.sv`` could pass the end of the
+six flags (its words are in ``tools/logs/equiv_synth_six_banks.txt``). ``fold_bank`` is three bits wide, so at codes 6 and 7 the read was undefined. The reference
 held an x there, and the netlist could not be proved equal to it from every start state
 (``tools/logs/equiv_synth_six_banks.txt``). Commit 1ba69fd reads the flags zero-extended to
 eight codes. The proof now passes in 22.7 s, the testbench passes its 12 runs, and the netlist at
