@@ -32,7 +32,7 @@ FF) with no marker.
 Equivalence at six banks (r16)
 ------------------------------
 
-The proof of the synthesized netlist against the RTL had ended INCONCLUSIVE at six banks
+The proof of the synthesized netlist against the RTL had ended without a verdict at six banks
 since the bank count moved (577 s in CI). Synthesis had warned of the cause: the read of
 ``bank_free[fold_bank]`` at line 184 of ``rtl/rre_bank_alloc.sv`` could pass the end of the
 six flags (its words are in ``tools/logs/equiv_synth_six_banks.txt``). ``fold_bank`` is three bits wide, so at codes 6 and 7 the read was undefined. The reference
