@@ -54,11 +54,18 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# static IR drop at the sign-off workload
-[power]
-macro_mw = { fakeram_256x128 = 1.5, fakeregfile_128x64 = 0.5 }
+# Static IR drop: limits.ir_drop_pct above. No macro_mw: sign-off adds that figure to the
+# power that each macro's Liberty view already states (2.97 mW per fakeram_256x128 and 5.92 mW
+# per fakeregfile_128x64 at the workload), which would count the specification's 1.5 and 0.5 mW
+# on top of it. The Liberty power alone exceeds the specification's figure for every macro.
 
 # both inbound ports offered one beat a cycle: the lower port's accepted beats per 1,000 cycles
 [[goal]]
 figure = "bench_sustained_beats_per_kcycle"
 min = 950
+
+# outline at the RTL freeze: 2:1 die for 46% starting utilization of the scan-inserted
+# standard cells and the 14 macros (347.76 x 173.88 um)
+[[goal]]
+figure = "die_area_um2"
+max = 60470
