@@ -19,7 +19,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 all: place
 
 # own tests of single units and of the whole block
-tests: test-map test-crc test-reset-x sim sim-banks
+tests: test-map test-crc test-reset-x test-fold-apart sim sim-banks
 
 # CI: function checks, own tests, the flow through global placement, equivalence,
 # early sign-off of the placed design, floorplan check

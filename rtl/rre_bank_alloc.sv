@@ -162,18 +162,17 @@ module rre_bank_alloc
 
   assign bank_free_by_index = (1 << BANK_BITS)'(bank_free);
 
-  // New parity operations in X and R, as bank and row, for the fold's compare.
-  // Kept apart from the one-hot issue banks to keep the fold's grant short.
+  // New host parity operations in X and R, as bank and row, for the fold's
+  // compare. Kept apart from the one-hot issue banks to keep the fold's grant
+  // short. The fold is not compared with its own earlier operations: folds one
+  // or two cycles apart are one or two offsets apart in their chunk, or in two
+  // chunks, and never share bank and row.
   localparam int KEY_BITS = BANK_BITS + ROW_BITS;
 
   logic                hw_x_parity_q;
-  logic                fold_x_parity_q;
   logic                hw_r_parity_q;
-  logic                fold_r_parity_q;
   logic [KEY_BITS-1:0] hw_x_key_q;
-  logic [KEY_BITS-1:0] fold_x_key_q;
   logic [KEY_BITS-1:0] hw_r_key_q;
-  logic [KEY_BITS-1:0] fold_r_key_q;
 
   // fold: merge into X or R, or a new operation on a free bank
   logic [B-1:0]        fold_bank_oh;
@@ -186,8 +185,8 @@ module rre_bank_alloc
 
   assign fold_bank_oh = bank_onehot(fold_bank);
   assign fold_key = {fold_bank, fold_row};
-  assign fold_hit_x = (hw_x_parity_q && hw_x_key_q == fold_key) || (fold_x_parity_q && fold_x_key_q == fold_key);
-  assign fold_hit_r = (hw_r_parity_q && hw_r_key_q == fold_key) || (fold_r_parity_q && fold_r_key_q == fold_key);
+  assign fold_hit_x = hw_x_parity_q && hw_x_key_q == fold_key;
+  assign fold_hit_r = hw_r_parity_q && hw_r_key_q == fold_key;
   assign fold_win = fold_valid && (fold_hit_x || fold_hit_r || bank_free_by_index[fold_bank]);
   assign fold_take = fold_win ? fold_bank_oh : '0;
   assign fold_grant = fold_win;
@@ -470,22 +469,16 @@ module rre_bank_alloc
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       hw_x_parity_q <= 1'b0;
-      fold_x_parity_q <= 1'b0;
       hw_r_parity_q <= 1'b0;
-      fold_r_parity_q <= 1'b0;
     end else begin
       hw_x_parity_q <= (|hw_pick) && !hw_sel_joint && hw_sel_new;
-      fold_x_parity_q <= fold_new;
       hw_r_parity_q <= hw_x_parity_q;
-      fold_r_parity_q <= fold_x_parity_q;
     end
   end
 
   always_ff @(posedge clk) begin
     hw_x_key_q <= {hw_sel_bank_index, hw_sel_row};
-    fold_x_key_q <= fold_key;
     hw_r_key_q <= hw_x_key_q;
-    fold_r_key_q <= fold_x_key_q;
   end
 
   // A host beat joined to the fold rides in the fold's issue register.
@@ -604,6 +597,13 @@ module rre_bank_alloc
   // one operation per bank
   bank_single : assert property (@(posedge clk) disable iff (!rst_sync_n)
     (mbr_issue_bank_q & hw_issue_bank_q) == '0 && ((mbr_issue_bank_q | hw_issue_bank_q) & (fold_issue_bank_q | rd_issue_bank_q)) == '0 && (fold_issue_bank_q & rd_issue_bank_q) == '0);
+
+  // A fold never shares bank and row with a new fold operation one or two
+  // cycles older, so the fold is not compared with its own operations in X and R.
+  fold_apart_x : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    fold_valid && $past(fold_new) |-> fold_key != $past(fold_key));
+  fold_apart_r : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    fold_valid && $past(fold_new, 2) |-> fold_key != $past(fold_key, 2));
 
   for (genvar b = 0; b < B; b++) begin : g_bank_check
     // a new operation two cycles after another on its bank

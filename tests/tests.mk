@@ -50,3 +50,25 @@ test-reset-x:
 	  else \
 	    echo "bad case ungated_member_ready: the check did not fail on it"; exit 1; \
 	  fi
+
+# The fold is not compared with its own operations in X and R, since a fold never shares
+# bank and row with one granted one or two cycles before. The allocator asserts this in
+# every bench run. It must fail on a copy whose fold map puts offset pairs in one row.
+FOLD_APART_DIR := $(BUILD)/tests/fold_apart
+FOLD_APART_FILES = $(shell sed -e 's://.*$$::' -e 's:#.*$$::' rtl/files.f) rtl/rre_addr_map_pairs.sv \
+                   model/fakeram_256x128.sv model/fakeregfile_128x64.sv model/asap7_cells.sv \
+                   model/rre_ref_model.sv tb/askim_rre_tb.sv
+
+.PHONY: test-fold-apart
+test-fold-apart:
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not set (tools/tools.mk)"; exit 1; }
+	@rm -rf $(FOLD_APART_DIR) && mkdir -p $(FOLD_APART_DIR) && cp -r rtl model tb $(FOLD_APART_DIR)/
+	@patch -s -d $(FOLD_APART_DIR) -p1 < tests/faults/fold_pairs_one_bank.patch
+	@cd $(FOLD_APART_DIR) && $(SIM_RUN) --timescale 1ns/1ps --top askim_rre_tb $(FOLD_APART_FILES) \
+	  +test=workload +period_ns=0.909 > run.log 2>&1; \
+	  line=$$(grep -n 'fold_apart_r :' rtl/rre_bank_alloc.sv | cut -d: -f1); \
+	  if grep -q "rre_bank_alloc.sv:$$line:" run.log; then \
+	    echo "bad case fold_pairs_one_bank: the fold assertion fails as it must"; \
+	  else \
+	    echo "bad case fold_pairs_one_bank: the fold assertion did not fail (see $(FOLD_APART_DIR)/run.log)"; exit 1; \
+	  fi
