@@ -487,11 +487,15 @@ datapath sits directly below it in the south strip.
 
 The south strip, below the row, holds member ingress, the configuration decoder, the tracker, the
 allocator, the CRC unit and egress. The allocator is at the centre to keep its grant wires to the
-outer banks short, and the two ``fakeregfile_128x64`` queue macros are at the east end next to
-egress, with their pins facing west. At B = 6 the south strip (60.48 um) is lower than the two
-queue macros stacked (67.2 um), so they stand side by side, the east one flush with the core's
-edge, with a 10.8 um channel in front of its pins. With a 5.4 um channel detailed routing left
-218 and 253 markers at their pin edges (r08, r11); with 10.8 um it left none (r13).
+outer banks short. The two ``fakeregfile_128x64`` queue macros stand in egress's part of the
+strip on the south edge, pins facing west, each centred under the middle of one of the two
+eastern bank channels (the command queue under bank 5's, the completion queue under bank 4's).
+There each lies under a bump column and its middle pair of M9 straps, about 27 um below the
+channel's mouth. At 6 mW each (their Liberty power) they draw the most current per area in the
+block. Until r19 they stood side by side at the east end, the command queue 22 um east of the
+last bump column and fed through M8 alone, and sign-off read 5.1% of drop there
+(runs/power_grid.rst). With a 5.4 um channel in front of the east one's pins, detailed routing
+had left 218 and 253 markers at their pin edges (r08, r11).
 
 A north strip of at least 20 um holds host ingress. Member pins are on the south edge west of
 centre, egress pins east of centre, host pins on the north edge over the centre, and clock, reset

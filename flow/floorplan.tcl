@@ -105,35 +105,38 @@ foreach index [lsort -integer [dict keys $banks]] {
   place_macro -macro_name [[lindex $pair 1] getName] -location [list $east_x $ram_y] -orientation R0 -exact
 }
 
-# Queue RAMs at the east end of the south strip, pins facing west into egress. They stack
-# when the strip is tall enough, and otherwise stand side by side. The channel in front of
-# the east one then takes its pins as a bank channel takes a RAM's: at 5.4 um, detailed
-# routing left over 200 markers at the two pin edges.
+# Queue RAMs
+# Each queue RAM stands on the south edge under the bump column of one of the two eastern bank
+# channels, centred on the channel's middle pair of M9 straps, with its pins facing west into
+# egress. At the east end of the strip, 22 um east of the last bump column, the command queue
+# RAM was fed through M8 alone and dropped 5.1% (r19).
+set channel_centres {}
+foreach index [lsort -integer [dict keys $banks]] {
+  set west_x [expr {$core_x0 + ($end_sites + $index * (2 * $ram_sites + $channel_sites)) * $site_width}]
+  lappend channel_centres [expr {$west_x + $ram_width + ($channel_sites * $site_width + $ram_sites * $site_width - $ram_width) / 2}]
+}
 set queues [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
     set inst
   }]]
-set queue_stack_height 0.0
+# The pins are 24 nm squares on M4 at the west edge. Their west edge lies 12 nm east of an
+# M5 track, as in every placement that routed clean. With an M5 track over the pins'
+# middle (r20) detailed routing left 94 markers along the pin edge.
+set m5_offset 12
+set m5_pitch 48
+set pin_phase 12
+set channel_index [expr {$bank_count - 1}]
 foreach inst $queues {
-  set queue_stack_height [expr {$queue_stack_height + ceil([microns [[$inst getMaster] getHeight]] / $macro_grid) * $macro_grid}]
-}
-set queue_stacked [expr {$core_y0 + $queue_stack_height <= $ram_y - 2 * $macro_halo_y}]
-set queue_channel 10.8
-set queue_x $core_x1
-set queue_y $core_y0
-foreach inst $queues {
-  set master [$inst getMaster]
-  if {$queue_stacked} {
-    set queue_x [expr {floor(($core_x1 - [microns [$master getWidth]]) / $site_width) * $site_width}]
-  } else {
-    set queue_x [expr {floor(($queue_x - [microns [$master getWidth]]) / $site_width) * $site_width}]
+  set width [microns [[$inst getMaster] getWidth]]
+  set centred [expr {round(([lindex $channel_centres $channel_index] - $width / 2) / $site_width)}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+    set queue_nm [expr {round(($centred + $step) * $site_width * 1000)}]
+    if {($queue_nm - $m5_offset) % $m5_pitch == $pin_phase} {
+      break
+    }
   }
-  place_macro -macro_name [$inst getName] -location [list $queue_x $queue_y] -orientation R0 -exact
-  if {$queue_stacked} {
-    set queue_y [expr {$queue_y + ceil([microns [$master getHeight]] / $macro_grid) * $macro_grid}]
-  } else {
-    set queue_x [expr {$queue_x - $queue_channel}]
-  }
+  place_macro -macro_name [$inst getName] -location [list [expr {$queue_nm / 1000.0}] $core_y0] -orientation R0 -exact
+  incr channel_index -1
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

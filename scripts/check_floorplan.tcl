@@ -219,20 +219,28 @@ set north_strip [expr {$core_y1 - $ram_top - $halo_y}]
 if {$north_strip < $north_strip_min} {
   lappend bad [format "north strip %.2f um" $north_strip]
 }
-# The queue RAMs stack or stand side by side, within 40 um of the east edge.
-set queue_east 0.0
+# Each queue RAM stands on the south edge, pins west, centred under the middle of a bank
+# channel (its bump column), one RAM a channel. The floorplan may move it up to four sites
+# to put its pins between M5 tracks.
+set channel_middles {}
+for {set position 1} {$position < [llength $row]} {incr position 2} {
+  lappend channel_middles [expr {([um [[[lindex $row [expr {$position - 1}] 1] getBBox] xMax]] + [lindex $row $position 0]) / 2}]
+}
+set queue_channels {}
 foreach inst $queues {
   set box [$inst getBBox]
-  set queue_east [expr {max($queue_east, [um [$box xMax]])}]
-  if {[$inst getOrient] ne "R0" || [um [$box yMax]] > $ram_y - $halo_y || $core_x1 - [um [$box xMin]] > 40.0} {
-    lappend bad "[clean [$inst getName]] is not at the east end of the south strip facing west"
+  set middle [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  set nearest [lindex [lsort -real -index 1 [lmap x $channel_middles {list $x [expr {abs($x - $middle)}]}]] 0]
+  if {[$inst getOrient] ne "R0" || [um [$box yMin]] != $core_y0 || [lindex $nearest 1] > 0.3} {
+    lappend bad "[clean [$inst getName]] is not on the south edge facing west under a bank channel's middle"
   }
+  lappend queue_channels [lindex $nearest 0]
 }
-if {[llength $queues] && $core_x1 - $queue_east > 1.0} {
-  lappend bad "the queue RAMs stand off the east edge"
+if {[llength [lsort -unique $queue_channels]] != [llength $queues]} {
+  lappend bad "two queue RAMs stand under one channel"
 }
 report orientation [expr {[llength $bad] == 0}] \
-  [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : [format "%d banks in one row, MY west and R0 east, channels %.3f um, north strip %.2f um, queues at the east end" [llength $channels] $channel_min $north_strip]}]
+  [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : [format "%d banks in one row, MY west and R0 east, channels %.3f um, north strip %.2f um, queue RAMs under channel middles at %s um" [llength $channels] $channel_min $north_strip [join [lmap x $queue_channels {format %.2f $x}] " and "]]}]
 
 # Keep-outs
 # No cell and no row within the halo of a macro.
