@@ -196,28 +196,44 @@ $(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	@test -s $@ && echo "picture $@"
 
 # IR drop estimate at the bump pattern, which also writes the bump points for sign-off
+# The drop must stay within the specification's 2.5% on each rail, with the macros at the
+# specification's power (spec) and at the power of their Liberty views, which sign-off takes
+# (liberty: 3.13 and 6.05 mW, internal and leakage, as sign-off's power check read them on r19).
+# IR_POWERS picks the settings to judge. The check must fail on the same layout with four
+# times the Liberty power in every macro. Sign-off must be fed at the same points: the target
+# fails while signoff/askim_rre.toml holds others.
 IR_DIR := $(FLOW_DIR)/ir
+IR_RUNS_DIR := $(FLOW_DIR)/ir_runs
+IR_LIMIT_PCT := 2.5
+IR_POWERS ?= spec liberty
+IR_POWER_spec := fakeram_256x128 1.5e-3 fakeregfile_128x64 0.5e-3
+IR_POWER_liberty := fakeram_256x128 3.13e-3 fakeregfile_128x64 6.05e-3
+IR_POWER_bad := fakeram_256x128 12.52e-3 fakeregfile_128x64 24.2e-3
 .PHONY: ir hook-slack check-cells scan-shift
 
-# The drop must stay within the specification's 2.5% on each rail. Sign-off must be fed at
-# the same points: the target fails while signoff/askim_rre.toml holds others. The check
-# must fail on the same layout with the macro power that sign-off takes.
-IR_LIMIT_PCT := 2.5
 ir_verdict = awk -v limit=$(IR_LIMIT_PCT) '/^(VDD|VSS):/ { net = $$1 } /Percentage drop/ { count++; \
 	  printf "%s %s%% (at most %s)\n", net, $$4, limit; if ($$4 + 0 > limit) bad++ } \
 	  END { exit (count == 2 && bad == 0) ? 0 : 1 }' $(1)
 
+# one setting: the estimate into $(IR_RUNS_DIR)/SETTING/ir, and its verdict
+.PHONY: ir-spec ir-liberty ir-bad
+ir-spec ir-liberty ir-bad: ir-%: $(FINAL_DB) flow/ir.tcl
+	@rm -rf $(IR_RUNS_DIR)/$* && mkdir -p $(IR_RUNS_DIR)/$*
+	@$(FLOW_ENV) FLOW_DIR=$(IR_RUNS_DIR)/$* IR_DESIGN=$(FINAL_DB) IR_MACRO_POWER="$(IR_POWER_$*)" \
+	  $(PNR_RUN) flow/ir.tcl > $(IR_RUNS_DIR)/$*/ir.log 2>&1 || { tail -n 20 $(IR_RUNS_DIR)/$*/ir.log; exit 1; }
+	@echo "macro power $*: $(IR_POWER_$*)"
+	@$(call ir_verdict,$(IR_RUNS_DIR)/$*/ir/ir.txt)
+
 ir: $(FINAL_DB) flow/ir.tcl
-	@mkdir -p $(IR_DIR)
-	@$(FLOW_ENV) IR_DESIGN=$(FINAL_DB) $(PNR_RUN) flow/ir.tcl > $(IR_DIR)/ir.log 2>&1 || { tail -n 20 $(IR_DIR)/ir.log; exit 1; }
-	@$(call ir_verdict,$(IR_DIR)/ir.txt)
-	@mkdir -p $(CHECK_CASE_DIR)/ir
-	@$(FLOW_ENV) FLOW_DIR=$(CHECK_CASE_DIR)/ir IR_DESIGN=$(FINAL_DB) IR_MACRO_POWER="fakeram_256x128 4.63e-3 fakeregfile_128x64 6.55e-3" \
-	  $(PNR_RUN) flow/ir.tcl > $(CHECK_CASE_DIR)/ir/ir.log 2>&1 || { tail -n 20 $(CHECK_CASE_DIR)/ir/ir.log; exit 1; }
-	@if $(call ir_verdict,$(CHECK_CASE_DIR)/ir/ir/ir.txt) > $(CHECK_CASE_DIR)/ir/verdict.txt; then \
-	  echo "bad case sign-off macro power: the check did not fail"; cat $(CHECK_CASE_DIR)/ir/verdict.txt; exit 1; \
+	@test -n "$(IR_POWERS)" || { echo "IR_POWERS is empty"; exit 1; }
+	@status=0; for setting in $(IR_POWERS); do \
+	  $(MAKE) --no-print-directory ir-$$setting || status=1; \
+	done; exit $$status
+	@rm -rf $(IR_DIR) && cp -r $(IR_RUNS_DIR)/$(firstword $(IR_POWERS))/ir $(IR_DIR)
+	@if $(MAKE) --no-print-directory ir-bad > $(IR_RUNS_DIR)/bad.txt 2>&1; then \
+	  echo "bad case four times the Liberty macro power: the check did not fail"; cat $(IR_RUNS_DIR)/bad.txt; exit 1; \
 	else \
-	  echo "bad case sign-off macro power: the check fails as it must"; cat $(CHECK_CASE_DIR)/ir/verdict.txt; \
+	  echo "bad case four times the Liberty macro power: the check fails as it must"; grep '%' $(IR_RUNS_DIR)/bad.txt; \
 	fi
 	@grep '^sources\.' signoff/askim_rre.toml > $(IR_DIR)/sources_committed.toml; \
 	  if cmp -s $(IR_DIR)/sources.toml $(IR_DIR)/sources_committed.toml; then \
