@@ -53,8 +53,10 @@ report_checks -path_delay min -group_path_count 10 > $flow_dir/eco/paths_hold_be
 # Sign-off times an input from the clock pin of the register nearest the mean arrival,
 # with the early derate on that pin's whole tree, and read scan_in[1] to its first flop
 # 12 ps worse than we do (-3.5 ps against +8.8 ps at FF, r18). Each input's paths keep
-# 20 ps of hold in hand, by a buffer at a time in front of the register.
-set port_hold_margin 20.0
+# 25 ps of hold in hand, by a buffer at a time in front of the register. With 20 ps,
+# sign-off read +9.1 ps at mbr_tdata[102] (r19), and the queue RAMs' move of r20 put the
+# member port registers 10 ps later against the mean.
+set port_hold_margin 25.0
 
 proc port_hold_pins {margin} {
   set pins {}
