@@ -58,6 +58,7 @@ signoff: gds views layout-picture
 	$(call listed_miss,test-reset-x,)
 	$(call listed_miss,check-floorplan,)
 	$(call listed_miss,check-cells,)
+	$(call listed_miss,check-lef,)
 	$(call listed_miss,scan-shift,)
 	$(call listed_miss,ir,)
 	$(call listed_miss,hook-slack,)

@@ -125,9 +125,6 @@ FINAL_DEF := $(FINAL_DIR)/askim_rre.def
 FINAL_NETLIST := $(FINAL_DIR)/askim_rre.v
 FINAL_SPEF := $(FINAL_DIR)/askim_rre.spef
 FINAL_GDS := $(FINAL_DIR)/askim_rre.gds
-VIEWS_DIR := $(FLOW_DIR)/views
-VIEW_CORNERS := ss tt ff
-VIEWS := $(VIEWS_DIR)/askim_rre.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/askim_rre_$(corner).lib)
 LAYOUT_PICTURE := $(FLOW_DIR)/picture/layout.png
 LATER_COMMON := flow/corners.tcl flow/clock_report.tcl
 
@@ -138,7 +135,6 @@ route: $(ROUTE_DB)
 eco: $(ECO_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
-views: $(VIEWS)
 layout-picture: $(LAYOUT_PICTURE)
 
 # clock tree, with repair after it
@@ -180,13 +176,76 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	@$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(FINAL_DIR)/gds.log
 
-# Liberty for each corner in a session of its own; the slow one also writes LEF, netlist and SDC
-$(VIEWS_DIR)/askim_rre_%.lib: $(FINAL_DB) flow/views.tcl flow/corners.tcl constraints/func.sdc
-	@mkdir -p $(VIEWS_DIR)
-	@$(FLOW_ENV) CORNERS=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_$*.log; exit 1; }
-	@echo "views $*"
+# Hand-off views
+# They are written from one layout folder, which holds askim_rre.odb, .def, .v, .spef and
+# .gds: the final A0 layout by default, B0's with REV=b0, or any other with LAYOUT=FOLDER.
+# The views go beside it, into its parent's views folder.
+REV ?= a0
+LAYOUT_a0 := $(FINAL_DIR)
+LAYOUT_b0 := $(BUILD)/b0/final
+LAYOUT ?= $(LAYOUT_$(REV))
+VIEWS_DIR = $(dir $(LAYOUT:/=))views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEWS = $(VIEWS_DIR)/askim_rre.gds $(VIEWS_DIR)/askim_rre.lef $(VIEWS_DIR)/askim_rre.v \
+        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/askim_rre_$(corner).lib $(VIEWS_DIR)/askim_rre_$(corner).spef) \
+        $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/askim_rre_$(mode).sdc)
+views: $(VIEWS)
 
-$(VIEWS_DIR)/askim_rre.lef $(VIEWS_DIR)/askim_rre.v $(VIEWS_DIR)/askim_rre.sdc: $(VIEWS_DIR)/askim_rre_ss.lib
+VIEWS_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) VIEWS_LAYOUT=$(LAYOUT) VIEWS_DIR=$(VIEWS_DIR)
+
+$(VIEWS_DIR)/askim_rre.gds: $(LAYOUT)/askim_rre.gds
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# The Liberty views are timed without the port drivers of the functional SDC.
+$(VIEWS_DIR)/liberty.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	@grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+# Liberty for each corner in a session of its own; the slow one also writes LEF and netlist
+$(VIEWS_DIR)/askim_rre_%.lib: $(LAYOUT)/askim_rre.odb $(LAYOUT)/askim_rre.spef $(VIEWS_DIR)/liberty.sdc flow/views.tcl flow/corners.tcl
+	@$(VIEWS_ENV) VIEWS_SDC=$(VIEWS_DIR)/liberty.sdc CORNERS=$* $(PNR_RUN) flow/views.tcl \
+	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	@echo "views $*: $(notdir $@)"
+
+$(VIEWS_DIR)/askim_rre.lef $(VIEWS_DIR)/askim_rre.v: $(VIEWS_DIR)/askim_rre_ss.lib
+
+# ASAP7 has one set of extraction rules, so every corner's SPEF holds the same parasitics.
+$(VIEWS_DIR)/askim_rre_%.spef: $(LAYOUT)/askim_rre.spef
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# SDC of each mode, read on the final layout at the slow corner and written out
+$(VIEWS_DIR)/askim_rre_%.sdc: $(LAYOUT)/askim_rre.odb $(LAYOUT)/askim_rre.spef constraints/%.sdc flow/views_sdc.tcl flow/corners.tcl
+	@mkdir -p $(@D)
+	@$(VIEWS_ENV) VIEWS_SDC=constraints/$*.sdc VIEWS_OUT=$@ CORNERS=ss $(PNR_RUN) flow/views_sdc.tcl \
+	  > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+	@echo "views $*: $(notdir $@)"
+
+# LEF check: pin sides and layers, the open M7 stripes and the M9 supply pins
+# It must pass on the views' LEF and fail on each of three copies with one fault.
+LEF_CASE_DIR = $(VIEWS_DIR)/lef_cases
+.PHONY: check-lef
+check-lef: $(VIEWS_DIR)/askim_rre.lef $(LAYOUT)/askim_rre.def
+	@$(PYTHON_EXE) scripts/check_lef.py $< $(LAYOUT)/askim_rre.def > $(VIEWS_DIR)/check_lef.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_lef)' $(VIEWS_DIR)/check_lef.log; \
+	  test $$status -eq 0 && grep -q '^check_lef: all' $(VIEWS_DIR)/check_lef.log
+	@mkdir -p $(LEF_CASE_DIR)
+	@$(PYTHON_EXE) tests/cases/lef_faults.py $< $(LEF_CASE_DIR)
+	@for fault in pin_on_east_edge m7_closed supply_on_m8; do \
+	  case $$fault in \
+	    pin_on_east_edge) expected='^FAIL pins host-write: .*hw_tdata\[0\]';; \
+	    m7_closed) expected='^FAIL m7 stripes open';; \
+	    supply_on_m8) expected='^FAIL supply VDD';; \
+	  esac; \
+	  $(PYTHON_EXE) scripts/check_lef.py $(LEF_CASE_DIR)/$$fault.lef $(LAYOUT)/askim_rre.def > $(LEF_CASE_DIR)/$$fault.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "$$expected" $(LEF_CASE_DIR)/$$fault.log; then \
+	    echo "bad case $$fault: the check fails as it must"; grep '^FAIL' $(LEF_CASE_DIR)/$$fault.log; \
+	  else \
+	    echo "bad case $$fault: the check did not fail on it (exit $$status)"; exit 1; \
+	  fi; \
+	done
 
 # picture of the final layout
 $(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl

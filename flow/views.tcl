@@ -1,27 +1,20 @@
 # Hand-off views, one session a corner (CORNERS holds one), so that no view takes another
-# corner's delays. The slow corner's session also writes LEF, netlist and SDC.
+# corner's delays. VIEWS_LAYOUT is the layout folder, VIEWS_DIR takes the views, and
+# VIEWS_SDC is the functional SDC without its port drivers. The slow corner's session also
+# writes LEF and netlist.
 source [file dirname [info script]]/corners.tcl
 
 set corner [lindex $corners 0]
-set views_dir $flow_dir/views
-read_db $flow_dir/final/askim_rre.odb
+set layout_dir $::env(VIEWS_LAYOUT)
+set views_dir $::env(VIEWS_DIR)
+read_db $layout_dir/askim_rre.odb
 set block [ord::get_db_block]
 
 # The block's own views count no port driver into their arcs; the parent gives its own.
-set channel [open $::env(FLOW_SDC) r]
-set constraints [lmap line [split [read $channel] "\n"] {
-  if {[string match set_driving_cell* [string trim $line]]} continue
-  set line
-}]
-close $channel
-set channel [open $views_dir/askim_rre_views.sdc w]
-puts $channel [join $constraints "\n"]
-close $channel
-
 set ::clock_tree_built 1
-read_sdc $views_dir/askim_rre_views.sdc
+read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-read_spef $flow_dir/final/askim_rre.spef
+read_spef $layout_dir/askim_rre.spef
 
 write_timing_model -library_name askim_rre_$corner -cell_name askim_rre $views_dir/askim_rre_$corner.lib
 
@@ -31,7 +24,6 @@ if {$corner eq "ss"} {
     [$inst getMaster] getName
   }]]
   write_verilog -remove_cells $physical $views_dir/askim_rre.v
-  write_sdc $views_dir/askim_rre.sdc
 
   # Abstract
   # Every layer in use is one obstruction over the die, but for the reserved stripes of M7,
@@ -43,6 +35,9 @@ if {$corner eq "ss"} {
     if {[[$box getTechLayer] getName] ne "M7"} continue
     list [microns [$box xMin]] [microns [$box xMax]]
   }]]
+  if {[llength $stripes] == 0} {
+    error "$layout_dir/askim_rre.odb holds no M7 reservation"
+  }
   set x [microns [$die xMin]]
   set open_m7 {}
   foreach stripe $stripes {
