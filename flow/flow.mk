@@ -247,6 +247,15 @@ check-lef: $(VIEWS_DIR)/askim_rre.lef $(LAYOUT)/askim_rre.def
 	  fi; \
 	done
 
+# Manifest of the released views
+# The views stay out of git. Their manifest runs/views_REV.csv is committed in their place,
+# with the layout's run given as RUN (RUN=r20) and the commit taken from git.
+RUN ?=
+.PHONY: manifest
+manifest: $(VIEWS)
+	@test -n "$(RUN)" || { echo "manifest: name the layout's run, as in RUN=r20"; exit 1; }
+	@$(PYTHON_EXE) scripts/views_manifest.py --rev $(REV) --run $(RUN) --out runs/views_$(REV).csv $(VIEWS)
+
 # picture of the final layout
 $(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
