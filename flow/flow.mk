@@ -125,17 +125,15 @@ FINAL_DEF := $(FINAL_DIR)/askim_rre.def
 FINAL_NETLIST := $(FINAL_DIR)/askim_rre.v
 FINAL_SPEF := $(FINAL_DIR)/askim_rre.spef
 FINAL_GDS := $(FINAL_DIR)/askim_rre.gds
-LAYOUT_PICTURE := $(FLOW_DIR)/picture/layout.png
 LATER_COMMON := flow/corners.tcl flow/clock_report.tcl
 
-.PHONY: cts route eco final gds views layout-picture
+.PHONY: cts route eco final gds views
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
-layout-picture: $(LAYOUT_PICTURE)
 
 # clock tree, with repair after it
 $(FLOW_DIR)/cts/inputs.sha256: flow-inputs $(PLACED_DB)
@@ -256,12 +254,20 @@ manifest: $(VIEWS)
 	@test -n "$(RUN)" || { echo "manifest: name the layout's run, as in RUN=r20"; exit 1; }
 	@$(PYTHON_EXE) scripts/views_manifest.py --rev $(REV) --run $(RUN) --out runs/views_$(REV).csv $(VIEWS)
 
-# picture of the final layout
-$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
-	@mkdir -p $(@D)
-	@PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(@D)/layout.log 2>&1 \
-	  || { tail -n 20 $(@D)/layout.log; exit 1; }
-	@test -s $@ && echo "picture $@"
+# Picture of the layout, cells coloured by unit: a large one for runs/ and a small one for
+# the README
+PICTURE_DIR = $(dir $(LAYOUT:/=))picture
+LAYOUT_PICTURE = $(PICTURE_DIR)/layout.png
+LAYOUT_PICTURE_SMALL = $(PICTURE_DIR)/layout_small.png
+PICTURE_TITLE = askim_rre $(shell echo $(REV) | tr a-z A-Z), $(if $(RUN),layout $(RUN),commit $(shell git rev-parse --short HEAD))
+.PHONY: layout-picture
+layout-picture: $(LAYOUT_PICTURE) $(LAYOUT_PICTURE_SMALL)
+
+$(LAYOUT_PICTURE) $(LAYOUT_PICTURE_SMALL) &: $(LAYOUT)/askim_rre.def flow/layout_picture.py
+	@mkdir -p $(PICTURE_DIR)
+	@$(PYTHON_EXE) flow/layout_picture.py $< "$(PICTURE_TITLE)" $(LAYOUT_PICTURE):2800 $(LAYOUT_PICTURE_SMALL):700 \
+	  > $(PICTURE_DIR)/layout.log 2>&1 || { tail -n 20 $(PICTURE_DIR)/layout.log; exit 1; }
+	@cat $(PICTURE_DIR)/layout.log
 
 # IR drop estimate at the bump pattern, which also writes the bump points for sign-off
 IR_DIR := $(FLOW_DIR)/ir
