@@ -269,6 +269,33 @@ $(LAYOUT_PICTURE) $(LAYOUT_PICTURE_SMALL) &: $(LAYOUT)/askim_rre.def flow/layout
 	  > $(PICTURE_DIR)/layout.log 2>&1 || { tail -n 20 $(PICTURE_DIR)/layout.log; exit 1; }
 	@cat $(PICTURE_DIR)/layout.log
 
+# Layer comparison of the two steppings
+# B0 changes metal only, so every GDS layer below M1 must be the same as A0's. The check
+# must fail on a copy of A0 with one cell moved by one site (compare-layers-moved-cell).
+A0_GDS ?= $(LAYOUT_a0)/askim_rre.gds
+B0_GDS ?= $(LAYOUT_b0)/askim_rre.gds
+COMPARE_DIR := $(BUILD)/compare
+.PHONY: compare-layers compare-layers-moved-cell
+compare-layers: $(A0_GDS) $(B0_GDS)
+	@mkdir -p $(COMPARE_DIR)
+	@$(PYTHON_EXE) scripts/compare_layers.py $(A0_GDS) $(B0_GDS) > $(COMPARE_DIR)/compare.log 2>&1; status=$$?; \
+	  grep -E '^ *[0-9]+/|^(LAYERS|FAIL)' $(COMPARE_DIR)/compare.log; \
+	  test $$status -eq 0 && grep -q '^LAYERS SAME' $(COMPARE_DIR)/compare.log
+
+compare-layers-moved-cell: $(A0_GDS)
+	@mkdir -p $(COMPARE_DIR)
+	@$(PYTHON_EXE) tests/cases/move_one_cell.py $(A0_GDS) $(COMPARE_DIR)/moved_cell.gds > $(COMPARE_DIR)/moved_cell.log 2>&1 \
+	  || { tail -n 20 $(COMPARE_DIR)/moved_cell.log; exit 1; }
+	@cat $(COMPARE_DIR)/moved_cell.log
+	@$(PYTHON_EXE) scripts/compare_layers.py $(A0_GDS) $(COMPARE_DIR)/moved_cell.gds > $(COMPARE_DIR)/compare_moved_cell.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^LAYERS DIFFER' $(COMPARE_DIR)/compare_moved_cell.log; then \
+	    echo "bad case moved_cell: the comparison fails as it must"; grep -E ' differs|^LAYERS' $(COMPARE_DIR)/compare_moved_cell.log; \
+	  else \
+	    echo "bad case moved_cell: the comparison did not fail (exit $$status)"; exit 1; \
+	  fi
+
+
 # IR drop estimate at the bump pattern, which also writes the bump points for sign-off
 IR_DIR := $(FLOW_DIR)/ir
 .PHONY: ir hook-slack check-cells scan-shift
