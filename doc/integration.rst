@@ -74,9 +74,10 @@ Routing over the block
 ----------------------
 
 A third of the M7 tracks is kept for a chip-level bus. They are reserved as vertical stripes
-of 23.18 um, one over each of the five inner bank boundaries, and the LEF carries them as M7
-obstructions with the block's own M7 routing in between. The chip may route north to south through
-those stripes on M7 and nowhere else below M8. M8 and M9 over the block carry its power mesh.
+of about 23.18 um, one over each of the five inner bank boundaries. In the LEF the stripes are
+left open on M7, and the block's own M7 routing between them is one obstruction. The chip may
+route north to south through those stripes on M7 and nowhere else below M8. M8 and M9 over the
+block carry its power mesh.
 
 Power
 -----
@@ -141,23 +142,66 @@ these rules:
 Views handed over
 -----------------
 
-The top Makefile builds the views from the routed database of each revision, A0 and B0. None of
-them has been built yet.
+``make views`` writes the views of one routed layout into a ``views`` folder beside the layout
+folder: A0's final layout by default (``build/flow/views``), B0's with ``REV=b0``
+(``build/b0/views``), or any other folder that holds ``askim_rre.odb``, ``.def``, ``.v``,
+``.spef`` and ``.gds`` with ``LAYOUT=FOLDER``. The views are not kept in git. ``make manifest
+REV=a0 RUN=r19`` lists every file with its size, SHA-256, the layout's run and the commit that
+wrote it in ``runs/views_a0.csv``, which is committed in their place.
 
-============  ==============================================================  ===============
-View          Content                                                         Status
-============  ==============================================================  ===============
-GDS           Full layout of the block                                        not yet built
-LEF           Outline, pins, supply pins, obstructions including the M7       not yet built
-              reservation
-Liberty       Timing model at SS, TT and FF, each written alone from the      not yet built
-              routed block without the port driving cell
-Netlist       Final Verilog, scan chains stitched, spares included            not yet built
-SPEF          Parasitics extracted from the final layout                      not yet built
-SDC           The block's constraints for func and shift                      in
-                                                                              ``constraints/``,
-                                                                              not yet signed
-                                                                              off
-============  ==============================================================  ===============
+=================================  ==========================================================
+File                               Content
+=================================  ==========================================================
+``askim_rre.gds``                  Full layout, the final DEF with the kit's cell layouts. The
+                                   SRAM macros are empty, because the kit has no layout for them.
+``askim_rre.lef``                  Outline, signal pins, VDD and VSS pins on M9, obstructions
+                                   over M1 to M8 with the M7 stripes left open
+``askim_rre_ss.lib``,              Timing model at each corner
+``askim_rre_tt.lib``,
+``askim_rre_ff.lib``
+``askim_rre.v``                    Final netlist without fill and tap cells, scan chains
+                                   stitched, spares included
+``askim_rre_ss.spef``,             Parasitics of the final layout, the same in all three files
+``askim_rre_tt.spef``,
+``askim_rre_ff.spef``
+``askim_rre_func.sdc``,            The block's constraints for each mode, as read on the final
+``askim_rre_shift.sdc``            layout
+=================================  ==========================================================
+
+Each timing model is written in a session of its own, with only its corner loaded. With several
+corners loaded, the fast model took the slow corner's clock-to-output, which would hide hold
+misses at the parent. The models are also written from the functional SDC without its
+``set_driving_cell`` lines, because the parent gives its own drivers and a driving cell at the
+block's ports would be counted into every arc (about 25 ps on the clock input).
+
+ASAP7 has one set of extraction rules, so the SPEF files of the three corners hold the same
+parasitics. They are named by corner so that a parent's flow finds one for each.
+
+The SDC files in ``constraints/`` take the port budgets from the mean clock arrival through the
+sign-off command's helper. The views hold the same budgets as plain ``set_input_delay`` and
+``set_output_delay`` lines, with the port register nearest the mean arrival at SS as their
+``-reference_pin``, so they can be read without the helper.
+
+``make check-lef`` holds the LEF to its layout: every signal pin on the side and layer of the
+table in Ports and sides, VDD and VSS on M9 only, M1 to M8 obstructed, and M7 obstructed but for
+the layout's reserved stripes, which must take a third of the width at least. It is seen to fail
+on three copies of the LEF with one fault each: a host-write pin on the east edge, M7 obstructed
+over the stripes, and VDD on M8.
+
+The A0 views were built from layout r19 (``runs/views_a0.csv``), and its LEF passes
+``make check-lef``. B0's views have not been built yet. The timing models have not been compared
+with flat timing of the block at a parent.
+
+Layer comparison of A0 and B0
+-----------------------------
+
+B0 changes metal only, so ``make compare-layers`` compares the two GDS files (``A0_GDS`` and
+``B0_GDS``, the final layouts by default) by XOR on every layer below M1 and fails on any
+difference. Below M1 counts every GDS layer but M1 to M9 and the vias V1 to V9, with all their
+datatypes: wells, fins, gate and gate cut, active, selects, threshold implants, LIG, LISD, V0,
+SDT, cell boundaries and the die area. On the r19 GDS against a copy of itself all 17 such layers
+are the same. ``make compare-layers-moved-cell`` moves one cell of A0 by one site and must see the
+comparison fail: with an ``INVx1`` moved 0.054 um east, 13 of the 17 layers differ. The
+comparison takes about four minutes on four threads. It has not yet run on B0.
 
 The sign-off results of both revisions are handed over with the views.
