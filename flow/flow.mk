@@ -125,21 +125,15 @@ FINAL_DEF := $(FINAL_DIR)/askim_rre.def
 FINAL_NETLIST := $(FINAL_DIR)/askim_rre.v
 FINAL_SPEF := $(FINAL_DIR)/askim_rre.spef
 FINAL_GDS := $(FINAL_DIR)/askim_rre.gds
-VIEWS_DIR := $(FLOW_DIR)/views
-VIEW_CORNERS := ss tt ff
-VIEWS := $(VIEWS_DIR)/askim_rre.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/askim_rre_$(corner).lib)
-LAYOUT_PICTURE := $(FLOW_DIR)/picture/layout.png
 LATER_COMMON := flow/corners.tcl flow/clock_report.tcl
 
-.PHONY: cts route eco final gds views layout-picture
+.PHONY: cts route eco final gds views
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
-views: $(VIEWS)
-layout-picture: $(LAYOUT_PICTURE)
 
 # clock tree, with repair after it
 $(FLOW_DIR)/cts/inputs.sha256: flow-inputs $(PLACED_DB)
@@ -180,20 +174,127 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	@$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(FINAL_DIR)/gds.log
 
-# Liberty for each corner in a session of its own; the slow one also writes LEF, netlist and SDC
-$(VIEWS_DIR)/askim_rre_%.lib: $(FINAL_DB) flow/views.tcl flow/corners.tcl constraints/func.sdc
-	@mkdir -p $(VIEWS_DIR)
-	@$(FLOW_ENV) CORNERS=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_$*.log; exit 1; }
-	@echo "views $*"
+# Hand-off views
+# They are written from one layout folder, which holds askim_rre.odb, .def, .v, .spef and
+# .gds: the final A0 layout by default, B0's with REV=b0, or any other with LAYOUT=FOLDER.
+# The views go beside it, into its parent's views folder.
+REV ?= a0
+LAYOUT_a0 := $(FINAL_DIR)
+LAYOUT_b0 := $(BUILD)/b0/final
+LAYOUT ?= $(LAYOUT_$(REV))
+VIEWS_DIR = $(dir $(LAYOUT:/=))views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEWS = $(VIEWS_DIR)/askim_rre.gds $(VIEWS_DIR)/askim_rre.lef $(VIEWS_DIR)/askim_rre.v \
+        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/askim_rre_$(corner).lib $(VIEWS_DIR)/askim_rre_$(corner).spef) \
+        $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/askim_rre_$(mode).sdc)
+views: $(VIEWS)
 
-$(VIEWS_DIR)/askim_rre.lef $(VIEWS_DIR)/askim_rre.v $(VIEWS_DIR)/askim_rre.sdc: $(VIEWS_DIR)/askim_rre_ss.lib
+VIEWS_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) VIEWS_LAYOUT=$(LAYOUT) VIEWS_DIR=$(VIEWS_DIR)
 
-# picture of the final layout
-$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
+$(VIEWS_DIR)/askim_rre.gds: $(LAYOUT)/askim_rre.gds
 	@mkdir -p $(@D)
-	@PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(@D)/layout.log 2>&1 \
-	  || { tail -n 20 $(@D)/layout.log; exit 1; }
-	@test -s $@ && echo "picture $@"
+	@cp $< $@
+
+# The Liberty views are timed without the port drivers of the functional SDC.
+$(VIEWS_DIR)/liberty.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	@grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+# Liberty for each corner in a session of its own; the slow one also writes LEF and netlist
+$(VIEWS_DIR)/askim_rre_%.lib: $(LAYOUT)/askim_rre.odb $(LAYOUT)/askim_rre.spef $(VIEWS_DIR)/liberty.sdc flow/views.tcl flow/corners.tcl
+	@$(VIEWS_ENV) VIEWS_SDC=$(VIEWS_DIR)/liberty.sdc CORNERS=$* $(PNR_RUN) flow/views.tcl \
+	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	@echo "views $*: $(notdir $@)"
+
+$(VIEWS_DIR)/askim_rre.lef $(VIEWS_DIR)/askim_rre.v: $(VIEWS_DIR)/askim_rre_ss.lib
+
+# ASAP7 has one set of extraction rules, so every corner's SPEF holds the same parasitics.
+$(VIEWS_DIR)/askim_rre_%.spef: $(LAYOUT)/askim_rre.spef
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# SDC of each mode, read on the final layout at the slow corner and written out
+$(VIEWS_DIR)/askim_rre_%.sdc: $(LAYOUT)/askim_rre.odb $(LAYOUT)/askim_rre.spef constraints/%.sdc flow/views_sdc.tcl flow/corners.tcl
+	@mkdir -p $(@D)
+	@$(VIEWS_ENV) VIEWS_SDC=constraints/$*.sdc VIEWS_OUT=$@ CORNERS=ss $(PNR_RUN) flow/views_sdc.tcl \
+	  > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+	@echo "views $*: $(notdir $@)"
+
+# LEF check: pin sides and layers, the open M7 stripes and the M9 supply pins
+# It must pass on the views' LEF and fail on each of three copies with one fault.
+LEF_CASE_DIR = $(VIEWS_DIR)/lef_cases
+.PHONY: check-lef
+check-lef: $(VIEWS_DIR)/askim_rre.lef $(LAYOUT)/askim_rre.def
+	@$(PYTHON_EXE) scripts/check_lef.py $< $(LAYOUT)/askim_rre.def > $(VIEWS_DIR)/check_lef.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_lef)' $(VIEWS_DIR)/check_lef.log; \
+	  test $$status -eq 0 && grep -q '^check_lef: all' $(VIEWS_DIR)/check_lef.log
+	@mkdir -p $(LEF_CASE_DIR)
+	@$(PYTHON_EXE) tests/cases/lef_faults.py $< $(LEF_CASE_DIR)
+	@for fault in pin_on_east_edge m7_closed supply_on_m8; do \
+	  case $$fault in \
+	    pin_on_east_edge) expected='^FAIL pins host-write: .*hw_tdata\[0\]';; \
+	    m7_closed) expected='^FAIL m7 stripes open';; \
+	    supply_on_m8) expected='^FAIL supply VDD';; \
+	  esac; \
+	  $(PYTHON_EXE) scripts/check_lef.py $(LEF_CASE_DIR)/$$fault.lef $(LAYOUT)/askim_rre.def > $(LEF_CASE_DIR)/$$fault.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "$$expected" $(LEF_CASE_DIR)/$$fault.log; then \
+	    echo "bad case $$fault: the check fails as it must"; grep '^FAIL' $(LEF_CASE_DIR)/$$fault.log; \
+	  else \
+	    echo "bad case $$fault: the check did not fail on it (exit $$status)"; exit 1; \
+	  fi; \
+	done
+
+# Manifest of the released views
+# The views stay out of git. Their manifest runs/views_REV.csv is committed in their place,
+# with the layout's run given as RUN (RUN=r20) and the commit taken from git.
+RUN ?=
+.PHONY: manifest
+manifest: $(VIEWS)
+	@test -n "$(RUN)" || { echo "manifest: name the layout's run, as in RUN=r20"; exit 1; }
+	@$(PYTHON_EXE) scripts/views_manifest.py --rev $(REV) --run $(RUN) --out runs/views_$(REV).csv $(VIEWS)
+
+# Picture of the layout, cells coloured by unit: a large one for runs/ and a small one for
+# the README
+PICTURE_DIR = $(dir $(LAYOUT:/=))picture
+LAYOUT_PICTURE = $(PICTURE_DIR)/layout.png
+LAYOUT_PICTURE_SMALL = $(PICTURE_DIR)/layout_small.png
+PICTURE_TITLE = askim_rre $(shell echo $(REV) | tr a-z A-Z), $(if $(RUN),layout $(RUN),commit $(shell git rev-parse --short HEAD))
+.PHONY: layout-picture
+layout-picture: $(LAYOUT_PICTURE) $(LAYOUT_PICTURE_SMALL)
+
+$(LAYOUT_PICTURE) $(LAYOUT_PICTURE_SMALL) &: $(LAYOUT)/askim_rre.def flow/layout_picture.py
+	@mkdir -p $(PICTURE_DIR)
+	@$(PYTHON_EXE) flow/layout_picture.py $< "$(PICTURE_TITLE)" $(LAYOUT_PICTURE):2800 $(LAYOUT_PICTURE_SMALL):700 \
+	  > $(PICTURE_DIR)/layout.log 2>&1 || { tail -n 20 $(PICTURE_DIR)/layout.log; exit 1; }
+	@cat $(PICTURE_DIR)/layout.log
+
+# Layer comparison of the two steppings
+# B0 changes metal only, so every GDS layer below M1 must be the same as A0's. The check
+# must fail on a copy of A0 with one cell moved by one site (compare-layers-moved-cell).
+A0_GDS ?= $(LAYOUT_a0)/askim_rre.gds
+B0_GDS ?= $(LAYOUT_b0)/askim_rre.gds
+COMPARE_DIR := $(BUILD)/compare
+.PHONY: compare-layers compare-layers-moved-cell
+compare-layers: $(A0_GDS) $(B0_GDS)
+	@mkdir -p $(COMPARE_DIR)
+	@$(PYTHON_EXE) scripts/compare_layers.py $(A0_GDS) $(B0_GDS) > $(COMPARE_DIR)/compare.log 2>&1; status=$$?; \
+	  grep -E '^ *[0-9]+/|^(LAYERS|FAIL)' $(COMPARE_DIR)/compare.log; \
+	  test $$status -eq 0 && grep -q '^LAYERS SAME' $(COMPARE_DIR)/compare.log
+
+compare-layers-moved-cell: $(A0_GDS)
+	@mkdir -p $(COMPARE_DIR)
+	@$(PYTHON_EXE) tests/cases/move_one_cell.py $(A0_GDS) $(COMPARE_DIR)/moved_cell.gds > $(COMPARE_DIR)/moved_cell.log 2>&1 \
+	  || { tail -n 20 $(COMPARE_DIR)/moved_cell.log; exit 1; }
+	@cat $(COMPARE_DIR)/moved_cell.log
+	@$(PYTHON_EXE) scripts/compare_layers.py $(A0_GDS) $(COMPARE_DIR)/moved_cell.gds > $(COMPARE_DIR)/compare_moved_cell.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^LAYERS DIFFER' $(COMPARE_DIR)/compare_moved_cell.log; then \
+	    echo "bad case moved_cell: the comparison fails as it must"; grep -E ' differs|^LAYERS' $(COMPARE_DIR)/compare_moved_cell.log; \
+	  else \
+	    echo "bad case moved_cell: the comparison did not fail (exit $$status)"; exit 1; \
+	  fi
+
 
 # IR drop estimate at the bump pattern, which also writes the bump points for sign-off
 # The drop must stay within the specification's 2.5% on each rail, with the macros at the
