@@ -8,10 +8,10 @@ say otherwise, and a row whose run does not exist yet says so.
 
 The twelve bench runs (``workload``, ``crc_fail``, ``errors``, ``conflicts``, ``backpressure``,
 ``reset_traffic``, ``reset_stall``, ``flush_order``, ``discard`` and ``random`` with seeds 1 to 3)
-pass in Verilator and in the simulator at commit 99c333c. Sign-off's coverage and mutant checks,
-run with the bench of commit 2b83a29, found 100% of lines and 278 of 279 branches covered, and the
-mutant draw caught 27 of 30 mutants, 20 of 20 in control logic. Neither Murphi model
-(``formal/``) has been run yet.
+pass in Verilator and in the simulator. Both Murphi models in ``formal/`` have been run by
+``make model`` (the runs and their figures are in the model checking page): the five runs
+find no error, and each of the eight broken copies fails with the message it was built for.
+The results below name the runs and sign-off checks that cover each finding.
 
 First review
 ------------
@@ -224,3 +224,41 @@ The slot life model found one more case in the plan's rules.
        flag is dropped with ``FOLD_SLOT``.
      - ``formal/slot_life.m`` (copy ``fold-into-later-life`` fails), ``+test=flush_order``
      - Passes
+
+Closure findings
+----------------
+
+Two more faults came out of the sign-off runs on the A0 layout and were fixed before the final
+A0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 17 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R18
+     - The two queue RAMs stood east of the last bump column and reached M9 only through the
+       thin M8 straps. Each draws about 6 mW (its Liberty power), and the command queue RAM,
+       22 um east of the column, dropped 5.1% on VDD at sign-off (r19).
+     - High
+     - Each queue RAM stands on the south edge under the bump column of one of the two eastern
+       bank channels, beneath the middle pair of M9 straps.
+     - ``make ir`` at both macro powers, ``make check-floorplan``, sign-off ``ir``
+     - Passes: sign-off ``ir`` reads 1.64% (VDD) and 2.00% (VSS) on r20, ``make ir`` 1.75%
+       and 1.61% at the Liberty power on r21
+   * - R19
+     - The allocator compared a fold with new fold operations one and two cycles older. Such
+       folds are one or two offsets apart, or in two chunks, and never share bank and row, so
+       the compare terms could never match and a mutant inside them could not be seen.
+     - Low
+     - The terms are removed. The allocator asserts the invariant (``fold_apart_x``,
+       ``fold_apart_r``) instead.
+     - Every bench run; ``make test-fold-apart`` (the assertion fails on a fold map that puts
+       offset pairs in one row)
+     - Passes
+

@@ -92,6 +92,48 @@ Macro lead at SS (ps)                      28 to 51         20 to 48         29 
 Macro lead at FF (ps)                      22 to 40         19 to 34         21 to 34
 =========================================  ===============  ===============  ===============
 
+Attempt at the plan's insertion delay
+-------------------------------------
+
+The plan estimated about 300 ps of insertion at SS, and r19 has 383 to 449 ps. Traced on
+r19's final layout at SS, the clock reaches the taps at 195 to 255 ps: five trunk buffers of
+about 25 ps each, wires of 10 to 38 ps between them, and one to four pad buffers that bring
+each tap in step with the latest. Below the taps the trees take 150 to 200 ps. The longest
+are behind the six bank clock gates, 801 registers each: placement spreads them along the
+crossbar, bank 0's from x = 20 to 279 um, and their trees take 141 to 250 ps (the tree
+builder's own report). Every other tap is padded to the tap that holds the slowest of them.
+
+We tried, each from r19's placement with only the tree stage changed, and judged at the
+tree stage against r19's own tree stage:
+
+=====================================================  ===============  ==========  ===========
+Tree stage at SS                                       Insertion min/   Port regs   Setup,
+                                                       mean/max (ps)    from mean   hold (ps)
+=====================================================  ===============  ==========  ===========
+r19 as built                                           408/437/466      28.5        +12.5/+10.3
+E1: BUFx16f added to the tree cells, sink clusters     417/442/475      29.8        +3.7/+10.2
+of at most 40 within 50 um
+E2: sink clusters of at most 64 within 70 um           not finished     not read    2,142 setup
+                                                                                    misses
+E3: the tree builder may copy clock gates              408/437/466      28.5        +12.5/+10.3
+=====================================================  ===============  ==========  ===========
+
+E1 built no shallower trees and came out 6 ps later. E2's wider clusters left setup repair
+after the tree with 2,142 failing endpoints and -33 ns in all, and the run was stopped. With
+E3 the tree builder copied no gate, and the result is the r19 tree to the picosecond. The
+clock wires were already estimated and routed on M5 to M7 (``set_wire_rc -clock -layer M5``,
+``set_routing_layers -clock M5-M7``), with a double-width rule on the trunk, so the layer and
+its RC were not a lever left. None of these was kept.
+
+What makes the tree long is the spread of the gated bank registers and the trunk's depth, and
+neither moves without a placement change: fences for each bank's gated registers, or a gate per
+bank and region in the RTL. We did not try either at this stage of A0. The cost is in the 5%
+derate on the part of a clock path that two registers do not share. Registers on two taps share
+the trunk up to the first split (about 60 ps), so each side of such a check carries about
+0.05 x 370 ps, or 18 ps, where a 300 ps tree would carry about 12 ps. That is about 12 ps of
+setup and of hold on every path between taps, which the margins of the final layout absorb.
+These trial runs were made outside the flow with copies of ``flow/cts.tcl``, and are not kept.
+
 Open
 ----
 

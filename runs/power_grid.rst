@@ -104,9 +104,45 @@ With sign-off's macro power the queue RAMs stay the worst spots (25.6 mV on VDD)
 9 mA there through its M4 pins, three M5 straps and the thin M8 straps, 10 to 18 um east of the
 nearest M9 pair. At the specification's 0.5 mW a queue RAM is not among the worst spots.
 
+Queue RAMs under the bump columns (r20, r21)
+--------------------------------------------
+
+The locked limits no longer add the specification's macro power on top of the macros'
+Liberty power, so sign-off now feeds each ``fakeram_256x128`` about 3.1 mW and each
+``fakeregfile_128x64`` about 6.0 mW, both above the specification's figures. ``make ir`` now
+judges both powers (``IR_POWERS``, with the Liberty figures that sign-off's power check read).
+At the Liberty power r19's drop sat at the command queue RAM, 22 um east of the last bump
+column, which reached M9 only through the thin M8 straps.
+
+The floorplan now centres each queue RAM under the middle of one of the two eastern bank
+channels, on the south edge, so that a bump column and its middle pair of M9 straps lie
+directly over it. The first try (r20) left 94 router markers along the command queue RAM's pin
+edge, where an M5 track ran over the middle of its pins; the RAM now stands up to four sites
+off the channel's middle so that its pins sit 12 nm east of an M5 track, as in every clean
+placement, and the second try routed clean.
+
+=====================================  ==============  ==============  ==============
+Layout                                 Own, spec       Own, Liberty    Sign-off ``ir``
+                                       VDD / VSS       VDD / VSS       VDD / VSS
+=====================================  ==============  ==============  ==============
+r19, queue RAMs at the east end        1.67% / 1.34%   3.37% / 4.47%   5.13% / 4.94%
+                                                                       (old limits)
+r20, under the bump columns            1.39% / 1.32%   1.40% / 1.60%   1.64% / 2.00%
+r21, r20 with the ECO stage's          1.74% / 1.54%   1.75% / 1.61%   see the final
+25 ps input hold margin                                                sign-off
+=====================================  ==============  ==============  ==============
+
+Sign-off's run on r20 (``signoff run ... --only power,ir``, 94.45 mW on the workload at TT)
+passes, with the worst spots now at the trunk's clock buffers: 11.5 mV on VDD at
+``clock_spine_260_buffer`` and 14.0 mV on VSS at ``clock_root_buffer`` on the west edge.
+The first of three planned attempts was enough, so the other two (a macro grid of M5 straps
+and via arrays over each queue RAM, and an M9 pair of its own) were not tried. The bad case of
+``make ir``, four times the Liberty power in every macro, reads 2.32% and 5.65% on r21 and
+fails as it must.
+
 Not checked
 -----------
 
-These are estimates of our own, with uniform switching. Sign-off's ``ir`` check takes the power
-of the workload on the final netlist, and its figure counts, but it feeds the macros more than
-the specification states (above), which ``signoff/pending`` lists.
+Our own figures are estimates, with uniform switching. Sign-off's ``ir`` check takes the power
+of the workload on the final netlist, and its figure counts. Both rest on the fake macros'
+Liberty power, which is itself an estimate.
