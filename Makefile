@@ -13,6 +13,7 @@ include formal/model.mk
 
 SIGNOFF_CONFIG := signoff/askim_rre.toml
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CORES ?= 10
 
 .PHONY: all ci ci-equiv test tests signoff signoff-a0 signoff-function signoff-early lock
 
@@ -65,4 +66,4 @@ signoff-a0: gds views layout-picture
 	$(call listed_miss,scan-shift,)
 	$(call listed_miss,ir,)
 	$(call listed_miss,hook-slack,)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
