@@ -303,3 +303,81 @@ Scan
 
 ``scan_en`` high shifts the eight scan chains from ``scan_in`` to ``scan_out``. In functional mode
 ``scan_en`` must be low, and ``scan_out`` carries no function.
+
+B0 stepping
+-----------
+
+B0 is a metal-only respin of A0 with two changes. Everything else on this page holds for B0 as
+written. The second change may be left out, and a B0 without it shows status bit 15 as A0 does.
+Cycle numbers below count grant cycles (G), the third cycle of a beat that is not delayed, as in
+the plan's pipeline table.
+
+Member priority
+~~~~~~~~~~~~~~~
+
+In A0 a host beat wins every conflict with a member beat for one bank. In B0 the block counts the
+conflicts lost by the member port's oldest request-window entry, and after four in a row it keeps
+the host off that entry's bank until the entry is granted.
+
+A loss is a grant cycle in which the member's oldest entry could have won its bank and a host
+entry was granted that bank instead. The entry could have won when no fold or readout took the
+bank and either the bank was free or the entry's row merges into an operation in X or R. Only
+the oldest entry's losses count. A member grant is a grant cycle in which any member entry is
+granted. The count starts at zero after reset and moves as follows, where the outcome of grant
+cycle g changes the count from its value in cycle g + 1 to its value in cycle g + 2.
+
+=========  ==============================================================  ===============
+Count      Grant cycle g                                                   Count after
+=========  ==============================================================  ===============
+0 to 3     a loss                                                          count + 1
+0 to 3     a member grant and no loss                                      0
+0 to 3     neither                                                         unchanged
+4          a member grant on the bank of the member's oldest entry in g,   0
+           with the count at four in cycle g as well
+4          anything else                                                   4
+=========  ==============================================================  ===============
+
+While the count is four, the host is held off one bank: in grant cycle c the host offers no
+candidate for the bank that the member's oldest entry needed in cycle c - 1, provided that the
+count was four in c - 1. Fold and readout keep their places ahead of the member. When one of them
+holds the bank of the member's oldest entry, the member waits for it, the count stays at four and
+the host stays held off that bank. A member grant of a younger entry on another bank does not
+clear the count at four.
+
+The latencies are exact. For a fourth loss in grant cycle t:
+
+=====  ===========================================================================
+Cycle  Effect
+=====  ===========================================================================
+t      Fourth loss. The host may still take the bank in t + 1 and t + 2.
+t + 2  The count is four.
+t + 3  First grant cycle in which the host is held off the bank of the member's
+       oldest entry.
+=====  ===========================================================================
+
+The member's oldest entry therefore loses at most six conflicts in a row to the host. When it is
+granted in cycle w, the count is zero in cycle w + 2. The host is still held off in grant cycles
+w + 1 and w + 2, from the bank of the member's oldest entry in cycles w and w + 1, and is free in
+every bank from w + 3. With these rules firmware need not throttle host writes during a rebuild
+in B0.
+
+CRC failure status bit
+~~~~~~~~~~~~~~~~~~~~~~
+
+Status bit 15 is ``CRC_FAILED`` in B0. It is set when a relocation job's verify pass ends in a CRC
+mismatch, the case that A0 reports with a ``CRC_FAILED`` record, and it is cleared like bits 0 to
+7 by a ``STATUS_CLEAR`` packet with a one in ``tdata[31]``. When a set and a clear meet in one
+cycle, the bit stays set. Reset clears it.
+
+====  ===================  ==============================================================
+Bit   Name                 Set when
+====  ===================  ==============================================================
+15    ``CRC_FAILED``       a relocation's CRC check failed (B0; reads zero in A0 and in B0
+                           without this change)
+====  ===================  ==============================================================
+
+The bit is set at the end of the cycle after the one in which the ``CRC_FAILED`` record is
+written into the completion queue. The ``CRC_FAILED`` record itself carries bit 15 as it stood
+before, and so does a ``COMMAND`` record written in the next cycle. Every record written two or
+more cycles after the ``CRC_FAILED`` record shows the bit set until a clear. A ``STATUS_CLEAR``
+packet's own record shows the bit as the packet found it, as for the other bits.

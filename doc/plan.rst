@@ -383,15 +383,147 @@ A0 is built so that B0 changes only metal.
   where we ask for at least 150 ps. With the registered mask ``scripts/member_first_slack.tcl``
   measures 360.8 ps on the placed design of commit 99c333c.
 * ``member_lost_q`` registers the grant outcome when the member's candidate lost its bank to the
-  host. It has no load in A0 and is kept with every other register. B0 counts losses from it
-  (three flops and about 15 gates of spares), so the counter's flops are not endpoints of the
-  grant path, and after four losses in a row it drives ``member_first``.
-* Status bit 15 comes from a second ``rre_tie_hook``. B0 sets it with one spare flop and a few
-  gates from the CRC failure pulse and clears it from the status write strobe. Both pulses already
-  exist as nets in A0.
+  host. It has no load in A0. Synthesis removes a register that nothing reads even when it keeps
+  every other register, and it did so up to the layout r19, so the synthesis script keeps its net
+  like the hook nets. B0 counts losses from it (three flops and 21 gates of spares), so the
+  counter's flops are not endpoints of the grant path, and after four losses in a row it drives
+  ``member_first``.
+* Status bit 15 comes from a second ``rre_tie_hook``, whose net reaches only the completion
+  queue's write data (bit 28 of its entry). B0 sets it with one spare flop and 10 gates from two
+  egress registers and clears it from the completion queue's write data and the member port's
+  head registers (see B0 stepping).
 
-Both B0 flops clear synchronously through a spare AND gate, as the rest of the design does.
-Spares lie within 20 um of the grant logic and of the status register.
+Every B0 flop clears synchronously, as the rest of the design does. Spares lie within 20 um of
+the grant logic and of the status register.
+
+B0 stepping
+-----------
+
+B0 is A0 with the changes below, made with spare cells and metal only. Each change is an RTL
+patch on the frozen A0 sources (``eco/changeN_NAME.patch``) and a list of the spare cells and
+connections that build the same logic (``eco/changeN_NAME.eco``). ``make b0-source`` copies the
+sources to ``build/b0/src`` and applies the patches of the changes in ``B0_CHANGES``, which is
+``1 2`` by default. Change 2 waits for the customer's approval, so ``B0_CHANGES=1`` gives a B0
+with change 1 alone, in which status bit 15 still reads zero. ``make eco-check`` applies the
+lists to A0's synthesized netlist and proves the result equal to B0's synthesized netlist, which
+``make b0-equiv-synth`` proves equal to the patched RTL.
+
+The lists name existing nets only by register and macro pins, since the names of other nets
+change with every synthesis run. Our registers have a QN output only, so every register net that
+a list takes is the complement of the register, and the gates are chosen for that. The reset
+comes the same way, as the complement of ``rst_sync_n`` from the QN of the synchroniser's second
+flop, and each flop's D is the AND of ``rst_sync_n`` and its next state, built as a NOR of the
+two complements. An input of a spare that a list does not name stays on its group's tie, which
+holds it low.
+
+Change 1: member priority
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``loss_count_q`` in ``rre_bank_alloc`` counts the losses of the member's oldest entry from 0 to
+4. Bit 2 is set at four and drives ``member_first``, and bits 1 and 0 count from 0 to 3 and are
+zero at four.
+
+======================  ==================================================  ==============
+Count in cycle c        In cycle c                                          Count in c + 1
+======================  ==================================================  ==============
+0 to 3                  ``member_lost_q``                                   count + 1
+0 to 3                  not ``member_lost_q``, and any bit of               0
+                        ``mbr_issue_bank_q``
+0 to 3                  neither                                             count
+4                       any bit of ``mbr_issue_bank_q & host_mask_q``       0
+4                       otherwise                                           4
+======================  ==================================================  ==============
+
+``member_lost_q`` and ``mbr_issue_bank_q`` hold the outcome of the grant in cycle c - 1, and
+``host_mask_q`` the bank of the member's oldest entry in that grant while the count was four in
+cycle c - 1. At four a member grant on another bank leaves the count as it is, and so does a loss.
+A loss and a grant on the masked bank cannot come together, because both need the same bank in
+one grant. A fold or readout that keeps the member's oldest entry off its bank keeps the count at
+four and the host masked, since they still come before the member.
+
+The latencies follow from the registers. A loss in grant cycle t sets ``member_lost_q`` in
+t + 1, the count in t + 2 and, at the fourth loss, ``member_first`` in t + 2. ``host_mask_q``
+holds the entry's bank in t + 3, so the host is masked from grant cycle t + 3 on. The host can
+still take the bank in grant cycles t + 1 and t + 2, so the member's oldest entry loses at most
+six conflicts in a row. When that entry is granted in cycle w, the count is zero in w + 2 and
+``host_mask_q`` in w + 3, so the host stays masked in grant cycles w + 1 and w + 2, from the bank
+of the member's oldest entry in w and w + 1.
+
+The list takes ``member_lost_q``, ``mbr_issue_bank_q[5:0]`` and ``host_mask_q[5:0]`` from their
+QN pins (written here with a bar) and the reset from the synchroniser, and it redrives the net of
+``u_member_first``, whose tie is left with its output open. The counter's flops are
+``count_0`` to ``count_2``, which hold ``loss_count_q[0]`` to ``loss_count_q[2]``.
+
+===============  =====  ===============================================  ==============================
+Spare            Kind   Inputs                                           Output
+===============  =====  ===============================================  ==============================
+``granted_01``   nand2  issue bar 0, 1                                   member grant on bank 0 or 1
+``idle_23``      and2   issue bar 2, 3                                   no member grant on 2 or 3
+``idle_45``      and2   issue bar 4, 5                                   no member grant on 4 or 5
+``granted_25``   nand2  ``idle_23``, ``idle_45``                         member grant on banks 2 to 5
+``keep``         oai22  lost bar, ``granted_01``, ``granted_25``         loss, or no member grant
+``shut``         nand2  ``count_2`` QN, ``keep``                         not (below four and kept)
+``open``         nor2   reset, ``shut``                                  bits 1 and 0 may change
+``step_0``       xor2   lost bar, ``count_0`` QN                         bit 0 after a loss or a hold
+``next_0``       and2   ``open``, ``step_0``                             D of ``count_0``
+``carry``        nor2   lost bar, ``count_0`` QN                         loss at odd count
+``bit_1``        inv    ``count_1`` QN                                   ``loss_count_q[1]``
+``step_1``       xor2   ``bit_1``, ``carry``                             bit 1 after a loss or a hold
+``next_1``       and2   ``open``, ``step_1``                             D of ``count_1``
+``oldest_01``    oai22  issue bar and mask bar 0, 1                      grant on masked bank 0 or 1
+``oldest_23``    oai22  issue bar and mask bar 2, 3                      grant on masked bank 2 or 3
+``oldest_45``    oai22  issue bar and mask bar 4, 5                      grant on masked bank 4 or 5
+``none_03``      nor2   ``oldest_01``, ``oldest_23``                     no grant on masked 0 to 3
+``stay_4``       nor2   ``count_2`` QN, ``oldest_45``                    four, no grant on masked 4, 5
+``leave_2``      aoi22  ``stay_4`` and ``none_03``, ``carry`` and        not the next bit 2
+                        ``bit_1``
+``next_2``       nor2   reset, ``leave_2``                               D of ``count_2``
+``first``        inv    ``count_2`` QN                                   ``member_first``
+===============  =====  ===============================================  ==============================
+
+That is three flops and 21 gates, against about 15 in the requirements: the OR of six issue bits
+and the OR of six masked bits take 10 of them, because each register gives its complement only.
+
+Change 2: CRC failure status bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Status bit 15 is ``CRC_FAILED``. ``rre_egress`` gives ``crc_error``, which is ``crc_failed_q``
+and ``job_done_q`` together: high for one cycle, the cycle after the job's ``CRC_FAILED`` record
+was written into the completion queue. ``rre_cfg_decoder`` keeps the bit in
+``status_crc_failed_q``, which ``crc_error`` sets and a ``STATUS_CLEAR`` packet with packet bit 31
+clears, the set winning over the clear as for bits 0 to 7. So the bit is set in the second cycle
+after the ``CRC_FAILED`` record is written. Records written up to one cycle after it show the bit
+as it was, and every record written later shows it set.
+
+The decoder's clear strobe and the packet's bit 31 are both nets without a lasting name, so the
+list rebuilds them. The ``COMMAND`` record of a packet is written into the completion queue in the
+packet's own cycle, with the packet's code in bits 7 to 4 of the entry, and every other entry has
+zero there. Code 5 in the queue's write data is therefore the clear strobe. Packet bit 31 is
+the member port's head, selected from the port register and the two skid registers by one-hot
+head flags, and the list selects it again from those six registers.
+
+===============  =====  ===============================================  ==============================
+Spare            Kind   Inputs                                           Output
+===============  =====  ===============================================  ==============================
+``word_01``      oai22  head flag and bit 31 bars of port and skid 0     packet bit 31 from port or
+                                                                         skid 0
+``word_2``       nor2   skid 1 head bar, skid 1 bit 31 bar               packet bit 31 from skid 1
+``code_02``      and2   write data 4, 6                                  code bits 0 and 2 set
+``code_13``      nor2   write data 5, 7                                  code bits 1 and 3 clear
+``clear_code``   and2   ``code_02``, ``code_13``                         ``STATUS_CLEAR`` record
+``clear``        ao22   ``clear_code`` with ``word_01`` and ``word_2``   clear of bit 15
+``next``         oai22  ``crc_failed_q`` bar, ``job_done_q`` bar,        next bit 15
+                        ``sticky`` QN, ``clear``
+``next_bar``     inv    ``next``                                         complement
+``load``         nor2   reset, ``next_bar``                              D of ``sticky``
+``status_15``    inv    ``sticky`` QN                                    status bit 15
+===============  =====  ===============================================  ==============================
+
+The flop ``sticky`` holds ``status_crc_failed_q``. ``status_15`` redrives the net of
+``u_status_reserved``, whose tie is left with its output open. That is one flop and 10 gates.
+
+Change 2 touches none of change 1's nets or spares, and its patch applies to the A0 sources and
+to A0 with change 1 alike. Without it, ``u_status_reserved`` still drives bit 15 low.
 
 Clocks and modes
 ----------------
