@@ -78,6 +78,10 @@ foreach hook [get_cells -hierarchical -quiet -filter "ref_name == rre_tie_hook"]
   set_dont_touch [get_nets -quiet $hook_name.*]
 }
 
+# The allocator's registered grant outcome has no load until B0 counts it, and synthesis
+# drops a register that nothing reads even with every register kept.
+set_dont_touch [get_nets -hierarchical -quiet u_alloc.member_lost_q]
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 file mkdir $out_dir/stages $out_dir/reference
