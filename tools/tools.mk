@@ -60,6 +60,30 @@ define equiv_run
 	  status=$$?; tail -n 5 run.log; echo "equivalence $(notdir $(1)): exit $$status in $$(cat seconds.txt) s"; exit $$status
 endef
 
+# $(call equiv_synth_proof,FOLDER,SYNTH_FOLDER,NETLIST): a synthesized netlist against the
+# RTL that synthesis read, with its inner stages as hints. One shell command; only exit 0
+# is a pass.
+define equiv_synth_proof
+rm -rf $(1) && mkdir -p $(1)/in && \
+	  cp $(2)/reference/askim_rre.v $(1)/in/askim_rre_ref.v && \
+	  cp $(2)/reference/askim_rre.v.boxes $(1)/in/askim_rre_ref.v.boxes && \
+	  cp $(3) $(1)/in/askim_rre.v && cp -r $(2)/stages $(1)/in/stages && \
+	  $(call equiv_job,$(1),echo "hints: ['in/stages']";) && \
+	  $(call equiv_run,$(1))
+endef
+
+# $(call equiv_netlist_proof,FOLDER,GOLDEN,NETLIST): one netlist against another, whose
+# word-level reference synthesis writes. One shell command; only exit 0 is a pass.
+define equiv_netlist_proof
+rm -rf $(1) && mkdir -p $(1)/in && \
+	  { gatesyn ref --top askim_rre $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	      -o $(1)/in/askim_rre_ref.v $(2) > $(1)/reference.log 2>&1 \
+	    || { tail -n 20 $(1)/reference.log; echo "reference of $(2) failed"; exit 4; }; } && \
+	  cp $(3) $(1)/in/askim_rre.v && \
+	  $(call equiv_job,$(1),) && \
+	  $(call equiv_run,$(1))
+endef
+
 .PHONY: equiv equiv-synth equiv-place
 
 # The netlists are named in flow/flow.mk, which comes later.
@@ -69,13 +93,7 @@ equiv: equiv-synth equiv-place
 
 # synthesized netlist against the RTL
 equiv-synth: $$(SYNTH_NETLIST)
-	@rm -rf $(EQUIV_DIR)/synth && mkdir -p $(EQUIV_DIR)/synth/in
-	@cp $(SYNTH_DIR)/reference/askim_rre.v $(EQUIV_DIR)/synth/in/askim_rre_ref.v
-	@cp $(SYNTH_DIR)/reference/askim_rre.v.boxes $(EQUIV_DIR)/synth/in/askim_rre_ref.v.boxes
-	@cp $(SYNTH_NETLIST) $(EQUIV_DIR)/synth/in/askim_rre.v
-	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth/in/stages
-	@$(call equiv_job,$(EQUIV_DIR)/synth,echo "hints: ['in/stages']";)
-	@$(call equiv_run,$(EQUIV_DIR)/synth)
+	@$(call equiv_synth_proof,$(EQUIV_DIR)/synth,$(SYNTH_DIR),$(SYNTH_NETLIST))
 
 # placed netlist, scan stitched and repaired, against the synthesized netlist
 equiv-place: $$(PLACED_FUNCTIONAL_NETLIST) $$(SYNTH_NETLIST)
