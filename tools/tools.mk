@@ -72,15 +72,17 @@ rm -rf $(1) && mkdir -p $(1)/in && \
 	  $(call equiv_run,$(1))
 endef
 
-# $(call equiv_netlist_proof,FOLDER,GOLDEN,NETLIST): one netlist against another, whose
-# word-level reference synthesis writes. One shell command; only exit 0 is a pass.
+# $(call equiv_netlist_proof,FOLDER,GOLDEN,NETLIST,EXTRA_LINES): one netlist against another, whose
+# word-level reference synthesis writes. One shell command; only exit 0 is a pass. With
+# $(equiv_paired) as EXTRA_LINES the registers are paired one to one by instance name.
+equiv_paired = echo "registers: paired";
 define equiv_netlist_proof
 rm -rf $(1) && mkdir -p $(1)/in && \
 	  { gatesyn ref --top askim_rre $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	      -o $(1)/in/askim_rre_ref.v $(2) > $(1)/reference.log 2>&1 \
 	    || { tail -n 20 $(1)/reference.log; echo "reference of $(2) failed"; exit 4; }; } && \
 	  cp $(3) $(1)/in/askim_rre.v && \
-	  $(call equiv_job,$(1),) && \
+	  $(call equiv_job,$(1),$(4)) && \
 	  $(call equiv_run,$(1))
 endef
 
