@@ -7,16 +7,17 @@ design = "$b0/src/design.json"
 # At about 80,000 cells the timing audit at SS ran past the hour that a tool is given.
 patience = 3
 
-# The build folders of B0 and of A0's flow; a run on other builds gives -D b0=FOLDER or
-# -D flow=FOLDER.
+# The build folders: B0's sources and synthesis, B0's layout and A0's flow. A run on other
+# builds gives -D b0=FOLDER, -D b0_final=FOLDER or -D flow=FOLDER.
 [vars]
 b0 = "build/b0"
+b0_final = "build/b0/final"
 flow = "build/flow"
 
 [files]
 synth = "$b0/synth/askim_rre.v"
-def = "$b0/final/askim_rre.def"
-gds = "$b0/final/askim_rre.gds"
+def = "$b0_final/askim_rre.def"
+gds = "$b0_final/askim_rre.gds"
 
 # Metal only: every cell of A0's final layout stays where it is, fill included, with the
 # same pins, outline and clock tree. Only spare cells, the hooks' ties and their nets are
