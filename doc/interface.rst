@@ -358,8 +358,8 @@ t + 3  First grant cycle in which the host is held off the bank of the member's
 The member's oldest entry therefore loses at most six conflicts in a row to the host. When it is
 granted in cycle w, the count is zero in cycle w + 2. The host is still held off in grant cycles
 w + 1 and w + 2, from the bank of the member's oldest entry in cycles w and w + 1, and is free in
-every bank from w + 3. With these rules firmware need not throttle host writes during a rebuild
-in B0.
+every bank from w + 3. Firmware may therefore relax its throttling of host writes during a
+rebuild in B0.
 
 CRC failure status bit
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -420,8 +420,9 @@ Change 1: member priority
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``loss_count_q`` in ``rre_bank_alloc`` counts the losses of the member's oldest entry from 0 to
-4. Bit 2 is set at four and drives ``member_first``, and bits 1 and 0 count from 0 to 3 and are
-zero at four.
+4. Bit 2 is set at four, and bits 1 and 0 count from 0 to 3 and are zero at four. Bit 2 leaves
+the allocator as ``member_priority``, which the top connects to the hook's net ``member_first``
+in place of the tie, so the mask logic reads it exactly where it read the tie in A0.
 
 ======================  ==================================================  ==============
 Count in cycle c        In cycle c                                          Count in c + 1
@@ -524,6 +525,31 @@ The flop ``sticky`` holds ``status_crc_failed_q``. ``status_15`` redrives the ne
 
 Change 2 touches none of change 1's nets or spares, and its patch applies to the A0 sources and
 to A0 with change 1 alike. Without it, ``u_status_reserved`` still drives bit 15 low.
+
+Both lists take the reset from the synchroniser's own output, at the root of the reset tree,
+because no buffer of the tree has a lasting name. The spares' branch adds its wire to that root
+net, which the B0 layout's timing must cover.
+
+Checks of the logic
+~~~~~~~~~~~~~~~~~~~
+
+These were run on the sources of this section, with A0 synthesized by the flow of this
+repository, for both choices of ``B0_CHANGES``:
+
+=====================  ====================================================================
+Target                 Result
+=====================  ====================================================================
+``b0-synth``           52,340 cells and 14,324 flops with both changes, against 52,305 and
+                       14,320 for A0
+``b0-equiv-synth``     equivalent, in 22 s (both changes) and 24 s (change 1 alone)
+``eco-check``          equivalent register by register, in 10 s (both changes) and 20 s
+                       (change 1 alone). Its bad case, change 1's list with the mask of
+                       bank 5 taken from bank 4, is not equivalent (exit 1) in 5 s
+=====================  ====================================================================
+
+Sign-off's design and bench checks pass on both B0 variants with the testbench's patches of
+that time (``signoff run signoff/askim_rre_b0.toml --only design,bench``). The layout side of
+the proofs, B0's layout against its RTL, belongs to B0's sign-off.
 
 Clocks and modes
 ----------------
