@@ -27,19 +27,21 @@ start = "$flow/final/askim_rre.def"
 keep = ["placement", "base_layers", "outline", "pins", "pin_order", "clock_tree"]
 
 # B0's own targets
-# No cell is added, removed, resized or moved. The setup slack on the paths through
-# member_first, which A0's scripts/member_first_slack.tcl estimated from a probe at 150 ps
-# or more, is in B0 the slack of the real path from the loss count's spare flops through
-# the spare gates and the hook net into host_mask_q. The timing check below times it at
-# every corner with the other paths, and the B0 layout stage reports it on its own for
-# each net that the lists drive again.
+# No cell is added, resized or moved. The tie of each hook stays in place with its output
+# open, which the netlist comparison counts as a removed cell: one for each change, so
+# cells_removed is at most 2, while placement and base_layers hold every cell in place.
+# The setup slack through member_first, which A0's scripts/member_first_slack.tcl
+# estimated from a probe (150 ps or more at SS), is in B0 the slack of the real path from
+# the loss count's spare flops through the spare gates and the hook net into host_mask_q.
+# Sign-off's timing check times it at every corner with every other path, and the B0
+# layout stage reports it on its own for each net that the lists drive again.
 [[goal]]
 figure = "cells_added"
 max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 2
 
 [[goal]]
 figure = "cells_resized"
