@@ -548,8 +548,21 @@ Target                 Result
 =====================  ====================================================================
 
 Sign-off's design and bench checks pass on both B0 variants with the testbench's patches of
-that time (``signoff run signoff/askim_rre_b0.toml --only design,bench``). The layout side of
-the proofs, B0's layout against its RTL, belongs to B0's sign-off.
+that time (``signoff run signoff/askim_rre_b0.toml --only design,bench``).
+
+A0's layout r19 predates the keep on ``member_lost_q``, so change 1's list finds no such
+register in it, and change 1 waits for A0's next layout. Change 2's list was laid out on r19
+as a trial (11 spares, no cell changed) and checked against r19's sources with change 2,
+synthesized by r19's script:
+
+==============  =========================================================================
+Check           Result on the trial layout
+==============  =========================================================================
+``equiv``       pass, 172 s
+``rtl``         pass, 588 s, with 53 of 45,353 points (CRC seed terms) on random runs
+``frozen``      pass for placement, base layers, outline, pins, pin order and clock tree,
+                with one cell counted as removed (the tie of ``u_status_reserved``)
+==============  =========================================================================
 
 Clocks and modes
 ----------------
