@@ -355,8 +355,10 @@ t + 3  First grant cycle in which the host is held off the bank of the member's
        oldest entry.
 =====  ===========================================================================
 
-The member's oldest entry therefore loses at most six conflicts in a row to the host. When it is
-granted in cycle w, the count is zero in cycle w + 2. The host is still held off in grant cycles
+Once the count is four, the member's oldest entry therefore loses at most two more conflicts to
+the host. Below four a grant of another member entry clears the count, so while the member port
+keeps taking other banks, its oldest entry can lose more conflicts in all. When it is granted in
+cycle w, the count is zero in cycle w + 2. The host is still held off in grant cycles
 w + 1 and w + 2, from the bank of the member's oldest entry in cycles w and w + 1, and is free in
 every bank from w + 3. Firmware may therefore relax its throttling of host writes during a
 rebuild in B0.

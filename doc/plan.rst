@@ -445,8 +445,8 @@ four and the host masked, since they still come before the member.
 The latencies follow from the registers. A loss in grant cycle t sets ``member_lost_q`` in
 t + 1, the count in t + 2 and, at the fourth loss, ``member_first`` in t + 2. ``host_mask_q``
 holds the entry's bank in t + 3, so the host is masked from grant cycle t + 3 on. The host can
-still take the bank in grant cycles t + 1 and t + 2, so the member's oldest entry loses at most
-six conflicts in a row. When that entry is granted in cycle w, the count is zero in w + 2 and
+still take the bank in grant cycles t + 1 and t + 2, so after the fourth loss the member's oldest
+entry loses at most two more. When that entry is granted in cycle w, the count is zero in w + 2 and
 ``host_mask_q`` in w + 3, so the host stays masked in grant cycles w + 1 and w + 2, from the bank
 of the member's oldest entry in w and w + 1.
 
@@ -553,7 +553,8 @@ that time (``signoff run signoff/askim_rre_b0.toml --only design,bench``).
 A0's layout r19 predates the keep on ``member_lost_q``, so change 1's list finds no such
 register in it, and change 1 waits for A0's next layout. Change 2's list was laid out on r19
 as a trial (11 spares, no cell changed) and checked against r19's sources with change 2,
-synthesized by r19's script:
+synthesized by r19's script (``signoff run signoff/askim_rre_b0.toml`` with ``--only
+rtl,equiv`` and ``--only frozen,goals``, ``-D`` pointing at the trial):
 
 ==============  =========================================================================
 Check           Result on the trial layout
