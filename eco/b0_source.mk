@@ -9,7 +9,7 @@ B0_SYNTH_DIR := $(B0_BUILD)/synth
 B0_SYNTH_NETLIST := $(B0_SYNTH_DIR)/askim_rre.v
 B0_RTL_PATCHES = $(foreach change,$(B0_CHANGES),$(filter-out %.tb.patch,$(wildcard eco/change$(change)_*.patch)))
 B0_TB_PATCHES = $(foreach change,$(B0_CHANGES),$(wildcard eco/change$(change)_*.tb.patch))
-B0_LISTS = $(foreach change,$(B0_CHANGES),$(wildcard eco/change$(change)_*.eco))
+ECO_LISTS = $(foreach change,$(B0_CHANGES),$(wildcard eco/change$(change)_*.eco))
 B0_COPIED = $(sort $(shell find rtl model tb -type f)) design.json
 
 .PHONY: b0-inputs b0-source b0-synth b0-equiv-synth eco-check
@@ -83,7 +83,7 @@ ECO_APPLY = python3 scripts/eco_apply.py --registers $(B0_SYNTH_DIR)/registers.t
 
 eco-check: $(SYNTH_NETLIST) $(B0_SYNTH_NETLIST) scripts/eco_apply.py b0-changes-present
 	@mkdir -p $(ECO_CHECK_DIR)
-	@$(ECO_APPLY) $(SYNTH_NETLIST) $(ECO_CHECK_DIR)/askim_rre.v $(ECO_CHECK_DIR)/taps.txt $(B0_LISTS)
+	@$(ECO_APPLY) $(SYNTH_NETLIST) $(ECO_CHECK_DIR)/askim_rre.v $(ECO_CHECK_DIR)/taps.txt $(ECO_LISTS)
 	@$(call equiv_netlist_proof,$(ECO_CHECK_DIR)/proof,$(B0_SYNTH_NETLIST),$(ECO_CHECK_DIR)/askim_rre.v,$(equiv_paired))
 	@mkdir -p $(ECO_CHECK_DIR)/bad_case
 	@sed -e '/^connect oldest_45\/B2 /s/host_mask_q\[5\]/host_mask_q[4]/' eco/change1_member_priority.eco \
@@ -91,7 +91,7 @@ eco-check: $(SYNTH_NETLIST) $(B0_SYNTH_NETLIST) scripts/eco_apply.py b0-changes-
 	@cmp -s eco/change1_member_priority.eco $(ECO_CHECK_DIR)/bad_case/change1_mask_of_bank_4.eco \
 	  && { echo "bad case mask_of_bank_4: the list was not changed"; exit 1; } || true
 	@$(ECO_APPLY) $(SYNTH_NETLIST) $(ECO_CHECK_DIR)/bad_case/askim_rre.v $(ECO_CHECK_DIR)/bad_case/taps.txt \
-	  $(ECO_CHECK_DIR)/bad_case/change1_mask_of_bank_4.eco $(filter-out eco/change1_%,$(B0_LISTS))
+	  $(ECO_CHECK_DIR)/bad_case/change1_mask_of_bank_4.eco $(filter-out eco/change1_%,$(ECO_LISTS))
 	@( $(call equiv_netlist_proof,$(ECO_CHECK_DIR)/bad_case/proof,$(B0_SYNTH_NETLIST),$(ECO_CHECK_DIR)/bad_case/askim_rre.v,$(equiv_paired)) ) \
 	  > $(ECO_CHECK_DIR)/bad_case/proof.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ]; then \
