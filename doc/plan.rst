@@ -534,7 +534,7 @@ Checks of the logic
 ~~~~~~~~~~~~~~~~~~~
 
 These were run on the sources of this section, with A0 synthesized by the flow of this
-repository, for both choices of ``B0_CHANGES``:
+repository, for both choices of ``B0_CHANGES`` (and ``eco-check`` for change 2 alone too):
 
 =====================  ====================================================================
 Target                 Result
@@ -542,9 +542,11 @@ Target                 Result
 ``b0-synth``           52,340 cells and 14,324 flops with both changes, against 52,305 and
                        14,320 for A0
 ``b0-equiv-synth``     equivalent, in 22 s (both changes) and 24 s (change 1 alone)
-``eco-check``          equivalent register by register, in 10 s (both changes) and 20 s
-                       (change 1 alone). Its bad case, change 1's list with the mask of
-                       bank 5 taken from bank 4, is not equivalent (exit 1) in 5 s
+``eco-check``          equivalent register by register, in 11 s (both changes), 18 s
+                       (change 1 alone) and 17 s (change 2 alone). Its bad case, the first
+                       change's list with one tap moved (change 1's mask of bank 5 taken
+                       from bank 4, change 2's code bit 2 from bit 3), is not equivalent
+                       (exit 1) in 5 to 7 s
 =====================  ====================================================================
 
 Sign-off's design and bench checks pass on both B0 variants with the testbench's patches of

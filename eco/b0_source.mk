@@ -69,9 +69,14 @@ b0-equiv-synth: $(B0_SYNTH_NETLIST)
 # ECO lists against the patches
 # The lists of B0_CHANGES, applied as fresh spare cells to A0's synthesized netlist, must
 # equal B0's synthesized netlist, which b0-equiv-synth proves against the patched RTL. The
-# taps that each list resolved go to taps.txt. The check must fail on a copy of change
-# 1's list that takes the mask of bank 5 from bank 4.
+# taps that each list resolved go to taps.txt. The check must fail on a copy of the first
+# change's list with one tap moved: change 1's mask of bank 5 taken from bank 4, or change
+# 2's code bit 2 taken from bit 3.
 ECO_CHECK_DIR := $(B0_BUILD)/eco_check
+ECO_BAD_CHANGE = $(firstword $(B0_CHANGES))
+ECO_BAD_DIR := $(ECO_CHECK_DIR)/bad_case
+ECO_BAD_1 := /^connect oldest_45\/B2 /s/host_mask_q\[5\]/host_mask_q[4]/
+ECO_BAD_2 := /^connect code_02\/B /s/wdata_in\[6\]/wdata_in[7]/
 
 # The spare flops of each change and the registers of the patched RTL that they hold. The
 # proof pairs registers one to one, so that a wrong next state shows at once.
@@ -85,18 +90,18 @@ eco-check: $(SYNTH_NETLIST) $(B0_SYNTH_NETLIST) scripts/eco_apply.py b0-changes-
 	@mkdir -p $(ECO_CHECK_DIR)
 	@$(ECO_APPLY) $(SYNTH_NETLIST) $(ECO_CHECK_DIR)/askim_rre.v $(ECO_CHECK_DIR)/taps.txt $(ECO_LISTS)
 	@$(call equiv_netlist_proof,$(ECO_CHECK_DIR)/proof,$(B0_SYNTH_NETLIST),$(ECO_CHECK_DIR)/askim_rre.v,$(equiv_paired))
-	@mkdir -p $(ECO_CHECK_DIR)/bad_case
-	@sed -e '/^connect oldest_45\/B2 /s/host_mask_q\[5\]/host_mask_q[4]/' eco/change1_member_priority.eco \
-	  > $(ECO_CHECK_DIR)/bad_case/change1_mask_of_bank_4.eco
-	@cmp -s eco/change1_member_priority.eco $(ECO_CHECK_DIR)/bad_case/change1_mask_of_bank_4.eco \
-	  && { echo "bad case mask_of_bank_4: the list was not changed"; exit 1; } || true
-	@$(ECO_APPLY) $(SYNTH_NETLIST) $(ECO_CHECK_DIR)/bad_case/askim_rre.v $(ECO_CHECK_DIR)/bad_case/taps.txt \
-	  $(ECO_CHECK_DIR)/bad_case/change1_mask_of_bank_4.eco $(filter-out eco/change1_%,$(ECO_LISTS))
-	@( $(call equiv_netlist_proof,$(ECO_CHECK_DIR)/bad_case/proof,$(B0_SYNTH_NETLIST),$(ECO_CHECK_DIR)/bad_case/askim_rre.v,$(equiv_paired)) ) \
-	  > $(ECO_CHECK_DIR)/bad_case/proof.log 2>&1; status=$$?; \
+	@rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
+	@sed -e '$(ECO_BAD_$(ECO_BAD_CHANGE))' $(filter eco/change$(ECO_BAD_CHANGE)_%,$(ECO_LISTS)) \
+	  > $(ECO_BAD_DIR)/change$(ECO_BAD_CHANGE)_moved_tap.eco
+	@! cmp -s $(filter eco/change$(ECO_BAD_CHANGE)_%,$(ECO_LISTS)) $(ECO_BAD_DIR)/change$(ECO_BAD_CHANGE)_moved_tap.eco \
+	  || { echo "bad case moved_tap: the list was not changed"; exit 1; }
+	@$(ECO_APPLY) $(SYNTH_NETLIST) $(ECO_BAD_DIR)/askim_rre.v $(ECO_BAD_DIR)/taps.txt \
+	  $(ECO_BAD_DIR)/change$(ECO_BAD_CHANGE)_moved_tap.eco $(filter-out eco/change$(ECO_BAD_CHANGE)_%,$(ECO_LISTS))
+	@( $(call equiv_netlist_proof,$(ECO_BAD_DIR)/proof,$(B0_SYNTH_NETLIST),$(ECO_BAD_DIR)/askim_rre.v,$(equiv_paired)) ) \
+	  > $(ECO_BAD_DIR)/proof.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ]; then \
-	    echo "bad case mask_of_bank_4: the proof fails as it must (exit 1, not equivalent)"; \
-	    tail -n 2 $(ECO_CHECK_DIR)/bad_case/proof.log; \
+	    echo "bad case moved_tap (change $(ECO_BAD_CHANGE)): the proof fails as it must (exit 1, not equivalent)"; \
+	    tail -n 2 $(ECO_BAD_DIR)/proof.log; \
 	  else \
-	    tail -n 5 $(ECO_CHECK_DIR)/bad_case/proof.log; echo "bad case mask_of_bank_4: the proof did not fail (exit $$status)"; exit 1; \
+	    tail -n 5 $(ECO_BAD_DIR)/proof.log; echo "bad case moved_tap (change $(ECO_BAD_CHANGE)): the proof did not fail (exit $$status)"; exit 1; \
 	  fi
