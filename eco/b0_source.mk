@@ -12,7 +12,7 @@ B0_TB_PATCHES = $(foreach change,$(B0_CHANGES),$(wildcard eco/change$(change)_*.
 ECO_LISTS = $(foreach change,$(B0_CHANGES),$(wildcard eco/change$(change)_*.eco))
 B0_COPIED = $(sort $(shell find rtl model tb -type f)) design.json
 
-.PHONY: b0-inputs b0-source b0-synth b0-equiv-synth eco-check
+.PHONY: b0-inputs b0-changes-present b0-source b0-synth b0-equiv-synth eco-check
 
 b0-source: $(B0_DESIGN)
 b0-synth: $(B0_SYNTH_NETLIST)
@@ -27,8 +27,6 @@ b0-changes-present:
 	  test $$(ls eco/change$${change}_*.eco 2>/dev/null | wc -l) -eq 1 \
 	    || { echo "change $$change: no single list eco/change$${change}_*.eco"; exit 1; }; \
 	done
-
-.PHONY: b0-changes-present
 
 # Patched copy of the A0 sources
 # The patches apply in the order of B0_CHANGES, each change's RTL patch before its
