@@ -416,22 +416,22 @@ flop, and each flop's D is the AND of ``rst_sync_n`` and its next state, built a
 two complements. An input of a spare that a list does not name stays on its group's tie, which
 holds it low.
 
-=================================  ===================================================  ======
-Signal                             Taken from, in A0's netlist                          Change
-=================================  ===================================================  ======
-``member_lost_q``                  QN of ``u_alloc.member_lost_q$*``                    1
-``mbr_issue_bank_q[5:0]``          QN of ``u_alloc.mbr_issue_bank_q[N]$*``              1
-``host_mask_q[5:0]``               QN of ``u_alloc.host_mask_q[N]$*``                   1
-``member_first``                   net of ``u_member_first.u_cell/L``, driven again     1
-reset (``rst_sync_n`` low)         QN of ``u_reset_sync.second_stage_q$*``              1, 2
-``crc_failed_q``, ``job_done_q``   QN of ``u_egress.crc_failed_q$*``,                   2
+=================================  ========================================================  ======
+Signal                             Taken from, in A0's netlist                               Change
+=================================  ========================================================  ======
+``member_lost_q``                  QN of ``u_alloc.member_lost_q$*``                         1
+``mbr_issue_bank_q[5:0]``          QN of ``u_alloc.mbr_issue_bank_q[N]$*``                   1
+``host_mask_q[5:0]``               QN of ``u_alloc.host_mask_q[N]$*``                        1
+``member_first``                   net of ``u_member_first.u_cell/L``, driven again          1
+reset (``rst_sync_n`` low)         QN of ``u_reset_sync.second_stage_q$*``                   1, 2
+``crc_failed_q``, ``job_done_q``   QN of ``u_egress.crc_failed_q$*``,                        2
                                    ``u_egress.job_done_q$*``
-``STATUS_CLEAR`` record            ``u_egress.u_cpl_queue.u_macro/wdata_in[7:4]``       2
-packet bit 31                      QN of ``u_mbr_ingress.u_port_buffer.head_port_q$*``,  2
+``STATUS_CLEAR`` record            ``u_egress.u_cpl_queue.u_macro/wdata_in[7:4]``            2
+packet bit 31                      QN of ``u_mbr_ingress.u_port_buffer.head_port_q$*``,      2
                                    ``head_skid_q[1:0]$*``, ``port_payload_q[31]$*``,
                                    ``skid_payload_q[1:0][31]$*``
-status bit 15                      net of ``u_status_reserved.u_cell/L``, driven again  2
-=================================  ===================================================  ======
+status bit 15                      net of ``u_status_reserved.u_cell/L``, driven again       2
+=================================  ========================================================  ======
 
 Synthesis names each register instance after its RTL register with a suffix after ``$``, and
 every other net by a number that changes from run to run. The tie nets reach only their old
