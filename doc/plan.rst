@@ -585,8 +585,10 @@ Check           Result on the trial layout
 ==============  =========================================================================
 ``equiv``       pass, 172 s
 ``rtl``         pass, 588 s, with 53 of 45,353 points (CRC seed terms) on random runs
-``frozen``      pass for placement, base layers, outline, pins, pin order and clock tree,
-                with one cell counted as removed (the tie of ``u_status_reserved``)
+``frozen``      pass for placement, base layers, outline, pins, pin order and clock tree.
+                The tie of ``u_status_reserved`` was left on no net and so counted as a
+                removed cell. The B0 stage now leaves a redriven tie's output on a net of
+                its own, and B0's sign-off allows no removed cell
 ==============  =========================================================================
 
 Clocks and modes

@@ -27,9 +27,8 @@ start = "$flow/final/askim_rre.def"
 keep = ["placement", "base_layers", "outline", "pins", "pin_order", "clock_tree"]
 
 # B0's own targets
-# No cell is added, resized or moved. The tie of each hook stays in place with its output
-# open, which the netlist comparison counts as a removed cell: one for each change, so
-# cells_removed is at most 2, while placement and base_layers hold every cell in place.
+# No cell is added, removed, resized or moved. The tie of each hook stays in place, its
+# output on a net of its own that nothing reads, so that the netlist comparison keeps it.
 # The setup slack through member_first, which A0's scripts/member_first_slack.tcl
 # estimated from a probe (150 ps or more at SS), is in B0 the slack of the real path from
 # the loss count's spare flops through the spare gates and the hook net into host_mask_q.
@@ -41,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 2
+max = 0
 
 [[goal]]
 figure = "cells_resized"
