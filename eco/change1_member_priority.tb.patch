@@ -12,7 +12,7 @@ index 1482746..f9a744b 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/askim_rre_tb.sv b/tb/askim_rre_tb.sv
-index 89fc2a9..62a0e2a 100644
+index 89fc2a9..b6f66cf 100644
 --- a/tb/askim_rre_tb.sv
 +++ b/tb/askim_rre_tb.sv
 @@ -209,6 +209,13 @@ module askim_rre_tb;
@@ -95,7 +95,7 @@ index 89fc2a9..62a0e2a 100644
      member_worst = worst_window(member_trace, member_worst_start);
      host_worst = worst_window(host_trace, host_worst_start);
      $display("workload: fewest in any 1,000 cycles: %0d member transfers from cycle %0d, %0d host transfers from cycle %0d",
-@@ -2443,6 +2469,222 @@ module askim_rre_tb;
+@@ -2443,6 +2469,288 @@ module askim_rre_tb;
        clear_status(16'hFFFF);
      endtask
  
@@ -191,6 +191,11 @@ index 89fc2a9..62a0e2a 100644
 +      localparam int HOST_BEATS = 240;
 +      localparam int MEMBER_WAIT_LIMIT = 16;
 +      localparam int FOLD_WAIT_LIMIT = 20;
++      localparam int LAST_BEAT_LIMIT = 16;
++      int        other_bank;
++      longint    last_beat_delay [2];
++      longint    others_span;
++      longint    delay;
 +      localparam int FILL_BEATS = 7;
 +      localparam int PERIOD = 12;
 +      longint    behind_member [$];
@@ -203,9 +208,10 @@ index 89fc2a9..62a0e2a 100644
 +      longint    worst_behind;
 +      rre_stripe stripe;
 +      watchdog_cycles = 30000;
-+      siege_bank = 2;
 +      siege_rebuild = 0;
 +      siege_parity = parity_slot(0);
++      siege_bank = bank_of(1, 127);
++      other_bank = (siege_bank + NUM_BANKS / 2) % NUM_BANKS;
 +      open_siege_slots();
 +      ticks(20);
 +
@@ -213,6 +219,10 @@ index 89fc2a9..62a0e2a 100644
 +      siege(MEMBER_BEATS, HOST_BEATS, 0, reference_member, reference_host, worst);
 +      $display("member_priority: member transfers at %s", cycle_list(reference_member, MEMBER_BEATS));
 +      $display("member_priority: host transfers at %s ...", cycle_list(reference_host, 24));
++
++      // Once the request window is full, the member loses at h, h + 1, h + 4 and
++      // h + 5, the host's new operations, and wins at h + 8 and h + 9 while the host
++      // is held off. So its transfers come in pairs 12 cycles apart.
 +      for (int i = FILL_BEATS + 2; i < MEMBER_BEATS; i++)
 +        if (reference_member[i] - reference_member[i - 2] != PERIOD) begin
 +          bench_fail($sformatf("member transfers %0d and %0d at cycles %0d and %0d of the siege, expected %0d apart",
@@ -236,7 +246,9 @@ index 89fc2a9..62a0e2a 100644
 +        bench_fail($sformatf("member port waited %0d cycles under host writes to its bank, limit %0d",
 +                             worst, MEMBER_WAIT_LIMIT));
 +
-+      // a member win below four clears the count
++      // Three host beats make a member beat lose two or three conflicts, and it
++      // wins when they are gone. The win below four clears the count, so the
++      // siege that follows goes as from zero.
 +      @(posedge clk);
 +      #(period_ns * 0.2);
 +      for (int i = 0; i < 3; i++)
@@ -249,6 +261,60 @@ index 89fc2a9..62a0e2a 100644
 +      siege(MEMBER_BEATS, HOST_BEATS, 0, member_times, host_times, worst);
 +      same_times("after a member win below four", "member", member_times, reference_member);
 +      same_times("after a member win below four", "host", host_times, reference_host);
++
++      // A rebuild's last beat, for the bank under siege, ahead of member beats for
++      // another bank, in three timings. Each delay is taken from the rebuild's failed
++      // CRC check against the same with the host idle.
++      //   0: both ports start together. The other bank's grants fall between the
++      //      last beat's losses and clear its count, so it waits until they have all
++      //      been taken, then loses four conflicts and wins.
++      //   1: the member three cycles behind. Those grants fall in the cycles of its
++      //      losses, the count still rises, and it wins after four losses.
++      //   2: the member one cycle behind and the other beats two cycles later. One
++      //      of them is granted while the count is four, which leaves it at four,
++      //      and the last beat wins at the next free cycle of its bank.
++      for (int timing = 0; timing < 3; timing++) begin
++        int lead = (timing == 0) ? 0 : ((timing == 1) ? 3 : 1);
++        int gap = (timing == 2) ? 2 : 0;
++        for (int with_host = 0; with_host < 2; with_host++) begin
++          stripe = make_stripe(1, siege_parity, 1, 0, 1);
++          open_stripe(stripe);
++          while (stripe.next < stripe.beats() - 1)
++            push_stripe_beat(stripe);
++          wait_member_sent();
++          ticks(40);
++          @(posedge clk);
++          #(period_ns * 0.2);
++          if (with_host)
++            for (int i = 0; i < 60; i++)
++              void'(push_host(siege_parity, bank_offset(siege_parity, siege_bank, i), rng.beat()));
++          if (lead > 0)
++            push_member_idle(lead);
++          push_stripe_beat(stripe);
++          if (gap > 0)
++            push_member_idle(gap);
++          for (int i = 0; i < MEMBER_BEATS; i++)
++            push_member(siege_rebuild, i % 16, bank_offset(siege_rebuild, other_bank, i), rng.beat(), 0);
++          member_accepts.delete();
++          priority_log = 1;
++          wait_member_sent();
++          priority_log = 0;
++          others_span = member_accepts[member_accepts.size() - 1] - stripe.last_ticket.accept;
++          wait_stripe(stripe);
++          last_beat_delay[with_host] = stripe.record_time - stripe.last_ticket.accept;
++          wait_host_sent();
++          ticks(40);
++        end
++        delay = last_beat_delay[1] - last_beat_delay[0];
++        $display("member_priority: last beat, timing %0d: its rebuild ends %0d cycles later than with the host idle, other beats taken within %0d cycles",
++                 timing, delay, others_span);
++        if (timing == 0 && (delay < others_span - 8 || delay > others_span + LAST_BEAT_LIMIT + 8))
++          bench_fail($sformatf("last beat with grants between its losses: rebuild %0d cycles later, expected %0d to %0d",
++                               delay, others_span - 8, others_span + LAST_BEAT_LIMIT + 8));
++        if (timing > 0 && delay > LAST_BEAT_LIMIT)
++          bench_fail($sformatf("last beat, timing %0d: rebuild %0d cycles later, at most %0d after four losses",
++                               timing, delay, LAST_BEAT_LIMIT));
++      end
 +
 +      // the count reaches four while a verify pass and then a relocation read the
 +      // banks and fold into the host's parity slot
@@ -318,7 +384,7 @@ index 89fc2a9..62a0e2a 100644
    endclass
  
    rre_bench bench;
-@@ -2498,6 +2740,7 @@ module askim_rre_tb;
+@@ -2498,6 +2806,7 @@ module askim_rre_tb;
        "flush_order": bench.test_flush_order();
        "discard": bench.test_discard();
        "random": bench.test_random();
