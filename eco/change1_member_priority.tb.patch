@@ -12,7 +12,7 @@ index 1482746..f9a744b 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/askim_rre_tb.sv b/tb/askim_rre_tb.sv
-index 89fc2a9..b6f66cf 100644
+index 89fc2a9..8a0167f 100644
 --- a/tb/askim_rre_tb.sv
 +++ b/tb/askim_rre_tb.sv
 @@ -209,6 +209,13 @@ module askim_rre_tb;
@@ -95,7 +95,7 @@ index 89fc2a9..b6f66cf 100644
      member_worst = worst_window(member_trace, member_worst_start);
      host_worst = worst_window(host_trace, host_worst_start);
      $display("workload: fewest in any 1,000 cycles: %0d member transfers from cycle %0d, %0d host transfers from cycle %0d",
-@@ -2443,6 +2469,288 @@ module askim_rre_tb;
+@@ -2443,6 +2469,291 @@ module askim_rre_tb;
        clear_status(16'hFFFF);
      endtask
  
@@ -189,6 +189,11 @@ index 89fc2a9..b6f66cf 100644
 +    task test_member_priority();
 +      localparam int MEMBER_BEATS = 24;
 +      localparam int HOST_BEATS = 240;
++      localparam int FILL_BEATS = 7;
++      localparam int PERIOD = 12;
++      // An entry loses at most six conflicts in a row, which with the request window
++      // and the port's own stages keeps a member beat waiting at the port for no
++      // more than 16 cycles, or 20 when a readout or fold also takes the bank.
 +      localparam int MEMBER_WAIT_LIMIT = 16;
 +      localparam int FOLD_WAIT_LIMIT = 20;
 +      localparam int LAST_BEAT_LIMIT = 16;
@@ -196,8 +201,6 @@ index 89fc2a9..b6f66cf 100644
 +      longint    last_beat_delay [2];
 +      longint    others_span;
 +      longint    delay;
-+      localparam int FILL_BEATS = 7;
-+      localparam int PERIOD = 12;
 +      longint    behind_member [$];
 +      longint    behind_host [$];
 +      longint    reference_member [$];
@@ -342,8 +345,8 @@ index 89fc2a9..b6f66cf 100644
 +                             stripe.record_time - relocated_first, read_pace()));
 +
 +      // Reset in mid-siege, at four points of the count's cycle, with packets and a
-+      // host beat waiting for the first ready cycle. The siege that follows must go
-+      // as from a zero count.
++      // host beat waiting for the first ready cycle. The siege that follows, with
++      // the member one cycle behind, must go as it did from the zero count.
 +      for (int k = 0; k < 4; k++) begin
 +        rre_ticket member_ticket;
 +        rre_ticket host_ticket;
@@ -384,7 +387,7 @@ index 89fc2a9..b6f66cf 100644
    endclass
  
    rre_bench bench;
-@@ -2498,6 +2806,7 @@ module askim_rre_tb;
+@@ -2498,6 +2809,7 @@ module askim_rre_tb;
        "flush_order": bench.test_flush_order();
        "discard": bench.test_discard();
        "random": bench.test_random();
