@@ -10,6 +10,8 @@ include flow/flow.mk
 include tb/tb.mk
 include tests/tests.mk
 include formal/model.mk
+include eco/b0_source.mk
+include eco/b0_bench.mk
 
 SIGNOFF_CONFIG := signoff/askim_rre.toml
 SIGNOFF_OUT := $(BUILD)/signoff

@@ -46,8 +46,8 @@ $(B0_BENCH)/verilator/askim_rre_tb: $(B0_DESIGN)
 b0-sim-verilator: $(B0_BENCH)/verilator/askim_rre_tb
 	$(call b0_run_all,$(B0_SRC_DIR),$(B0_BENCH)/verilator/runs,$<)
 
-# The B0 bench on the A0 RTL: the A0 sources with the bench patches of B0_CHANGES
-# alone. Each run that checks a B0 change must fail there, member_priority for
+# The B0 bench on the A0 RTL: the sources with the patches of B0_CHANGES, and then
+# the A0 RTL again. Each run that checks a B0 change must fail there, member_priority for
 # change 1 and crc_fail and backpressure (whose rebuilds fail their CRC) for change 2.
 B0_BAD_RUNS := $(if $(filter 1,$(B0_CHANGES)),member_priority) $(if $(filter 2,$(B0_CHANGES)),crc_fail backpressure)
 
@@ -55,10 +55,11 @@ B0_BAD_RUNS := $(if $(filter 1,$(B0_CHANGES)),member_priority) $(if $(filter 2,$
 $(B0_BAD_SRC)/design.json: b0-changes-present
 	@rm -rf $(B0_BAD_DIR) && mkdir -p $(B0_BAD_SRC)
 	@cp -r rtl model tb design.json $(B0_BAD_SRC)/
-	@for patch in $(B0_TB_PATCHES); do \
+	@for patch in $(B0_PATCHES); do \
 	  patch -p1 -s -F0 --no-backup-if-mismatch -d $(B0_BAD_SRC) < $$patch \
 	    || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	@rm -rf $(B0_BAD_SRC)/rtl && cp -r rtl $(B0_BAD_SRC)/
 
 b0-bench-bad: $(B0_BAD_SRC)/design.json
 	@$(VERILATOR_BENCH) --top-module askim_rre_tb -Mdir $(B0_BAD_DIR)/obj -o askim_rre_tb \

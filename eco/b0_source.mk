@@ -7,8 +7,7 @@ B0_SRC_DIR := $(B0_BUILD)/src
 B0_DESIGN := $(B0_SRC_DIR)/design.json
 B0_SYNTH_DIR := $(B0_BUILD)/synth
 B0_SYNTH_NETLIST := $(B0_SYNTH_DIR)/askim_rre.v
-B0_RTL_PATCHES = $(foreach change,$(B0_CHANGES),$(filter-out %.tb.patch,$(wildcard eco/change$(change)_*.patch)))
-B0_TB_PATCHES = $(foreach change,$(B0_CHANGES),$(wildcard eco/change$(change)_*.tb.patch))
+B0_PATCHES = $(foreach change,$(B0_CHANGES),$(wildcard eco/change$(change)_*.patch))
 ECO_LISTS = $(foreach change,$(B0_CHANGES),$(wildcard eco/change$(change)_*.eco))
 B0_COPIED = $(sort $(shell find rtl model tb -type f)) design.json
 
@@ -19,26 +18,25 @@ b0-synth: $(B0_SYNTH_NETLIST)
 
 b0-inputs:
 
-# Each change needs one RTL patch and one list; its testbench patch is optional.
+# Each change needs one patch (RTL, reference model and bench) and one list.
 b0-changes-present:
 	@for change in $(B0_CHANGES); do \
-	  test $$(ls eco/change$${change}_*.patch 2>/dev/null | grep -cv '\.tb\.patch$$') -eq 1 \
-	    || { echo "change $$change: no single RTL patch eco/change$${change}_*.patch"; exit 1; }; \
+	  test $$(ls eco/change$${change}_*.patch 2>/dev/null | wc -l) -eq 1 \
+	    || { echo "change $$change: no single patch eco/change$${change}_*.patch"; exit 1; }; \
 	  test $$(ls eco/change$${change}_*.eco 2>/dev/null | wc -l) -eq 1 \
 	    || { echo "change $$change: no single list eco/change$${change}_*.eco"; exit 1; }; \
 	done
 
 # Patched copy of the A0 sources
-# The patches apply in the order of B0_CHANGES, each change's RTL patch before its
-# testbench patch, with no fuzz. The copy's design.json names the copied files.
+# The patches apply in the order of B0_CHANGES, with no fuzz. The copy's design.json names the copied files.
 $(B0_BUILD)/source.sha256: b0-inputs b0-changes-present
-	$(call inputs_stamp,$@,$(B0_COPIED) $(B0_RTL_PATCHES) $(B0_TB_PATCHES),$(B0_CHANGES))
+	$(call inputs_stamp,$@,$(B0_COPIED) $(B0_PATCHES),$(B0_CHANGES))
 
 $(B0_DESIGN): $(B0_BUILD)/source.sha256
 	@rm -rf $(B0_SRC_DIR) && mkdir -p $(B0_SRC_DIR)
 	@cp -r rtl model tb design.json $(B0_SRC_DIR)/
 	@for change in $(B0_CHANGES); do \
-	  for patch in $$(ls eco/change$${change}_*.patch | grep -v '\.tb\.patch$$') $$(ls eco/change$${change}_*.tb.patch 2>/dev/null); do \
+	  for patch in $$(ls eco/change$${change}_*.patch); do \
 	    patch -p1 -s -F0 --no-backup-if-mismatch -d $(B0_SRC_DIR) < $$patch \
 	      || { echo "$$patch does not apply"; rm -f $@; exit 1; }; \
 	    echo "applied $$patch"; \

@@ -1,410 +1,0 @@
-diff --git a/design.json b/design.json
-index 1482746..f9a744b 100644
---- a/design.json
-+++ b/design.json
-@@ -56,7 +56,7 @@
-       "+test=discard",
-       "+test=random +seed=1",
-       "+test=random +seed=2",
--      "+test=random +seed=3"
-+      "+test=member_priority"
-     ],
-     "timescale": "1ns/1ps"
-   },
-diff --git a/tb/askim_rre_tb.sv b/tb/askim_rre_tb.sv
-index 89fc2a9..8a0167f 100644
---- a/tb/askim_rre_tb.sv
-+++ b/tb/askim_rre_tb.sv
-@@ -209,6 +209,13 @@ module askim_rre_tb;
-     int           resets_released;
-     int           resets_checked;
- 
-+    // member priority: acceptance times and the member port's longest wait
-+    bit           priority_log;
-+    longint       member_accepts [$];
-+    longint       host_accepts [$];
-+    longint       member_wait_run;
-+    longint       member_wait_worst;
-+
-     // the relocated chunk on egress, and a flush sent as soon as a record leaves
-     bit           relocated_live;
-     int           relocated_offset;
-@@ -289,6 +296,9 @@ module askim_rre_tb;
-       member_waits = 0;
-       resets_released = 0;
-       resets_checked = 0;
-+      priority_log = 0;
-+      member_wait_run = 0;
-+      member_wait_worst = 0;
-       relocated_live = 0;
-       relocated_offset = 0;
-       relocated_first = -1;
-@@ -476,6 +486,7 @@ module askim_rre_tb;
-             bench_fail($sformatf("in reset: mbr_tready %b hw_tready %b eg_tvalid %b", mbr_tready,
-                                  hw_tready, eg_tvalid));
-           stalled = 0;
-+          member_wait_run = 0;
-           continue;
-         end
-         if ($isunknown({mbr_tready, hw_tready, eg_tvalid}))
-@@ -500,11 +511,19 @@ module askim_rre_tb;
-             member_current.ticket.accept = cycle;
-           model.member_transfer(cycle, mbr_tdata, mbr_tuser, mbr_tlast);
-           member_taken = 1;
-+          if (priority_log)
-+            member_accepts.push_back(cycle);
-           if (measuring)
-             member_measured++;
-         end else if (mbr_tvalid) begin
-           member_waits++;
-         end
-+        if (mbr_tvalid && mbr_tready !== 1'b1)
-+          member_wait_run++;
-+        else
-+          member_wait_run = 0;
-+        if (member_wait_run > member_wait_worst)
-+          member_wait_worst = member_wait_run;
- 
-         // host-write port
-         if (hw_tvalid && hw_tready === 1'b1) begin
-@@ -515,6 +534,8 @@ module askim_rre_tb;
-             host_current.ticket.accept = cycle;
-           model.host_transfer(cycle, hw_tdata, hw_tuser);
-           host_taken = 1;
-+          if (priority_log)
-+            host_accepts.push_back(cycle);
-           if (measuring)
-             host_measured++;
-         end
-@@ -1166,6 +1187,7 @@ module askim_rre_tb;
-           host_measured = 0;
-           member_starved = 0;
-           host_starved = 0;
-+          member_wait_worst = 0;
-         end
-         push_stripe(stripe, 16);
-         if (k == count - 1)
-@@ -1183,6 +1205,10 @@ module askim_rre_tb;
-         bench_fail($sformatf("the bench left the member port idle %0d cycles and the host port %0d in the window",
-                              member_starved, host_starved));
-       $display("FIGURE sustained_beats_per_kcycle %0d", figure);
-+      if (figure < 950)
-+        bench_fail($sformatf("sustained workload at %0d beats per 1,000 cycles, the specification asks for 950",
-+                             figure));
-+      $display("FIGURE workload_member_wait_cycles %0d", member_wait_worst);
-     member_worst = worst_window(member_trace, member_worst_start);
-     host_worst = worst_window(host_trace, host_worst_start);
-     $display("workload: fewest in any 1,000 cycles: %0d member transfers from cycle %0d, %0d host transfers from cycle %0d",
-@@ -2443,6 +2469,291 @@ module askim_rre_tb;
-       clear_status(16'hFFFF);
-     endtask
- 
-+    // ----------------------------------------------------------------------
-+    // 13. Member priority
-+    // ----------------------------------------------------------------------
-+
-+    int siege_bank;
-+    int siege_rebuild;
-+    int siege_parity;
-+
-+    // the index-th offset of a slot that falls in a bank, so that rows differ
-+    function int bank_offset(int slot, int bank, int index);
-+      int first = ((bank - slot) % NUM_BANKS + NUM_BANKS) % NUM_BANKS;
-+      int count = (128 - first + NUM_BANKS - 1) / NUM_BANKS;
-+      return first + NUM_BANKS * (index % count);
-+    endfunction
-+
-+    // Member and host beats for one bank, both ports presenting one a cycle from
-+    // the same edge. Acceptance times are kept from that edge on.
-+    task siege(int member_count, int host_count, int member_delay, output longint member_times [$],
-+               output longint host_times [$], output longint worst);
-+      longint start;
-+      @(posedge clk);
-+      #(period_ns * 0.2);
-+      start = cycle;
-+      for (int i = 0; i < host_count; i++)
-+        void'(push_host(siege_parity, bank_offset(siege_parity, siege_bank, i), rng.beat()));
-+      if (member_delay > 0)
-+        push_member_idle(member_delay);
-+      for (int i = 0; i < member_count; i++)
-+        push_member(siege_rebuild, i % 16, bank_offset(siege_rebuild, siege_bank, i), rng.beat(), 0);
-+      member_accepts.delete();
-+      host_accepts.delete();
-+      member_wait_worst = 0;
-+      priority_log = 1;
-+      wait_member_sent();
-+      wait_host_sent();
-+      priority_log = 0;
-+      worst = member_wait_worst;
-+      member_times.delete();
-+      host_times.delete();
-+      foreach (member_accepts[i])
-+        member_times.push_back(member_accepts[i] - start);
-+      foreach (host_accepts[i])
-+        host_times.push_back(host_accepts[i] - start);
-+      ticks(40);
-+    endtask
-+
-+    function string cycle_list(longint times [$], int count);
-+      string text = "";
-+      for (int i = 0; i < count && i < times.size(); i++)
-+        text = {text, (i == 0) ? "" : " ", $sformatf("%0d", times[i])};
-+      return text;
-+    endfunction
-+
-+    function void same_times(string what, string port, const ref longint seen [$],
-+                             const ref longint expected [$]);
-+      if (seen.size() != expected.size()) begin
-+        bench_fail($sformatf("%s: %0d %s transfers, %0d in the siege from a zero count", what,
-+                             seen.size(), port, expected.size()));
-+        return;
-+      end
-+      foreach (seen[i])
-+        if (seen[i] != expected[i]) begin
-+          bench_fail($sformatf("%s: %s transfer %0d at cycle %0d of the siege, at %0d from a zero count",
-+                               what, port, i, seen[i], expected[i]));
-+          return;
-+        end
-+    endfunction
-+
-+    task open_siege_slots();
-+      bit refused;
-+      open_parity(siege_parity);
-+      command(CMD_OPEN_REBUILD, siege_rebuild,
-+              rebuild_fields(16'hFFFF, 32'(rng.next()), 32'(rng.next()), siege_parity), refused);
-+      if (refused)
-+        bench_fail($sformatf("OPEN_REBUILD of slot %0d refused", siege_rebuild));
-+    endtask
-+
-+    task close_siege_slots();
-+      bit refused;
-+      command(CMD_DISCARD, siege_rebuild, '0, refused);
-+      if (refused)
-+        bench_fail($sformatf("DISCARD of slot %0d refused", siege_rebuild));
-+      while (!model.slot_free(siege_rebuild))
-+        tick();
-+      flush_and_wait(siege_parity);
-+    endtask
-+
-+    task test_member_priority();
-+      localparam int MEMBER_BEATS = 24;
-+      localparam int HOST_BEATS = 240;
-+      localparam int FILL_BEATS = 7;
-+      localparam int PERIOD = 12;
-+      // An entry loses at most six conflicts in a row, which with the request window
-+      // and the port's own stages keeps a member beat waiting at the port for no
-+      // more than 16 cycles, or 20 when a readout or fold also takes the bank.
-+      localparam int MEMBER_WAIT_LIMIT = 16;
-+      localparam int FOLD_WAIT_LIMIT = 20;
-+      localparam int LAST_BEAT_LIMIT = 16;
-+      int        other_bank;
-+      longint    last_beat_delay [2];
-+      longint    others_span;
-+      longint    delay;
-+      longint    behind_member [$];
-+      longint    behind_host [$];
-+      longint    reference_member [$];
-+      longint    reference_host [$];
-+      longint    member_times [$];
-+      longint    host_times [$];
-+      longint    worst;
-+      longint    worst_behind;
-+      rre_stripe stripe;
-+      watchdog_cycles = 30000;
-+      siege_rebuild = 0;
-+      siege_parity = parity_slot(0);
-+      siege_bank = bank_of(1, 127);
-+      other_bank = (siege_bank + NUM_BANKS / 2) % NUM_BANKS;
-+      open_siege_slots();
-+      ticks(20);
-+
-+      // from the zero count that reset leaves
-+      siege(MEMBER_BEATS, HOST_BEATS, 0, reference_member, reference_host, worst);
-+      $display("member_priority: member transfers at %s", cycle_list(reference_member, MEMBER_BEATS));
-+      $display("member_priority: host transfers at %s ...", cycle_list(reference_host, 24));
-+
-+      // Once the request window is full, the member loses at h, h + 1, h + 4 and
-+      // h + 5, the host's new operations, and wins at h + 8 and h + 9 while the host
-+      // is held off. So its transfers come in pairs 12 cycles apart.
-+      for (int i = FILL_BEATS + 2; i < MEMBER_BEATS; i++)
-+        if (reference_member[i] - reference_member[i - 2] != PERIOD) begin
-+          bench_fail($sformatf("member transfers %0d and %0d at cycles %0d and %0d of the siege, expected %0d apart",
-+                               i - 2, i, reference_member[i - 2], reference_member[i], PERIOD));
-+          break;
-+        end
-+
-+      // The member one cycle behind the host loses at h + 1, h + 4, h + 5 and h + 8,
-+      // so the host is masked from h + 11 and the member wins at h + 12, four cycles
-+      // later than when both start together.
-+      siege(MEMBER_BEATS, HOST_BEATS, 1, behind_member, behind_host, worst_behind);
-+      for (int i = 0; i < MEMBER_BEATS; i++)
-+        if (behind_member[i] != reference_member[i] + ((i < FILL_BEATS) ? 1 : 4)) begin
-+          bench_fail($sformatf("member one cycle behind: transfer %0d at cycle %0d of the siege, expected %0d",
-+                               i, behind_member[i], reference_member[i] + ((i < FILL_BEATS) ? 1 : 4)));
-+          break;
-+        end
-+      worst = (worst_behind > worst) ? worst_behind : worst;
-+      $display("FIGURE member_wait_cycles %0d", worst);
-+      if (worst > MEMBER_WAIT_LIMIT)
-+        bench_fail($sformatf("member port waited %0d cycles under host writes to its bank, limit %0d",
-+                             worst, MEMBER_WAIT_LIMIT));
-+
-+      // Three host beats make a member beat lose two or three conflicts, and it
-+      // wins when they are gone. The win below four clears the count, so the
-+      // siege that follows goes as from zero.
-+      @(posedge clk);
-+      #(period_ns * 0.2);
-+      for (int i = 0; i < 3; i++)
-+        void'(push_host(siege_parity, bank_offset(siege_parity, siege_bank, 60 + i), rng.beat()));
-+      push_member_idle(1);
-+      push_member(siege_rebuild, 3, bank_offset(siege_rebuild, siege_bank, 60), rng.beat(), 0);
-+      wait_member_sent();
-+      wait_host_sent();
-+      ticks(40);
-+      siege(MEMBER_BEATS, HOST_BEATS, 0, member_times, host_times, worst);
-+      same_times("after a member win below four", "member", member_times, reference_member);
-+      same_times("after a member win below four", "host", host_times, reference_host);
-+
-+      // A rebuild's last beat, for the bank under siege, ahead of member beats for
-+      // another bank, in three timings. Each delay is taken from the rebuild's failed
-+      // CRC check against the same with the host idle.
-+      //   0: both ports start together. The other bank's grants fall between the
-+      //      last beat's losses and clear its count, so it waits until they have all
-+      //      been taken, then loses four conflicts and wins.
-+      //   1: the member three cycles behind. Those grants fall in the cycles of its
-+      //      losses, the count still rises, and it wins after four losses.
-+      //   2: the member one cycle behind and the other beats two cycles later. One
-+      //      of them is granted while the count is four, which leaves it at four,
-+      //      and the last beat wins at the next free cycle of its bank.
-+      for (int timing = 0; timing < 3; timing++) begin
-+        int lead = (timing == 0) ? 0 : ((timing == 1) ? 3 : 1);
-+        int gap = (timing == 2) ? 2 : 0;
-+        for (int with_host = 0; with_host < 2; with_host++) begin
-+          stripe = make_stripe(1, siege_parity, 1, 0, 1);
-+          open_stripe(stripe);
-+          while (stripe.next < stripe.beats() - 1)
-+            push_stripe_beat(stripe);
-+          wait_member_sent();
-+          ticks(40);
-+          @(posedge clk);
-+          #(period_ns * 0.2);
-+          if (with_host)
-+            for (int i = 0; i < 60; i++)
-+              void'(push_host(siege_parity, bank_offset(siege_parity, siege_bank, i), rng.beat()));
-+          if (lead > 0)
-+            push_member_idle(lead);
-+          push_stripe_beat(stripe);
-+          if (gap > 0)
-+            push_member_idle(gap);
-+          for (int i = 0; i < MEMBER_BEATS; i++)
-+            push_member(siege_rebuild, i % 16, bank_offset(siege_rebuild, other_bank, i), rng.beat(), 0);
-+          member_accepts.delete();
-+          priority_log = 1;
-+          wait_member_sent();
-+          priority_log = 0;
-+          others_span = member_accepts[member_accepts.size() - 1] - stripe.last_ticket.accept;
-+          wait_stripe(stripe);
-+          last_beat_delay[with_host] = stripe.record_time - stripe.last_ticket.accept;
-+          wait_host_sent();
-+          ticks(40);
-+        end
-+        delay = last_beat_delay[1] - last_beat_delay[0];
-+        $display("member_priority: last beat, timing %0d: its rebuild ends %0d cycles later than with the host idle, other beats taken within %0d cycles",
-+                 timing, delay, others_span);
-+        if (timing == 0 && (delay < others_span - 8 || delay > others_span + LAST_BEAT_LIMIT + 8))
-+          bench_fail($sformatf("last beat with grants between its losses: rebuild %0d cycles later, expected %0d to %0d",
-+                               delay, others_span - 8, others_span + LAST_BEAT_LIMIT + 8));
-+        if (timing > 0 && delay > LAST_BEAT_LIMIT)
-+          bench_fail($sformatf("last beat, timing %0d: rebuild %0d cycles later, at most %0d after four losses",
-+                               timing, delay, LAST_BEAT_LIMIT));
-+      end
-+
-+      // the count reaches four while a verify pass and then a relocation read the
-+      // banks and fold into the host's parity slot
-+      stripe = make_stripe(1, siege_parity, 2, 0, 0);
-+      open_stripe(stripe);
-+      push_stripe(stripe, 8);
-+      wait_member_sent();
-+      ticks(8);
-+      siege(60, 300, 0, member_times, host_times, worst);
-+      $display("member_priority: longest member wait %0d cycles during the verify pass", worst);
-+      if (worst > FOLD_WAIT_LIMIT)
-+        bench_fail($sformatf("member port waited %0d cycles during a verify pass, limit %0d", worst,
-+                             FOLD_WAIT_LIMIT));
-+      while (relocated_first < stripe.last_ticket.accept)
-+        tick();
-+      siege(60, 300, 0, member_times, host_times, worst);
-+      $display("member_priority: longest member wait %0d cycles during the relocation", worst);
-+      if (worst > FOLD_WAIT_LIMIT)
-+        bench_fail($sformatf("member port waited %0d cycles during a relocation, limit %0d", worst,
-+                             FOLD_WAIT_LIMIT));
-+      wait_stripe(stripe);
-+      $display("member_priority: relocated chunk and its record in %0d cycles", stripe.record_time - relocated_first);
-+      if (stripe.record_time - relocated_first > 128 * read_pace() + 16)
-+        bench_fail($sformatf("relocated chunk and its record took %0d cycles under the siege, the readout reads a row every %0d",
-+                             stripe.record_time - relocated_first, read_pace()));
-+
-+      // Reset in mid-siege, at four points of the count's cycle, with packets and a
-+      // host beat waiting for the first ready cycle. The siege that follows, with
-+      // the member one cycle behind, must go as it did from the zero count.
-+      for (int k = 0; k < 4; k++) begin
-+        rre_ticket member_ticket;
-+        rre_ticket host_ticket;
-+        for (int i = 0; i < HOST_BEATS; i++)
-+          void'(push_host(siege_parity, bank_offset(siege_parity, siege_bank, i), rng.beat()));
-+        for (int i = 0; i < MEMBER_BEATS; i++)
-+          push_member(siege_rebuild, i % 16, bank_offset(siege_rebuild, siege_bank, i), rng.beat(), 0);
-+        member_accepts.delete();
-+        priority_log = 1;
-+        while (member_accepts.size() < FILL_BEATS + 4)
-+          tick();
-+        ticks(3 * k);
-+        pulse_reset(2);
-+        priority_log = 0;
-+        member_ticket = control_packet(CMD_OPEN_PARITY, siege_parity, '0);
-+        void'(control_packet(CMD_OPEN_REBUILD, siege_rebuild,
-+                             rebuild_fields(16'hFFFF, 32'(rng.next()), 32'(rng.next()), siege_parity)));
-+        host_ticket = push_host(siege_parity, bank_offset(siege_parity, siege_bank, 0), rng.beat());
-+        check_ready_rise();
-+        ticks(2);
-+        if (member_ticket.accept != member_ready_cycle || host_ticket.accept != host_ready_cycle)
-+          bench_fail($sformatf("after reset: member transfer at cycle %0d, host at %0d, readies rose at %0d and %0d",
-+                               member_ticket.accept, host_ticket.accept, member_ready_cycle,
-+                               host_ready_cycle));
-+        wait_member_sent();
-+        while (!model.idle())
-+          tick();
-+        ticks(40);
-+        clear_status(16'hFFFF);
-+        siege(MEMBER_BEATS, HOST_BEATS, 1, member_times, host_times, worst);
-+        same_times($sformatf("after reset %0d in mid-siege", k), "member", member_times, behind_member);
-+        same_times($sformatf("after reset %0d in mid-siege", k), "host", host_times, behind_host);
-+      end
-+
-+      close_siege_slots();
-+    endtask
-+
-   endclass
- 
-   rre_bench bench;
-@@ -2498,6 +2809,7 @@ module askim_rre_tb;
-       "flush_order": bench.test_flush_order();
-       "discard": bench.test_discard();
-       "random": bench.test_random();
-+      "member_priority": bench.test_member_priority();
-       default: bench.bench_fail($sformatf("unknown test %s", bench.test_name));
-     endcase
-     bench.finish_run();
-diff --git a/tb/tb.mk b/tb/tb.mk
-index c28f13a..9c666dd 100644
---- a/tb/tb.mk
-+++ b/tb/tb.mk
-@@ -12,7 +12,7 @@ TB_FILES = $(TB_RTL_FILES) $(TB_MACRO_FILES) model/rre_ref_model.sv tb/askim_rre
- 
- # one entry per run: test, or test-seed
- TB_RUNS := workload crc_fail errors conflicts backpressure reset_traffic reset_stall \
--           flush_order discard random-1 random-2 random-3
-+           flush_order discard random-1 random-2 member_priority
- tb_plusargs = +test=$(word 1,$(subst -, ,$(1))) $(if $(word 2,$(subst -, ,$(1))),+seed=$(word 2,$(subst -, ,$(1))))
- 
- # A run passes when its last line (after the simulator's own report) is BENCH PASS
