@@ -231,11 +231,69 @@ proc existing_iterm {spec} {
   return $iterm
 }
 
+# Nets that carry the same signal as a net: the net and those behind its buffers or behind
+# an even number of its inverters. A spare input may join any of them, so it taps a reset
+# or enable tree at its nearest branch rather than at the root.
+proc same_signal_nets {net} {
+  set polarity [dict create $net 0]
+  set queue [list $net]
+  for {set index 0} {$index < [llength $queue] && [llength $queue] < 5000} {incr index} {
+    set from [lindex $queue $index]
+    foreach iterm [$from getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} $master]} {
+        continue
+      }
+      set flip [string match INV* $master]
+      foreach output [signal_iterms $inst] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && [$next getSigType] ne "CLOCK" && ![dict exists $polarity $next]} {
+          dict set polarity $next [expr {[dict get $polarity $from] ^ $flip}]
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return [dict keys [dict filter $polarity value 0]]
+}
+
+proc pin_points {nets} {
+  set points {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lappend points [centre [$iterm getInst]]
+    }
+  }
+  return $points
+}
+
+proc nearest_point {points point} {
+  lassign $point x y
+  set best ""
+  foreach candidate $points {
+    lassign $candidate cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc mean_point {points} {
+  set count [llength $points]
+  return [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}] \
+               [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]]
+}
+
 # Choice of spares
-# Each spare goes near what it joins: the existing pins it connects to, the loads of a net
-# it drives again, and the other spares on its new nets. Spares are placed at the middle
-# of the list's existing pins first, then each takes the nearest free spare of its kind to
-# the mean of its neighbours, three times over, so that chains of spares close up.
+# Each spare goes near what it joins: the nearest pin of each existing signal that it
+# reads, the loads of a net that it drives again, and the other spares on its new nets.
+# Spares start at the middle of the list's existing pins, then each takes the nearest free
+# spare of its kind to the mean of its neighbours, three times over, so that chains of
+# spares close up.
 set chosen {}
 set report [open $report_dir/spares.txt w]
 foreach change $changes {
@@ -243,8 +301,10 @@ foreach change $changes {
   set statements [read_list $path]
   dict set list_statements $change $statements
   set names {}
-  set neighbours {}
+  set fixed {}
+  set signals {}
   set label_members {}
+  set start_points {}
   foreach statement $statements {
     lassign $statement number verb first second
     switch -- $verb {
@@ -253,12 +313,15 @@ foreach change $changes {
           fail "$path:$number: spare $first is declared twice"
         }
         dict set names $first $second
-        dict set neighbours $first {}
+        dict set fixed $first {}
+        dict set signals $first {}
       }
       connect {
         set name [lindex [split $first /] 0]
         if {[string match pin:* $second]} {
-          dict lappend neighbours $name [centre [[existing_iterm $second] getInst]]
+          set iterm [existing_iterm $second]
+          dict lappend signals $name [pin_points [same_signal_nets [$iterm getNet]]]
+          lappend start_points [centre [$iterm getInst]]
         } else {
           dict lappend label_members $second $name
         }
@@ -268,7 +331,8 @@ foreach change $changes {
         set net [[existing_iterm $first] getNet]
         foreach iterm [$net getITerms] {
           if {![$iterm isOutputSignal]} {
-            dict lappend neighbours $name [centre [$iterm getInst]]
+            dict lappend fixed $name [centre [$iterm getInst]]
+            lappend start_points [centre [$iterm getInst]]
           }
         }
       }
@@ -284,12 +348,10 @@ foreach change $changes {
       }
     }
   }
-  set fixed_points [concat {*}[dict values $neighbours]]
-  if {![llength $fixed_points]} {
+  if {![llength $start_points]} {
     fail "$path: the list joins no existing pin"
   }
-  set middle [list [expr {[tcl::mathop::+ {*}[lmap point $fixed_points {lindex $point 0}]] / [llength $fixed_points]}] \
-                   [expr {[tcl::mathop::+ {*}[lmap point $fixed_points {lindex $point 1}]] / [llength $fixed_points]}]]
+  set middle [mean_point $start_points]
   set position {}
   dict for {name kind} $names {
     dict set position $name $middle
@@ -299,7 +361,11 @@ foreach change $changes {
     set taken $outer_taken
     set assignment {}
     dict for {name kind} $names {
-      set points [dict get $neighbours $name]
+      set here [dict get $position $name]
+      set points [dict get $fixed $name]
+      foreach signal_points [dict get $signals $name] {
+        lappend points [nearest_point $signal_points $here]
+      }
       dict for {label members} $label_members {
         if {$name in $members} {
           foreach other $members {
@@ -312,9 +378,7 @@ foreach change $changes {
       if {![llength $points]} {
         set points [list $middle]
       }
-      set target [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
-                       [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
-      set inst [nearest_free_spare $kind $target]
+      set inst [nearest_free_spare $kind [mean_point $points]]
       dict set taken [$inst getName] $change
       dict set assignment $name $inst
       dict set position $name [centre $inst]
@@ -448,6 +512,18 @@ foreach change $changes {
       if {$net eq "NULL"} {
         fail "change $change line $number: $second is on no net"
       }
+      set here [centre [$iterm getInst]]
+      set best_distance ""
+      foreach candidate [same_signal_nets $net] {
+        foreach point [pin_points [list $candidate]] {
+          set distance [expr {abs([lindex $point 0] - [lindex $here 0]) + abs([lindex $point 1] - [lindex $here 1])}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best_distance $distance
+            set nearest $candidate
+          }
+        }
+      }
+      set net $nearest
     } elseif {[dict exists $labels $second]} {
       set net [dict get $labels $second]
     } else {
@@ -641,8 +717,9 @@ proc worst_of {paths} {
 # Hold on the new paths
 # Each endpoint of a new path with less than 5 ps of hold at any corner gets the nearest
 # free spare buffer in front of it, and the touched nets are routed again. Sign-off's own
-# extraction has read a few picoseconds worse than ours, hence the margin.
-set hold_margin 5.0
+# extraction has read a few picoseconds worse than ours, hence the margin. B0_HOLD_MARGIN
+# sets another.
+set hold_margin [expr {[info exists ::env(B0_HOLD_MARGIN)] ? $::env(B0_HOLD_MARGIN) : 5.0}]
 set hold_buffers {}
 set rounds 0
 set violations 0

@@ -39,7 +39,8 @@ $(B0_DB): $(B0_REPORT_DIR)/inputs.sha256
 
 $(B0_DEF) $(B0_NETLIST) $(B0_SPEF): $(B0_DB)
 
-$(B0_GDS): $(B0_DEF) flow/gds.py
+# The database is written last, so its date stands for the DEF's too.
+$(B0_GDS): $(B0_DB) $(B0_DEF) flow/gds.py
 	@$(PYTHON_EXE) flow/gds.py $(B0_DEF) $@ > $(B0_FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(B0_FINAL_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(B0_FINAL_DIR)/gds.log
 
