@@ -821,19 +821,28 @@ puts $summary [format "%-28s %10d" instances [llength $start_places]]
 close $summary
 
 # Spares used and left in each 25 um tile
+# A group counts in the tile of its flop, since its cells can spill over a tile's edge.
 set core [$block getCoreArea]
+set group_tiles {}
+dict for {name entry} $spares {
+  lassign $entry kind group
+  if {$kind eq "flop"} {
+    lassign [[$block findInst $name] getLocation] x y
+    dict set group_tiles $group [list [expr {int(([microns $x] - [microns [$core xMin]]) / 25.0)}] \
+      [expr {int(([microns $y] - [microns [$core yMin]]) / 25.0)}]]
+  }
+}
 set tiles {}
 dict for {name entry} $spares {
-  set inst [$block findInst $name]
-  lassign [$inst getLocation] x y
-  set key [list [expr {int(([microns $x] - [microns [$core xMin]]) / 25.0)}] [expr {int(([microns $y] - [microns [$core yMin]]) / 25.0)}]]
+  lassign $entry kind group
+  set key [dict get $group_tiles $group]
   if {![dict exists $tiles $key]} {
     dict set tiles $key {groups {} used 0 left 0 flops_left 0}
   }
-  dict set tiles $key groups [lsort -unique [concat [dict get $tiles $key groups] [lindex $entry 1]]]
-  if {[spare_is_free $inst]} {
+  dict set tiles $key groups [lsort -unique [concat [dict get $tiles $key groups] $group]]
+  if {[spare_is_free [$block findInst $name]]} {
     dict set tiles $key left [expr {[dict get $tiles $key left] + 1}]
-    if {[lindex $entry 0] eq "flop"} {
+    if {$kind eq "flop"} {
       dict set tiles $key flops_left [expr {[dict get $tiles $key flops_left] + 1}]
     }
   } else {
