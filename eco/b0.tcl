@@ -12,7 +12,6 @@ read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 proc fail {message} {
   puts "FAIL $message"
@@ -721,6 +720,7 @@ proc worst_of {paths} {
 # sets another.
 set hold_margin [expr {[info exists ::env(B0_HOLD_MARGIN)] ? $::env(B0_HOLD_MARGIN) : 5.0}]
 set hold_buffers {}
+set hold_records {}
 set rounds 0
 set violations 0
 while 1 {
@@ -754,8 +754,15 @@ while 1 {
     attach [$buffer findITerm A] $net
     attach [$buffer findITerm Y] $delayed
     attach $iterm $delayed
+    lappend hold_records [format "  %-22s %-40s %8.1f ps" [$buffer getName] $endpoint $slack]
     puts [format "hold %.1f ps at %s: spare %s put in front" $slack $endpoint [$buffer getName]]
   }
+}
+if {[llength $hold_buffers]} {
+  set report [open $report_dir/spares.txt a]
+  puts $report "\nHold buffers (spare, endpoint, hold slack before)"
+  puts $report [join $hold_records "\n"]
+  close $report
 }
 
 foreach object $released {
