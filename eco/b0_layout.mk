@@ -5,7 +5,7 @@ B0_CHANGES ?= 1 2
 B0_START ?= $(FINAL_DB)
 B0_LIST_DIR ?= eco
 B0_DIR ?= $(BUILD)/b0
-B0_LISTS = $(foreach change,$(B0_CHANGES),$(wildcard $(B0_LIST_DIR)/change$(change)_*.eco))
+B0_LAYOUT_LISTS = $(foreach change,$(B0_CHANGES),$(wildcard $(B0_LIST_DIR)/change$(change)_*.eco))
 B0_REPORT_DIR := $(B0_DIR)/eco
 B0_FINAL_DIR := $(B0_DIR)/final
 B0_DB := $(B0_FINAL_DIR)/askim_rre.odb
@@ -27,7 +27,7 @@ $(B0_REPORT_DIR)/inputs.sha256: flow-inputs $(B0_START)
 	  test $$(ls $(B0_LIST_DIR)/change$${change}_*.eco 2>/dev/null | wc -l) -eq 1 \
 	    || { echo "change $$change: no single list $(B0_LIST_DIR)/change$${change}_*.eco"; exit 1; }; \
 	done
-	$(call inputs_stamp,$@,$(B0_START) $(B0_LISTS) eco/b0.tcl $(FLOW_COMMON) $(LATER_COMMON) constraints/func.sdc,$(B0_CHANGES) $(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(B0_START) $(B0_LAYOUT_LISTS) eco/b0.tcl $(FLOW_COMMON) $(LATER_COMMON) constraints/func.sdc,$(B0_CHANGES) $(PNR_RUN) $(PNR_VERSION))
 
 $(B0_DB): $(B0_REPORT_DIR)/inputs.sha256
 	@echo "stage b0, changes $(B0_CHANGES), from $(B0_START)"
