@@ -798,6 +798,19 @@ foreach scene $corners {
   puts $summary [format "%-28s %10.1f" new_hold_wns_${scene}_ps [worst_of [new_paths min $scene]]]
 }
 
+# The worst new paths, setup at SS and hold at FF
+lassign [new_path_pins] outputs inputs
+set channel [open $report_dir/paths_new.txt w]
+close $channel
+foreach {delay scene} {max ss min ff} {
+  if {[llength $outputs]} {
+    report_checks -through $outputs -path_delay $delay -scene $scene -format full_clock -digits 1 >> $report_dir/paths_new.txt
+  }
+  if {[llength $inputs]} {
+    report_checks -to $inputs -path_delay $delay -scene $scene -format full_clock -digits 1 >> $report_dir/paths_new.txt
+  }
+}
+
 # Paths through each net that a list drives again, such as the member_first hook's
 set channel [open $report_dir/paths_redriven.txt w]
 close $channel
