@@ -531,7 +531,10 @@ foreach change $changes {
     attach $iterm $net
   }
 
-  # existing nets driven again; the old driver's output is left open
+  # existing nets driven again
+  # The old driver's output goes onto a net of its own with no other pin and no wire. It
+  # is open as the lists ask, and the cell keeps a connection, so that a comparison of
+  # netlists does not take it as removed.
   foreach statement $statements {
     lassign $statement number verb first second
     if {$verb ne "redrive"} {
@@ -546,6 +549,7 @@ foreach change $changes {
     release [$old_driver getInst]
     touch $net
     $old_driver disconnect
+    $old_driver connect [new_net eco_[regsub -all {[^A-Za-z0-9_]+} [[$old_driver getInst] getName] _]_open]
     set iterm [spare_iterm $change $second]
     set own [$iterm getNet]
     if {$own eq "NULL"} {
@@ -592,7 +596,7 @@ foreach change $changes {
   foreach connection $connections {
     lassign $connection which verb net old_driver new_driver
     if {$which == $change} {
-      puts $report "  redrive $net: from $old_driver, left open, to $new_driver"
+      puts $report "  redrive $net: from $old_driver, left open on a net of its own, to $new_driver"
     }
   }
 }
