@@ -319,6 +319,9 @@ foreach change $changes {
         set name [lindex [split $first /] 0]
         if {[string match pin:* $second]} {
           set iterm [existing_iterm $second]
+          if {[$iterm getNet] eq "NULL"} {
+            fail "$path:$number: $second is on no net"
+          }
           dict lappend signals $name [pin_points [same_signal_nets [$iterm getNet]]]
           lappend start_points [centre [$iterm getInst]]
         } else {
