@@ -12,6 +12,7 @@ include tests/tests.mk
 include formal/model.mk
 include eco/b0_source.mk
 include eco/b0_bench.mk
+include eco/b0_layout.mk
 
 SIGNOFF_CONFIG := signoff/askim_rre.toml
 SIGNOFF_OUT := $(BUILD)/signoff
