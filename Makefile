@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/askim_rre.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 10
 
-.PHONY: all ci ci-equiv test tests signoff signoff-a0 signoff-function signoff-early lock
+.PHONY: all ci ci-b0 ci-equiv test tests signoff signoff-a0 signoff-b0 signoff-b0-change1 signoff-function signoff-early lock
 
 all: place
 
@@ -27,7 +27,14 @@ tests: test-map test-crc test-reset-x test-fold-apart sim sim-banks
 
 # CI: function checks, own tests, the flow through global placement, equivalence,
 # early sign-off of the placed design, floorplan check
-ci: lock signoff-function tests place ci-equiv signoff-early check-floorplan
+ci: lock signoff-function tests place ci-equiv signoff-early check-floorplan ci-b0
+
+# B0 in CI: its bench in Verilator and on the A0 RTL, its synthesis against its RTL, the ECO
+# lists against the patches, and sign-off's design and bench checks of the patched sources.
+ci-b0: b0-sim-verilator b0-bench-bad place
+	$(call listed_miss,b0-equiv-synth,EQUIV_WALL_S=600)
+	$(call listed_miss,eco-check,EQUIV_WALL_S=600)
+	signoff run $(SIGNOFF_B0_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/b0_function
 
 # An own check that fails may stand as a listed miss: a row of signoff/pending whose key,
 # without a colon, is the check's target. Any other failure stops the run.
@@ -59,7 +66,7 @@ signoff-early: place
 # Every level from its sources: A0's layout to GDS with its views, the project's own checks
 # and the whole sign-off run, then the same for B0. An own check that fails stands as a
 # listed miss.
-signoff: signoff-a0
+signoff: signoff-a0 signoff-b0 signoff-b0-change1
 
 signoff-a0: gds views layout-picture
 	$(call listed_miss,test-reset-x,)
@@ -70,3 +77,28 @@ signoff-a0: gds views layout-picture
 	$(call listed_miss,ir,)
 	$(call listed_miss,hook-slack,)
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
+
+# B0, the respin with both changes: the ECO stage on A0's final layout, its views, the own
+# checks of its logic and layout, the layer comparison with A0 below M1, and its whole
+# sign-off run.
+SIGNOFF_B0_CONFIG := signoff/askim_rre_b0.toml
+
+signoff-b0: b0-gds b0-synth
+	@$(MAKE) --no-print-directory views layout-picture REV=b0
+	$(call listed_miss,check-lef,REV=b0)
+	$(call listed_miss,b0-bench-bad,)
+	$(call listed_miss,b0-equiv-synth,)
+	$(call listed_miss,eco-check,)
+	$(call listed_miss,b0-eco-bad-case,)
+	$(call listed_miss,scan-shift,FINAL_NETLIST=$(B0_NETLIST) SCAN_SHIFT_DIR=$(B0_DIR)/scan_shift)
+	$(call listed_miss,compare-layers,)
+	$(call listed_miss,compare-layers-moved-cell,)
+	signoff run $(SIGNOFF_B0_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/b0_full
+
+# B0 with change 1 alone, in a folder of its own: function, logic and timing.
+B0_CHANGE1_DIR := $(BUILD)/b0_change1
+
+signoff-b0-change1:
+	@$(MAKE) --no-print-directory b0-gds b0-synth B0_CHANGES=1 B0_BUILD=$(B0_CHANGE1_DIR) B0_DIR=$(B0_CHANGE1_DIR)
+	signoff run $(SIGNOFF_B0_CONFIG) -D b0=$(B0_CHANGE1_DIR) -D b0_final=$(B0_CHANGE1_DIR)/final \
+	  --only function,logic,timing -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/b0_change1

@@ -73,11 +73,24 @@ plan for the port registers' mean.
 Routing over the block
 ----------------------
 
-A third of the M7 tracks is kept for a chip-level bus. They are reserved as vertical stripes
-of about 23.18 um, one over each of the five inner bank boundaries. In the LEF the stripes are
-left open on M7, and the block's own M7 routing between them is one obstruction. The chip may
-route north to south through those stripes on M7 and nowhere else below M8. M8 and M9 over the
-block carry its power mesh.
+A third of the M7 tracks is kept for a chip-level bus. They are reserved as five vertical stripes
+over the five inner bank boundaries, each 23.17 to 23.23 um wide and the die's full height,
+measured from the die's south-west corner:
+
+======  ==========================
+Stripe  x (um)
+======  ==========================
+1       47.792 to 71.024
+2       105.072 to 128.240
+3       162.288 to 185.456
+4       219.504 to 242.736
+5       276.784 to 299.952
+======  ==========================
+
+Together they hold 1,812 of the block's 5,434 M7 tracks (33.3%, ``make check-floorplan``). In
+the LEF the stripes are left open on M7, and the block's own M7 routing between them is one
+obstruction. The chip may route north to south through those stripes on M7 and nowhere else below
+M8. M8 and M9 over the block carry its power mesh. B0 keeps the stripes as they are.
 
 Power
 -----
@@ -112,12 +125,16 @@ Scan
 ----
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. They hold every flop but
-the four of the two reset synchronisers, spare flops included, are balanced in length (1,819 or
-1,820 flops each after placement) and are stitched by location after placement. ``scan_en`` high
-shifts them in shift mode and also opens every clock gate, so all chains shift together. In
-functional mode ``scan_en`` must be held low. ASAP7's scan flops have only an inverted output, so a
-chain may invert between its input and output, and each chain's length and polarity are delivered
-with the netlist. Until the chains are stitched, ``scan_out`` is tied low.
+the four of the two reset synchronisers, spare flops included, and are stitched by location after
+placement and put in clock tree order after the tree is built. In the final A0 layout (r21)
+chain 0 holds 1,816 flops and the other seven 1,817 each, 14,535 in all, and B0 keeps them
+unchanged. ``scan_en`` high shifts them in shift mode and also opens every clock gate, so all
+chains shift together. Shift is timed at 200 MHz as its own mode (``constraints/shift.sdc``). In
+functional mode ``scan_en`` must be held low. ASAP7's scan flops have only an inverted output, so
+each flop inverts: a chain of an even length passes its input through, one of an odd length
+inverts it. ``make scan-shift`` shifts patterns through every chain of the final netlist with the
+kit's cell models and checks what comes out. The RTL ties ``scan_out`` low until the chains are
+stitched.
 
 Firmware rules
 --------------
@@ -137,7 +154,8 @@ these rules:
   with ``OPEN_BUSY``.
 * Every ``COMMAND`` record's refused bit is checked, since a refused packet has no other effect.
 * In A0, host beats win every bank conflict with member beats, so firmware throttles host writes
-  while rebuilds run. B0 bounds the member's losses in hardware.
+  while rebuilds run. B0 bounds the member's losses in hardware (see B0 below), and firmware may
+  relax that throttling on B0 parts.
 
 Views handed over
 -----------------

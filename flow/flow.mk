@@ -302,7 +302,7 @@ compare-layers-moved-cell: $(A0_GDS)
 # (liberty: 3.13 and 6.05 mW, internal and leakage, as sign-off's power check read them on r19).
 # IR_POWERS picks the settings to judge. The check must fail on the same layout with four
 # times the Liberty power in every macro. Sign-off must be fed at the same points: the target
-# fails while signoff/askim_rre.toml holds others.
+# fails while the A0 or B0 sign-off configuration holds others.
 IR_DIR := $(FLOW_DIR)/ir
 IR_RUNS_DIR := $(FLOW_DIR)/ir_runs
 IR_LIMIT_PCT := 2.5
@@ -336,12 +336,14 @@ ir: $(FINAL_DB) flow/ir.tcl
 	else \
 	  echo "bad case four times the Liberty macro power: the check fails as it must"; grep '%' $(IR_RUNS_DIR)/bad.txt; \
 	fi
-	@grep '^sources\.' signoff/askim_rre.toml > $(IR_DIR)/sources_committed.toml; \
+	@for config in signoff/askim_rre.toml signoff/askim_rre_b0.toml; do \
+	  grep '^sources\.' $$config > $(IR_DIR)/sources_committed.toml; \
 	  if cmp -s $(IR_DIR)/sources.toml $(IR_DIR)/sources_committed.toml; then \
-	    echo "bump points: signoff/askim_rre.toml holds the floorplan's $$(grep -o '"M9"' $(IR_DIR)/sources.toml | wc -l)"; \
+	    echo "bump points: $$config holds the floorplan's $$(grep -o '"M9"' $(IR_DIR)/sources.toml | wc -l)"; \
 	  else \
-	    echo "bump points: signoff/askim_rre.toml differs from $(IR_DIR)/sources.toml"; exit 1; \
-	  fi
+	    echo "bump points: $$config differs from $(IR_DIR)/sources.toml"; exit 1; \
+	  fi; \
+	done
 
 # Setup slack that the respin's member_first hook will have, on the final layout
 hook-slack: $(FINAL_DB)
