@@ -1,8 +1,8 @@
 Askim-RRE integration notes
 ===========================
 
-Askim-RRE is delivered as one hard block, ``askim_rre``, placed beside the flash channel fabric. It
-is built with ``NUM_BANKS`` = 6, so it holds 12 slots in 12 ``fakeram_256x128`` macros, plus two
+Askim-RRE is delivered as one hard block, ``askim_rre``, placed beside the flash channel fabric, in
+two steppings: A0 and its metal-only respin B0. It is built with ``NUM_BANKS`` = 6, so it holds 12 slots in 12 ``fakeram_256x128`` macros, plus two
 ``fakeregfile_128x64`` queues. The outline is a 2:1 rectangle of 347.76 x 173.88 um with its long
 edges north and south, and the block has one clock at 1.1 GHz. Signals use M1 to M7, a third of M7
 is kept free for a chip-level bus, and M8 and M9 carry the block's power. What the ports carry is
@@ -60,15 +60,17 @@ registers clocks the port registers one insertion delay late. Outputs then lose 
 their budget, and inputs lose it from their hold margin.
 
 =========================================  ==================================================
-Clock figure                               Value
+Clock figure (A0 and B0)                   Value
 =========================================  ==================================================
-Insertion delay, pin to port registers     391 ps at SS, 309 ps at TT, 265 ps at FF (mean)
-Port registers around their mean arrival   within 29.6 ps at SS, 26.4 at TT, 25.3 at FF
+Insertion delay, pin to port registers     409 ps at SS, 325 ps at TT, 280 ps at FF (mean)
+Port registers around their mean arrival   within 27.6 ps at SS, 21.4 at TT, 19.1 at FF
+Insertion delay over all registers, SS     397 to 460 ps, mean 435 ps
 =========================================  ==================================================
 
-The figures are those of the final layout r18 (``runs/clock_tree.rst``). Over all registers the
-insertion delay at SS runs from 392 to 459 ps, with a mean of 429 ps. The chip's tree should
-plan for the port registers' mean.
+The first two rows are sign-off's ``clocks`` check on the final A0 layout r21; the last is the
+flow's own report of r21 (``runs/clock_tree.rst``). B0 keeps A0's clock tree cell for cell, which
+its sign-off holds (``[frozen]`` ``clock_tree``), so the figures stand for both steppings. The
+chip's tree should plan for the port registers' mean at each corner.
 
 Routing over the block
 ----------------------
@@ -101,25 +103,29 @@ block's static IR drop is analysed with each rail fed at flip-chip bumps about 5
 chip's bump plan must give each rail at least that density over the block. Because M9 is thin,
 a sparser pattern raises the drop inside the block.
 
-The specification's 2.5% per rail is the block's own share, from its supply pins to its cells.
-The chip's grid from the bumps to those pins drops a further amount, and since the two add, the
-chip's IR budget must hold its own drop within what remains after the block's share.
+Our analysis feeds each rail at points on the block's M9 under each bump and covers everything
+from there to the cells. The package, the bumps and any redistribution above M9 belong to the
+chip, and their drop adds to the block's. We share the specification's 2.5% per rail as 2.0%
+for the block and 0.5% for the chip above the block's M9, so the chip's IR budget must hold its
+own part over the block within 0.5%.
 
-The macro power taken for the analysis is given in the plan's Power grid section.
+The macros are taken at their Liberty power, about 3.1 mW for each ``fakeram_256x128`` and
+6.0 mW for each ``fakeregfile_128x64``, which is more than the specification's 1.5 mW and 0.5 mW.
 
-=====================================  ===================================================
+=====================================  ======================================================
 Power figure                           Value
-=====================================  ===================================================
-Block power at the sign-off workload   113.0 mW at TT (sign-off ``power``, r19)
-Static IR drop per rail                1.67% on VDD, 1.34% on VSS (own estimate, r19)
-=====================================  ===================================================
+=====================================  ======================================================
+Block power at the sign-off workload   93.17 mW at TT (sign-off ``power``, A0 r21); B0
+                                       adds 35 spare cells' switching, see the release notes
+Static IR drop per rail, sign-off      1.69% on VDD, 1.64% on VSS (A0 r21)
+Static IR drop per rail, own estimate  1.75% on VDD, 1.61% on VSS at the Liberty power,
+                                       1.74% and 1.54% at the specification's (A0 r21)
+=====================================  ======================================================
 
-The block power is sign-off's: the cells' 94.0 mW from the workload's activity and the fake
-macros' Liberty views, plus the specification's 19 mW for the macros, which sign-off adds on top.
-The IR figures are our own estimate at the specification's macro power (``runs/power_grid.rst``);
-sign-off's own ``ir`` check counts the macros' Liberty power as well and reads 5.13% at a queue
-RAM, which ``signoff/pending`` lists. With the macros at the specification's power it read 1.70%
-on VDD and 1.88% on VSS (``runs/six_bank_closure.rst``).
+The worst spots are the trunk's clock buffers: 11.8 mV on VDD at ``clock_spine_88_buffer`` and
+11.5 mV on VSS at ``clock_root_buffer`` on the west edge (sign-off, r21). Until r19 the queue
+RAMs stood east of the last bump column and dropped 5.1%; they now stand under the bump columns
+of the two eastern bank channels (``runs/power_grid.rst``).
 
 Scan
 ----
@@ -156,6 +162,31 @@ these rules:
 * In A0, host beats win every bank conflict with member beats, so firmware throttles host writes
   while rebuilds run. B0 bounds the member's losses in hardware (see B0 below), and firmware may
   relax that throttling on B0 parts.
+
+B0
+--
+
+B0 is the metal-only respin of A0 (the plan's B0 stepping and the interface page's B0 stepping
+section). Every cell of A0 stays where it is, with the same pins, outline, clock tree and power
+grid, so the notes above hold for both steppings unless they say otherwise. What firmware sees:
+
+* Member priority: after four lost conflicts in a row the member port's oldest entry wins its
+  bank. Under host writes at one beat a cycle the member port waits at most 10 cycles in the
+  bench's ``member_priority`` run, against 477 cycles and no bound in A0, so firmware may relax
+  its throttling of host writes during a rebuild. A single member beat can still wait longer while
+  the member port also takes other banks (the interface page gives the case).
+* Status bit 15, ``CRC_FAILED``: set when a relocation's CRC check fails, cleared by a
+  ``STATUS_CLEAR`` packet with ``tdata[31]`` set; a set wins over a clear in the same cycle, and
+  reset clears it. It reads zero in A0. The customer has not approved this change yet, and a B0
+  with change 1 alone (``make b0-gds B0_CHANGES=1``) is also built and checked.
+
+The ECO uses 35 spare cells: 24 for change 1 (three flops) and 11 for change 2 (one flop), in
+three 25 um tiles next to the allocator's issue registers and the completion queue. After B0,
+3,031 spare cells are left, with 215 spare flops, and every tile with rows still holds at least
+one group. ``runs/b0_spare_tiles.txt`` gives the cells used and left in each tile. The new paths
+meet timing with no hold buffer: the worst new path has +106.1 ps of setup at SS and +18.6 ps of
+hold at FF, and the path from the loss count through ``member_first`` to ``host_mask_q`` has
++569.6 ps of setup at SS (the B0 stage's own report on r21).
 
 Views handed over
 -----------------
@@ -206,9 +237,10 @@ the layout's reserved stripes, which must take a third of the width at least. It
 on three copies of the LEF with one fault each: a host-write pin on the east edge, M7 obstructed
 over the stripes, and VDD on M8.
 
-The A0 views were built from layout r19 (``runs/views_a0.csv``), and its LEF passes
-``make check-lef``. B0's views have not been built yet. The timing models have not been compared
-with flat timing of the block at a parent.
+The views of release 1.0 were built by ``make signoff`` in a clean checkout: A0's from layout r21
+(``runs/views_a0.csv``) and B0's from the same layout after the B0 stage (``runs/views_b0.csv``).
+Both LEF files pass ``make check-lef``. The timing models have not been compared with flat timing
+of the block at a parent.
 
 Layer comparison of A0 and B0
 -----------------------------
@@ -220,6 +252,7 @@ datatypes: wells, fins, gate and gate cut, active, selects, threshold implants, 
 SDT, cell boundaries and the die area. On the r19 GDS against a copy of itself all 17 such layers
 are the same. ``make compare-layers-moved-cell`` moves one cell of A0 by one site and must see the
 comparison fail: with an ``INVx1`` moved 0.054 um east, 13 of the 17 layers differ. The
-comparison takes about four minutes on four threads. It has not yet run on B0.
+comparison takes about four minutes on four threads. Between the final A0 (r21) and B0 GDS all 17
+layers below M1 are the same (``make signoff``, clean checkout of commit ee488d3).
 
 The sign-off results of both revisions are handed over with the views.

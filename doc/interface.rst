@@ -363,6 +363,37 @@ w + 1 and w + 2, from the bank of the member's oldest entry in cycles w and w + 
 every bank from w + 3. Firmware may therefore relax its throttling of host writes during a
 rebuild in B0.
 
+Member wait under host writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench's ``+test=member_priority`` run measures how long host writes can hold up the
+member port. Member beats for one bank meet host-write beats for the same bank, which the host
+port presents at one a cycle, and the run takes the longest stretch in which ``mbr_tvalid`` is
+high and ``mbr_tready`` low (``FIGURE member_wait_cycles``).
+
+========  ============  ==================================================================
+Stepping  Longest wait  Behaviour
+========  ============  ==================================================================
+A0        477 cycles    The member waits until the host's beats for its bank run out, here
+                        240 of them, so the wait has no bound.
+B0        10 cycles     Once the request window is full, the member gets two beats through
+                        every 12 cycles and the host four.
+========  ============  ==================================================================
+
+Both figures come from that run, on B0 with both changes and on the A0 RTL with the B0
+testbench, in Verilator and in the simulator. B0 with change 1 alone gives the same. While a
+verify pass or a relocation reads or folds into the same bank, the B0 wait reaches 14 cycles. In
+the sustained workload, where host writes at one beat a cycle spread over every bank, the longest
+member wait is 4 cycles in both steppings (``FIGURE workload_member_wait_cycles``).
+
+A single member beat can still wait longer in B0 when the member port has traffic for other
+banks too. Every member grant between two losses of the oldest entry clears the count, so that
+entry keeps losing to the host until the member port goes from one loss to the next without
+another grant, for example once the request window holds only beats for that bank. In the same
+run a rebuild's last beat, followed by 24 member beats for another bank, waited until those had
+been taken (38 cycles) and then lost four conflicts, so its rebuild ended 54 cycles later than
+with the host idle.
+
 CRC failure status bit
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -746,9 +746,11 @@ M8 by M5 straps within 5 um of their pin edges, clear of the stripes. Static IR 
 
 Our estimate at the kit's resistances is in ``runs/power_grid.rst``. Without the rail ties the
 final layouts read up to 2.50% on VDD and 2.64% on VSS (r17), worst at clock buffers side by
-side on one rail under a stripe; the ties took that layout to 1.67% and 1.35%. Sign-off's ``ir`` check adds each macro's Liberty power to the figures above,
-which feeds 4.6 mW to a RAM and 6.5 mW to a queue RAM, and its figure is listed in
-``signoff/pending``.
+side on one rail under a stripe; the ties took that layout to 1.67% and 1.35%. Sign-off's ``ir``
+check takes each macro's Liberty power, about 3.1 mW for a RAM and 6.0 mW for a queue RAM, more
+than the specification's figures above. At that power the queue RAMs at the east end dropped 5.1%
+(r19); under the bump columns the final A0 layout (r21) reads 1.69% on VDD and 1.64% on VSS in
+sign-off, and 1.75% and 1.61% in our estimate (1.74% and 1.54% at the specification's power).
 
 Sizes
 -----
@@ -756,9 +758,12 @@ Sizes
 Utilization is the standard-cell area of the scan-inserted netlist plus the macro area, over the
 core area, and the outline is sized at 46%. ``flow/floorplan.tcl`` derives every size below from
 the measured area, as follows. The figures are those of the floorplan stage of r16 (RTL of
-commit 1ba69fd, floorplan of commit 959bfea). The RTL is frozen at commit 1ba69fd, so this
-outline is the one that sign-off holds the block to; from here on an RTL change needs a reason
-from a report, a review or a failing test.
+commit 1ba69fd, floorplan of commit 959bfea). The RTL was frozen at commit 1ba69fd and the
+freeze moved to commit 6bb2434, which removes the allocator's fold-against-fold compare terms,
+dead logic that a surviving mutant showed (design review R19). Its floorplan stage (r21) gives
+9,477 um2 of standard cells and 46.18% in the same outline, which the locked goal
+``die_area_um2`` now holds. From here on an RTL change needs a reason from a report, a review
+or a failing test, and B0's changes are patches in ``eco/``.
 
 ====================================  ==========================================  ==============
 Item                                  Derivation                                  Value
