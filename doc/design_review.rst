@@ -106,7 +106,9 @@ First review
        15 from a kept tie.
      - B0 patches' bench runs (member starvation, sticky status bit), and equivalence of A0 with
        its RTL
-     - Not yet run. The B0 patches are not written yet.
+     - The B0 runs pass on B0 with both changes and with change 1 alone, and fail on the A0 RTL
+       (``make b0-bench-bad``); sign-off's equiv and rtl prove the B0 layout against the B0 RTL
+       (``runs/release_signoff.rst``).
    * - R10
      - A loss counter fed from the one-cycle grant added endpoints at about 850 ps after derate,
        against 834 ps available, and spares cannot be upsized.
@@ -115,7 +117,7 @@ First review
        registered host mask (``host_mask_q``), so it reaches only register inputs, and keep 150 ps
        of setup slack there in A0.
      - ``scripts/member_first_slack.tcl`` at SS after placement, and B0's own sign-off
-     - 360.8 ps after placement, where the unregistered mask gave -145.8 ps (scripts/member_first_slack.tcl, which fails on it); 514.4 ps on the final layout r19. B0 not yet run.
+     - 360.8 ps after placement, where the unregistered mask gave -145.8 ps (scripts/member_first_slack.tcl, which fails on it); 514.4 ps on the final layout r19, 288.7 ps on r21. In B0 the real path from the loss count to ``host_mask_q`` has +569.6 ps at SS (B0 stage on r21).
    * - R11
      - Spares at 3% fell to 2.4 to 2.7% once the tree and repair had grown the cell area. ASAP7
        scan flops have no reset and no MUX2 exists.
@@ -125,7 +127,9 @@ First review
      - Spare check (share, tiles, clock leaves, chains) at A0 and B0
      - After placement 217 groups, 3.61%, all 85 tiles with rows (``runs/first_synthesis.rst``).
        On the final layout r19, 218 groups, 3.21% of the cell area, all 86 tiles, every spare
-       flop on an ungated leaf and in a chain (``make check-cells``). B0 not yet run.
+       flop on an ungated leaf and in a chain (``make check-cells``). On r21, 219 groups and
+       3.22%. B0 uses 35 spare cells with four flops and leaves 3,031 cells and 215 flops
+       (``runs/b0_spare_tiles.txt``).
    * - R12
      - At the estimated area the macro row left 2.8 um at each end and the strips 0.5 um for
        halos, so a netlist 3% smaller would not fit.
@@ -261,4 +265,58 @@ A0.
      - Every bench run; ``make test-fold-apart`` (the assertion fails on a fold map that puts
        offset pairs in one row)
      - Passes
+
+B0 review
+---------
+
+The B0 stepping was reviewed as built, with its patches, lists and layout stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 17 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R20
+     - The spares of change 1 do not stand at the grant logic's own place, so the wiring from the
+       loss count through ``member_first`` into ``host_mask_q`` could eat the hook's slack.
+     - Medium
+     - The B0 stage takes the nearest free spares to the pins that a change joins and reports the
+       slack through each net that it drives again. Sign-off times the real path at every corner.
+     - B0 stage report, B0 sign-off ``slack``
+     - +569.6 ps of setup at SS through ``member_first`` (r21). B0 sign-off: setup +25.4 ps and hold +10.3 ps over all paths, the same worst paths as A0
+   * - R21
+     - A metal-only change can add no buffer, so a new path short of hold could not be mended.
+     - Medium
+     - The B0 stage puts a free spare buffer in front of any new endpoint with less than 5 ps of
+       hold at any corner, and routes again.
+     - B0 stage report, B0 sign-off ``slack``
+     - No spare buffer was needed: the new paths have +18.6 ps of hold at FF (r21).
+   * - R22
+     - The sticky bit's set and its clear by ``STATUS_CLEAR`` can meet in one cycle.
+     - Low
+     - The set wins, as for bits 0 to 7, and the interface page states the cycle in which each
+       record first shows the bit.
+     - ``+test=crc_fail`` in B0 sweeps a clear over 13 cycles around the set
+     - Passes on B0; fails on the A0 RTL.
+   * - R23
+     - B0 must not change what builds A0.
+     - Medium
+     - B0's RTL, model and bench changes are patches in ``eco/`` that make applies to a copy, and
+       the B0 stage starts from A0's final database.
+     - ``make signoff`` from a clean checkout (A0, then B0)
+     - A0 rebuilt at commit 717e489 gave r21's final DEF byte for byte and SIGNOFF PASS.
+   * - R24
+     - Below four, any member grant clears the loss count, so the oldest entry can keep losing
+       while the member port takes other banks: a rebuild's last beat behind 24 beats for
+       another bank ended 54 cycles late.
+     - Low
+     - None in B0: the count clears as specified, within the spare budget. The interface page
+       states the case, and the member port's own wait stays bounded (10 cycles).
+     - ``+test=member_priority``
+     - Stated as a limit of B0.
 

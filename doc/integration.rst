@@ -115,9 +115,8 @@ The macros are taken at their Liberty power, about 3.1 mW for each ``fakeram_256
 =====================================  ======================================================
 Power figure                           Value
 =====================================  ======================================================
-Block power at the sign-off workload   93.17 mW at TT (sign-off ``power``, A0 r21); B0
-                                       adds 35 spare cells' switching, see the release notes
-Static IR drop per rail, sign-off      1.69% on VDD, 1.64% on VSS (A0 r21)
+Block power at the sign-off workload   93.17 mW at TT (sign-off ``power``, A0 r21 and B0)
+Static IR drop per rail, sign-off      1.69% on VDD, 1.64% on VSS (A0 r21 and B0)
 Static IR drop per rail, own estimate  1.75% on VDD, 1.61% on VSS at the Liberty power,
                                        1.74% and 1.54% at the specification's (A0 r21)
 =====================================  ======================================================

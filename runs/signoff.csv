@@ -1,16 +1,33 @@
 name,figure,value
 askim_rre,bench_rebuild_cycles,3163
 askim_rre,bench_sustained_beats_per_kcycle,961
-askim_rre,cell_area_um2,11402.3
+askim_rre,cell_area_um2,11398.5
 askim_rre,core_area_um2,58233.7
 askim_rre,die_area_um2,60468.5
 askim_rre,excepted_endpoints,16
 askim_rre,exceptions,6
-askim_rre,hold_slack_ns,0.009087
+askim_rre,hold_slack_ns,0.010269
 askim_rre,max_delays_ns,5.909
 askim_rre,period_ns,0.909
-askim_rre,power_mw,113.019
-askim_rre,setup_slack_ns,0.020252
-askim_rre,synth_cells,53090
-askim_rre,timed_endpoints,61880
-askim_rre,wire_length_um,979644
+askim_rre,power_mw,93.1655
+askim_rre,setup_slack_ns,0.025494
+askim_rre,synth_cells,52305
+askim_rre,timed_endpoints,61790
+askim_rre,wire_length_um,960471
+askim_rre_b0,bench_member_wait_cycles,10
+askim_rre_b0,bench_rebuild_cycles,3163
+askim_rre_b0,bench_sustained_beats_per_kcycle,961
+askim_rre_b0,bench_workload_member_wait_cycles,4
+askim_rre_b0,cell_area_um2,11398.5
+askim_rre_b0,core_area_um2,58233.7
+askim_rre_b0,die_area_um2,60468.5
+askim_rre_b0,excepted_endpoints,16
+askim_rre_b0,exceptions,6
+askim_rre_b0,hold_slack_ns,0.010269
+askim_rre_b0,max_delays_ns,5.909
+askim_rre_b0,period_ns,0.909
+askim_rre_b0,power_mw,93.1719
+askim_rre_b0,setup_slack_ns,0.025429
+askim_rre_b0,synth_cells,52340
+askim_rre_b0,timed_endpoints,61812
+askim_rre_b0,wire_length_um,960862

@@ -149,7 +149,9 @@ scratch copies, so no test was forced:
   one chunk and so always in different banks at six banks or more, and the compare never
   matches. Those fold-against-fold terms are therefore dead logic at every bank count that the
   specification allows. The RTL is frozen, so they stay, and this is listed as a weakness of
-  the design.
+  the design. (The terms were removed afterwards at commit 6bb2434, which moved the RTL freeze:
+  design review R19. The allocator now asserts that they could never match, and the final A0
+  run of ``runs/release_signoff.rst`` catches 29 of 30 drawn mutants.)
 
 Results
 -------
