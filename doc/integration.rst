@@ -194,7 +194,7 @@ Views handed over
 folder: A0's final layout by default (``build/flow/views``), B0's with ``REV=b0``
 (``build/b0/views``), or any other folder that holds ``askim_rre.odb``, ``.def``, ``.v``,
 ``.spef`` and ``.gds`` with ``LAYOUT=FOLDER``. The views are not kept in git. ``make manifest
-REV=a0 RUN=r19`` lists every file with its size, SHA-256, the layout's run and the commit that
+REV=a0 RUN=r21`` lists every file with its size, SHA-256, the layout's run and the commit that
 wrote it in ``runs/views_a0.csv``, which is committed in their place.
 
 =================================  ==========================================================

@@ -574,8 +574,8 @@ Target                 Result
 Sign-off's design and bench checks pass on both B0 variants with the testbench's patches of
 that time (``signoff run signoff/askim_rre_b0.toml --only design,bench``).
 
-A0's layout r19 predates the keep on ``member_lost_q``, so change 1's list finds no such
-register in it, and change 1 waits for A0's next layout. Change 2's list was laid out on r19
+A0's layout r19 predates the keep on ``member_lost_q``, so change 1's list found no such
+register in it, and change 1 waited for A0's next layout. Change 2's list was laid out on r19
 as a trial (11 spares, no cell changed) and checked against r19's sources with change 2,
 synthesized by r19's script (``signoff run signoff/askim_rre_b0.toml`` with ``--only
 rtl,equiv`` and ``--only frozen,goals``, ``-D`` pointing at the trial):
@@ -590,6 +590,14 @@ Check           Result on the trial layout
                 removed cell. The B0 stage now leaves a redriven tie's output on a net of
                 its own, and B0's sign-off allows no removed cell
 ==============  =========================================================================
+
+On the final A0 layout r21, which keeps ``member_lost_q``, the B0 stage laid out both changes
+with 35 spare cells (24 for change 1, 11 for change 2) and no hold buffer, and change 1 alone with
+24. B0 with both changes ends ``SIGNOFF PASS`` at the locked limits, with no cell added, removed,
+resized or moved, and change 1 alone passes sign-off's function, logic and timing checks
+(``runs/release_signoff.rst``). The new paths have +106.1 ps of setup at SS and +18.6 ps of hold
+at FF, and the loss count's path through ``member_first`` into ``host_mask_q`` +569.6 ps of
+setup at SS.
 
 Clocks and modes
 ----------------
