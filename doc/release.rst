@@ -42,11 +42,13 @@ whole runs are in ``runs/signoff.csv``, and ``runs/release_signoff.rst`` gives t
    * - B0, release bars
      - ee488d3
      - ``signoff run signoff/askim_rre_b0.toml --release``
-     - not finished when this page was last written
+     - not finished when this page was last written; every check it had reached passed
    * - A0, release bars
      - ee488d3
      - ``signoff run signoff/askim_rre.toml --release``
-     - not finished when this page was last written
+     - not run to its end: stopped twice, once when three sign-off runs at once left the machine
+       short of memory and once to give the machine to the B0 release run; every check it had
+       reached passed
 
 The release runs read the same layouts in the same clone, after the whole runs had written their
 figures to ``runs/signoff.csv``, which the release bars compare with.
@@ -55,8 +57,9 @@ Open items
 ----------
 
 ``signoff/pending`` is empty: no check of either configuration is open.
-The release runs of the sign-off command had not finished when this page was last written, so
-release 1.0 rests on the whole runs above; their results are to be recorded here.
+The release runs of the sign-off command (``--release``) have not ended for either stepping, so
+release 1.0 rests on the whole runs above, which both end ``SIGNOFF PASS``. Running both release
+runs to their end is the one open item of the release.
 
 Rebuilding the views
 --------------------

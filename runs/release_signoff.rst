@@ -116,6 +116,9 @@ Release runs
 ------------
 
 ``signoff run ... --release`` was started on both configurations in the same clone after the
-whole runs. A first A0 release run was stopped when the machine ran short of memory with three
-sign-off runs at once; it was started again. Neither had finished when this record was last
-written.
+whole runs. The first A0 release run was stopped by a watchdog when three sign-off runs at once
+left under 3 GB of memory free. The second was stopped by hand after 41 minutes (power, ir, rtl,
+gatesim and the checks before them had passed), so that the B0 release run could use the
+machine. The B0 release run had passed every check it had reached (drc, mutants, ir and those
+before them) but had not ended when this record was last written. Neither result is a release
+verdict.
