@@ -42,7 +42,7 @@ whole runs are in ``runs/signoff.csv``, and ``runs/release_signoff.rst`` gives t
    * - B0, release bars
      - ee488d3
      - ``signoff run signoff/askim_rre_b0.toml --release``
-     - not finished when this page was last written; every check it had reached passed
+     - SIGNOFF PASS with the release bars, 30 checks pass (record included)
    * - A0, release bars
      - ee488d3
      - ``signoff run signoff/askim_rre.toml --release``
@@ -57,9 +57,8 @@ Open items
 ----------
 
 ``signoff/pending`` is empty: no check of either configuration is open.
-The release runs of the sign-off command (``--release``) have not ended for either stepping, so
-release 1.0 rests on the whole runs above, which both end ``SIGNOFF PASS``. Running both release
-runs to their end is the one open item of the release.
+B0's release run ends with the verdict above. A0's release run has not been run to its end,
+which is the one open item of the release; A0's whole run ends ``SIGNOFF PASS``.
 
 Rebuilding the views
 --------------------

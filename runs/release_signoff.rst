@@ -119,6 +119,10 @@ Release runs
 whole runs. The first A0 release run was stopped by a watchdog when three sign-off runs at once
 left under 3 GB of memory free. The second was stopped by hand after 41 minutes (power, ir, rtl,
 gatesim and the checks before them had passed), so that the B0 release run could use the
-machine. The B0 release run had passed every check it had reached (drc, mutants, ir and those
-before them) but had not ended when this record was last written. Neither result is a release
-verdict.
+machine. The B0 release run ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS askim_rre_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The A0 release run's partial result is no release verdict.
