@@ -1,0 +1,69 @@
+# Askim-RRE D8 sign-off limits, from the specification: the derivative with eight accumulator
+# banks (sixteen slots, 16 + 2 macros), at the same targets as A0
+kind = "block"
+kit = "asap7"
+
+# planned about 50,000 cells at eight banks; the ceiling is twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+# member port, fabric adjacent
+[[timing.port]]
+name = ["mbr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+# host-write port, across the die
+[[timing.port]]
+name = ["hw_*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# egress port
+[[timing.port]]
+name = ["eg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+# all other ports, and every port in scan shift
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Static IR drop: limits.ir_drop_pct above. No macro_mw: sign-off adds that figure to the
+# power that each macro's Liberty view already states (2.97 mW per fakeram_256x128 and 5.92 mW
+# per fakeregfile_128x64 at the workload), which would count the specification's 1.5 and 0.5 mW
+# on top of it. The Liberty power alone exceeds the specification's figure for every macro.
+
+# both inbound ports offered one beat a cycle: the lower port's accepted beats per 1,000 cycles
+[[goal]]
+figure = "bench_sustained_beats_per_kcycle"
+min = 950
+
+# The outline goal (die_area_um2) is added once the first D8 floorplan gives the 2:1 outline
+# at 46% starting utilization.
