@@ -76,6 +76,8 @@ signoff-a0: gds views layout-picture
 	$(call listed_miss,scan-shift,)
 	$(call listed_miss,ir,)
 	$(call listed_miss,hook-slack,)
+	$(call listed_miss,check-manifest,)
+	$(call listed_miss,check-manifest-bad-case,)
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
 
 # B0, the respin with both changes: the ECO stage on A0's final layout, its views, the own
@@ -93,6 +95,8 @@ signoff-b0: b0-gds b0-synth
 	$(call listed_miss,scan-shift,FINAL_NETLIST=$(B0_NETLIST) SCAN_SHIFT_DIR=$(B0_DIR)/scan_shift)
 	$(call listed_miss,compare-layers,)
 	$(call listed_miss,compare-layers-moved-cell,)
+	$(call listed_miss,check-manifest,REV=b0)
+	$(call listed_miss,check-manifest-bad-case,REV=b0)
 	signoff run $(SIGNOFF_B0_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/b0_full
 
 # B0 with change 1 alone, in a folder of its own: function, logic and timing.

@@ -247,12 +247,37 @@ check-lef: $(VIEWS_DIR)/askim_rre.lef $(LAYOUT)/askim_rre.def
 
 # Manifest of the released views
 # The views stay out of git. Their manifest runs/views_REV.csv is committed in their place,
-# with the layout's run given as RUN (RUN=r20) and the commit taken from git.
+# with the layout's run given as RUN (RUN=r20) and the commit taken from git. It also holds
+# the layout's DEF, which is no view but shows that a rebuild gives the same layout.
+MANIFEST_FILES = $(VIEWS) $(LAYOUT)/askim_rre.def
 RUN ?=
 .PHONY: manifest
-manifest: $(VIEWS)
+manifest: $(MANIFEST_FILES)
 	@test -n "$(RUN)" || { echo "manifest: name the layout's run, as in RUN=r20"; exit 1; }
-	@$(PYTHON_EXE) scripts/views_manifest.py --rev $(REV) --run $(RUN) --out runs/views_$(REV).csv $(VIEWS)
+	@$(PYTHON_EXE) scripts/views_manifest.py --rev $(REV) --run $(RUN) --out runs/views_$(REV).csv $(MANIFEST_FILES)
+
+# Rebuilt views against the committed manifest runs/views_REV.csv: same names, sizes and
+# SHA-256. The check must fail on a copy of the views with one byte of the functional SDC changed.
+MANIFEST_CASE_DIR = $(VIEWS_DIR)/manifest_case
+.PHONY: check-manifest check-manifest-bad-case
+check-manifest: $(MANIFEST_FILES)
+	@python3 scripts/check_manifest.py runs/views_$(REV).csv $(MANIFEST_FILES) > $(VIEWS_DIR)/check_manifest.log 2>&1; status=$$?; \
+	  cat $(VIEWS_DIR)/check_manifest.log; \
+	  test $$status -eq 0 && grep -q '^check_manifest: all' $(VIEWS_DIR)/check_manifest.log
+
+check-manifest-bad-case: $(MANIFEST_FILES)
+	@rm -rf $(MANIFEST_CASE_DIR) && mkdir -p $(MANIFEST_CASE_DIR)
+	@cp $(MANIFEST_FILES) $(MANIFEST_CASE_DIR)/
+	@sed -i '0,/set_load/s/set_load/set_load /' $(MANIFEST_CASE_DIR)/askim_rre_func.sdc
+	@cmp -s $(VIEWS_DIR)/askim_rre_func.sdc $(MANIFEST_CASE_DIR)/askim_rre_func.sdc \
+	  && { echo "bad case changed_sdc: the copy was not changed"; exit 1; } || true
+	@python3 scripts/check_manifest.py runs/views_$(REV).csv $(addprefix $(MANIFEST_CASE_DIR)/,$(notdir $(MANIFEST_FILES))) \
+	  > $(MANIFEST_CASE_DIR)/check_manifest.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL askim_rre_func.sdc' $(MANIFEST_CASE_DIR)/check_manifest.log; then \
+	    echo "bad case changed_sdc: the check fails as it must"; grep '^FAIL' $(MANIFEST_CASE_DIR)/check_manifest.log; \
+	  else \
+	    echo "bad case changed_sdc: the check did not fail on it (exit $$status)"; exit 1; \
+	  fi
 
 # Picture of the layout, cells coloured by unit: a large one for runs/ and a small one for
 # the README

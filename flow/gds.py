@@ -3,7 +3,9 @@
 python3 flow/gds.py DEF GDS
 """
 
+import mmap
 import os
+import struct
 import sys
 
 import klayout.db as db
@@ -43,5 +45,29 @@ unknown = [name for name in empty if not name.startswith(("fakeram_", "fakeregfi
 if unknown:
     sys.exit(f"cells without a layout: {', '.join(sorted(unknown))}")
 
-layout.write(gds_file)
-print(f"{gds_file}: {layout.cells()} cells, empty: {', '.join(sorted(empty)) or 'none'}")
+# No write time in the library and structure headers, so that a rebuild gives the same bytes.
+# KLayout then writes zeros, which we set to the Unix epoch, 1970-01-01 00:00:00.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
+
+EPOCH = struct.pack(">6H", 1970, 1, 1, 0, 0, 0) * 2
+with open(gds_file, "r+b") as channel:
+    stream = mmap.mmap(channel.fileno(), 0)
+    offset = 0
+    headers = 0
+    while offset < len(stream):
+        length, kind = struct.unpack_from(">HH", stream, offset)
+        if length < 4:
+            sys.exit(f"{gds_file}: record of {length} bytes at offset {offset}")
+        if kind in (0x0102, 0x0502):
+            if length != 28:
+                sys.exit(f"{gds_file}: header record of {length} bytes at offset {offset}")
+            stream[offset + 4:offset + 28] = EPOCH
+            headers += 1
+        if kind == 0x0400:
+            break
+        offset += length
+    stream.flush()
+    stream.close()
+print(f"{gds_file}: {layout.cells()} cells, {headers} headers dated 1970-01-01, empty: {', '.join(sorted(empty)) or 'none'}")
