@@ -172,8 +172,7 @@ def main():
         for (corner, kind), (bit, edge, difference) in sorted(worst.items()):
             report.write(f"  worst {corner} {kind:<20} {difference:+8.2f}  {bit} {edge}\n")
         for (corner, kind), entries in sorted(untimed.items()):
-            report.write(f"  untimed on both sides {corner} {kind}: {len(entries)} ({', '.join(entries[:8])}"
-                         f"{', ...' if len(entries) > 8 else ''})\n")
+            report.write(f"  untimed on both sides {corner} {kind}: {len(entries)} ({', '.join(entries)})\n")
         report.write("\ncorner kind port edge liberty flat difference\n")
         for corner, kind, bit, edge, left, right, difference in rows:
             left_text = "untimed" if left is None else f"{left:.2f}"
