@@ -219,8 +219,9 @@ File                               Content
 Each timing model is written in a session of its own, with only its corner loaded. With several
 corners loaded, the fast model took the slow corner's clock-to-output, which would hide hold
 misses at the parent. The models are also written from the functional SDC without its
-``set_driving_cell`` lines, because the parent gives its own drivers and a driving cell at the
-block's ports would be counted into every arc (about 25 ps on the clock input).
+``set_driving_cell`` lines, because the parent gives its own drivers. With the router used here
+those lines make no difference: views written with them are the same files byte for byte
+(``runs/liberty_flat.rst``).
 
 ASAP7 has one set of extraction rules, so the SPEF files of the three corners hold the same
 parasitics. They are named by corner so that a parent's flow finds one for each.
@@ -238,8 +239,48 @@ over the stripes, and VDD on M8.
 
 The views of release 1.0 were built by ``make signoff`` in a clean checkout: A0's from layout r21
 (``runs/views_a0.csv``) and B0's from the same layout after the B0 stage (``runs/views_b0.csv``).
-Both LEF files pass ``make check-lef``. The timing models have not been compared with flat timing
-of the block at a parent.
+Both LEF files pass ``make check-lef``. A0's timing models have been compared with flat timing,
+as the next section describes, and B0's have not.
+
+Timing views against flat timing
+--------------------------------
+
+``make liberty-check`` holds the Liberty views to the layout. It builds a small parent with one
+``DFFHQNx2_ASAP7_75t_L`` at every port bit, a launch flop at each input and a capture flop at
+each output, all on ``clk`` with an ideal clock, and the block's ``clk`` on the same clock. The
+parent is timed once with ``askim_rre`` as its Liberty cell and once flat, with the block's
+netlist and SPEF. Setup is timed at SS and hold at FF, each in a session of its own, under the
+functional mode's period, uncertainty and derates. The block's port nets are read a second
+time at the parent's level with each port node on its parent flop's pin, because the block's
+SPEF ends them at the port and the flat timing would otherwise lose their wires.
+
+Each port bit is compared for both edges. The slack of its port path is compared, and so is
+its arc. For an input the arc is the setup or hold time at the pin that the slack implies, and
+for an output it is the clock-to-output time at the capture flop.
+
+=========================  ==========  =====================================================
+Figure                     Tolerance   Worst difference, A0 r21 (Liberty less flat)
+=========================  ==========  =====================================================
+Setup arc, SS              5 ps        -3.00 ps (``scan_in[6]``)
+Hold arc, FF               5 ps        +2.43 ps (``scan_in[6]``)
+Clock-to-output, SS        5 ps        +1.57 ps (``scan_out[7]``)
+Clock-to-output, FF        5 ps        +0.29 ps (``scan_out[3]``)
+Setup slack, SS            10 ps       -7.94 ps (``scan_in[7]``)
+Hold slack, FF             10 ps       +6.40 ps (``scan_in[7]``)
+=========================  ==========  =====================================================
+
+The check fails on any figure outside its tolerance, on a port that one timing lacks and on any
+line that it cannot read. The slack has the wider tolerance because it also holds the
+parent's driver, and a Liberty pin is a single capacitance. A long port net loads its driver
+less flat, where its resistance shields part of the wire, so on the scan inputs the Liberty
+timing is up to 8 ps slower in the parent's flop. A parent should keep that much hold margin
+at ``scan_in``. Seven inputs are untimed in both timings: ``hw_tlast`` and ``hw_tuser[15:11]``,
+which drive no logic, and ``scan_en``, held at 0. The figures come from the views of layout r21
+(``runs/liberty_flat.rst``).
+
+``make liberty-check-bad`` writes views of the same layout without the OCV derates, which the
+views carry in their setup and hold arcs, and the check must fail on them. It does, by up to
+35.81 ps on a setup arc.
 
 Layer comparison of A0 and B0
 -----------------------------
