@@ -1,5 +1,4 @@
-# One timing of the Liberty check's parent at one corner (CORNERS), with the block as its
-# Liberty cell (CHECK_MODE liberty) or flat with its netlist and SPEF (CHECK_MODE flat)
+# Liberty check: the parent at one corner, with the block as a Liberty cell or flat
 source [file dirname [info script]]/../flow/corners.tcl
 
 set corner [lindex $corners 0]
