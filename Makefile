@@ -7,6 +7,7 @@ export THREADS
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/liberty_check.mk
 include tb/tb.mk
 include tests/tests.mk
 include formal/model.mk
@@ -78,6 +79,9 @@ signoff-a0: gds views layout-picture
 	$(call listed_miss,hook-slack,)
 	$(call listed_miss,check-manifest,)
 	$(call listed_miss,check-manifest-bad-case,)
+	$(call listed_miss,liberty-check,)
+	$(call listed_miss,liberty-check-bad,LIBERTY_BAD_CASE=driving_cell)
+	$(call listed_miss,liberty-check-bad,LIBERTY_BAD_CASE=no_derate)
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
 
 # B0, the respin with both changes: the ECO stage on A0's final layout, its views, the own
@@ -97,6 +101,9 @@ signoff-b0: b0-gds b0-synth
 	$(call listed_miss,compare-layers-moved-cell,)
 	$(call listed_miss,check-manifest,REV=b0)
 	$(call listed_miss,check-manifest-bad-case,REV=b0)
+	$(call listed_miss,liberty-check,REV=b0)
+	$(call listed_miss,liberty-check-bad,REV=b0 LIBERTY_BAD_CASE=driving_cell)
+	$(call listed_miss,liberty-check-bad,REV=b0 LIBERTY_BAD_CASE=no_derate)
 	signoff run $(SIGNOFF_B0_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/b0_full
 
 # B0 with change 1 alone, in a folder of its own: function, logic and timing.

@@ -46,26 +46,37 @@ liberty-check:
 	@echo "liberty-check: views $(VIEWS_DIR)"
 	@$(call liberty_check_run,$(VIEWS_DIR),$(LIBERTY_CHECK_DIR)/views)
 
-# Bad cases: views of the same layout written from another SDC, on which the check must
-# fail by its arcs. no_derate leaves out the OCV derates, which the views carry in their
-# arcs. driving_cell keeps the functional SDC's port drivers.
-LIBERTY_BAD_CASE ?= no_derate
+# Bad cases: views of the same layout on which the check must fail by its arcs.
+# driving_cell keeps the functional SDC's port drivers. The router leaves them out of the
+# model's arcs (its views came out byte for byte the same), so this view is written by
+# OpenROAD's timer from the DEF, which counts them. no_derate leaves out the OCV derates,
+# written by the router as the real views are.
+LIBERTY_BAD_CASE ?= driving_cell
 LIBERTY_BAD_DIR = $(LIBERTY_CHECK_DIR)/$(LIBERTY_BAD_CASE)
+OPENROAD_TIMER ?= openroad -exit -no_init
 liberty-check-bad:
-	@test -s $(LAYOUT)/askim_rre.odb && test -s $(LAYOUT)/askim_rre.spef \
+	@test -s $(LAYOUT)/askim_rre.odb && test -s $(LAYOUT)/askim_rre.def && test -s $(LAYOUT)/askim_rre.spef \
 	  || { echo "liberty-check-bad: $(LAYOUT) holds no routed layout"; exit 1; }
+	@for file in $(LIBERTY_CHECK_VIEWS); do test -s $$file || { echo "liberty-check-bad: $$file is missing"; exit 1; }; done
 	@rm -rf $(LIBERTY_BAD_DIR) && mkdir -p $(LIBERTY_BAD_DIR)/views
 	@case $(LIBERTY_BAD_CASE) in \
 	  no_derate) grep -Ev '^[[:space:]]*(set_driving_cell|set_timing_derate)' constraints/func.sdc;; \
 	  driving_cell) cat constraints/func.sdc;; \
 	  *) echo "liberty-check-bad: no case $(LIBERTY_BAD_CASE)" >&2; exit 1;; \
 	esac > $(LIBERTY_BAD_DIR)/views/views.sdc
+	@cp $(VIEWS_DIR)/askim_rre.v $(VIEWS_DIR)/askim_rre.lef $(LIBERTY_BAD_DIR)/views/
 	@for corner in ss ff; do \
-	  FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) VIEWS_LAYOUT=$(LAYOUT) VIEWS_DIR=$(LIBERTY_BAD_DIR)/views \
-	  VIEWS_SDC=$(LIBERTY_BAD_DIR)/views/views.sdc CORNERS=$$corner $(PNR_RUN) flow/views.tcl \
-	    > $(LIBERTY_BAD_DIR)/views/views_$$corner.log 2>&1 \
-	    || { tail -n 20 $(LIBERTY_BAD_DIR)/views/views_$$corner.log; exit 1; }; \
-	  cp $(LAYOUT)/askim_rre.spef $(LIBERTY_BAD_DIR)/views/askim_rre_$$corner.spef; \
+	  if [ $(LIBERTY_BAD_CASE) = driving_cell ]; then \
+	    FLOW_DIR=$(LIBERTY_BAD_DIR)/views THREADS=$(THREADS) CORNERS=$$corner BAD_LAYOUT=$(LAYOUT) \
+	    BAD_SDC=$(LIBERTY_BAD_DIR)/views/views.sdc BAD_VIEWS=$(LIBERTY_BAD_DIR)/views \
+	      $(OPENROAD_TIMER) scripts/liberty_bad_view.tcl > $(LIBERTY_BAD_DIR)/views/views_$$corner.log 2>&1; \
+	  else \
+	    FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) VIEWS_LAYOUT=$(LAYOUT) VIEWS_DIR=$(LIBERTY_BAD_DIR)/views \
+	    VIEWS_SDC=$(LIBERTY_BAD_DIR)/views/views.sdc CORNERS=$$corner $(PNR_RUN) flow/views.tcl \
+	      > $(LIBERTY_BAD_DIR)/views/views_$$corner.log 2>&1; \
+	  fi || { tail -n 20 $(LIBERTY_BAD_DIR)/views/views_$$corner.log; exit 1; }; \
+	  test -s $(LIBERTY_BAD_DIR)/views/askim_rre_$$corner.lib || { echo "no bad view at $$corner"; exit 1; }; \
+	  cp $(VIEWS_DIR)/askim_rre_$$corner.spef $(LIBERTY_BAD_DIR)/views/askim_rre_$$corner.spef; \
 	done
 	@{ $(call liberty_check_run,$(LIBERTY_BAD_DIR)/views,$(LIBERTY_BAD_DIR)/check); } \
 	  > $(LIBERTY_BAD_DIR)/check.txt 2>&1; status=$$?; \
