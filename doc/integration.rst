@@ -278,9 +278,13 @@ at ``scan_in``. Seven inputs are untimed in both timings: ``hw_tlast`` and ``hw_
 which drive no logic, and ``scan_en``, held at 0. The figures come from the views of layout r21
 (``runs/liberty_flat.rst``).
 
-``make liberty-check-bad`` writes views of the same layout without the OCV derates, which the
-views carry in their setup and hold arcs, and the check must fail on them. It does, by up to
-35.81 ps on a setup arc.
+``make liberty-check-bad`` must see the check fail on a bad view. The first is written from the
+functional SDC with its ``set_driving_cell`` lines, which put the port drivers' delay, the clock
+port's included, into every arc. The router leaves those lines out of the views it writes, so
+this view is written by OpenROAD's timer from the layout's DEF. The check fails on it by up to
+98.4 ps (clock-to-output at FF). The second leaves out the OCV derates, which the views carry in
+their setup and hold arcs, and the check fails by up to 35.81 ps on a setup arc. We write the
+released views without the drivers all the same.
 
 Layer comparison of A0 and B0
 -----------------------------

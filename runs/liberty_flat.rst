@@ -72,21 +72,26 @@ side, because its hold exception is kept in the parent.
 Bad cases
 ---------
 
-``make liberty-check-bad`` writes views of the same layout with ``flow/views.tcl`` from another
-SDC and runs the check on them.
+``make liberty-check-bad`` writes views of the same layout from another SDC and runs the
+check on them. It passes only when the check fails on arcs.
 
-``LIBERTY_BAD_CASE=no_derate`` leaves out the OCV derates. The check fails as it must, with 4,410
-figures out of tolerance, the worst a setup arc of -35.81 ps (``rst_n`` rise) and a hold arc of -18.70 ps
-(``mbr_tdata[49]`` fall). The clock-to-output arcs do not change, since the view leaves their
-derate to the parent.
+``LIBERTY_BAD_CASE=driving_cell`` (the default) keeps the functional SDC's ``set_driving_cell``
+lines. Views written by the router from that SDC came out the same as the released ones byte
+for byte at SS and FF: in such a session the router does time the drivers (the ``mbr_tdata[0]``
+port path has 6.96 ps less slack), but its ``write_timing_model`` leaves them out of the arcs.
+The bad view is therefore written by OpenROAD's timer from the layout's DEF and SPEF
+(``scripts/liberty_bad_view.tcl``), which counts the drivers, the clock port's included, into
+every arc: its SS view differs by up to 25.8 ps from one that it writes without those lines.
+On layout r21 the check fails as it must (make liberty-check-bad, commit 1ac3454)::
 
-``LIBERTY_BAD_CASE=driving_cell`` keeps the functional SDC's ``set_driving_cell`` lines. The
-check does not fail on it, because these views are the same as the released ones byte for byte
-at SS and FF. In a session with those lines the router does time the drivers (the
-``mbr_tdata[0]`` port path has 6.96 ps less slack), but its ``write_timing_model`` leaves
-them out of the arcs. This bad case is kept as it stands, and it fails: the faulty views it was
-meant to give do not arise with the router used here. ``no_derate`` is the default bad case,
-so that the check is still seen to fail.
+    worst ff clock_to_output_min    +98.43 ps  eg_tvalid fall
+    worst ff hold_arc               -16.86 ps  scan_in[5] rise
+    worst ss setup_arc              -46.92 ps  hw_tuser[7] fall
+
+``LIBERTY_BAD_CASE=no_derate`` leaves out the OCV derates and is written by the router. The
+check fails as it must, with 4,410 figures out of tolerance, the worst a setup arc of -35.81 ps
+(``rst_n`` rise) and a hold arc of -18.70 ps (``mbr_tdata[49]`` fall). The clock-to-output
+arcs do not change, since the view leaves their derate to the parent.
 
 Not checked
 -----------
