@@ -2435,8 +2435,12 @@ module askim_rre_tb;
           slot_stripe[s].aborted = 1;
           command(CMD_DISCARD, s, '0, refused);
         end
-      foreach (watched[i])
-        wait_stripe(watched[i]);
+      // watch_rebuilds replaces the queue while we wait, so walk a copy
+      begin
+        rre_stripe waiting [$] = watched;
+        foreach (waiting[i])
+          wait_stripe(waiting[i]);
+      end
       for (int s = 0; s < NUM_SLOTS; s++)
         if (model.slot_receiving(s, 1))
           flush_and_wait(s);
