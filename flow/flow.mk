@@ -3,9 +3,33 @@
 # A stage runs again when the content of its inputs changes: each stage keeps the hashes
 # of its inputs in a file that is rewritten only when they differ.
 
-FLOW_DIR := $(BUILD)/flow
+# Variant
+# A0 is the block at six banks. D8 is the derivative at eight banks: the same
+# RTL with the package's NUM_BANKS set to 8 in a copy under its own build folder, laid out
+# by the same scripts.
+VARIANT ?= a0
+FLOW_DIR_a0 := $(BUILD)/flow
+FLOW_DIR_d8 := $(BUILD)/d8
+FLOW_DIR := $(FLOW_DIR_$(VARIANT))
+ifeq ($(FLOW_DIR),)
+$(error VARIANT must be a0 or d8, not $(VARIANT))
+endif
 RTL_FILES = $(shell sed -e 's://.*$$::' -e 's:#.*$$::' rtl/files.f 2>/dev/null)
 FLOW_COMMON := flow/platform.tcl
+
+D8_BANKS := 8
+D8_RTL_DIR := $(FLOW_DIR_d8)/rtl
+FILE_LIST_a0 := rtl/files.f
+FILE_LIST_d8 := $(D8_RTL_DIR)/files.f
+FILE_LIST := $(FILE_LIST_$(VARIANT))
+VARIANT_SOURCES_d8 := $(D8_RTL_DIR)/rre_pkg.sv
+
+$(D8_RTL_DIR)/files.f: rtl/files.f rtl/rre_pkg.sv
+	@mkdir -p $(@D)
+	@sed -E 's/(localparam int NUM_BANKS = )[0-9]+;/\1$(D8_BANKS);/' rtl/rre_pkg.sv > $(@D)/rre_pkg.sv
+	@grep -q 'localparam int NUM_BANKS = $(D8_BANKS);' $(@D)/rre_pkg.sv || { echo "NUM_BANKS not set in $(@D)/rre_pkg.sv"; exit 1; }
+	@sed -e 's:^rtl/rre_pkg.sv$$:$(@D)/rre_pkg.sv:' rtl/files.f > $@
+	@grep -qx '$(@D)/rre_pkg.sv' $@ || { echo "rtl/files.f names no rtl/rre_pkg.sv"; exit 1; }
 
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/askim_rre.v
@@ -34,7 +58,7 @@ define run_stage
 	@echo "stage $(1): $$(cat $(FLOW_DIR)/$(1)/seconds.txt) s"
 endef
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=constraints/func.sdc THREADS=$(THREADS)
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=constraints/func.sdc THREADS=$(THREADS) VARIANT=$(VARIANT)
 
 .PHONY: synth floorplan pdn place picture check-floorplan flow-inputs
 
@@ -47,13 +71,13 @@ picture: $(PICTURE)
 flow-inputs:
 
 # synthesis
-$(SYNTH_DIR)/inputs.sha256: flow-inputs
-	$(call inputs_stamp,$@,rtl/files.f $(RTL_FILES) tools/synth.tcl constraints/func.sdc,$(SYNTH_RUN) $(SYNTH_VERSION))
+$(SYNTH_DIR)/inputs.sha256: flow-inputs $(filter-out rtl/files.f,$(FILE_LIST))
+	$(call inputs_stamp,$@,$(FILE_LIST) $(RTL_FILES) $(VARIANT_SOURCES_$(VARIANT)) tools/synth.tcl constraints/func.sdc,$(SYNTH_RUN) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@test -s rtl/files.f || { echo "rtl/files.f is missing"; exit 1; }
+	@test -s $(FILE_LIST) || { echo "$(FILE_LIST) is missing"; exit 1; }
 	@find $(SYNTH_DIR) -mindepth 1 -not -name inputs.sha256 -delete
-	$(call run_stage,synth,$(SYNTH_RUN) $(SYNTH_DIR) rtl/files.f constraints/func.sdc)
+	$(call run_stage,synth,$(SYNTH_RUN) $(SYNTH_DIR) $(FILE_LIST) constraints/func.sdc)
 	@cat $(SYNTH_DIR)/area.txt
 
 # floorplan, then the scan flop swap on it

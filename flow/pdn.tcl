@@ -36,9 +36,13 @@ set core_x0 [microns [[$block getCoreArea] xMin]]
 # strip under the stripes; with five, 2.3%.
 # The stacks pass M6 to M9, whose cuts need the wider pitch, and keep to four columns of
 # cuts so that they take few of the vertical tracks below.
+# At eight banks (D8) the bank pitch is 48.06 um and the stripes come within 14.8 um of the
+# centreline, so a channel has three pairs, on its centreline and 12.0 um out. Five pairs 6.0 um
+# apart lost most of their VDD straps in the grid builder, which reported nothing.
 set m9_width 1.6
 set m9_spacing 1.6
-set m9_pair_offsets {-14.4 -7.2 0.0 7.2 14.4}
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "a0"}]
+set m9_pair_offsets [dict get {a0 {-14.4 -7.2 0.0 7.2 14.4} d8 {-12.0 0.0 12.0}} $variant]
 
 # M8 runs along the rails, so an M8 strap over a rail would stop that rail's stack. The M8
 # straps are thin and lie mid-row between the rails, one every two rows, VDD and VSS in
