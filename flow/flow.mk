@@ -175,6 +175,20 @@ $(ROUTE_DB): $(FLOW_DIR)/route/inputs.sha256
 	$(call run_stage,route,$(FLOW_ENV) $(PNR_RUN) flow/route.tcl)
 	@cat $(FLOW_DIR)/route/row_crossing.txt $(FLOW_DIR)/route/route.txt
 
+# Global route alone, for runs judged there: the route stage's first half, with its results
+# in global_route/
+GLOBAL_ROUTE_DB := $(FLOW_DIR)/global_route/global_route.odb
+.PHONY: global-route
+global-route: $(GLOBAL_ROUTE_DB)
+
+$(FLOW_DIR)/global_route/inputs.sha256: flow-inputs $(CTS_DB)
+	$(call inputs_stamp,$@,$(CTS_DB) flow/route.tcl $(LATER_COMMON) constraints/func.sdc,$(PNR_RUN) $(PNR_VERSION))
+
+$(GLOBAL_ROUTE_DB): $(FLOW_DIR)/global_route/inputs.sha256
+	$(call run_stage,global_route,$(FLOW_ENV) ROUTE_STOP=global $(PNR_RUN) flow/route.tcl)
+	@cat $(FLOW_DIR)/global_route/row_crossing.txt $(FLOW_DIR)/global_route/global_route.txt
+	@grep -E '^Total |GRT-90(10|11)' $(FLOW_DIR)/global_route/global_route.log | head -n 3 || true
+
 # repair on extracted wires
 $(FLOW_DIR)/eco/inputs.sha256: flow-inputs $(ROUTE_DB)
 	$(call inputs_stamp,$@,$(ROUTE_DB) flow/eco.tcl $(LATER_COMMON) constraints/func.sdc,$(PNR_RUN) $(PNR_VERSION))

@@ -16,6 +16,11 @@ foreach name [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
+# A run judged at global route (ROUTE_STOP=global) ends before detailed routing, with its
+# results in a folder of its own.
+set stop_at_global [expr {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"}]
+set route_dir $flow_dir/[expr {$stop_at_global ? "global_route" : "route"}]
+
 # Layers
 # Signals on M2 to M7 with the M7 bus stripes as obstructions; the trunk of the clock
 # tree, which reaches no register directly, keeps to M5 and above with double width and
@@ -31,8 +36,13 @@ foreach net [$block getNets] {
 
 # Global route
 # It stops with an error where overflow is left, so no congested design reaches the
-# detailed router.
-global_route -congestion_report_file $flow_dir/route/congestion.rpt -verbose
+# detailed router. A run judged here keeps its routes despite overflow, so that they can
+# be measured and drawn.
+if {$stop_at_global} {
+  global_route -congestion_report_file $route_dir/congestion.rpt -verbose -allow_congestion
+} else {
+  global_route -congestion_report_file $route_dir/congestion.rpt -verbose
+}
 
 # Row crossing
 # Nets that cross the middle of the RAM row, by bank pitch and layer, against the free
@@ -105,7 +115,7 @@ proc free_tracks {layer x0 x1 y} {
   }
   return $free
 }
-set report [open $flow_dir/route/row_crossing.txt w]
+set report [open $route_dir/row_crossing.txt w]
 puts $report [format "%-6s %-12s %s" bank x_um [join [lmap layer $crossing_layers {format "%-16s" "$layer used/free"}] ""]]
 for {set column 0} {$column < [llength $columns]} {incr column} {
   lassign [lindex $columns $column] x0 x1
@@ -129,26 +139,38 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 10 > $flow_dir/route/paths_setup_global.txt
+report_checks -path_delay max -group_path_count 10 > $route_dir/paths_setup_global.txt
 set global_figures [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+if {$stop_at_global} {
+  report_checks -path_delay min -group_path_count 10 > $route_dir/paths_hold_global.txt
+  write_db $route_dir/global_route.odb
+  write_def $route_dir/global_route.def
+  set report [open $route_dir/global_route.txt w]
+  puts $report [format "%-24s %10.1f" global_wns_ps [lindex $global_figures 0]]
+  puts $report [format "%-24s %10.1f" global_tns_ps [lindex $global_figures 1]]
+  puts $report [format "%-24s %10.1f" global_hold_wns_ps [lindex $global_figures 2]]
+  close $report
+  exit
+}
 
 # Detailed route
 # Eight threads for this step. A route that still has violations after the router's
 # own rounds or an hour is stopped and taken as it stands, for the ECO stage to judge.
 set_thread_count 8
-detailed_route -output_drc $flow_dir/route/drc.rpt -droute_time_limit 3600 -verbose 1
+detailed_route -output_drc $route_dir/drc.rpt -droute_time_limit 3600 -verbose 1
 set_thread_count $::env(THREADS)
 set violations 0
-if {[file exists $flow_dir/route/drc.rpt]} {
-  set channel [open $flow_dir/route/drc.rpt r]
+if {[file exists $route_dir/drc.rpt]} {
+  set channel [open $route_dir/drc.rpt r]
   set violations [regexp -all -line {^violation type} [read $channel]]
   close $channel
 }
 
-write_db $flow_dir/route/route.odb
-write_def $flow_dir/route/route.def
+write_db $route_dir/route.odb
+write_def $route_dir/route.def
 
-set report [open $flow_dir/route/route.txt w]
+set report [open $route_dir/route.txt w]
 puts $report [format "%-24s %10.1f" global_wns_ps [lindex $global_figures 0]]
 puts $report [format "%-24s %10.1f" global_tns_ps [lindex $global_figures 1]]
 puts $report [format "%-24s %10.1f" global_hold_wns_ps [lindex $global_figures 2]]
