@@ -825,3 +825,134 @@ South strip height                79 um                       60.48 um
 Spare groups                      about 190                   217
 Scan chain length                 about 2,100 flops           1,817 to 1,818 flops
 ================================  ==========================  ================================
+
+Derivative D8
+-------------
+
+D8 is a block of its own with eight accumulator banks (``NUM_BANKS`` = 8): sixteen slots in
+sixteen ``fakeram_256x128`` macros and the two ``fakeregfile_128x64`` queues, 18 macros in all.
+Its targets are A0's, from the clock and port budgets to the M7 reservation, the IR limit and
+the bump pitch, and its sign-off limits are a configuration of their own. Its function will be
+B0's RTL at eight banks. Until then the layout is made from the A0 RTL at eight banks, which the
+flow copies itself: with ``VARIANT=d8`` make writes the package with ``NUM_BANKS`` = 8 into
+``build/d8/rtl`` and runs the same scripts, with every result under ``build/d8``. With
+``VARIANT`` at its default (``a0``) the scripts give A0's results unchanged.
+
+Sizes at eight banks
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/floorplan.tcl`` derives the outline from the measured areas exactly as for A0. Synthesis
+of the A0 RTL at eight banks gives 57,142 cells, 16,418 flops and 9,416 um2 of standard cells
+(3.7% SLVT). The figures below are those of its floorplan stage.
+
+====================================  ==========================================  ==============
+Item                                  Derivation                                  Value
+====================================  ==========================================  ==============
+Standard-cell area                    Synthesized netlist, every flop counted at  10,612 um2
+                                      the size of its scan flop
+``fakeram_256x128`` area              16 x 16.72 x 84 um2                         22,472 um2
+``fakeregfile_128x64`` area           2 x 8.36 x 33.6 um2                         562 um2
+Core area at 46%                      (10,612 + 23,033) / 0.46                    73,143 um2
+Core height                           h (2h + 2 x 2.16) = 73,143, rounded to a    190.08 um
+                                      multiple of four 0.27 um rows (704)
+Die                                   Core and 2.16 um on every side, 2:1         388.80 x
+                                                                                  194.40 um
+Die area                              388.80 x 194.40                             75,583 um2
+Core width                            388.80 - 2 x 2.16, or 7,120 sites           384.48 um
+Bank channel                          (7,120 - 16 x 311) / 8 = 268 sites, plus    14.546 um
+                                      the 0.074 um a RAM leaves of its sites
+End margins                           7,120 - 8 x 890 sites                       0
+Bank pitch                            2 x 311 + 268 sites                         48.06 um
+Macro row origin                      Highest 2.16 um grid line that leaves       84.24 um
+                                      20 um above the row's top halo
+North strip                           192.24 (core top) - 84.24 - 84 - 2.16       21.84 um
+South strip                           84.24 - 2.16 (halo) - 2.16 (core edge)      79.92 um
+M7 stripes                            388.80 / 3 over 7 inner bank boundaries     7 x 18.51 um
+Start utilization                     (10,612 + 23,033) / (384.48 x 190.08)       46.04%
+====================================  ==========================================  ==============
+
+Against A0 the die grows from 60,470 to 75,583 um2, the south strip from 60.48 to 79.92 um, and
+the bank channel shrinks from 23.73 to 14.55 um. The channel still clears the 8 um below which
+the floorplan would be drawn anew, and its rows are 12.39 um wide between the halos.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+D8 keeps A0's arrangement, because the data flow has not changed. Every beat enters from the
+south (member) or the north (host), meets the others in the allocator, goes through the crossbar
+to one bank and, on its way out, comes back from the bank to egress on the south edge. With all
+sixteen RAMs in one row across the die, pin edges facing the eight bank channels, every bank's
+traffic starts and ends at the foot of its own channel, a few micrometres from the south strip
+that holds member ingress, the tracker, the allocator, the CRC unit and egress. The host bus
+crosses the row once, over the centre banks, and the allocator at the centre is at most half the
+row (about 190 um) from the outer banks. The row sits high, with 21.84 um above it for host
+ingress, so that the south strip gets the height (79.92 um) for the rest.
+
+Other arrangements lose more than they gain. Two rows of eight RAMs would take 177 um of the
+190 um core height with their halos and leave no room for the south strip. A turned RAM would
+have its M4 pins on an edge that runs north to south, across the direction of M4.
+
+The queue RAMs stand on the south edge under the bump columns of the two eastern channels, as in
+A0: the completion queue under channel 6, the command queue under channel 7, 48 um apart and
+pins facing west into egress. The south strip could now hold them stacked, but only under a bump
+column do they stay within the IR limit (their drop was 5.1% at the east end in A0's r19). Every
+RAM has its pin edge on a channel that carries a bump column, and its back lies 24 um from it,
+half a bump pitch.
+
+Channels and bus tracks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every channel is 14.546 um wide between its two RAMs. The wires that must pass it are of two
+kinds. North to south, each bank's write data, row and controls reach the upper part of its pin
+edges (the read data pins lie in the lowest 37 um of each RAM), about 2 x 138 = 276 wires across
+the middle of the row, and the host bus (256 data, 16 user, valid and last, about 275 wires)
+crosses over the centre, split here between the bank columns of channels 3 and 4. East to west,
+the crossbar and the read data run along the row between the centre and the outer banks. We count
+them at each channel's centreline with the member, host and fold issue registers in the
+allocator at the centre, each bank's crossbar multiplexer beside its bank and egress's readout
+multiplexer near the centre. A channel with n banks beyond it (on its own side, farther from
+the centre) then passes min(3 x 268, n x 268) crossbar wires (beat, row, operation and valid)
+and n x 256 read data wires. The member bus (about 275) passes channels 2 and 3 on its way from
+the member pins to the allocator, and the fold data (256) passes channel 4 on its way back from
+egress. For example, channel 2 has banks 0 and 1 beyond it and passes 536 + 512 + 275 = 1,323.
+
+The supply comes from the ASAP7 technology LEF, with M5 running north to south at a 0.048 um
+pitch and M6 east to west at 0.064 um. The RAMs block M1 to M4 only. A channel holds 303 M5
+tracks, less about 20 under the via columns of its centre supply pair, and each RAM pair beside
+it about 655 more, after the eight M5 straps of their supply grids. At each channel's centreline
+M6 offers 1,248 tracks across the south strip and 1,380 across the row and its halos. Each bank
+column also has 462 M7 tracks outside the stripes and, in the channel, 404 M3 tracks.
+
+=======  ==========  ===============  =====================  ===============  ==================
+Channel  Centre x    North-south      M5 tracks, channel     East-west        M6 tracks, south
+         (um)        wires at the     and RAM pair           wires passing    strip and row
+                     row's middle
+=======  ==========  ===============  =====================  ===============  ==================
+0        26.15       276              303 and 655            0                1,248 and 1,380
+1        74.21       276              303 and 655            524              1,248 and 1,380
+2        122.27      276              303 and 655            1,323            1,248 and 1,380
+3        170.33      276 + 138        303 and 655            1,847            1,248 and 1,380
+4        218.39      276 + 138        303 and 655            1,828            1,248 and 1,380
+5        266.45      276              303 and 655            1,048            1,248 and 1,380
+6        314.51      276              303 and 655            524              1,248 and 1,380
+7        362.57      276              303 and 655            0                1,248 and 1,380
+=======  ==========  ===============  =====================  ===============  ==================
+
+North to south the row has room to spare: at most 414 wires against about 940 M5 tracks in a
+bank column, before M3 and M7. East to west is where D8 is tighter than A0. Beside the centre
+about 1,850 wires pass, 70% of the M6 tracks at that line, where A0's centre channels pass about
+1,320 wires with 2,325 M6 tracks (57%). M4 in the south strip (1,665 tracks, shared with the pin
+access of the cells) carries the rest, so we expect the crowding in the south strip beside the
+allocator and watch M4 and M6 there at global route.
+
+Power grid at eight banks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is A0's except for the M9 pairs of the channels. The M7 stripes come within 14.79 um of
+a channel's centreline, against 17.05 um in A0, so A0's outer pairs (14.4 um out, 16.8 um to
+their outer edge) would stand over a stripe. A channel gets three pairs, on its centreline and
+12.0 um out, whose outer edges keep 0.39 um from the stripes. We tried five pairs 6.0 um apart
+first, and the grid builder left out most of their VDD straps without a message. Under a stripe
+the rails run about 19 um between stacks (23 um in A0), and the M3 rail ties join each rail to its
+neighbours there as in A0. The bumps lie over each channel's centre pair, 48.06 um apart
+east to west and 50 um north to south.
