@@ -37,12 +37,15 @@ set core_x0 [microns [[$block getCoreArea] xMin]]
 # The stacks pass M6 to M9, whose cuts need the wider pitch, and keep to four columns of
 # cuts so that they take few of the vertical tracks below.
 # At eight banks (D8) the bank pitch is 48.06 um and the stripes come within 14.8 um of the
-# centreline, so a channel has three pairs, on its centreline and 12.0 um out. Five pairs 6.0 um
-# apart lost most of their VDD straps in the grid builder, which reported nothing.
-set m9_width 1.6
-set m9_spacing 1.6
+# centreline, so the pairs are narrower and closer: 1.2 um straps, 6.2 and 12.0 um out. Pairs of
+# 1.6 um straps 6.0 um apart lost most of their VDD straps in the grid builder, which reported
+# nothing, and three pairs of them (0 and 12.0 um out) read 3.0% on VDD in our estimate (d8-r1).
+# At 6.0 um out the 1.2 um straps left a few tenths of a micrometre of rows beside the completion
+# queue RAM's halo, where 62 stacks were dropped.
 set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "a0"}]
-set m9_pair_offsets [dict get {a0 {-14.4 -7.2 0.0 7.2 14.4} d8 {-12.0 0.0 12.0}} $variant]
+set m9_width [dict get {a0 1.6 d8 1.2} $variant]
+set m9_spacing $m9_width
+set m9_pair_offsets [dict get {a0 {-14.4 -7.2 0.0 7.2 14.4} d8 {-12.0 -6.2 0.0 6.2 12.0}} $variant]
 
 # M8 runs along the rails, so an M8 strap over a rail would stop that rail's stack. The M8
 # straps are thin and lie mid-row between the rails, one every two rows, VDD and VSS in
