@@ -23,6 +23,8 @@ FILE_LIST_a0 := rtl/files.f
 FILE_LIST_d8 := $(D8_RTL_DIR)/files.f
 FILE_LIST := $(FILE_LIST_$(VARIANT))
 VARIANT_SOURCES_d8 := $(D8_RTL_DIR)/rre_pkg.sv
+PACKAGE_a0 := rtl/rre_pkg.sv
+PACKAGE_d8 := $(D8_RTL_DIR)/rre_pkg.sv
 
 $(D8_RTL_DIR)/files.f: rtl/files.f rtl/rre_pkg.sv
 	@mkdir -p $(@D)
@@ -125,13 +127,13 @@ $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 CHECK_CASE_DIR := $(FLOW_DIR)/check_cases
 check-floorplan: $(PLACED_DB) $(PDN_DEF)
 	@mkdir -p $(CHECK_CASE_DIR)
-	@CHECK_DESIGN=$(PLACED_DB) CHECK_START_DEF=$(PDN_DEF) $(PNR_RUN) scripts/check_floorplan.tcl \
+	@CHECK_DESIGN=$(PLACED_DB) CHECK_START_DEF=$(PDN_DEF) CHECK_PACKAGE=$(PACKAGE_$(VARIANT)) $(PNR_RUN) scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_DIR)/check_floorplan.log; \
 	  test $$status -eq 0 && grep -q '^check_floorplan: all' $(FLOW_DIR)/check_floorplan.log
 	@CASE_IN=$(PLACED_DB) CASE_OUT=$(CHECK_CASE_DIR)/pin_on_wrong_side.odb $(PNR_RUN) tests/cases/pin_on_wrong_side.tcl \
 	  > $(CHECK_CASE_DIR)/pin_on_wrong_side.log 2>&1 || { tail -n 20 $(CHECK_CASE_DIR)/pin_on_wrong_side.log; exit 1; }
-	@CHECK_DESIGN=$(CHECK_CASE_DIR)/pin_on_wrong_side.odb CHECK_START_DEF=$(PDN_DEF) $(PNR_RUN) scripts/check_floorplan.tcl \
+	@CHECK_DESIGN=$(CHECK_CASE_DIR)/pin_on_wrong_side.odb CHECK_START_DEF=$(PDN_DEF) CHECK_PACKAGE=$(PACKAGE_$(VARIANT)) $(PNR_RUN) scripts/check_floorplan.tcl \
 	  > $(CHECK_CASE_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL pins: .*hw_tdata\[0\]' $(CHECK_CASE_DIR)/check_floorplan.log; then \
 	    echo "bad case pin_on_wrong_side: the check fails as it must"; grep '^FAIL' $(CHECK_CASE_DIR)/check_floorplan.log; \

@@ -160,10 +160,14 @@ foreach inst [concat $rams $queues] {
     }
   }
 }
-# Two RAMs a bank, with the bank count that the package sets
-set package [open [file dirname [info script]]/../rtl/rre_pkg.sv r]
+# Two RAMs a bank, with the bank count that the package sets (CHECK_PACKAGE, for D8 its copy)
+set package_file [file dirname [info script]]/../rtl/rre_pkg.sv
+if {[info exists ::env(CHECK_PACKAGE)]} {
+  set package_file $::env(CHECK_PACKAGE)
+}
+set package [open $package_file r]
 if {![regexp {localparam int NUM_BANKS = (\d+);} [read $package] -> bank_count]} {
-  error "NUM_BANKS not found in rtl/rre_pkg.sv"
+  error "NUM_BANKS not found in $package_file"
 }
 close $package
 if {[llength $rams] != 2 * $bank_count} {
