@@ -175,7 +175,7 @@ $(FLOW_DIR)/route/inputs.sha256: flow-inputs $(CTS_DB)
 
 $(ROUTE_DB): $(FLOW_DIR)/route/inputs.sha256
 	$(call run_stage,route,$(FLOW_ENV) $(PNR_RUN) flow/route.tcl)
-	@cat $(FLOW_DIR)/route/row_crossing.txt $(FLOW_DIR)/route/route.txt
+	@cat $(FLOW_DIR)/route/row_crossing.txt $(FLOW_DIR)/route/channel_crossing.txt $(FLOW_DIR)/route/route.txt
 
 # Global route alone, for runs judged there: the route stage's first half, with its results
 # in global_route/
@@ -188,7 +188,7 @@ $(FLOW_DIR)/global_route/inputs.sha256: flow-inputs $(CTS_DB)
 
 $(GLOBAL_ROUTE_DB): $(FLOW_DIR)/global_route/inputs.sha256
 	$(call run_stage,global_route,$(FLOW_ENV) ROUTE_STOP=global $(PNR_RUN) flow/route.tcl)
-	@cat $(FLOW_DIR)/global_route/row_crossing.txt $(FLOW_DIR)/global_route/global_route.txt
+	@cat $(FLOW_DIR)/global_route/row_crossing.txt $(FLOW_DIR)/global_route/channel_crossing.txt $(FLOW_DIR)/global_route/global_route.txt
 	@grep -E '^Total |GRT-90(10|11)' $(FLOW_DIR)/global_route/global_route.log | head -n 3 || true
 
 # repair on extracted wires

@@ -95,15 +95,23 @@ foreach inst [$block getInsts] {
     dict lappend blocked_boxes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+# Tracks of a layer from one coordinate to another across its direction, free at a point
+# along it: x0 to x1 at height y for a vertical layer, y0 to y1 at x for a horizontal one.
 proc free_tracks {layer x0 x1 y} {
   set block [ord::get_db_block]
-  lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridPatternX 0] origin count step
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
+  set grid [$block findTrackGrid $tech_layer]
+  lassign [expr {$vertical ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
   set boxes [expr {[dict exists $::blocked_boxes $layer] ? [dict get $::blocked_boxes $layer] : {}}]
   set free 0
   for {set x [expr {$origin + max(0, ($x0 - $origin + $step - 1) / $step) * $step}]} {$x < $x1} {incr x $step} {
     set blocked 0
     foreach box $boxes {
       lassign $box bx0 by0 bx1 by1
+      if {!$vertical} {
+        lassign [list $by0 $bx0 $by1 $bx1] bx0 by0 bx1 by1
+      }
       if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
         set blocked 1
         break
@@ -123,6 +131,58 @@ for {set column 0} {$column < [llength $columns]} {incr column} {
   foreach layer $crossing_layers {
     set count [expr {[dict exists $used $column,$layer] ? [dict get $used $column,$layer] : 0}]
     append line [format "%-16s" "$count/[free_tracks $layer $x0 $x1 $row_middle]"]
+  }
+  puts $report $line
+}
+close $report
+
+# Channel crossing
+# Nets that cross each bank channel's centreline east to west, by layer, in the south strip
+# and in the band of the row and its halos, against the tracks there. The crossbar, the read
+# data and the member bus run along the row.
+set halo_y [dbu 2.16]
+set bands [list south [list [[$block getCoreArea] yMin] [expr {[lindex $rams 0 2] - $halo_y}]] \
+  row [list [expr {[lindex $rams 0 2] - $halo_y}] [expr {[lindex $rams 0 3] + $halo_y}]]]
+set channel_x [lmap {west east} $rams {expr {([lindex $west 1] + [lindex $east 0]) / 2}}]
+set along_layers {M4 M6}
+set passing {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set seen {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set layer [[$guide getLayer] getName]
+    if {$layer ni $along_layers} {
+      continue
+    }
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set channel 0} {$channel < [llength $channel_x]} {incr channel} {
+      set x [lindex $channel_x $channel]
+      if {$x < [$box xMin] || $x >= [$box xMax]} {
+        continue
+      }
+      dict for {band range} $bands {
+        lassign $range y0 y1
+        if {$y >= $y0 && $y < $y1 && ![dict exists $seen $channel,$band,$layer]} {
+          dict set seen $channel,$band,$layer 1
+          dict incr passing $channel,$band,$layer
+        }
+      }
+    }
+  }
+}
+set report [open $route_dir/channel_crossing.txt w]
+puts $report [format "%-8s %-8s %s" channel x_um [join [concat {*}[lmap band [dict keys $bands] {lmap layer $along_layers {format "%-14s" "$band $layer"}}]] ""]]
+for {set channel 0} {$channel < [llength $channel_x]} {incr channel} {
+  set x [lindex $channel_x $channel]
+  set line [format "%-8d %-8.2f " $channel [microns $x]]
+  dict for {band range} $bands {
+    foreach layer $along_layers {
+      set count [expr {[dict exists $passing $channel,$band,$layer] ? [dict get $passing $channel,$band,$layer] : 0}]
+      append line [format "%-14s" "$count/[free_tracks $layer {*}$range $x]"]
+    }
   }
   puts $report $line
 }
