@@ -918,8 +918,8 @@ egress. For example, channel 2 has banks 0 and 1 beyond it and passes 536 + 512 
 
 The supply comes from the ASAP7 technology LEF, with M5 running north to south at a 0.048 um
 pitch and M6 east to west at 0.064 um. The RAMs block M1 to M4 only. A channel holds 303 M5
-tracks, less about 20 under the via columns of its centre supply pair, and each RAM pair beside
-it about 655 more, after the eight M5 straps of their supply grids. At each channel's centreline
+tracks, less about 40 under the via columns of the four M9 straps over its rows, and each RAM
+pair beside it about 655 more, after the eight M5 straps of their supply grids. At each channel's centreline
 M6 offers 1,248 tracks across the south strip and 1,380 across the row and its halos. Each bank
 column also has 462 M7 tracks outside the stripes and, in the channel, 404 M3 tracks.
 
@@ -945,14 +945,27 @@ about 1,850 wires pass, 70% of the M6 tracks at that line, where A0's centre cha
 access of the cells) carries the rest, so we expect the crowding in the south strip beside the
 allocator and watch M4 and M6 there at global route.
 
+At global route (d8-r2, with the grid below) no gcell edge is short of tracks, and setup at SS
+has +39.4 ps. The traffic east to west spreads more evenly than the table assumes, because the
+bank logic and the tracker spread along the row: the centre channels are crossed by about 1,560
+and 1,600 nets on M4 and M6, channel 2 by about 1,720 and the outer channels by more than
+counted here. No layer at a channel's centreline is more than 40% used, and the tightest spot is
+at the foot of channel 3, where the router fills 103% of what detailed routing can take.
+
 Power grid at eight banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid is A0's except for the M9 pairs of the channels. The M7 stripes come within 14.79 um of
 a channel's centreline, against 17.05 um in A0, so A0's outer pairs (14.4 um out, 16.8 um to
-their outer edge) would stand over a stripe. A channel gets three pairs, on its centreline and
-12.0 um out, whose outer edges keep 0.39 um from the stripes. We tried five pairs 6.0 um apart
-first, and the grid builder left out most of their VDD straps without a message. Under a stripe
-the rails run about 19 um between stacks (23 um in A0), and the M3 rail ties join each rail to its
-neighbours there as in A0. The bumps lie over each channel's centre pair, 48.06 um apart
-east to west and 50 um north to south.
+their outer edge) would stand over a stripe. A D8 channel gets five pairs of 1.2 um straps with
+1.2 um between them, on its centreline and 6.2 and 12.0 um out. The outer edges keep 0.99 um
+from the stripes, and the M9 straps cover 25% of the bank pitch, against 28% in A0. The bumps
+lie over each channel's centre pair, 48.06 um apart east to west and 50 um north to south.
+
+Two other grids were laid first. Five pairs of A0's 1.6 um straps 6.0 um apart lost most of
+their VDD straps in the grid builder, which gave no message. Three pairs of 1.6 um straps, on the
+centreline and 12.0 um out, left the rows around each queue RAM about 8 um from a via stack,
+because the centre pair lies over the RAM, and our estimate read 3.0% on VDD beside the
+completion queue. The five narrower pairs read 1.08% on VDD and 1.68% on VSS on the same
+estimate at the macros' Liberty power. The run record *D8 floorplan to global route* gives both
+runs.
