@@ -15,13 +15,13 @@ d8-r1     c53f6a9     First D8 floorplan, three M9 pairs of         +41.2     0 
 d8-r2     fa4b799     Five M9 pairs of 1.2 um straps a channel      +39.4     0      +10.7   0           1.08, 1.68
 ========  ==========  ============================================  ========  =====  ======  ==========  ============
 
-d8-r2 was built again from an export of commit 332d283 into an empty build folder, and its
-placement and global-route DEFs came out the same (global route sha256 ``f6be2b23bc3b07ef``).
-
 Hold is the worst of the three corners. Overflow counts gcell edges short of tracks after the
 router's rounds. IR is our own estimate (``flow/ir.tcl`` on the global-route database, typical
 corner, kit resistances, bumps at 50 um) with the macros at their Liberty power. d8-r2 is kept
 in ``build/d8``, and d8-r1's placement, global route and IR results in ``build/d8_r1``.
+
+d8-r2 was built again from an export of commit 332d283 into an empty build folder, and its
+placement and global-route DEFs came out the same (global route sha256 ``f6be2b23bc3b07ef``).
 
 Outline and placement (both runs)
 ---------------------------------
