@@ -3,9 +3,35 @@
 # A stage runs again when the content of its inputs changes: each stage keeps the hashes
 # of its inputs in a file that is rewritten only when they differ.
 
-FLOW_DIR := $(BUILD)/flow
+# Variant
+# A0 is the block at six banks. D8 is the derivative at eight banks: the same
+# RTL with the package's NUM_BANKS set to 8 in a copy under its own build folder, laid out
+# by the same scripts.
+VARIANT ?= a0
+FLOW_DIR_a0 := $(BUILD)/flow
+FLOW_DIR_d8 := $(BUILD)/d8
+FLOW_DIR := $(FLOW_DIR_$(VARIANT))
+ifeq ($(FLOW_DIR),)
+$(error VARIANT must be a0 or d8, not $(VARIANT))
+endif
 RTL_FILES = $(shell sed -e 's://.*$$::' -e 's:#.*$$::' rtl/files.f 2>/dev/null)
 FLOW_COMMON := flow/platform.tcl
+
+D8_BANKS := 8
+D8_RTL_DIR := $(FLOW_DIR_d8)/rtl
+FILE_LIST_a0 := rtl/files.f
+FILE_LIST_d8 := $(D8_RTL_DIR)/files.f
+FILE_LIST := $(FILE_LIST_$(VARIANT))
+VARIANT_SOURCES_d8 := $(D8_RTL_DIR)/rre_pkg.sv
+PACKAGE_a0 := rtl/rre_pkg.sv
+PACKAGE_d8 := $(D8_RTL_DIR)/rre_pkg.sv
+
+$(D8_RTL_DIR)/files.f: rtl/files.f rtl/rre_pkg.sv
+	@mkdir -p $(@D)
+	@sed -E 's/(localparam int NUM_BANKS = )[0-9]+;/\1$(D8_BANKS);/' rtl/rre_pkg.sv > $(@D)/rre_pkg.sv
+	@grep -q 'localparam int NUM_BANKS = $(D8_BANKS);' $(@D)/rre_pkg.sv || { echo "NUM_BANKS not set in $(@D)/rre_pkg.sv"; exit 1; }
+	@sed -e 's:^rtl/rre_pkg.sv$$:$(@D)/rre_pkg.sv:' rtl/files.f > $@
+	@grep -qx '$(@D)/rre_pkg.sv' $@ || { echo "rtl/files.f names no rtl/rre_pkg.sv"; exit 1; }
 
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/askim_rre.v
@@ -34,7 +60,7 @@ define run_stage
 	@echo "stage $(1): $$(cat $(FLOW_DIR)/$(1)/seconds.txt) s"
 endef
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=constraints/func.sdc THREADS=$(THREADS)
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=constraints/func.sdc THREADS=$(THREADS) VARIANT=$(VARIANT)
 
 .PHONY: synth floorplan pdn place picture check-floorplan flow-inputs
 
@@ -47,13 +73,13 @@ picture: $(PICTURE)
 flow-inputs:
 
 # synthesis
-$(SYNTH_DIR)/inputs.sha256: flow-inputs
-	$(call inputs_stamp,$@,rtl/files.f $(RTL_FILES) tools/synth.tcl constraints/func.sdc,$(SYNTH_RUN) $(SYNTH_VERSION))
+$(SYNTH_DIR)/inputs.sha256: flow-inputs $(filter-out rtl/files.f,$(FILE_LIST))
+	$(call inputs_stamp,$@,$(FILE_LIST) $(RTL_FILES) $(VARIANT_SOURCES_$(VARIANT)) tools/synth.tcl constraints/func.sdc,$(SYNTH_RUN) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@test -s rtl/files.f || { echo "rtl/files.f is missing"; exit 1; }
+	@test -s $(FILE_LIST) || { echo "$(FILE_LIST) is missing"; exit 1; }
 	@find $(SYNTH_DIR) -mindepth 1 -not -name inputs.sha256 -delete
-	$(call run_stage,synth,$(SYNTH_RUN) $(SYNTH_DIR) rtl/files.f constraints/func.sdc)
+	$(call run_stage,synth,$(SYNTH_RUN) $(SYNTH_DIR) $(FILE_LIST) constraints/func.sdc)
 	@cat $(SYNTH_DIR)/area.txt
 
 # floorplan, then the scan flop swap on it
@@ -101,13 +127,13 @@ $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 CHECK_CASE_DIR := $(FLOW_DIR)/check_cases
 check-floorplan: $(PLACED_DB) $(PDN_DEF)
 	@mkdir -p $(CHECK_CASE_DIR)
-	@CHECK_DESIGN=$(PLACED_DB) CHECK_START_DEF=$(PDN_DEF) $(PNR_RUN) scripts/check_floorplan.tcl \
+	@CHECK_DESIGN=$(PLACED_DB) CHECK_START_DEF=$(PDN_DEF) CHECK_PACKAGE=$(PACKAGE_$(VARIANT)) $(PNR_RUN) scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_DIR)/check_floorplan.log; \
 	  test $$status -eq 0 && grep -q '^check_floorplan: all' $(FLOW_DIR)/check_floorplan.log
 	@CASE_IN=$(PLACED_DB) CASE_OUT=$(CHECK_CASE_DIR)/pin_on_wrong_side.odb $(PNR_RUN) tests/cases/pin_on_wrong_side.tcl \
 	  > $(CHECK_CASE_DIR)/pin_on_wrong_side.log 2>&1 || { tail -n 20 $(CHECK_CASE_DIR)/pin_on_wrong_side.log; exit 1; }
-	@CHECK_DESIGN=$(CHECK_CASE_DIR)/pin_on_wrong_side.odb CHECK_START_DEF=$(PDN_DEF) $(PNR_RUN) scripts/check_floorplan.tcl \
+	@CHECK_DESIGN=$(CHECK_CASE_DIR)/pin_on_wrong_side.odb CHECK_START_DEF=$(PDN_DEF) CHECK_PACKAGE=$(PACKAGE_$(VARIANT)) $(PNR_RUN) scripts/check_floorplan.tcl \
 	  > $(CHECK_CASE_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL pins: .*hw_tdata\[0\]' $(CHECK_CASE_DIR)/check_floorplan.log; then \
 	    echo "bad case pin_on_wrong_side: the check fails as it must"; grep '^FAIL' $(CHECK_CASE_DIR)/check_floorplan.log; \
@@ -149,7 +175,21 @@ $(FLOW_DIR)/route/inputs.sha256: flow-inputs $(CTS_DB)
 
 $(ROUTE_DB): $(FLOW_DIR)/route/inputs.sha256
 	$(call run_stage,route,$(FLOW_ENV) $(PNR_RUN) flow/route.tcl)
-	@cat $(FLOW_DIR)/route/row_crossing.txt $(FLOW_DIR)/route/route.txt
+	@cat $(FLOW_DIR)/route/row_crossing.txt $(FLOW_DIR)/route/channel_crossing.txt $(FLOW_DIR)/route/route.txt
+
+# Global route alone, for runs judged there: the route stage's first half, with its results
+# in global_route/
+GLOBAL_ROUTE_DB := $(FLOW_DIR)/global_route/global_route.odb
+.PHONY: global-route
+global-route: $(GLOBAL_ROUTE_DB)
+
+$(FLOW_DIR)/global_route/inputs.sha256: flow-inputs $(CTS_DB)
+	$(call inputs_stamp,$@,$(CTS_DB) flow/route.tcl $(LATER_COMMON) constraints/func.sdc,$(PNR_RUN) $(PNR_VERSION))
+
+$(GLOBAL_ROUTE_DB): $(FLOW_DIR)/global_route/inputs.sha256
+	$(call run_stage,global_route,$(FLOW_ENV) ROUTE_STOP=global $(PNR_RUN) flow/route.tcl)
+	@cat $(FLOW_DIR)/global_route/row_crossing.txt $(FLOW_DIR)/global_route/channel_crossing.txt $(FLOW_DIR)/global_route/global_route.txt
+	@grep -E '^Total |GRT-90(10|11)' $(FLOW_DIR)/global_route/global_route.log | head -n 3 || true
 
 # repair on extracted wires
 $(FLOW_DIR)/eco/inputs.sha256: flow-inputs $(ROUTE_DB)
