@@ -4,9 +4,9 @@
 # of its inputs in a file that is rewritten only when they differ.
 
 # Variant
-# A0 is the block at six banks. D8 is the derivative at eight banks: the same
-# RTL with the package's NUM_BANKS set to 8 in a copy under its own build folder, laid out
-# by the same scripts.
+# A0 is the block at six banks. D8 is the derivative at eight banks, laid out by the same
+# scripts from a copy of the sources under its own build folder, with the package's
+# NUM_BANKS set to 8.
 VARIANT ?= a0
 FLOW_DIR_a0 := $(BUILD)/flow
 FLOW_DIR_d8 := $(BUILD)/d8
@@ -17,21 +17,42 @@ endif
 RTL_FILES = $(shell sed -e 's://.*$$::' -e 's:#.*$$::' rtl/files.f 2>/dev/null)
 FLOW_COMMON := flow/platform.tcl
 
+# D8 sources
+# RTL, reference model, bench and design description are copied, D8_PATCHES are applied in
+# their order with no fuzz, and NUM_BANKS is set. The copy's design.json and files.f name
+# the copied files, for sign-off and synthesis.
 D8_BANKS := 8
-D8_RTL_DIR := $(FLOW_DIR_d8)/rtl
+D8_SRC_DIR := $(FLOW_DIR_d8)/src
+D8_DESIGN := $(D8_SRC_DIR)/design.json
+D8_PATCHES :=
+D8_COPIED = $(sort $(shell find rtl model tb -type f)) design.json
 FILE_LIST_a0 := rtl/files.f
-FILE_LIST_d8 := $(D8_RTL_DIR)/files.f
+FILE_LIST_d8 := $(D8_SRC_DIR)/files.f
 FILE_LIST := $(FILE_LIST_$(VARIANT))
-VARIANT_SOURCES_d8 := $(D8_RTL_DIR)/rre_pkg.sv
+VARIANT_SOURCES_d8 = $(sort $(wildcard $(D8_SRC_DIR)/rtl/*))
 PACKAGE_a0 := rtl/rre_pkg.sv
-PACKAGE_d8 := $(D8_RTL_DIR)/rre_pkg.sv
+PACKAGE_d8 := $(D8_SRC_DIR)/rtl/rre_pkg.sv
 
-$(D8_RTL_DIR)/files.f: rtl/files.f rtl/rre_pkg.sv
-	@mkdir -p $(@D)
-	@sed -E 's/(localparam int NUM_BANKS = )[0-9]+;/\1$(D8_BANKS);/' rtl/rre_pkg.sv > $(@D)/rre_pkg.sv
-	@grep -q 'localparam int NUM_BANKS = $(D8_BANKS);' $(@D)/rre_pkg.sv || { echo "NUM_BANKS not set in $(@D)/rre_pkg.sv"; exit 1; }
-	@sed -e 's:^rtl/rre_pkg.sv$$:$(@D)/rre_pkg.sv:' rtl/files.f > $@
-	@grep -qx '$(@D)/rre_pkg.sv' $@ || { echo "rtl/files.f names no rtl/rre_pkg.sv"; exit 1; }
+.PHONY: d8-source
+d8-source: $(D8_DESIGN)
+
+$(FLOW_DIR_d8)/source.sha256: flow-inputs
+	$(call inputs_stamp,$@,$(D8_COPIED) $(D8_PATCHES),$(D8_BANKS))
+
+$(D8_DESIGN) $(FILE_LIST_d8) &: $(FLOW_DIR_d8)/source.sha256
+	@rm -rf $(D8_SRC_DIR) && mkdir -p $(D8_SRC_DIR)
+	@cp -r rtl model tb design.json $(D8_SRC_DIR)/
+	@for patch in $(D8_PATCHES); do \
+	  patch -p1 -s -F0 --no-backup-if-mismatch -d $(D8_SRC_DIR) < $$patch \
+	    || { echo "$$patch does not apply"; rm -f $(D8_DESIGN); exit 1; }; \
+	  echo "applied $$patch"; \
+	done
+	@sed -i -E 's/(localparam int NUM_BANKS = )[0-9]+;/\1$(D8_BANKS);/' $(PACKAGE_d8)
+	@grep -q 'localparam int NUM_BANKS = $(D8_BANKS);' $(PACKAGE_d8) \
+	  || { echo "NUM_BANKS not set in $(PACKAGE_d8)"; rm -f $(D8_DESIGN); exit 1; }
+	@sed -i -E 's#"(rtl|model|tb)/#"$(D8_SRC_DIR)/\1/#g' $(D8_DESIGN)
+	@sed -e 's#^rtl/#$(D8_SRC_DIR)/rtl/#' $(D8_SRC_DIR)/rtl/files.f > $(FILE_LIST_d8)
+	@echo "D8 sources in $(D8_SRC_DIR), $(D8_BANKS) banks$(if $(D8_PATCHES), with $(D8_PATCHES))"
 
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/askim_rre.v
@@ -324,7 +345,8 @@ check-manifest-bad-case: $(MANIFEST_FILES)
 PICTURE_DIR = $(dir $(LAYOUT:/=))picture
 LAYOUT_PICTURE = $(PICTURE_DIR)/layout.png
 LAYOUT_PICTURE_SMALL = $(PICTURE_DIR)/layout_small.png
-PICTURE_TITLE = askim_rre $(shell echo $(REV) | tr a-z A-Z), $(if $(RUN),layout $(RUN),commit $(shell git rev-parse --short HEAD))
+PICTURE_NAME = $(if $(filter d8,$(VARIANT)),D8,$(shell echo $(REV) | tr a-z A-Z))
+PICTURE_TITLE = askim_rre $(PICTURE_NAME), $(if $(RUN),layout $(RUN),commit $(shell git rev-parse --short HEAD))
 .PHONY: layout-picture
 layout-picture: $(LAYOUT_PICTURE) $(LAYOUT_PICTURE_SMALL)
 
