@@ -19,7 +19,7 @@ SIGNOFF_CONFIG := signoff/askim_rre.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 10
 
-.PHONY: all ci ci-b0 ci-equiv test tests signoff signoff-a0 signoff-b0 signoff-b0-change1 signoff-function signoff-early lock
+.PHONY: all ci ci-b0 ci-equiv test tests signoff signoff-a0 signoff-b0 signoff-b0-change1 signoff-d8 signoff-function signoff-early lock
 
 all: place
 
@@ -113,3 +113,20 @@ signoff-b0-change1:
 	@$(MAKE) --no-print-directory b0-gds b0-synth B0_CHANGES=1 B0_BUILD=$(B0_CHANGE1_DIR) B0_DIR=$(B0_CHANGE1_DIR)
 	signoff run $(SIGNOFF_B0_CONFIG) -D b0=$(B0_CHANGE1_DIR) -D b0_final=$(B0_CHANGE1_DIR)/final \
 	  --only function,logic,timing -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/b0_change1
+
+# D8, the derivative at eight banks: its layout to GDS with its views and picture, the
+# project's own checks of its layout and the whole sign-off run of its configuration.
+SIGNOFF_D8_CONFIG := signoff/askim_rre_d8.toml
+
+signoff-d8:
+	@$(MAKE) --no-print-directory d8-source gds views layout-picture VARIANT=d8
+	$(call listed_miss,check-floorplan,VARIANT=d8)
+	$(call listed_miss,check-cells,VARIANT=d8)
+	$(call listed_miss,check-lef,VARIANT=d8)
+	$(call listed_miss,scan-shift,VARIANT=d8)
+	$(call listed_miss,ir,VARIANT=d8)
+	$(call listed_miss,hook-slack,VARIANT=d8)
+	$(call listed_miss,liberty-check,VARIANT=d8)
+	$(call listed_miss,liberty-check-bad,VARIANT=d8 LIBERTY_BAD_CASE=driving_cell)
+	$(call listed_miss,liberty-check-bad,VARIANT=d8 LIBERTY_BAD_CASE=no_derate)
+	signoff run $(SIGNOFF_D8_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/d8_full

@@ -389,7 +389,7 @@ compare-layers-moved-cell: $(A0_GDS)
 # (liberty: 3.13 and 6.05 mW, internal and leakage, as sign-off's power check read them on r19).
 # IR_POWERS picks the settings to judge. The check must fail on the same layout with four
 # times the Liberty power in every macro. Sign-off must be fed at the same points: the target
-# fails while the A0 or B0 sign-off configuration holds others.
+# fails while a sign-off configuration of the variant holds others (A0 and B0, or D8).
 IR_DIR := $(FLOW_DIR)/ir
 IR_RUNS_DIR := $(FLOW_DIR)/ir_runs
 IR_LIMIT_PCT := 2.5
@@ -397,6 +397,8 @@ IR_POWERS ?= spec liberty
 IR_POWER_spec := fakeram_256x128 1.5e-3 fakeregfile_128x64 0.5e-3
 IR_POWER_liberty := fakeram_256x128 3.13e-3 fakeregfile_128x64 6.05e-3
 IR_POWER_bad := fakeram_256x128 12.52e-3 fakeregfile_128x64 24.2e-3
+IR_CONFIGS_a0 := signoff/askim_rre.toml signoff/askim_rre_b0.toml
+IR_CONFIGS_d8 := signoff/askim_rre_d8.toml
 .PHONY: ir hook-slack check-cells scan-shift
 
 ir_verdict = awk -v limit=$(IR_LIMIT_PCT) '/^(VDD|VSS):/ { net = $$1 } /Percentage drop/ { count++; \
@@ -423,7 +425,7 @@ ir: $(FINAL_DB) flow/ir.tcl
 	else \
 	  echo "bad case four times the Liberty macro power: the check fails as it must"; grep '%' $(IR_RUNS_DIR)/bad.txt; \
 	fi
-	@for config in signoff/askim_rre.toml signoff/askim_rre_b0.toml; do \
+	@for config in $(IR_CONFIGS_$(VARIANT)); do \
 	  grep '^sources\.' $$config > $(IR_DIR)/sources_committed.toml; \
 	  if cmp -s $(IR_DIR)/sources.toml $(IR_DIR)/sources_committed.toml; then \
 	    echo "bump points: $$config holds the floorplan's $$(grep -o '"M9"' $(IR_DIR)/sources.toml | wc -l)"; \
