@@ -311,12 +311,15 @@ The B0 stepping was reviewed as built, with its patches, lists and layout stage.
      - ``make signoff`` from a clean checkout (A0, then B0)
      - A0 rebuilt at commit 717e489 gave r21's final DEF byte for byte and SIGNOFF PASS.
    * - R24
-     - Below four, any member grant clears the loss count, so the oldest entry can keep losing
-       while the member port takes other banks: a rebuild's last beat behind 24 beats for
+     - Below four, any member grant cleared the loss count, so the oldest entry could keep losing
+       while the member port took other banks: a rebuild's last beat behind 24 beats for
        another bank ended 54 cycles late.
-     - Low
-     - None in B0: the count clears as specified, within the spare budget. The interface page
-       states the case, and the member port's own wait stays bounded (10 cycles).
-     - ``+test=member_priority``
-     - Stated as a limit of B0.
-
+     - Medium
+     - The count clears only when the oldest entry is granted. Four spare flops hold the oldest
+       entry of the cycle before and see it leave the window. The host is held off from the
+       second grant cycle after the third loss, so no member beat loses more than four conflicts
+       in a row (interface page, Member priority).
+     - ``+test=member_priority`` (its last-beat cases and its check of consecutive losses),
+       ``make eco-check``, ``make b0-equiv-synth``
+     - The last beat's rebuild ends 10 or 11 cycles late (``make b0-sim-verilator``, with the
+       bench's expectations of the old count).

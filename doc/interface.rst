@@ -316,52 +316,91 @@ Member priority
 ~~~~~~~~~~~~~~~
 
 In A0 a host beat wins every conflict with a member beat for one bank. In B0 the block counts the
-conflicts lost by the member port's oldest request-window entry, and after four in a row it keeps
-the host off that entry's bank until the entry is granted.
+conflicts that the member port's oldest request-window entry loses to the host. From the second
+grant cycle after its third loss, the host is kept off that entry's bank until the entry is
+granted. A member beat therefore loses at most four conflicts in a row to the host, and after a
+fourth loss it wins the next conflict.
 
 A loss is a grant cycle in which the member's oldest entry could have won its bank and a host
 entry was granted that bank instead. The entry could have won when no fold or readout took the
-bank and either the bank was free or the entry's row merges into an operation in X or R. Only
-the oldest entry's losses count. A member grant is a grant cycle in which any member entry is
-granted. The count starts at zero after reset and moves as follows, where the outcome of grant
-cycle g changes the count from its value in cycle g + 1 to its value in cycle g + 2.
+bank and either the bank was free or the entry's row merges into an operation in X or R. Only the
+oldest entry's losses count. An entry leaves the window only when it is granted, and the count
+clears when the entry that was the oldest in the grant cycle before has left. Grants of other
+member entries leave the count as it is. The count starts at zero after reset and moves as
+follows, where the outcome of grant cycle g changes the count from its value in cycle g + 1 to its
+value in cycle g + 2.
 
 =========  ==============================================================  ===============
 Count      Grant cycle g                                                   Count after
 =========  ==============================================================  ===============
-0 to 3     a loss                                                          count + 1
-0 to 3     a member grant and no loss                                      0
+0 to 3     the member's oldest entry is granted                            0
+0 to 2     a loss                                                          count + 1
+3          a loss                                                          3
 0 to 3     neither                                                         unchanged
-4          a member grant on the bank of the member's oldest entry in g,   0
-           with the count at four in cycle g as well
-4          anything else                                                   4
 =========  ==============================================================  ===============
 
-While the count is four, the host is held off one bank: in grant cycle c the host offers no
-candidate for the bank that the member's oldest entry needed in cycle c - 1, provided that the
-count was four in c - 1. Fold and readout keep their places ahead of the member. When one of them
-holds the bank of the member's oldest entry, the member waits for it, the count stays at four and
-the host stays held off that bank. A member grant of a younger entry on another bank does not
-clear the count at four.
+A loss and a grant of the oldest entry never come in the same grant cycle. In grant cycle c, when
+the count is three in c, the host offers no candidate for the bank that the member's oldest entry
+needed in cycle c - 1. Fold and readout keep their places ahead of the member. When one of them
+holds the bank of the member's oldest entry, the member waits for it, the count stays at three and
+the host stays held off that bank.
 
-The latencies are exact. For a fourth loss in grant cycle t:
+The latencies are exact. For a third loss in grant cycle t and a grant of the oldest entry in
+grant cycle w:
 
 =====  ===========================================================================
 Cycle  Effect
 =====  ===========================================================================
-t      Fourth loss. The host may still take the bank in t + 1 and t + 2.
-t + 2  The count is four.
-t + 3  First grant cycle in which the host is held off the bank of the member's
-       oldest entry.
+t      Third loss. The count is two in t + 1.
+t + 1  The host may still take the bank, which is the entry's fourth loss.
+t + 2  The count is three. First grant cycle in which the host is held off the
+       bank of the member's oldest entry.
+w      The oldest entry is granted.
+w + 1  The count is still three, and the host is still held off the bank of the
+       entry granted in w.
+w + 2  The count is zero, and the host is free on every bank.
 =====  ===========================================================================
 
-Once the count is four, the member's oldest entry therefore loses at most two more conflicts to
-the host. Below four a grant of another member entry clears the count, so while the member port
-keeps taking other banks, its oldest entry can lose more conflicts in all. When it is granted in
-cycle w, the count is zero in cycle w + 2. The host is still held off in grant cycles
-w + 1 and w + 2, from the bank of the member's oldest entry in cycles w and w + 1, and is free in
-every bank from w + 3. Firmware may therefore relax its throttling of host writes during a
-rebuild in B0.
+For example, member and host beats for one bank meet while the member's window is full. A new
+operation keeps other new operations off its bank two cycles later, so the bank is free for a
+new operation in two cycles out of four. The member's oldest entry loses at h and h + 1, the bank
+is busy at h + 2 and h + 3, the entry loses at h + 4 and h + 5 and the host is held off from
+h + 6. The bank is busy at h + 6 and h + 7 with the host's operations, and the entry is granted
+at h + 8. At h + 9 the host is still held off, and the next entry for that bank is granted as
+well. The bank is busy at h + 10 and h + 11 with these two operations, and from h + 12 the
+pattern repeats, so the member gets two beats through every 12 cycles and the host four. When the member port starts one cycle behind the host, its oldest entry loses
+at h + 1, h + 4 and h + 5, the host is held off from h + 7, and the entry is granted at h + 8
+after three losses.
+
+Once a member beat's entry is the oldest, and while no fold or readout takes its bank, it is
+granted within 11 grant cycles, that is after at most 10 grant cycles without a grant. In the
+worst case the bank is busy for two cycles with operations granted before the entry became the
+oldest, the entry loses two conflicts, the bank is busy for two cycles with those operations,
+the entry loses its third and fourth conflicts in t and t + 1, and the bank is busy in t + 2 and
+t + 3, where the host is already held off. A beat waits behind at most three older entries, and
+each of them becomes the oldest in the cycle after the one ahead of it is granted. So a member
+beat is granted after at most 43 grant cycles without a grant from the first in which its entry
+is valid, again with no fold or readout on the banks involved. Each fold or readout operation on a bank adds to these bounds. Firmware may
+therefore relax its throttling of host writes during a rebuild in B0.
+
+B0 departs from the requirement that a member beat which has lost four conflicts in a row wins
+the next one in three ways:
+
+* The host is held off from the second grant cycle after the third loss. When no conflict comes
+  in the cycle after the third loss, the entry wins its next conflict after three losses, not
+  four. The loss and the mask are registers of A0 (``member_lost_q`` and ``host_mask_q``), which
+  B0 can only reach through the ``member_first`` hook, so the host is held off two grant cycles
+  after the loss that decides it at the earliest. Deciding on the fourth loss in t would hold
+  the host off from t + 2, and the host could take the bank in t + 1, a fifth loss in a row.
+* Only the oldest entry counts. A beat that waits behind older entries can lose conflicts to the
+  host before it becomes the oldest, and these do not count. The bound of 43 grant cycles
+  covers that time.
+* When the only valid entry is granted in the same cycle in which a beat for its row arrives, that
+  beat takes the same entry, which still looks oldest, so the count is not cleared. The new beat
+  starts with the count of the one before it, and at three the host stays held off that bank for
+  as long as beats for the row keep arriving this way. The count is kept in spare cells that see
+  only the window's valid and age registers, and these are the same before and after such a
+  grant.
 
 Member wait under host writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,19 +419,14 @@ B0        10 cycles     Once the request window is full, the member gets two bea
                         every 12 cycles and the host four.
 ========  ============  ==================================================================
 
-Both figures come from that run, on B0 with both changes and on the A0 RTL with the B0
-testbench, in Verilator and in the simulator. B0 with change 1 alone gives the same. While a
-verify pass or a relocation reads or folds into the same bank, the B0 wait reaches 14 cycles. In
-the sustained workload, where host writes at one beat a cycle spread over every bank, the longest
-member wait is 4 cycles in both steppings (``FIGURE workload_member_wait_cycles``).
-
-A single member beat can still wait longer in B0 when the member port has traffic for other
-banks too. Every member grant between two losses of the oldest entry clears the count, so that
-entry keeps losing to the host until the member port goes from one loss to the next without
-another grant, for example once the request window holds only beats for that bank. In the same
-run a rebuild's last beat, followed by 24 member beats for another bank, waited until those had
-been taken (38 cycles) and then lost four conflicts, so its rebuild ended 54 cycles later than
-with the host idle.
+The B0 figures come from that run on B0 with both changes, in Verilator and in the simulator
+(``make b0-sim-verilator`` and ``make b0-sim``), and the A0 figure from the same testbench on the
+A0 RTL. While a verify pass or a relocation reads or folds into the same bank, the B0 wait reaches
+11 cycles. In the sustained workload, where host writes at one beat a cycle spread over every
+bank, the longest member wait is 4 cycles in both steppings (``FIGURE
+workload_member_wait_cycles``). In the same run a rebuild's last beat, for the bank under host
+writes and followed by 24 member beats for another bank, ends its rebuild 10 or 11 cycles later
+than with the host idle.
 
 CRC failure status bit
 ~~~~~~~~~~~~~~~~~~~~~~

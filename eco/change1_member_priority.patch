@@ -45,32 +45,48 @@ diff -ruN a/rtl/rre_bank_alloc.sv b/rtl/rre_bank_alloc.sv
  
    always_comb begin
      member_lost = 1'b0;
-@@ -350,6 +348,29 @@
+@@ -350,6 +348,45 @@
      end
    end
  
-+  // Losses of the member's oldest entry, 0 to 4, with bit 2 set at four. Below
-+  // four a member grant without a loss clears the count. At four only a grant on
-+  // the masked bank, the oldest entry's, clears it, and losses are not counted.
-+  // The low bits are zero at four, so bit 2 alone is the priority, which comes
-+  // back as member_first through the top's hook net.
-+  logic [2:0] loss_count_q;
-+  logic       member_granted;
++  // Losses of the member's oldest entry, up to three. The count clears when the
++  // entry that was oldest in the cycle before has left the window, which it only
++  // does by a grant. member_priority comes back as member_first through the top's
++  // hook net. It is taken from the next count, so that the host is held off from
++  // the second grant cycle after the third loss and a fourth loss is the last.
++  entries_t   oldest_q;
 +  logic       oldest_granted;
++  logic [1:0] loss_count_q;
++  logic [1:0] loss_count_next;
 +
-+  assign member_granted = |mbr_issue_bank_q;
-+  assign oldest_granted = |(mbr_issue_bank_q & host_mask_q);
++  // oldest_q has no reset. Reset empties the window, so after a single reset
++  // cycle oldest_q is zero from the next edge, and until then a stale bit can
++  // only clear a count that reset has already cleared.
++  always_ff @(posedge clk) begin
++    oldest_q <= mbr_oldest;
++  end
++
++  assign oldest_granted = |(oldest_q & ~mbr_oldest);
++
++  always_comb begin
++    loss_count_next = loss_count_q;
++    if (member_lost_q && loss_count_q != 2'd3) begin
++      loss_count_next = loss_count_q + 2'd1;
++    end
++    if (oldest_granted) begin
++      loss_count_next = 2'd0;
++    end
++  end
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_sync_n) begin
 +      loss_count_q <= '0;
 +    end else begin
-+      loss_count_q[2] <= (loss_count_q[2] && !oldest_granted) || (member_lost_q && loss_count_q[1:0] == 2'd3);
-+      loss_count_q[1:0] <= (loss_count_q[2] || (member_granted && !member_lost_q)) ? 2'd0 : loss_count_q[1:0] + {1'b0, member_lost_q};
++      loss_count_q <= loss_count_next;
 +    end
 +  end
 +
-+  assign member_priority = loss_count_q[2];
++  assign member_priority = loss_count_next == 2'd3;
 +
    // selected entries
    logic [B-1:0]         mbr_sel_bank;
