@@ -385,15 +385,16 @@ A0 is built so that B0 changes only metal.
 * ``member_lost_q`` registers the grant outcome when the member's candidate lost its bank to the
   host. It has no load in A0. Synthesis removes a register that nothing reads even when it keeps
   every other register, and it did so up to the layout r19, so the synthesis script keeps its net
-  like the hook nets. B0 counts losses from it (three flops and 21 gates of spares), so the
-  counter's flops are not endpoints of the grant path, and after four losses in a row it drives
+  like the hook nets. B0 counts losses from it (six flops and 27 gates of spares), so the
+  counter's flops are not endpoints of the grant path, and from the third loss in a row it drives
   ``member_first``.
 * Status bit 15 comes from a second ``rre_tie_hook``, whose net reaches only the completion
   queue's write data (bit 28 of its entry). B0 sets it with one spare flop and 10 gates from two
   egress registers and clears it from the completion queue's write data and the member port's
   head registers (see B0 stepping).
 
-Every B0 flop clears synchronously, as the rest of the design does. Spares lie within 20 um of
+Every B0 flop clears synchronously, as the rest of the design does, except the four that hold
+the member's oldest entry of the cycle before, which reset clears through the window's valid bits. Spares lie within 20 um of
 the grant logic and of the status register.
 
 B0 stepping
@@ -412,16 +413,17 @@ The lists name existing nets only by register and macro pins, since the names of
 change with every synthesis run. Our registers have a QN output only, so every register net that
 a list takes is the complement of the register, and the gates are chosen for that. The reset
 comes the same way, as the complement of ``rst_sync_n`` from the QN of the synchroniser's second
-flop, and each flop's D is the AND of ``rst_sync_n`` and its next state, built as a NOR of the
-two complements. An input of a spare that a list does not name stays on its group's tie, which
+flop, and a flop that clears on reset has the AND of ``rst_sync_n`` and its next state at its D.
+An input of a spare that a list does not name stays on its group's tie, which
 holds it low.
 
 =================================  ========================================================  ======
 Signal                             Taken from, in A0's netlist                               Change
 =================================  ========================================================  ======
 ``member_lost_q``                  QN of ``u_alloc.member_lost_q$*``                         1
-``mbr_issue_bank_q[5:0]``          QN of ``u_alloc.mbr_issue_bank_q[N]$*``                   1
-``host_mask_q[5:0]``               QN of ``u_alloc.host_mask_q[N]$*``                        1
+window valid bits                  QN of ``u_mbr_ingress.u_window.valid_q[N]$*``             1
+window age bits                    QN of ``u_mbr_ingress.u_window.older_q[N]$*``, where      1
+                                   bit 4i + j is high when entry i is older than entry j
 ``member_first``                   net of ``u_member_first.u_cell/L``, driven again          1
 reset (``rst_sync_n`` low)         QN of ``u_reset_sync.second_stage_q$*``                   1, 2
 ``crc_failed_q``, ``job_done_q``   QN of ``u_egress.crc_failed_q$*``,                        2
@@ -442,70 +444,77 @@ Change 1: member priority
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``loss_count_q`` in ``rre_bank_alloc`` counts the losses of the member's oldest entry from 0 to
-4. Bit 2 is set at four, and bits 1 and 0 count from 0 to 3 and are zero at four. Bit 2 leaves
-the allocator as ``member_priority``, which the top connects to the hook's net ``member_first``
-in place of the tie, so the mask logic reads it exactly where it read the tie in A0.
+3, and ``oldest_q`` holds the allocator's one-hot ``mbr_oldest`` of the cycle before. An entry
+leaves the window only by a grant, and a new entry is younger than every other, so the entry
+that was the oldest has been granted when its bit of ``oldest_q`` is no longer set in
+``mbr_oldest`` (``oldest_granted``). The allocator gives ``member_priority`` when the next count is
+three, and the top connects it to the hook's net ``member_first`` in place of the tie, so the mask
+logic reads it exactly where it read the tie in A0.
 
 ======================  ==================================================  ==============
 Count in cycle c        In cycle c                                          Count in c + 1
 ======================  ==================================================  ==============
-0 to 3                  ``member_lost_q``                                   count + 1
-0 to 3                  not ``member_lost_q``, and any bit of               0
-                        ``mbr_issue_bank_q``
+0 to 3                  ``oldest_granted``                                  0
+0 to 2                  ``member_lost_q``                                   count + 1
+3                       ``member_lost_q``                                   3
 0 to 3                  neither                                             count
-4                       any bit of ``mbr_issue_bank_q & host_mask_q``       0
-4                       otherwise                                           4
 ======================  ==================================================  ==============
 
-``member_lost_q`` and ``mbr_issue_bank_q`` hold the outcome of the grant in cycle c - 1, and
-``host_mask_q`` the bank of the member's oldest entry in that grant while the count was four in
-cycle c - 1. At four a member grant on another bank leaves the count as it is, and so does a loss.
-A loss and a grant on the masked bank cannot come together, because both need the same bank in
-one grant. A fold or readout that keeps the member's oldest entry off its bank keeps the count at
-four and the host masked, since they still come before the member.
+``member_lost_q`` and ``oldest_granted`` hold the outcome of the grant in cycle c - 1, and they
+never come together, because a loss means that the oldest entry was not granted. Other member
+grants leave the count as it is.
 
-The latencies follow from the registers. A loss in grant cycle t sets ``member_lost_q`` in
-t + 1, the count in t + 2 and, at the fourth loss, ``member_first`` in t + 2. ``host_mask_q``
-holds the entry's bank in t + 3, so the host is masked from grant cycle t + 3 on. The host can
-still take the bank in grant cycles t + 1 and t + 2, so after the fourth loss the member's oldest
-entry loses at most two more. When that entry is granted in cycle w, the count is zero in w + 2 and
-``host_mask_q`` in w + 3, so the host stays masked in grant cycles w + 1 and w + 2, from the bank
-of the member's oldest entry in w and w + 1.
+The latencies follow from the registers. A third loss in grant cycle t sets ``member_lost_q`` in
+t + 1, where the next count is three and ``member_first`` is high, and ``host_mask_q`` holds the
+entry's bank in t + 2, the first grant cycle in which the host is masked. The host can still take
+the bank in t + 1, so the entry loses at most four conflicts in a row. Had ``member_first``
+followed the fourth loss instead, the host would be masked from t + 2 after a fourth loss in t and
+could take the bank in t + 1 for a fifth. When the entry is granted in cycle w, ``oldest_granted``
+is high in w + 1, ``member_first`` falls in w + 1 and ``host_mask_q`` clears in w + 2, so the host
+is masked in w + 1 only, from the bank of the entry granted in w.
 
-The list takes ``member_lost_q``, ``mbr_issue_bank_q[5:0]`` and ``host_mask_q[5:0]`` from their
-QN pins (written here with a bar) and the reset from the synchroniser, and it redrives the net of
-``u_member_first``, whose tie is left with its output open. The counter's flops are
-``count_0`` to ``count_2``, which hold ``loss_count_q[0]`` to ``loss_count_q[2]``.
+``oldest_q`` has no reset. A single reset cycle clears ``valid_q`` in the window, so
+``mbr_oldest`` is zero and ``oldest_q`` follows at the next edge. Until then a stale bit can only
+clear a count that reset has already cleared. When the only valid entry is granted in the cycle in
+which a beat for its row arrives, the beat takes the same entry, ``mbr_oldest`` does not change
+and the count is kept for the new beat (the interface page states the effect).
 
-===============  =====  ===============================================  ==============================
-Spare            Kind   Inputs                                           Output
-===============  =====  ===============================================  ==============================
-``granted_01``   nand2  issue bar 0, 1                                   member grant on bank 0 or 1
-``idle_23``      and2   issue bar 2, 3                                   no member grant on 2 or 3
-``idle_45``      and2   issue bar 4, 5                                   no member grant on 4 or 5
-``granted_25``   nand2  ``idle_23``, ``idle_45``                         member grant on banks 2 to 5
-``keep``         oai22  lost bar, ``granted_01``, ``granted_25``         loss, or no member grant
-``shut``         nand2  ``count_2`` QN, ``keep``                         not (below four and kept)
-``open``         nor2   reset, ``shut``                                  bits 1 and 0 may change
-``step_0``       xor2   lost bar, ``count_0`` QN                         bit 0 after a loss or a hold
-``next_0``       and2   ``open``, ``step_0``                             D of ``count_0``
-``carry``        nor2   lost bar, ``count_0`` QN                         loss at odd count
-``bit_1``        inv    ``count_1`` QN                                   ``loss_count_q[1]``
-``step_1``       xor2   ``bit_1``, ``carry``                             bit 1 after a loss or a hold
-``next_1``       and2   ``open``, ``step_1``                             D of ``count_1``
-``oldest_01``    oai22  issue bar and mask bar 0, 1                      grant on masked bank 0 or 1
-``oldest_23``    oai22  issue bar and mask bar 2, 3                      grant on masked bank 2 or 3
-``oldest_45``    oai22  issue bar and mask bar 4, 5                      grant on masked bank 4 or 5
-``none_03``      nor2   ``oldest_01``, ``oldest_23``                     no grant on masked 0 to 3
-``stay_4``       nor2   ``count_2`` QN, ``oldest_45``                    four, no grant on masked 4, 5
-``leave_2``      aoi22  ``stay_4`` and ``none_03``, ``carry`` and        not the next bit 2
-                        ``bit_1``
-``next_2``       nor2   reset, ``leave_2``                               D of ``count_2``
-``first``        inv    ``count_2`` QN                                   ``member_first``
-===============  =====  ===============================================  ==============================
+The list rebuilds ``mbr_oldest`` from the window's registers, since the allocator's own net has no
+lasting name. It takes ``valid_q[3:0]``, twelve bits of ``older_q``, ``member_lost_q`` and the
+reset from their QN pins (written here with a bar), and it redrives the net of
+``u_member_first``, whose tie is left with its output open. The counter's flops ``count_0`` and
+``count_1`` hold ``loss_count_q[0]`` and ``loss_count_q[1]``, and ``held_0`` to ``held_3`` hold
+``oldest_q[0]`` to ``oldest_q[3]``. In the table, j is an entry and a, b and c are the other three
+in ascending order.
 
-That is three flops and 21 gates, against about 15 in the requirements: the OR of six issue bits
-and the OR of six masked bits take 10 of them, because each register gives its complement only.
+=====================  =====  ==========================================  ===============================
+Spare                  Kind   Inputs                                      Output
+=====================  =====  ==========================================  ===============================
+``valid_j``            inv    valid bar j                                 ``valid_q[j]``
+``ahead_j``            oai22  valid bar and age bar of a and of b         a or b valid and older than j
+``alone_j``            oai22  valid bar and age bar of c, ``valid_j``     not (j valid, c not older)
+``now_j``              nor2   ``ahead_j``, ``alone_j``                    ``mbr_oldest[j]``
+``held_j``             flop   ``now_j``                                   ``oldest_q[j]`` (QN)
+``left_01``            oai22  ``held_0`` and ``held_1`` QN, ``now_0``,    entry 0 or 1 was the oldest
+                              ``now_1``                                   and is gone
+``left_23``            oai22  ``held_2`` and ``held_3`` QN, ``now_2``,    entry 2 or 3 was the oldest
+                              ``now_3``                                   and is gone
+``left``               ao22   ``left_01``, ``left_23``                    ``oldest_granted``
+``keep``               nor2   reset, ``left``                             neither reset nor ``left``
+``raise_1``            oai22  ``count_1`` QN, ``count_0`` QN, lost bar    bit 1 set or set by a loss
+``next_1``             and2   ``keep``, ``raise_1``                       D of ``count_1``
+``flip_0``             xor2   ``count_0`` QN, lost bar                    bit 0 after a loss below three
+``full``               nor2   ``count_0`` QN, ``count_1`` QN              count three
+``next_0``             ao22   ``keep`` with ``flip_0`` and ``full``       D of ``count_0``
+``below``              ao22   ``count_1`` QN, ``count_0`` QN, lost bar    next count below three
+``first``              nor2   ``left``, ``below``                         ``member_first``
+=====================  =====  ==========================================  ===============================
+
+That is six flops and 27 gates, against three flops and about 15 gates in the requirements. The
+oldest entry of the cycle before takes four flops and 19 of the gates: the pick among four
+entries from their valid and age bits, and the compare with the pick of the cycle before. Each
+register gives its complement only, so every valid bit needs an inverter. The count itself takes
+two flops and eight gates.
 
 Change 2: CRC failure status bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,19 +565,19 @@ Checks of the logic
 ~~~~~~~~~~~~~~~~~~~
 
 These were run on the sources of this section, with A0 synthesized by the flow of this
-repository, for both choices of ``B0_CHANGES`` (and ``eco-check`` for change 2 alone too):
+repository, for both choices of ``B0_CHANGES`` (``make b0-synth b0-equiv-synth eco-check``, with
+``B0_CHANGES=1 B0_BUILD=build/b0_c1`` for change 1 alone):
 
 =====================  ====================================================================
 Target                 Result
 =====================  ====================================================================
-``b0-synth``           52,340 cells and 14,324 flops with both changes, against 52,305 and
-                       14,320 for A0
-``b0-equiv-synth``     equivalent, in 22 s (both changes) and 24 s (change 1 alone)
-``eco-check``          equivalent register by register, in 11 s (both changes), 18 s
-                       (change 1 alone) and 17 s (change 2 alone). Its bad case, the first
-                       change's list with one tap moved (change 1's mask of bank 5 taken
-                       from bank 4, change 2's code bit 2 from bit 3), is not equivalent
-                       (exit 1) in 5 to 7 s
+``b0-synth``           53,060 cells and 14,327 flops with both changes, and 54,200 cells and
+                       14,326 flops with change 1 alone, against 52,305 and 14,320 for A0
+``b0-equiv-synth``     equivalent, in 15 s (both changes) and 18 s (change 1 alone)
+``eco-check``          equivalent register by register, in 9 s (both changes, 44 spares) and
+                       10 s (change 1 alone, 33 spares). Its bad case, the first change's
+                       list with one tap moved (change 1's age bit of entries 3 and 1 taken
+                       from entries 3 and 2), is not equivalent (exit 1) in 3 to 4 s
 =====================  ====================================================================
 
 Sign-off's design and bench checks pass on both B0 variants with the testbench's patches of

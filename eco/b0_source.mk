@@ -66,18 +66,19 @@ b0-equiv-synth: $(B0_SYNTH_NETLIST)
 # The lists of B0_CHANGES, applied as fresh spare cells to A0's synthesized netlist, must
 # equal B0's synthesized netlist, which b0-equiv-synth proves against the patched RTL. The
 # taps that each list resolved go to taps.txt. The check must fail on a copy of the first
-# change's list with one tap moved: change 1's mask of bank 5 taken from bank 4, or change
-# 2's code bit 2 taken from bit 3.
+# change's list with one tap moved: change 1's age bit of entries 3 and 1 taken from entries 3
+# and 2, or change 2's code bit 2 taken from bit 3.
 ECO_CHECK_DIR := $(B0_BUILD)/eco_check
 ECO_BAD_CHANGE = $(firstword $(B0_CHANGES))
 ECO_BAD_DIR := $(ECO_CHECK_DIR)/bad_case
-ECO_BAD_1 := /^connect oldest_45\/B2 /s/host_mask_q\[5\]/host_mask_q[4]/
+ECO_BAD_1 := /^connect alone_1\/A2 /s/older_q\[13\]/older_q[14]/
 ECO_BAD_2 := /^connect code_02\/B /s/wdata_in\[6\]/wdata_in[7]/
 
 # The spare flops of each change and the registers of the patched RTL that they hold. The
 # proof pairs registers one to one, so that a wrong next state shows at once.
 ECO_REGISTERS_1 := change1/count_0=u_alloc.loss_count_q[0] change1/count_1=u_alloc.loss_count_q[1] \
-                   change1/count_2=u_alloc.loss_count_q[2]
+                   change1/held_0=u_alloc.oldest_q[0] change1/held_1=u_alloc.oldest_q[1] \
+                   change1/held_2=u_alloc.oldest_q[2] change1/held_3=u_alloc.oldest_q[3]
 ECO_REGISTERS_2 := change2/sticky=u_cfg_decoder.status_crc_failed_q
 ECO_APPLY = python3 scripts/eco_apply.py --registers $(B0_SYNTH_DIR)/registers.tsv \
   $(foreach change,$(B0_CHANGES),$(ECO_REGISTERS_$(change)))
