@@ -117,7 +117,7 @@ First review
        registered host mask (``host_mask_q``), so it reaches only register inputs, and keep 150 ps
        of setup slack there in A0.
      - ``scripts/member_first_slack.tcl`` at SS after placement, and B0's own sign-off
-     - 360.8 ps after placement, where the unregistered mask gave -145.8 ps (scripts/member_first_slack.tcl, which fails on it); 514.4 ps on the final layout r19, 288.7 ps on r21. In B0 the real path from the loss count to ``host_mask_q`` has +569.6 ps at SS (B0 stage on r21).
+     - 360.8 ps after placement, where the unregistered mask gave -145.8 ps (scripts/member_first_slack.tcl, which fails on it); 514.4 ps on the final layout r19, 288.7 ps on r21. In B0 the real path through ``member_first`` to ``host_mask_q`` has +178.9 ps at SS (B0 stage on r21).
    * - R11
      - Spares at 3% fell to 2.4 to 2.7% once the tree and repair had grown the cell area. ASAP7
        scan flops have no reset and no MUX2 exists.
@@ -128,7 +128,7 @@ First review
      - After placement 217 groups, 3.61%, all 85 tiles with rows (``runs/first_synthesis.rst``).
        On the final layout r19, 218 groups, 3.21% of the cell area, all 86 tiles, every spare
        flop on an ungated leaf and in a chain (``make check-cells``). On r21, 219 groups and
-       3.22%. B0 uses 35 spare cells with four flops and leaves 3,031 cells and 215 flops
+       3.22%. B0 uses 44 spare cells with seven flops and leaves 3,022 cells and 212 flops
        (``runs/b0_spare_tiles.txt``).
    * - R12
      - At the estimated area the macro row left 2.8 um at each end and the strips 0.5 um for
@@ -288,14 +288,14 @@ The B0 stepping was reviewed as built, with its patches, lists and layout stage.
      - The B0 stage takes the nearest free spares to the pins that a change joins and reports the
        slack through each net that it drives again. Sign-off times the real path at every corner.
      - B0 stage report, B0 sign-off ``slack``
-     - +569.6 ps of setup at SS through ``member_first`` (r21). B0 sign-off: setup +25.4 ps and hold +10.3 ps over all paths, the same worst paths as A0
+     - +178.9 ps of setup at SS through ``member_first`` (r21, ``runs/b0_change1_per_beat.rst``). B0 sign-off: setup +25.4 ps and hold +10.3 ps over all paths, the same worst paths as A0
    * - R21
      - A metal-only change can add no buffer, so a new path short of hold could not be mended.
      - Medium
      - The B0 stage puts a free spare buffer in front of any new endpoint with less than 5 ps of
        hold at any corner, and routes again.
      - B0 stage report, B0 sign-off ``slack``
-     - No spare buffer was needed: the new paths have +18.6 ps of hold at FF (r21).
+     - No spare buffer was needed: the new paths have +17.6 ps of hold at FF (r21).
    * - R22
      - The sticky bit's set and its clear by ``STATUS_CLEAR`` can meet in one cycle.
      - Low

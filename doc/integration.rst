@@ -169,23 +169,25 @@ B0 is the metal-only respin of A0 (the plan's B0 stepping and the interface page
 section). Every cell of A0 stays where it is, with the same pins, outline, clock tree and power
 grid, so the notes above hold for both steppings unless they say otherwise. What firmware sees:
 
-* Member priority: after four lost conflicts in a row the member port's oldest entry wins its
-  bank. Under host writes at one beat a cycle the member port waits at most 10 cycles in the
-  bench's ``member_priority`` run, against 477 cycles and no bound in A0, so firmware may relax
-  its throttling of host writes during a rebuild. A single member beat can still wait longer while
-  the member port also takes other banks (the interface page gives the case).
+* Member priority: a member beat loses at most four conflicts in a row to the host. From the
+  second grant cycle after the third loss of the member port's oldest entry, the host is held off
+  that entry's bank until the entry is granted. Under host writes at one beat a cycle the member
+  port waits at most 10 cycles in the bench's ``member_priority`` run, against 477 cycles and no
+  bound in A0, so firmware may relax its throttling of host writes during a rebuild. The
+  interface page gives the bound for a single beat, which covers member traffic for other banks
+  too.
 * Status bit 15, ``CRC_FAILED``: set when a relocation's CRC check fails, cleared by a
   ``STATUS_CLEAR`` packet with ``tdata[31]`` set; a set wins over a clear in the same cycle, and
   reset clears it. It reads zero in A0. The customer has not approved this change yet, and a B0
   with change 1 alone (``make b0-gds B0_CHANGES=1``) is also built and checked.
 
-The ECO uses 35 spare cells: 24 for change 1 (three flops) and 11 for change 2 (one flop), in
-three 25 um tiles next to the allocator's issue registers and the completion queue. After B0,
-3,031 spare cells are left, with 215 spare flops, and every tile with rows still holds at least
-one group. ``runs/b0_spare_tiles.txt`` gives the cells used and left in each tile. The new paths
-meet timing with no hold buffer: the worst new path has +106.1 ps of setup at SS and +18.6 ps of
-hold at FF, and the path from the loss count through ``member_first`` to ``host_mask_q`` has
-+569.6 ps of setup at SS (the B0 stage's own report on r21).
+The ECO uses 44 spare cells: 33 for change 1 (six flops) and 11 for change 2 (one flop), in
+six 25 um tiles. After B0, 3,022 spare cells are left, with 212 spare flops, and every tile with
+rows still holds at least one group. ``runs/b0_spare_tiles.txt`` gives the cells used and left in
+each tile. The new paths meet timing with no hold buffer: the worst new path has +98.9 ps of
+setup at SS and +17.6 ps of hold at FF, and the path through ``member_first`` into
+``host_mask_q`` has +178.9 ps of setup at SS (the B0 stage's own report on r21, with the lists of
+commit ea37c6f, ``runs/b0_change1_per_beat.rst``).
 
 Views handed over
 -----------------

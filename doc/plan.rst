@@ -601,12 +601,11 @@ Check           Result on the trial layout
 ==============  =========================================================================
 
 On the final A0 layout r21, which keeps ``member_lost_q``, the B0 stage laid out both changes
-with 35 spare cells (24 for change 1, 11 for change 2) and no hold buffer, and change 1 alone with
-24. B0 with both changes ends ``SIGNOFF PASS`` at the locked limits, with no cell added, removed,
-resized or moved, and change 1 alone passes sign-off's function, logic and timing checks
-(``runs/release_signoff.rst``). The new paths have +106.1 ps of setup at SS and +18.6 ps of hold
-at FF, and the loss count's path through ``member_first`` into ``host_mask_q`` +569.6 ps of
-setup at SS.
+with 44 spare cells (33 for change 1, 11 for change 2) and no hold buffer, and change 1 alone with
+33 (``runs/b0_change1_per_beat.rst``). The new paths have +98.9 ps of setup at SS and +17.6 ps of
+hold at FF, and the path through ``member_first`` into ``host_mask_q`` +178.9 ps of setup at SS.
+The first list of change 1, whose count cleared on any member grant, ended ``SIGNOFF PASS`` with
+both changes (``runs/release_signoff.rst``).
 
 Clocks and modes
 ----------------
