@@ -288,7 +288,7 @@ The B0 stepping was reviewed as built, with its patches, lists and layout stage.
      - The B0 stage takes the nearest free spares to the pins that a change joins and reports the
        slack through each net that it drives again. Sign-off times the real path at every corner.
      - B0 stage report, B0 sign-off ``slack``
-     - +178.9 ps of setup at SS through ``member_first`` (r21, ``runs/b0_change1_per_beat.rst``). B0 sign-off: setup +25.4 ps and hold +10.3 ps over all paths, the same worst paths as A0
+     - +178.9 ps of setup at SS through ``member_first`` (r21, ``runs/b0_change1_per_beat.rst``). B0 sign-off's timing checks: setup +25.4 ps and hold +10.3 ps over all paths
    * - R21
      - A metal-only change can add no buffer, so a new path short of hold could not be mended.
      - Medium

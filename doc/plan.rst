@@ -393,9 +393,10 @@ A0 is built so that B0 changes only metal.
   egress registers and clears it from the completion queue's write data and the member port's
   head registers (see B0 stepping).
 
-Every B0 flop clears synchronously, as the rest of the design does, except the four that hold
-the member's oldest entry of the cycle before, which reset clears through the window's valid bits. Spares lie within 20 um of
-the grant logic and of the status register.
+Every B0 flop clears synchronously, as the rest of the design does, except the four that hold the
+member's oldest entry of the cycle before, which reset clears through the window's valid bits.
+Change 1's spares lie within 30 um of the window and allocator registers that they read, and change
+2's within 20 um of the status register.
 
 B0 stepping
 -----------

@@ -22,3 +22,4 @@ r20a,2026-12-21,6bb2434,working tree on 6bb2434,build/flow,route,,,,0,94,,"queue
 r20,2026-12-21,6bb2434,working tree on 6bb2434 (then 53b4b93 and d4de6a8),build/r20,final,13.9,0,5.5,0,0,11528.9,"queue RAMs under the bump columns, pins 12 nm east of an M5 track: own IR 1.40% VDD and 1.60% VSS at the Liberty macro power; sign-off power and ir pass (1.64% and 2.00%, build/signoff/ir_r20); port registers within 35.2 ps of their mean at SS"
 r21,2026-12-21,979222a,working tree on 979222a (then deef1d5; rebuilt identically from 717e489 in a clean checkout),build/r21,final,17.0,0,10.3,0,0,11398.5,"member_lost_q kept through synthesis for B0, 25 ps of hold kept on input paths (68 buffers): own IR 1.75% VDD and 1.61% VSS at the Liberty macro power; port registers within 30.7 ps of their mean at SS; hook slack 288.7 ps; whole sign-off SIGNOFF PASS (runs/release_signoff.rst)"
 r21-b0,2026-12-21,ee488d3 (6bb2434 with eco/ patches),ee488d3,build/b0 (clean checkout),final,17.0,0,10.3,0,0,11398.5,"B0 stage on r21, both changes: 35 spare cells, no hold buffer, new paths +106.1 ps setup at SS and +18.6 ps hold at FF, member_first path +569.6 ps; whole sign-off SIGNOFF PASS (runs/release_signoff.rst)"
+r21-b0-beat,2026-12-21,ea37c6f (2aad77e with eco/ patches),ea37c6f,build/b0,final,17.0,0,10.3,0,0,11398.5,"B0 stage on r21, both changes, change 1 counted per member beat: 44 spare cells, no hold buffer, new paths +98.9 ps setup at SS and +17.6 ps hold at FF, member_first path +178.9 ps; sign-off lock, design, frozen and timing only (runs/b0_change1_per_beat.rst)"
