@@ -35,8 +35,8 @@ expectations of the old count::
 
 The member one cycle behind the host now wins at h + 8 after three losses, as the interface page
 says, instead of at h + 12. ``make b0-sim`` gives the same lines in the simulator, and there
-``random-1`` also fails, with ``askim_rre_tb.sv:971: error: access through a null handle``. The
-likely cause is a race in the testbench. The wind-down of ``test_random`` waits on each entry of the ``watched`` queue while
+``random-1`` also fails: the simulator stops in ``wait_stripe`` on a null handle. The likely
+cause is a race in the testbench. The wind-down of ``test_random`` waits on each entry of the ``watched`` queue while
 ``watch_rebuilds`` replaces that queue at every falling edge, so the index can run past its end.
 The old patch passes that run, and the new grant timing only exposes the race in the testbench.
 
