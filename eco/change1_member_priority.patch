@@ -89,7 +89,7 @@ index 1482746..f9a744b 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/askim_rre_tb.sv b/tb/askim_rre_tb.sv
-index 89fc2a9..8a0167f 100644
+index 89fc2a9..fa3e318 100644
 --- a/tb/askim_rre_tb.sv
 +++ b/tb/askim_rre_tb.sv
 @@ -209,6 +209,13 @@ module askim_rre_tb;
@@ -172,7 +172,7 @@ index 89fc2a9..8a0167f 100644
      member_worst = worst_window(member_trace, member_worst_start);
      host_worst = worst_window(host_trace, host_worst_start);
      $display("workload: fewest in any 1,000 cycles: %0d member transfers from cycle %0d, %0d host transfers from cycle %0d",
-@@ -2443,6 +2469,291 @@ module askim_rre_tb;
+@@ -2443,6 +2469,362 @@ module askim_rre_tb;
        clear_status(16'hFFFF);
      endtask
  
@@ -263,18 +263,81 @@ index 89fc2a9..8a0167f 100644
 +      flush_and_wait(siege_parity);
 +    endtask
 +
++    // A rebuild's last beat, for the bank under siege, followed by member beats for
++    // another bank. The host sends its beats for the siege bank from the same edge,
++    // and the member starts lead cycles later with gap idle cycles after the last
++    // beat. Gives the cycles from the last beat's transfer to its rebuild's record.
++    task last_beat_trial(int host_count, int lead, int gap, int other_bank, int other_count,
++                         output longint record_delay, output longint last_accept,
++                         output longint others_span);
++      rre_stripe stripe = make_stripe(1, siege_parity, 1, 0, 1);
++      open_stripe(stripe);
++      while (stripe.next < stripe.beats() - 1)
++        push_stripe_beat(stripe);
++      wait_member_sent();
++      ticks(40);
++      @(posedge clk);
++      #(period_ns * 0.2);
++      for (int i = 0; i < host_count; i++)
++        void'(push_host(siege_parity, bank_offset(siege_parity, siege_bank, i), rng.beat()));
++      if (lead > 0)
++        push_member_idle(lead);
++      push_stripe_beat(stripe);
++      if (gap > 0)
++        push_member_idle(gap);
++      for (int i = 0; i < other_count; i++)
++        push_member(siege_rebuild, i % 16, bank_offset(siege_rebuild, other_bank, i), rng.beat(), 0);
++      member_accepts.delete();
++      host_accepts.delete();
++      priority_log = 1;
++      wait_member_sent();
++      last_accept = stripe.last_ticket.accept;
++      others_span = member_accepts[member_accepts.size() - 1] - last_accept;
++      wait_stripe(stripe);
++      record_delay = stripe.record_time - last_accept;
++      wait_host_sent();
++      priority_log = 0;
++      ticks(40);
++    endtask
++
++    // Losses of a member beat, counted at the host port. While that port is full, a
++    // host transfer comes two cycles after the grant that freed its entry, so the
++    // transfers from edge accept + 4 on are the host's grants from the member beat's
++    // first grant cycle on. Under siege the bank takes a new operation at most three
++    // cycles after the last, so the first gap of four or more is the member's win.
++    function int losses_before_win(longint accept, const ref longint host_times [$], output bit won);
++      int losses = 0;
++      won = 0;
++      for (int i = 1; i < host_times.size(); i++) begin
++        if (host_times[i] < accept + 4)
++          continue;
++        if (host_times[i] - host_times[i - 1] >= 4) begin
++          won = 1;
++          break;
++        end
++        losses++;
++      end
++      return losses;
++    endfunction
++
 +    task test_member_priority();
 +      localparam int MEMBER_BEATS = 24;
 +      localparam int HOST_BEATS = 240;
 +      localparam int FILL_BEATS = 7;
 +      localparam int PERIOD = 12;
-+      // An entry loses at most six conflicts in a row, which with the request window
-+      // and the port's own stages keeps a member beat waiting at the port for no
-+      // more than 16 cycles, or 20 when a readout or fold also takes the bank.
-+      localparam int MEMBER_WAIT_LIMIT = 16;
-+      localparam int FOLD_WAIT_LIMIT = 20;
-+      localparam int LAST_BEAT_LIMIT = 16;
++      // Conflicts that the member's oldest entry can lose to the host in a row: the
++      // fourth loss, and two more before the host is held off.
++      localparam int MEMBER_LOSS_LIMIT = 6;
++      // Under siege the bank takes two new operations in every four cycles, so each
++      // loss costs two cycles. The next member grant comes at most
++      // 2 * MEMBER_LOSS_LIMIT + 3 cycles after the last, and the port waits one cycle
++      // less. A readout or fold of the bank can add four.
++      localparam int MEMBER_WAIT_LIMIT = 2 * MEMBER_LOSS_LIMIT + 2;
++      localparam int FOLD_WAIT_LIMIT = MEMBER_WAIT_LIMIT + 4;
++      localparam int STEADY_LEAD = 16;
++      localparam int STEADY_HOST_BEATS = 80;
 +      int        other_bank;
++      int        last_beat_limit;
 +      longint    last_beat_delay [2];
 +      longint    others_span;
 +      longint    delay;
@@ -286,14 +349,26 @@ index 89fc2a9..8a0167f 100644
 +      longint    host_times [$];
 +      longint    worst;
 +      longint    worst_behind;
++      longint    last_accept;
++      longint    reference_delay;
++      longint    record_delay;
++      longint    beat_worst_wait;
++      int        losses;
++      int        losses_worst;
++      bit        won;
 +      rre_stripe stripe;
-+      watchdog_cycles = 30000;
++      watchdog_cycles = 80000;
 +      siege_rebuild = 0;
 +      siege_parity = parity_slot(0);
 +      siege_bank = bank_of(1, 127);
 +      other_bank = (siege_bank + NUM_BANKS / 2) % NUM_BANKS;
 +      open_siege_slots();
 +      ticks(20);
++
++      // A last beat can find its bank barred for two cycles before its first loss, so
++      // its grant is up to 2 * MEMBER_LOSS_LIMIT + 2 cycles late. The verify pass that
++      // ends its rebuild can then start one read later.
++      last_beat_limit = 2 * MEMBER_LOSS_LIMIT + 2 + read_pace();
 +
 +      // from the zero count that reset leaves
 +      siege(MEMBER_BEATS, HOST_BEATS, 0, reference_member, reference_host, worst);
@@ -345,56 +420,52 @@ index 89fc2a9..8a0167f 100644
 +      // A rebuild's last beat, for the bank under siege, ahead of member beats for
 +      // another bank, in three timings. Each delay is taken from the rebuild's failed
 +      // CRC check against the same with the host idle.
-+      //   0: both ports start together. The other bank's grants fall between the
-+      //      last beat's losses and clear its count, so it waits until they have all
-+      //      been taken, then loses four conflicts and wins.
-+      //   1: the member three cycles behind. Those grants fall in the cycles of its
-+      //      losses, the count still rises, and it wins after four losses.
-+      //   2: the member one cycle behind and the other beats two cycles later. One
-+      //      of them is granted while the count is four, which leaves it at four,
-+      //      and the last beat wins at the next free cycle of its bank.
++      //   0: both ports start together.
++      //   1: the member three cycles behind.
++      //   2: the member one cycle behind and the other beats two cycles later.
++      beat_worst_wait = 0;
 +      for (int timing = 0; timing < 3; timing++) begin
 +        int lead = (timing == 0) ? 0 : ((timing == 1) ? 3 : 1);
 +        int gap = (timing == 2) ? 2 : 0;
-+        for (int with_host = 0; with_host < 2; with_host++) begin
-+          stripe = make_stripe(1, siege_parity, 1, 0, 1);
-+          open_stripe(stripe);
-+          while (stripe.next < stripe.beats() - 1)
-+            push_stripe_beat(stripe);
-+          wait_member_sent();
-+          ticks(40);
-+          @(posedge clk);
-+          #(period_ns * 0.2);
-+          if (with_host)
-+            for (int i = 0; i < 60; i++)
-+              void'(push_host(siege_parity, bank_offset(siege_parity, siege_bank, i), rng.beat()));
-+          if (lead > 0)
-+            push_member_idle(lead);
-+          push_stripe_beat(stripe);
-+          if (gap > 0)
-+            push_member_idle(gap);
-+          for (int i = 0; i < MEMBER_BEATS; i++)
-+            push_member(siege_rebuild, i % 16, bank_offset(siege_rebuild, other_bank, i), rng.beat(), 0);
-+          member_accepts.delete();
-+          priority_log = 1;
-+          wait_member_sent();
-+          priority_log = 0;
-+          others_span = member_accepts[member_accepts.size() - 1] - stripe.last_ticket.accept;
-+          wait_stripe(stripe);
-+          last_beat_delay[with_host] = stripe.record_time - stripe.last_ticket.accept;
-+          wait_host_sent();
-+          ticks(40);
-+        end
++        last_beat_trial(0, lead, gap, other_bank, MEMBER_BEATS, last_beat_delay[0], last_accept,
++                        others_span);
++        last_beat_trial(60, lead, gap, other_bank, MEMBER_BEATS, last_beat_delay[1], last_accept,
++                        others_span);
 +        delay = last_beat_delay[1] - last_beat_delay[0];
++        beat_worst_wait = (delay > beat_worst_wait) ? delay : beat_worst_wait;
 +        $display("member_priority: last beat, timing %0d: its rebuild ends %0d cycles later than with the host idle, other beats taken within %0d cycles",
 +                 timing, delay, others_span);
-+        if (timing == 0 && (delay < others_span - 8 || delay > others_span + LAST_BEAT_LIMIT + 8))
-+          bench_fail($sformatf("last beat with grants between its losses: rebuild %0d cycles later, expected %0d to %0d",
-+                               delay, others_span - 8, others_span + LAST_BEAT_LIMIT + 8));
-+        if (timing > 0 && delay > LAST_BEAT_LIMIT)
-+          bench_fail($sformatf("last beat, timing %0d: rebuild %0d cycles later, at most %0d after four losses",
-+                               timing, delay, LAST_BEAT_LIMIT));
++        if (delay > last_beat_limit)
++          bench_fail($sformatf("last beat, timing %0d: rebuild %0d cycles later, at most %0d after %0d losses",
++                               timing, delay, last_beat_limit, MEMBER_LOSS_LIMIT));
 +      end
++
++      // The host's port is full before the last beat arrives, so that its losses
++      // can be counted at the host port. The other bank's grants meet the host's
++      // operations on the siege bank at every phase: four host leads by four gaps.
++      losses_worst = 0;
++      for (int gap = 0; gap < 4; gap++) begin
++        last_beat_trial(0, 0, gap, other_bank, MEMBER_BEATS, reference_delay, last_accept,
++                        others_span);
++        for (int phase = 0; phase < 4; phase++) begin
++          last_beat_trial(STEADY_HOST_BEATS, STEADY_LEAD + phase, gap, other_bank, MEMBER_BEATS,
++                          record_delay, last_accept, others_span);
++          losses = losses_before_win(last_accept, host_accepts, won);
++          delay = record_delay - reference_delay;
++          beat_worst_wait = (delay > beat_worst_wait) ? delay : beat_worst_wait;
++          losses_worst = (losses > losses_worst) ? losses : losses_worst;
++          $display("member_priority: last beat, host %0d cycles ahead, gap %0d: %0d losses in a row, rebuild %0d cycles later than with the host idle",
++                   STEADY_LEAD + phase, gap, losses, delay);
++          if (losses > MEMBER_LOSS_LIMIT)
++            bench_fail($sformatf("last beat, host %0d cycles ahead, gap %0d: lost %0d conflicts in a row to the host, at most %0d",
++                                 STEADY_LEAD + phase, gap, losses, MEMBER_LOSS_LIMIT));
++          else if (!won)
++            bench_fail($sformatf("last beat, host %0d cycles ahead, gap %0d: no win before the host's beats ran out",
++                                 STEADY_LEAD + phase, gap));
++        end
++      end
++      $display("FIGURE member_beat_worst_losses %0d", losses_worst);
++      $display("FIGURE member_beat_worst_wait_cycles %0d", beat_worst_wait);
 +
 +      // the count reaches four while a verify pass and then a relocation read the
 +      // banks and fold into the host's parity slot
@@ -464,7 +535,7 @@ index 89fc2a9..8a0167f 100644
    endclass
  
    rre_bench bench;
-@@ -2498,6 +2809,7 @@ module askim_rre_tb;
+@@ -2498,6 +2880,7 @@ module askim_rre_tb;
        "flush_order": bench.test_flush_order();
        "discard": bench.test_discard();
        "random": bench.test_random();
