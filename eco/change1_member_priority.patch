@@ -45,32 +45,48 @@ diff -ruN a/rtl/rre_bank_alloc.sv b/rtl/rre_bank_alloc.sv
  
    always_comb begin
      member_lost = 1'b0;
-@@ -350,6 +348,29 @@
+@@ -350,6 +348,45 @@
      end
    end
  
-+  // Losses of the member's oldest entry, 0 to 4, with bit 2 set at four. Below
-+  // four a member grant without a loss clears the count. At four only a grant on
-+  // the masked bank, the oldest entry's, clears it, and losses are not counted.
-+  // The low bits are zero at four, so bit 2 alone is the priority, which comes
-+  // back as member_first through the top's hook net.
-+  logic [2:0] loss_count_q;
-+  logic       member_granted;
++  // Losses of the member's oldest entry, up to three. The count clears when the
++  // entry that was oldest in the cycle before has left the window, which it only
++  // does by a grant. member_priority comes back as member_first through the top's
++  // hook net. It is taken from the next count, so that the host is held off from
++  // the second grant cycle after the third loss and a fourth loss is the last.
++  entries_t   oldest_q;
 +  logic       oldest_granted;
++  logic [1:0] loss_count_q;
++  logic [1:0] loss_count_next;
 +
-+  assign member_granted = |mbr_issue_bank_q;
-+  assign oldest_granted = |(mbr_issue_bank_q & host_mask_q);
++  // oldest_q has no reset. Reset empties the window, so after a single reset
++  // cycle oldest_q is zero from the next edge, and until then a stale bit can
++  // only clear a count that reset has already cleared.
++  always_ff @(posedge clk) begin
++    oldest_q <= mbr_oldest;
++  end
++
++  assign oldest_granted = |(oldest_q & ~mbr_oldest);
++
++  always_comb begin
++    loss_count_next = loss_count_q;
++    if (member_lost_q && loss_count_q != 2'd3) begin
++      loss_count_next = loss_count_q + 2'd1;
++    end
++    if (oldest_granted) begin
++      loss_count_next = 2'd0;
++    end
++  end
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_sync_n) begin
 +      loss_count_q <= '0;
 +    end else begin
-+      loss_count_q[2] <= (loss_count_q[2] && !oldest_granted) || (member_lost_q && loss_count_q[1:0] == 2'd3);
-+      loss_count_q[1:0] <= (loss_count_q[2] || (member_granted && !member_lost_q)) ? 2'd0 : loss_count_q[1:0] + {1'b0, member_lost_q};
++      loss_count_q <= loss_count_next;
 +    end
 +  end
 +
-+  assign member_priority = loss_count_q[2];
++  assign member_priority = loss_count_next == 2'd3;
 +
    // selected entries
    logic [B-1:0]         mbr_sel_bank;
@@ -89,7 +105,7 @@ index 1482746..f9a744b 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/askim_rre_tb.sv b/tb/askim_rre_tb.sv
-index 89fc2a9..fa3e318 100644
+index 89fc2a9..9ee10e2 100644
 --- a/tb/askim_rre_tb.sv
 +++ b/tb/askim_rre_tb.sv
 @@ -209,6 +209,13 @@ module askim_rre_tb;
@@ -172,7 +188,7 @@ index 89fc2a9..fa3e318 100644
      member_worst = worst_window(member_trace, member_worst_start);
      host_worst = worst_window(host_trace, host_worst_start);
      $display("workload: fewest in any 1,000 cycles: %0d member transfers from cycle %0d, %0d host transfers from cycle %0d",
-@@ -2443,6 +2469,362 @@ module askim_rre_tb;
+@@ -2443,6 +2469,377 @@ module askim_rre_tb;
        clear_status(16'hFFFF);
      endtask
  
@@ -305,17 +321,27 @@ index 89fc2a9..fa3e318 100644
 +    // transfers from edge accept + 4 on are the host's grants from the member beat's
 +    // first grant cycle on. Under siege the bank takes a new operation at most three
 +    // cycles after the last, so the first gap of four or more is the member's win.
-+    function int losses_before_win(longint accept, const ref longint host_times [$], output bit won);
++    // The beat is granted in the bank's next free cycle after the host's last grant,
++    // one cycle later when that grant opened a pair and three when it closed one.
++    // Gives the losses, and the grant cycles without a grant (-1 when the host's
++    // beats ran out first).
++    function int losses_before_win(longint accept, const ref longint host_times [$],
++                                   output longint wait_cycles);
 +      int losses = 0;
-+      won = 0;
-+      for (int i = 1; i < host_times.size(); i++) begin
++      wait_cycles = -1;
++      for (int i = 2; i < host_times.size(); i++) begin
++        longint last;
++        longint next_free;
 +        if (host_times[i] < accept + 4)
 +          continue;
-+        if (host_times[i] - host_times[i - 1] >= 4) begin
-+          won = 1;
-+          break;
++        if (host_times[i] - host_times[i - 1] < 4) begin
++          losses++;
++          continue;
 +        end
-+        losses++;
++        last = host_times[i - 1];
++        next_free = (last - host_times[i - 2] >= 3) ? last + 1 : last + 3;
++        wait_cycles = (next_free - accept - 4 > 0) ? next_free - accept - 4 : 0;
++        break;
 +      end
 +      return losses;
 +    endfunction
@@ -325,13 +351,16 @@ index 89fc2a9..fa3e318 100644
 +      localparam int HOST_BEATS = 240;
 +      localparam int FILL_BEATS = 7;
 +      localparam int PERIOD = 12;
-+      // Conflicts that the member's oldest entry can lose to the host in a row: the
-+      // fourth loss, and two more before the host is held off.
-+      localparam int MEMBER_LOSS_LIMIT = 6;
++      // Conflicts that the member's oldest entry can lose to the host in a row. The
++      // host is held off from the second grant cycle after the third loss, so the
++      // fourth is the last.
++      localparam int MEMBER_LOSS_LIMIT = 4;
 +      // Under siege the bank takes two new operations in every four cycles, so each
-+      // loss costs two cycles. The next member grant comes at most
-+      // 2 * MEMBER_LOSS_LIMIT + 3 cycles after the last, and the port waits one cycle
-+      // less. A readout or fold of the bank can add four.
++      // loss costs two cycles, and the bank can be barred for two more before the
++      // first loss. After a member grant the next comes at most
++      // 2 * MEMBER_LOSS_LIMIT + 3 cycles later, so the port waits one cycle less. A
++      // readout or fold of the bank can add four.
++      localparam int GRANT_WAIT_LIMIT = 2 * MEMBER_LOSS_LIMIT + 2;
 +      localparam int MEMBER_WAIT_LIMIT = 2 * MEMBER_LOSS_LIMIT + 2;
 +      localparam int FOLD_WAIT_LIMIT = MEMBER_WAIT_LIMIT + 4;
 +      localparam int STEADY_LEAD = 16;
@@ -353,9 +382,9 @@ index 89fc2a9..fa3e318 100644
 +      longint    reference_delay;
 +      longint    record_delay;
 +      longint    beat_worst_wait;
++      longint    grant_wait;
 +      int        losses;
 +      int        losses_worst;
-+      bit        won;
 +      rre_stripe stripe;
 +      watchdog_cycles = 80000;
 +      siege_rebuild = 0;
@@ -365,10 +394,9 @@ index 89fc2a9..fa3e318 100644
 +      open_siege_slots();
 +      ticks(20);
 +
-+      // A last beat can find its bank barred for two cycles before its first loss, so
-+      // its grant is up to 2 * MEMBER_LOSS_LIMIT + 2 cycles late. The verify pass that
-+      // ends its rebuild can then start one read later.
-+      last_beat_limit = 2 * MEMBER_LOSS_LIMIT + 2 + read_pace();
++      // The verify pass that ends a rebuild can start one read after the last beat's
++      // late grant.
++      last_beat_limit = GRANT_WAIT_LIMIT + read_pace();
 +
 +      // from the zero count that reset leaves
 +      siege(MEMBER_BEATS, HOST_BEATS, 0, reference_member, reference_host, worst);
@@ -385,14 +413,14 @@ index 89fc2a9..fa3e318 100644
 +          break;
 +        end
 +
-+      // The member one cycle behind the host loses at h + 1, h + 4, h + 5 and h + 8,
-+      // so the host is masked from h + 11 and the member wins at h + 12, four cycles
-+      // later than when both start together.
++      // The member one cycle behind the host loses at h + 1, h + 4 and h + 5, so the
++      // host is masked from h + 7 and the member wins at h + 8, as when both start
++      // together.
 +      siege(MEMBER_BEATS, HOST_BEATS, 1, behind_member, behind_host, worst_behind);
 +      for (int i = 0; i < MEMBER_BEATS; i++)
-+        if (behind_member[i] != reference_member[i] + ((i < FILL_BEATS) ? 1 : 4)) begin
++        if (behind_member[i] != reference_member[i] + ((i < FILL_BEATS) ? 1 : 0)) begin
 +          bench_fail($sformatf("member one cycle behind: transfer %0d at cycle %0d of the siege, expected %0d",
-+                               i, behind_member[i], reference_member[i] + ((i < FILL_BEATS) ? 1 : 4)));
++                               i, behind_member[i], reference_member[i] + ((i < FILL_BEATS) ? 1 : 0)));
 +          break;
 +        end
 +      worst = (worst_behind > worst) ? worst_behind : worst;
@@ -402,8 +430,8 @@ index 89fc2a9..fa3e318 100644
 +                             worst, MEMBER_WAIT_LIMIT));
 +
 +      // Three host beats make a member beat lose two or three conflicts, and it
-+      // wins when they are gone. The win below four clears the count, so the
-+      // siege that follows goes as from zero.
++      // wins when they are gone. The win clears the count, so the siege that
++      // follows goes as from zero.
 +      @(posedge clk);
 +      #(period_ns * 0.2);
 +      for (int i = 0; i < 3; i++)
@@ -414,8 +442,8 @@ index 89fc2a9..fa3e318 100644
 +      wait_host_sent();
 +      ticks(40);
 +      siege(MEMBER_BEATS, HOST_BEATS, 0, member_times, host_times, worst);
-+      same_times("after a member win below four", "member", member_times, reference_member);
-+      same_times("after a member win below four", "host", host_times, reference_host);
++      same_times("after a member win", "member", member_times, reference_member);
++      same_times("after a member win", "host", host_times, reference_host);
 +
 +      // A rebuild's last beat, for the bank under siege, ahead of member beats for
 +      // another bank, in three timings. Each delay is taken from the rebuild's failed
@@ -432,7 +460,6 @@ index 89fc2a9..fa3e318 100644
 +        last_beat_trial(60, lead, gap, other_bank, MEMBER_BEATS, last_beat_delay[1], last_accept,
 +                        others_span);
 +        delay = last_beat_delay[1] - last_beat_delay[0];
-+        beat_worst_wait = (delay > beat_worst_wait) ? delay : beat_worst_wait;
 +        $display("member_priority: last beat, timing %0d: its rebuild ends %0d cycles later than with the host idle, other beats taken within %0d cycles",
 +                 timing, delay, others_span);
 +        if (delay > last_beat_limit)
@@ -444,30 +471,34 @@ index 89fc2a9..fa3e318 100644
 +      // can be counted at the host port. The other bank's grants meet the host's
 +      // operations on the siege bank at every phase: four host leads by four gaps.
 +      losses_worst = 0;
++      beat_worst_wait = 0;
 +      for (int gap = 0; gap < 4; gap++) begin
 +        last_beat_trial(0, 0, gap, other_bank, MEMBER_BEATS, reference_delay, last_accept,
 +                        others_span);
 +        for (int phase = 0; phase < 4; phase++) begin
 +          last_beat_trial(STEADY_HOST_BEATS, STEADY_LEAD + phase, gap, other_bank, MEMBER_BEATS,
 +                          record_delay, last_accept, others_span);
-+          losses = losses_before_win(last_accept, host_accepts, won);
++          losses = losses_before_win(last_accept, host_accepts, grant_wait);
 +          delay = record_delay - reference_delay;
-+          beat_worst_wait = (delay > beat_worst_wait) ? delay : beat_worst_wait;
 +          losses_worst = (losses > losses_worst) ? losses : losses_worst;
-+          $display("member_priority: last beat, host %0d cycles ahead, gap %0d: %0d losses in a row, rebuild %0d cycles later than with the host idle",
-+                   STEADY_LEAD + phase, gap, losses, delay);
++          beat_worst_wait = (grant_wait > beat_worst_wait) ? grant_wait : beat_worst_wait;
++          $display("member_priority: last beat, host %0d cycles ahead, gap %0d: %0d losses in a row, granted after %0d grant cycles, rebuild %0d cycles later than with the host idle",
++                   STEADY_LEAD + phase, gap, losses, grant_wait, delay);
 +          if (losses > MEMBER_LOSS_LIMIT)
 +            bench_fail($sformatf("last beat, host %0d cycles ahead, gap %0d: lost %0d conflicts in a row to the host, at most %0d",
 +                                 STEADY_LEAD + phase, gap, losses, MEMBER_LOSS_LIMIT));
-+          else if (!won)
++          else if (grant_wait < 0)
 +            bench_fail($sformatf("last beat, host %0d cycles ahead, gap %0d: no win before the host's beats ran out",
 +                                 STEADY_LEAD + phase, gap));
++          else if (grant_wait > GRANT_WAIT_LIMIT)
++            bench_fail($sformatf("last beat, host %0d cycles ahead, gap %0d: granted after %0d grant cycles without a grant, at most %0d",
++                                 STEADY_LEAD + phase, gap, grant_wait, GRANT_WAIT_LIMIT));
 +        end
 +      end
 +      $display("FIGURE member_beat_worst_losses %0d", losses_worst);
 +      $display("FIGURE member_beat_worst_wait_cycles %0d", beat_worst_wait);
 +
-+      // the count reaches four while a verify pass and then a relocation read the
++      // the host is held off while a verify pass and then a relocation read the
 +      // banks and fold into the host's parity slot
 +      stripe = make_stripe(1, siege_parity, 2, 0, 0);
 +      open_stripe(stripe);
@@ -535,7 +566,7 @@ index 89fc2a9..fa3e318 100644
    endclass
  
    rre_bench bench;
-@@ -2498,6 +2880,7 @@ module askim_rre_tb;
+@@ -2498,6 +2895,7 @@ module askim_rre_tb;
        "flush_order": bench.test_flush_order();
        "discard": bench.test_discard();
        "random": bench.test_random();
