@@ -321,5 +321,7 @@ The B0 stepping was reviewed as built, with its patches, lists and layout stage.
        in a row (interface page, Member priority).
      - ``+test=member_priority`` (its last-beat cases and its check of consecutive losses),
        ``make eco-check``, ``make b0-equiv-synth``
-     - The last beat's rebuild ends 10 or 11 cycles late (``make b0-sim-verilator``, with the
-       bench's expectations of the old count).
+     - The bench bounds a member beat at four losses in a row and was seen to fail on the first
+       patch (29 losses, a last beat granted after 59 grant cycles without a grant). With the fix
+       the worst is 4 losses and 10 grant cycles, and the last beat's rebuild ends 10 or 11
+       cycles late (``make b0-sim-verilator`` and ``make b0-sim``, ``runs/b0_member_beat_bench.rst``).

@@ -426,7 +426,9 @@ A0 RTL. While a verify pass or a relocation reads or folds into the same bank, t
 bank, the longest member wait is 4 cycles in both steppings (``FIGURE
 workload_member_wait_cycles``). In the same run a rebuild's last beat, for the bank under host
 writes and followed by 24 member beats for another bank, ends its rebuild 10 or 11 cycles later
-than with the host idle.
+than with the host idle. Its beat loses at most four conflicts in a row and is granted after at
+most 10 grant cycles without a grant (``FIGURE member_beat_worst_losses`` and
+``member_beat_worst_wait_cycles``, over 16 trials that cover every phase of the host's writes).
 
 CRC failure status bit
 ~~~~~~~~~~~~~~~~~~~~~~
