@@ -117,7 +117,7 @@ First review
        registered host mask (``host_mask_q``), so it reaches only register inputs, and keep 150 ps
        of setup slack there in A0.
      - ``scripts/member_first_slack.tcl`` at SS after placement, and B0's own sign-off
-     - 360.8 ps after placement, where the unregistered mask gave -145.8 ps (scripts/member_first_slack.tcl, which fails on it); 514.4 ps on the final layout r19, 288.7 ps on r21. In B0 the real path from the loss count to ``host_mask_q`` has +569.6 ps at SS (B0 stage on r21).
+     - 360.8 ps after placement, where the unregistered mask gave -145.8 ps (scripts/member_first_slack.tcl, which fails on it); 514.4 ps on the final layout r19, 288.7 ps on r21. In B0 the real path through ``member_first`` to ``host_mask_q`` has +178.9 ps at SS (B0 stage on r21).
    * - R11
      - Spares at 3% fell to 2.4 to 2.7% once the tree and repair had grown the cell area. ASAP7
        scan flops have no reset and no MUX2 exists.
@@ -128,7 +128,7 @@ First review
      - After placement 217 groups, 3.61%, all 85 tiles with rows (``runs/first_synthesis.rst``).
        On the final layout r19, 218 groups, 3.21% of the cell area, all 86 tiles, every spare
        flop on an ungated leaf and in a chain (``make check-cells``). On r21, 219 groups and
-       3.22%. B0 uses 35 spare cells with four flops and leaves 3,031 cells and 215 flops
+       3.22%. B0 uses 44 spare cells with seven flops and leaves 3,022 cells and 212 flops
        (``runs/b0_spare_tiles.txt``).
    * - R12
      - At the estimated area the macro row left 2.8 um at each end and the strips 0.5 um for
@@ -288,14 +288,14 @@ The B0 stepping was reviewed as built, with its patches, lists and layout stage.
      - The B0 stage takes the nearest free spares to the pins that a change joins and reports the
        slack through each net that it drives again. Sign-off times the real path at every corner.
      - B0 stage report, B0 sign-off ``slack``
-     - +569.6 ps of setup at SS through ``member_first`` (r21). B0 sign-off: setup +25.4 ps and hold +10.3 ps over all paths, the same worst paths as A0
+     - +178.9 ps of setup at SS through ``member_first`` (r21, ``runs/b0_change1_per_beat.rst``). B0 sign-off's timing checks: setup +25.4 ps and hold +10.3 ps over all paths
    * - R21
      - A metal-only change can add no buffer, so a new path short of hold could not be mended.
      - Medium
      - The B0 stage puts a free spare buffer in front of any new endpoint with less than 5 ps of
        hold at any corner, and routes again.
      - B0 stage report, B0 sign-off ``slack``
-     - No spare buffer was needed: the new paths have +18.6 ps of hold at FF (r21).
+     - No spare buffer was needed: the new paths have +17.6 ps of hold at FF (r21).
    * - R22
      - The sticky bit's set and its clear by ``STATUS_CLEAR`` can meet in one cycle.
      - Low
@@ -311,12 +311,17 @@ The B0 stepping was reviewed as built, with its patches, lists and layout stage.
      - ``make signoff`` from a clean checkout (A0, then B0)
      - A0 rebuilt at commit 717e489 gave r21's final DEF byte for byte and SIGNOFF PASS.
    * - R24
-     - Below four, any member grant clears the loss count, so the oldest entry can keep losing
-       while the member port takes other banks: a rebuild's last beat behind 24 beats for
+     - Below four, any member grant cleared the loss count, so the oldest entry could keep losing
+       while the member port took other banks: a rebuild's last beat behind 24 beats for
        another bank ended 54 cycles late.
-     - Low
-     - None in B0: the count clears as specified, within the spare budget. The interface page
-       states the case, and the member port's own wait stays bounded (10 cycles).
-     - ``+test=member_priority``
-     - Stated as a limit of B0.
-
+     - Medium
+     - The count clears only when the oldest entry is granted. Four spare flops hold the oldest
+       entry of the cycle before and see it leave the window. The host is held off from the
+       second grant cycle after the third loss, so no member beat loses more than four conflicts
+       in a row (interface page, Member priority).
+     - ``+test=member_priority`` (its last-beat cases and its check of consecutive losses),
+       ``make eco-check``, ``make b0-equiv-synth``
+     - The bench bounds a member beat at four losses in a row and was seen to fail on the first
+       patch (29 losses, a last beat granted after 59 grant cycles without a grant). With the fix
+       the worst is 4 losses and 10 grant cycles, and the last beat's rebuild ends 10 or 11
+       cycles late (``make b0-sim-verilator`` and ``make b0-sim``, ``runs/b0_member_beat_bench.rst``).

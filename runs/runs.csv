@@ -24,3 +24,4 @@ r21,2026-12-21,979222a,working tree on 979222a (then deef1d5; rebuilt identicall
 r21-b0,2026-12-21,ee488d3 (6bb2434 with eco/ patches),ee488d3,build/b0 (clean checkout),final,17.0,0,10.3,0,0,11398.5,"B0 stage on r21, both changes: 35 spare cells, no hold buffer, new paths +106.1 ps setup at SS and +18.6 ps hold at FF, member_first path +569.6 ps; whole sign-off SIGNOFF PASS (runs/release_signoff.rst)"
 d8-r1,2026-12-21,6bb2434 at NUM_BANKS 8,c53f6a9,build/d8_r1,global_route,41.2,0,10.8,0,,12831.0,"D8 first floorplan: die 388.80 x 194.40 um, 46.04%; 2,546 tracks over the adjusted capacity, none short; three M9 pairs a channel: own IR 3.00% VDD and 2.46% VSS at the Liberty macro power, worst beside the completion queue RAM; cell area at global route"
 d8-r2,2026-12-21,6bb2434 at NUM_BANKS 8,fa4b799,build/d8,global_route,39.4,0,10.7,0,,12673.6,"D8 with five M9 pairs of 1.2 um straps a channel: own IR 1.08% VDD and 1.68% VSS at the Liberty macro power; 3,584 tracks over the adjusted capacity, none short, tightest 103% at the foot of channel 3; port registers within 13.2 ps of their mean at SS; cell area at global route"
+r21-b0-beat,2026-12-21,ea37c6f (2aad77e with eco/ patches),ea37c6f,build/b0,final,17.0,0,10.3,0,0,11398.5,"B0 stage on r21, both changes, change 1 counted per member beat: 44 spare cells, no hold buffer, new paths +98.9 ps setup at SS and +17.6 ps hold at FF, member_first path +178.9 ps; sign-off lock, design, frozen and timing only (runs/b0_change1_per_beat.rst)"
