@@ -347,6 +347,25 @@ while {$removed} {
     }
   }
 }
+
+# Scan input buffers
+# The walk above takes each scan_in port buffer for a repeater and removes it, so that the
+# port net runs to wherever the chain's new first flop lies: 110 um to scan_in[5] in D8,
+# whose Liberty pin then read 23.5 fF and missed flat timing by 15 ps. D8 gets a buffer
+# back at each scan_in pin, kept from repair, which moved such buffers away. A0 keeps the
+# layout it was released with.
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "a0"}]
+if {$variant ne "a0"} {
+  set core_x0 [microns [[$block getCoreArea] xMin]]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain \
+      -location [list $core_x0 [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  set_dont_touch [get_cells scan_in_buffer_*]
+}
 estimate_parasitics -placement
 
 # scan_en tree
