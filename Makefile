@@ -116,6 +116,8 @@ signoff-b0-change1:
 
 # D8, the derivative at eight banks: its layout to GDS with its views and picture, the
 # project's own checks of its layout and the whole sign-off run of its configuration.
+# hook-slack is left out, because D8 is synthesized with B0's member priority as ordinary
+# logic and has no member_first tie to estimate. Sign-off's slack check times that path.
 SIGNOFF_D8_CONFIG := signoff/askim_rre_d8.toml
 
 signoff-d8:
@@ -125,7 +127,6 @@ signoff-d8:
 	$(call listed_miss,check-lef,VARIANT=d8)
 	$(call listed_miss,scan-shift,VARIANT=d8)
 	$(call listed_miss,ir,VARIANT=d8)
-	$(call listed_miss,hook-slack,VARIANT=d8)
 	$(call listed_miss,liberty-check,VARIANT=d8)
 	$(call listed_miss,liberty-check-bad,VARIANT=d8 LIBERTY_BAD_CASE=driving_cell)
 	$(call listed_miss,liberty-check-bad,VARIANT=d8 LIBERTY_BAD_CASE=no_derate)

@@ -4,9 +4,8 @@
 # of its inputs in a file that is rewritten only when they differ.
 
 # Variant
-# A0 is the block at six banks. D8 is the derivative at eight banks, laid out by the same
-# scripts from a copy of the sources under its own build folder, with the package's
-# NUM_BANKS set to 8.
+# A0 is the block at six banks. D8 is the derivative at eight banks with B0's function, laid
+# out by the same scripts from a copy of the sources under its own build folder.
 VARIANT ?= a0
 FLOW_DIR_a0 := $(BUILD)/flow
 FLOW_DIR_d8 := $(BUILD)/d8
@@ -18,13 +17,13 @@ RTL_FILES = $(shell sed -e 's://.*$$::' -e 's:#.*$$::' rtl/files.f 2>/dev/null)
 FLOW_COMMON := flow/platform.tcl
 
 # D8 sources
-# RTL, reference model, bench and design description are copied, D8_PATCHES are applied in
-# their order with no fuzz, and NUM_BANKS is set. The copy's design.json and files.f name
-# the copied files, for sign-off and synthesis.
+# D8's function is B0's: RTL, reference model, bench and design description are copied,
+# both changes' patches are applied in their order with no fuzz, and NUM_BANKS is set. The
+# copy's design.json and files.f name the copied files, for sign-off and synthesis.
 D8_BANKS := 8
 D8_SRC_DIR := $(FLOW_DIR_d8)/src
 D8_DESIGN := $(D8_SRC_DIR)/design.json
-D8_PATCHES :=
+D8_PATCHES := $(wildcard eco/change1_*.patch) $(wildcard eco/change2_*.patch)
 D8_COPIED = $(sort $(shell find rtl model tb -type f)) design.json
 FILE_LIST_a0 := rtl/files.f
 FILE_LIST_d8 := $(D8_SRC_DIR)/files.f

@@ -1,7 +1,8 @@
 include = "signoff/askim_rre_d8.limits.toml"
 
-# D8, the derivative at eight banks. Its RTL is a copy of the sources with the package at
-# eight banks (make d8-source), laid out by the flow with VARIANT=d8.
+# D8, the derivative at eight banks with B0's function. Its RTL is a copy of the sources with
+# both changes' patches applied and the package at eight banks (make d8-source VARIANT=d8),
+# laid out by the flow with VARIANT=d8.
 design = "$d8/src/design.json"
 
 # At about 80,000 cells the timing audit at SS ran past the hour that a tool is given.
