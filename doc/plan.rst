@@ -841,28 +841,30 @@ Derivative D8
 D8 is a block of its own with eight accumulator banks (``NUM_BANKS`` = 8): sixteen slots in
 sixteen ``fakeram_256x128`` macros and the two ``fakeregfile_128x64`` queues, 18 macros in all.
 Its targets are A0's, from the clock and port budgets to the M7 reservation, the IR limit and
-the bump pitch, and its sign-off limits are a configuration of their own. Its function will be
-B0's RTL at eight banks. Until then the layout is made from the A0 RTL at eight banks, which the
-flow copies itself: with ``VARIANT=d8`` make writes the package with ``NUM_BANKS`` = 8 into
-``build/d8/rtl`` and runs the same scripts, with every result under ``build/d8``. With
-``VARIANT`` at its default (``a0``) the scripts give A0's results unchanged.
+the bump pitch, and its sign-off limits are a configuration of their own. Its function is B0's,
+built in as ordinary logic. With ``VARIANT=d8`` make copies the sources into ``build/d8/src``,
+applies both change patches of ``eco/``, sets ``NUM_BANKS`` = 8 and runs the same scripts, with
+every result under ``build/d8``. With ``VARIANT`` at its default (``a0``) the scripts give A0's
+results unchanged. The one step that differs is the tree stage's buffer at each ``scan_in``
+pin, which D8 has and A0's released layout does not.
 
 Sizes at eight banks
 ~~~~~~~~~~~~~~~~~~~~
 
 ``flow/floorplan.tcl`` derives the outline from the measured areas exactly as for A0. Synthesis
-of the A0 RTL at eight banks gives 57,142 cells, 16,418 flops and 9,416 um2 of standard cells
-(3.7% SLVT). The figures below are those of its floorplan stage.
+of B0's RTL at eight banks gives 58,853 cells, 16,425 flops and 9,444 um2 of standard cells
+(4.4% SLVT). The figures below are those of its floorplan stage. The A0 RTL at eight banks,
+which the first D8 floorplans took, gave 10,612 um2 and 46.04% at the same outline.
 
 ====================================  ==========================================  ==============
 Item                                  Derivation                                  Value
 ====================================  ==========================================  ==============
-Standard-cell area                    Synthesized netlist, every flop counted at  10,612 um2
+Standard-cell area                    Synthesized netlist, every flop counted at  10,641 um2
                                       the size of its scan flop
 ``fakeram_256x128`` area              16 x 16.72 x 84 um2                         22,472 um2
 ``fakeregfile_128x64`` area           2 x 8.36 x 33.6 um2                         562 um2
-Core area at 46%                      (10,612 + 23,033) / 0.46                    73,143 um2
-Core height                           h (2h + 2 x 2.16) = 73,143, rounded to a    190.08 um
+Core area at 46%                      (10,641 + 23,033) / 0.46                    73,204 um2
+Core height                           h (2h + 2 x 2.16) = 73,204, rounded to a    190.08 um
                                       multiple of four 0.27 um rows (704)
 Die                                   Core and 2.16 um on every side, 2:1         388.80 x
                                                                                   194.40 um
@@ -877,7 +879,7 @@ Macro row origin                      Highest 2.16 um grid line that leaves     
 North strip                           192.24 (core top) - 84.24 - 84 - 2.16       21.84 um
 South strip                           84.24 - 2.16 (halo) - 2.16 (core edge)      79.92 um
 M7 stripes                            388.80 / 3 over 7 inner bank boundaries     7 x 18.51 um
-Start utilization                     (10,612 + 23,033) / (384.48 x 190.08)       46.04%
+Start utilization                     (10,641 + 23,033) / (384.48 x 190.08)       46.08%
 ====================================  ==========================================  ==============
 
 Against A0 the die grows from 60,470 to 75,583 um2, the south strip from 60.48 to 79.92 um, and
@@ -978,3 +980,12 @@ because the centre pair lies over the RAM, and our estimate read 3.0% on VDD bes
 completion queue. The five narrower pairs read 1.08% on VDD and 1.68% on VSS on the same
 estimate at the macros' Liberty power. The run record *D8 floorplan to global route* gives both
 runs.
+
+Routed layout
+~~~~~~~~~~~~~
+
+The layout d8-r5 routes with no router marker and meets setup and hold at every corner in the
+flow's own timing after extraction. Its port registers lie within 34.9 ps of their mean at SS,
+inside sign-off's 45.5 ps but over the 30 ps we aim at, because the tap trees came out less
+even on the placement of B0's RTL than on the A0 RTL's (13.0 ps). The run record *D8 from
+global route to GDS* gives the figures.
