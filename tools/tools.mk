@@ -27,7 +27,7 @@ SIM_RUN = poppy sim
 # proved against the synthesized one, which closes the chain to the RTL. It has its scan
 # chains stitched: scan_en is held at 0 and the scan outputs, which the RTL ties low, are
 # taken off both sides.
-EQUIV_DIR := $(BUILD)/flow/equiv
+EQUIV_DIR = $(FLOW_DIR)/equiv
 EQUIV_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
                     $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
