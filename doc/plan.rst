@@ -984,8 +984,8 @@ runs.
 Routed layout
 ~~~~~~~~~~~~~
 
-The layout d8-r5 routes with no router marker and meets setup and hold at every corner in the
-flow's own timing after extraction. Its port registers lie within 34.9 ps of their mean at SS,
-inside sign-off's 45.5 ps but over the 30 ps we aim at, because the tap trees came out less
-even on the placement of B0's RTL than on the A0 RTL's (13.0 ps). The run record *D8 from
-global route to GDS* gives the figures.
+The layout d8-r5 routes with no router marker, and sign-off's slack, electrical and clock
+checks pass on it. Sign-off reads the port registers within 26.2 ps of their mean at SS, the
+flow's own report within 34.9 ps, against 13.0 ps for the A0 RTL at eight banks, because the
+tap trees came out less even on the placement of B0's RTL. The run record *D8 from global
+route to GDS* gives the figures.

@@ -34,7 +34,8 @@ worst slack (ps)    (scan_in[4])  (scan_in[5])  (eg_tvalid)
 The IR figures are our estimate (``make ir VARIANT=d8``) at the macros' Liberty power. At the
 specification's macro power d8-r5 reads 1.15% on VDD and 1.06% on VSS. Sign-off's figures are
 from ``signoff run signoff/askim_rre_d8.toml --only slack,electrical,clocks -j 4`` with its own
-``--out`` under ``build/signoff``, worst over both modes. The pictures by unit are
+``--out`` under ``build/signoff``, worst over both modes. On d8-r3 and d8-r4 that run was stopped
+after slack and electrical had passed, once the next layout was built. The pictures by unit are
 ``runs/d8_r3.png`` and ``runs/d8_r5.png``, drawn by ``flow/layout_picture.py`` from each run's
 final DEF. d8-r5 is kept in ``build/d8``, the other two in ``build/d8_r3`` and
 ``build/d8_r4``, where ``build/d8_r3`` also holds d8-r2's stages up to global route.
@@ -69,10 +70,11 @@ ordinary logic here, from ``u_alloc.loss_count_q`` and ``oldest_q`` into ``host_
 ``make hook-slack`` fails on D8 as it must (``FAIL member_first: the tie cell
 u_member_first.u_cell is missing``), and ``signoff-d8`` leaves it out.
 
-The port registers moved apart, from 13.0 to 38.2 ps at SS. The tap trees came out differently
-on the new placement, and the latest port registers are the member port buffer's on the leaves
-of tap 1 (+37.9 ps against the mean), the earliest egress's data registers on a gate tree
-(-14.1 ps). This is inside sign-off's 45.5 ps but over the 30 ps we aim at. It is still open.
+The port registers moved apart in the flow's report, from 13.0 to 38.2 ps at SS. The tap trees
+came out differently on the new placement, and the latest port registers are the member port
+buffer's on the leaves of tap 1 (+37.9 ps against the mean), the earliest egress's data
+registers on a gate tree (-14.1 ps). Sign-off's clock check reads less on d8-r5 (below), with
+the same register latest.
 
 Scan input buffers (d8-r5)
 --------------------------
@@ -94,6 +96,29 @@ replaced the others by buffers far from the pin. In d8-r5 the tree stage puts a 
 every ``scan_in`` pin after the reorder and keeps it from repair (commit c3def07). A0 keeps its
 released layout, so the change applies to D8 alone. Every scan input now meets a buffer at the
 core edge, and the check passes with 1.52 ps at worst on slack and 0.39 ps on arcs.
+
+Sign-off subsets on d8-r5
+-------------------------
+
+``signoff run signoff/askim_rre_d8.toml --only slack,electrical,clocks -j 4 --out
+build/signoff/d8_r5_timing`` took 80 minutes, most of it in the clock check's port audit::
+
+    PASS  electrical   13 of 13 items passed, 1373 s
+    PASS  slack        42 of 42 items passed, 1375 s
+    PASS  clocks       10 of 10 items passed, 4820 s
+    figures: period_ns=0.909 setup_slack_ns=0.052122 hold_slack_ns=0.010056
+
+=====================================  ====================================================
+Item                                   d8-r5
+=====================================  ====================================================
+Setup, SS (func)                       +52.1 ps at ``u_hw_ingress.slot_onehot_q[2]``
+Hold, SS / TT / FF (both modes)        +21.6 / +14.7 / +10.1 ps
+Setup, SS (shift)                      +2,569 ps
+Port registers from their mean         26.2 / 21.1 / 18.0 ps at SS / TT / FF (at most
+                                       45.5), latest ``port_payload_q[65]`` of the member
+                                       port buffer
+Clock pin slew, TT                     23.1 ps (at most 60)
+=====================================  ====================================================
 
 Own checks on d8-r5
 -------------------
