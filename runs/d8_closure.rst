@@ -120,6 +120,15 @@ Port registers from their mean         26.2 / 21.1 / 18.0 ps at SS / TT / FF (at
 Clock pin slew, TT                     23.1 ps (at most 60)
 =====================================  ====================================================
 
+``--only placement,macros,grid,routing`` (``build/signoff/d8_r5_layout``, 15 minutes) then
+passed all four::
+
+    PASS  placement    4 of 4 items passed, 125 s
+    PASS  grid         7 of 7 items passed, 261 s
+    PASS  macros       11 of 11 items passed, 762 s
+    PASS  routing      6 of 6 items passed, 901 s
+    figures: die_area_um2=75583 core_area_um2=73082 cell_area_um2=12873 wire_length_um=1.1902e+06
+
 Own checks on d8-r5
 -------------------
 
@@ -175,7 +184,8 @@ beats per 1,000 cycles, and the rebuild takes 2,566 cycles.
 Not checked
 -----------
 
-Sign-off's layout, decks and logic groups and its coverage and mutants were not run on D8, and
-neither was its whole run (``make signoff-d8``). The final netlist was not proved against the
+Sign-off's antenna, power, ir, drc and lvs checks, its logic group, its other timing checks
+and its coverage and mutants were not run on D8, and neither was its whole run (``make
+signoff-d8``). The final netlist was not proved against the
 placed one, and the reset test in four states was not run on D8. The RAM timing views are
 typical only, so every path through a RAM is an estimate.
