@@ -104,11 +104,10 @@ index 1482746..f9a744b 100644
      ],
      "timescale": "1ns/1ps"
    },
-diff --git a/tb/askim_rre_tb.sv b/tb/askim_rre_tb.sv
-index 89fc2a9..9ee10e2 100644
+diff -ruN a/tb/askim_rre_tb.sv b/tb/askim_rre_tb.sv
 --- a/tb/askim_rre_tb.sv
 +++ b/tb/askim_rre_tb.sv
-@@ -209,6 +209,13 @@ module askim_rre_tb;
+@@ -209,6 +209,13 @@
      int           resets_released;
      int           resets_checked;
  
@@ -122,7 +121,7 @@ index 89fc2a9..9ee10e2 100644
      // the relocated chunk on egress, and a flush sent as soon as a record leaves
      bit           relocated_live;
      int           relocated_offset;
-@@ -289,6 +296,9 @@ module askim_rre_tb;
+@@ -289,6 +296,9 @@
        member_waits = 0;
        resets_released = 0;
        resets_checked = 0;
@@ -132,7 +131,7 @@ index 89fc2a9..9ee10e2 100644
        relocated_live = 0;
        relocated_offset = 0;
        relocated_first = -1;
-@@ -476,6 +486,7 @@ module askim_rre_tb;
+@@ -476,6 +486,7 @@
              bench_fail($sformatf("in reset: mbr_tready %b hw_tready %b eg_tvalid %b", mbr_tready,
                                   hw_tready, eg_tvalid));
            stalled = 0;
@@ -140,7 +139,7 @@ index 89fc2a9..9ee10e2 100644
            continue;
          end
          if ($isunknown({mbr_tready, hw_tready, eg_tvalid}))
-@@ -500,11 +511,19 @@ module askim_rre_tb;
+@@ -500,11 +511,19 @@
              member_current.ticket.accept = cycle;
            model.member_transfer(cycle, mbr_tdata, mbr_tuser, mbr_tlast);
            member_taken = 1;
@@ -160,7 +159,7 @@ index 89fc2a9..9ee10e2 100644
  
          // host-write port
          if (hw_tvalid && hw_tready === 1'b1) begin
-@@ -515,6 +534,8 @@ module askim_rre_tb;
+@@ -515,6 +534,8 @@
              host_current.ticket.accept = cycle;
            model.host_transfer(cycle, hw_tdata, hw_tuser);
            host_taken = 1;
@@ -169,7 +168,7 @@ index 89fc2a9..9ee10e2 100644
            if (measuring)
              host_measured++;
          end
-@@ -1166,6 +1187,7 @@ module askim_rre_tb;
+@@ -1166,6 +1187,7 @@
            host_measured = 0;
            member_starved = 0;
            host_starved = 0;
@@ -177,7 +176,7 @@ index 89fc2a9..9ee10e2 100644
          end
          push_stripe(stripe, 16);
          if (k == count - 1)
-@@ -1183,6 +1205,10 @@ module askim_rre_tb;
+@@ -1183,6 +1205,10 @@
          bench_fail($sformatf("the bench left the member port idle %0d cycles and the host port %0d in the window",
                               member_starved, host_starved));
        $display("FIGURE sustained_beats_per_kcycle %0d", figure);
@@ -188,7 +187,7 @@ index 89fc2a9..9ee10e2 100644
      member_worst = worst_window(member_trace, member_worst_start);
      host_worst = worst_window(host_trace, host_worst_start);
      $display("workload: fewest in any 1,000 cycles: %0d member transfers from cycle %0d, %0d host transfers from cycle %0d",
-@@ -2443,6 +2469,377 @@ module askim_rre_tb;
+@@ -2447,6 +2473,400 @@
        clear_status(16'hFFFF);
      endtask
  
@@ -346,6 +345,19 @@ index 89fc2a9..9ee10e2 100644
 +      return losses;
 +    endfunction
 +
++    // Reads of one bank that a pass can issue while a port's operations still bar
++    // it. The pass starts after the last beat's transfer, and it reads each bank at
++    // most once every NUM_BANKS reads, which are at least read_pace() cycles apart.
++    function int reads_under_traffic(longint start, const ref longint times [$], input int tail);
++      longint span;
++      if (times.size() == 0)
++        return 0;
++      span = times[times.size() - 1] + tail - start;
++      if (span < 0)
++        return 0;
++      return int'(span / (NUM_BANKS * read_pace())) + 1;
++    endfunction
++
 +    task test_member_priority();
 +      localparam int MEMBER_BEATS = 24;
 +      localparam int HOST_BEATS = 240;
@@ -365,8 +377,14 @@ index 89fc2a9..9ee10e2 100644
 +      localparam int FOLD_WAIT_LIMIT = MEMBER_WAIT_LIMIT + 4;
 +      localparam int STEADY_LEAD = 16;
 +      localparam int STEADY_HOST_BEATS = 80;
++      // After its last transfer a port holds at most seven beats (port register,
++      // two-entry skid buffer and four window entries). The bank takes two new
++      // operations every four cycles, a read of the pass can take one free cycle, and
++      // the last operation bars the bank two cycles after its grant.
++      localparam int TRAFFIC_TAIL = 2 * 7 + 2 + 2;
 +      int        other_bank;
 +      int        last_beat_limit;
++      int        busy_reads;
 +      longint    last_beat_delay [2];
 +      longint    others_span;
 +      longint    delay;
@@ -393,10 +411,6 @@ index 89fc2a9..9ee10e2 100644
 +      other_bank = (siege_bank + NUM_BANKS / 2) % NUM_BANKS;
 +      open_siege_slots();
 +      ticks(20);
-+
-+      // The verify pass that ends a rebuild can start one read after the last beat's
-+      // late grant.
-+      last_beat_limit = GRANT_WAIT_LIMIT + read_pace();
 +
 +      // from the zero count that reset leaves
 +      siege(MEMBER_BEATS, HOST_BEATS, 0, reference_member, reference_host, worst);
@@ -460,11 +474,14 @@ index 89fc2a9..9ee10e2 100644
 +        last_beat_trial(60, lead, gap, other_bank, MEMBER_BEATS, last_beat_delay[1], last_accept,
 +                        others_span);
 +        delay = last_beat_delay[1] - last_beat_delay[0];
-+        $display("member_priority: last beat, timing %0d: its rebuild ends %0d cycles later than with the host idle, other beats taken within %0d cycles",
-+                 timing, delay, others_span);
++        busy_reads = reads_under_traffic(last_accept, host_accepts, TRAFFIC_TAIL)
++                     + reads_under_traffic(last_accept, member_accepts, TRAFFIC_TAIL);
++        last_beat_limit = GRANT_WAIT_LIMIT + 2 * busy_reads;
++        $display("member_priority: last beat, timing %0d: its rebuild ends %0d cycles later than with the host idle, other beats taken within %0d cycles, %0d reads under traffic",
++                 timing, delay, others_span, busy_reads);
 +        if (delay > last_beat_limit)
-+          bench_fail($sformatf("last beat, timing %0d: rebuild %0d cycles later, at most %0d after %0d losses",
-+                               timing, delay, last_beat_limit, MEMBER_LOSS_LIMIT));
++          bench_fail($sformatf("last beat, timing %0d: rebuild %0d cycles later, at most %0d after %0d losses and %0d reads under traffic",
++                               timing, delay, last_beat_limit, MEMBER_LOSS_LIMIT, busy_reads));
 +      end
 +
 +      // The host's port is full before the last beat arrives, so that its losses
@@ -482,8 +499,13 @@ index 89fc2a9..9ee10e2 100644
 +          delay = record_delay - reference_delay;
 +          losses_worst = (losses > losses_worst) ? losses : losses_worst;
 +          beat_worst_wait = (grant_wait > beat_worst_wait) ? grant_wait : beat_worst_wait;
-+          $display("member_priority: last beat, host %0d cycles ahead, gap %0d: %0d losses in a row, granted after %0d grant cycles, rebuild %0d cycles later than with the host idle",
-+                   STEADY_LEAD + phase, gap, losses, grant_wait, delay);
++          busy_reads = reads_under_traffic(last_accept, host_accepts, TRAFFIC_TAIL)
++                       + reads_under_traffic(last_accept, member_accepts, TRAFFIC_TAIL);
++          $display("member_priority: last beat, host %0d cycles ahead, gap %0d: %0d losses in a row, granted after %0d grant cycles, rebuild %0d cycles later than with the host idle, %0d reads under traffic",
++                   STEADY_LEAD + phase, gap, losses, grant_wait, delay, busy_reads);
++          if (grant_wait >= 0 && delay > grant_wait + 2 * busy_reads)
++            bench_fail($sformatf("last beat, host %0d cycles ahead, gap %0d: rebuild %0d cycles later, at most %0d after %0d grant cycles and %0d reads under traffic",
++                                 STEADY_LEAD + phase, gap, delay, grant_wait + 2 * busy_reads, grant_wait, busy_reads));
 +          if (losses > MEMBER_LOSS_LIMIT)
 +            bench_fail($sformatf("last beat, host %0d cycles ahead, gap %0d: lost %0d conflicts in a row to the host, at most %0d",
 +                                 STEADY_LEAD + phase, gap, losses, MEMBER_LOSS_LIMIT));
@@ -566,7 +588,7 @@ index 89fc2a9..9ee10e2 100644
    endclass
  
    rre_bench bench;
-@@ -2498,6 +2895,7 @@ module askim_rre_tb;
+@@ -2502,6 +2922,7 @@
        "flush_order": bench.test_flush_order();
        "discard": bench.test_discard();
        "random": bench.test_random();
