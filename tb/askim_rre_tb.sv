@@ -1187,6 +1187,9 @@ module askim_rre_tb;
     host_worst = worst_window(host_trace, host_worst_start);
     $display("workload: fewest in any 1,000 cycles: %0d member transfers from cycle %0d, %0d host transfers from cycle %0d",
              member_worst, member_worst_start, host_worst, host_worst_start);
+      if (figure < 950)
+        bench_fail($sformatf("%0d beats per 1,000 cycles on the slower inbound port, at least 950 required",
+                             figure));
 
       host_stop = 1;
       while (!host_done)
@@ -1264,8 +1267,10 @@ module askim_rre_tb;
     // 3. Configuration and errors
     // ----------------------------------------------------------------------
 
-    // each error alone: the next clear's record must hold it and nothing else
+    // Each error alone: the next clear's record must hold it and nothing else. An
+    // empty clear goes first, so that a clear of a bit that was not asked for shows.
     task status_alone();
+      clear_status(16'h0000);
       clear_status(16'hFFFF);
       clear_status(16'h0000);
     endtask
@@ -1451,15 +1456,22 @@ module askim_rre_tb;
       if (stripe.beats() * 1000 / span < 950)
         bench_fail($sformatf("round-robin stripe took %0d cycles for %0d beats", span, stripe.beats()));
 
-      // one offset of several slots in turn
+      // One offset of several slots in turn, so consecutive beats take different banks.
+      // The host port is idle and the first stripe's relocation folds meanwhile, and
+      // the member port must take a beat every cycle.
       for (int s = 1; s <= 4; s++)
         group.push_back(make_stripe(s, parity, 4, 0, 0));
       foreach (group[i])
         open_stripe(group[i]);
+      waits = member_waits;
       push_stripes(group, 0, 16);
       wait_member_sent();
       span = group[3].last_ticket.accept - group[0].first_ticket.accept + 1;
-      $display("conflicts: 4 slots interleaved at one offset, %0d beats in %0d cycles", 4 * 512, span);
+      $display("conflicts: 4 slots interleaved at one offset, %0d beats in %0d cycles, member port held %0d cycles",
+               4 * 512, span, member_waits - waits);
+      if (member_waits != waits)
+        bench_fail($sformatf("member port held %0d cycles with the host idle and beats spread over the banks",
+                             member_waits - waits));
 
       // beats held by host and readout traffic, then another beat for the same row
       stripe = make_stripe(5, parity, 4, 0, 0);
@@ -1916,6 +1928,19 @@ module askim_rre_tb;
       while (!model.slot_free(first))
         tick();
 
+      // The same with every host beat on one bank, which takes them slower than the
+      // port does, so the last ones are still held in the block when the flush comes.
+      open_parity(first);
+      for (int n = 0; n < 128; n++)
+        if (bank_of(first, n) == 0)
+          last = push_host(first, n, rng.beat());
+      while (last.accept < 0)
+        tick();
+      void'(control_packet(CMD_FLUSH, first, '0));
+      wait_member_sent();
+      while (!model.slot_free(first))
+        tick();
+
       // flush in the middle of a host burst, beats going on after it
       open_parity(first);
       for (int n = 0; n < 160; n++)
@@ -2052,6 +2077,42 @@ module askim_rre_tb;
         $display("flush_order: %0d empty slots flushed during the folds into slot %0d, records from cycle %0d to %0d",
                  order.size(), dest, record_cycle[order[0]], record_cycle[order[order.size() - 1]]);
       end
+
+      // Empty parity slots flushed in back-to-back packets from the highest number
+      // down, while a relocation folds into slot 0. Each drains as its flush is taken,
+      // so the jobs must run in packet order, although slots that finish draining in
+      // one cycle go lowest first. The packets start at every phase of the relocated
+      // beats, which leave one every read_pace() cycles.
+      for (int phase = 0; phase < read_pace(); phase++) begin
+        int order [$];
+        while (!model.idle())
+          tick();
+        watchdog_cycles = cycle + 20000;
+        open_parity(0);
+        for (int slot = NUM_SLOTS - 1; slot >= 2; slot--) begin
+          order.push_back(slot);
+          open_parity(slot);
+        end
+        stripe = member_zero_stripe(1, 0);
+        open_stripe(stripe);
+        push_stripe(stripe, 8);
+        while (!(eg_tvalid === 1'b1 && !eg_tuser[15] && eg_tuser[10:7] == 4'd1 && eg_tuser[6:0] >= 7'd16))
+          tick();
+        ticks(phase);
+        foreach (order[i])
+          void'(control_packet(CMD_FLUSH, order[i], '0));
+        wait_stripe(stripe);
+        foreach (order[i])
+          while (!model.slot_free(order[i]))
+            tick();
+        for (int i = 1; i < order.size(); i++)
+          if (record_cycle[order[i]] <= record_cycle[order[i - 1]])
+            bench_fail($sformatf("FLUSHED record of slot %0d at cycle %0d, ahead of slot %0d at cycle %0d, whose flush came in the packet before",
+                                 order[i], record_cycle[order[i]], order[i - 1], record_cycle[order[i - 1]]));
+        flush_and_wait(0);
+      end
+      $display("flush_order: %0d empty slots flushed back to back during a relocation, at %0d phases",
+               NUM_SLOTS - 2, read_pace());
     endtask
 
     // ----------------------------------------------------------------------
@@ -2111,6 +2172,24 @@ module askim_rre_tb;
         wait_stripe(stripe);
         wait_host_sent();
         flush_and_wait(dest);
+      end
+      clear_status(16'hFFFF);
+
+      // every slot discarded after one member completed, each slot having last
+      // been a rebuild or parity slot of another kind of job
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+        int parity_of = (slot + 1) % NUM_SLOTS;
+        int member;
+        open_parity(parity_of);
+        stripe = make_stripe(slot, parity_of, 2, 1, 0);
+        open_stripe(stripe);
+        stripe.aborted = 1;
+        member = stripe.members[0];
+        for (int n = 0; n < 128; n++)
+          push_member(slot, member, n, stripe.part[member].beat[n], n == 127);
+        void'(stream_packet(CMD_DISCARD, slot, '0));
+        wait_stripe(stripe);
+        flush_and_wait(parity_of);
       end
       clear_status(16'hFFFF);
 
