@@ -2175,8 +2175,8 @@ module askim_rre_tb;
       end
       clear_status(16'hFFFF);
 
-      // every slot discarded after one member completed, each slot having last
-      // been a rebuild or parity slot of another kind of job
+      // every slot, each of which has relocated and been flushed above, discarded
+      // after one member completed
       for (int slot = 0; slot < NUM_SLOTS; slot++) begin
         int parity_of = (slot + 1) % NUM_SLOTS;
         int member;
