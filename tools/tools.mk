@@ -72,6 +72,20 @@ rm -rf $(1) && mkdir -p $(1)/in && \
 	  $(call equiv_run,$(1))
 endef
 
+# $(call equiv_mutant_proof,FOLDER,GOLDEN_SYNTH_FOLDER,MUTANT_SYNTH_FOLDER): the netlist of a
+# mutated copy of the RTL against the reference of the RTL itself, with the mutant's own
+# synthesis stages as hints. Registers are free, so a register that loads in more cycles but
+# is never read then still passes. Macros and clock gates are compared at their pins. Only
+# exit 0 says that no port can tell the two apart.
+define equiv_mutant_proof
+rm -rf $(1) && mkdir -p $(1)/in && \
+	  cp $(2)/reference/askim_rre.v $(1)/in/askim_rre_ref.v && \
+	  cp $(2)/reference/askim_rre.v.boxes $(1)/in/askim_rre_ref.v.boxes && \
+	  cp $(3)/askim_rre.v $(1)/in/askim_rre.v && cp -r $(3)/stages $(1)/in/stages && \
+	  $(call equiv_job,$(1),echo "hints: ['in/stages']";) && \
+	  $(call equiv_run,$(1))
+endef
+
 # $(call equiv_netlist_proof,FOLDER,GOLDEN,NETLIST,EXTRA_LINES): one netlist against another, whose
 # word-level reference synthesis writes. One shell command; only exit 0 is a pass. With
 # $(equiv_paired) as EXTRA_LINES the registers are paired one to one by instance name.
