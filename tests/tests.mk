@@ -72,3 +72,54 @@ test-fold-apart:
 	  else \
 	    echo "bad case fold_pairs_one_bank: the fold assertion did not fail (see $(FOLD_APART_DIR)/run.log)"; exit 1; \
 	  fi
+
+# Surviving mutants that no port can tell apart. Each patch in tests/cases/mutants is
+# applied to a copy of the RTL, which is synthesized and proved equal to the RTL at the
+# ports. The bad case is a mutant that the bench catches, and its proof must fail.
+MUTANT_PROOF_DIR := $(BUILD)/tests/mutant_proof
+MUTANT_NAMES := $(basename $(notdir $(wildcard tests/cases/mutants/*.patch)))
+MUTANT_OPEN_NAMES := $(basename $(notdir $(wildcard tests/cases/mutants/open/*.patch)))
+MUTANT_BAD_NAME := draw1_1_status_clear
+
+# $(call mutant_copy,FOLDER,PATCH): synthesized netlist of a patched copy of the RTL
+define mutant_copy
+rm -rf $(1) && mkdir -p $(1)/synth && cp -r rtl $(1)/ && \
+	  patch -s -F0 -p1 -d $(1) < $(2) && \
+	  sed -e "s#^rtl/#$(1)/rtl/#" rtl/files.f > $(1)/files.f && \
+	  { $(SYNTH_RUN) $(1)/synth $(1)/files.f constraints/func.sdc > $(1)/synth.log 2>&1 \
+	    || { tail -n 20 $(1)/synth.log; echo "synthesis of $(2) failed"; exit 1; }; }
+endef
+
+.PHONY: mutant-proofs mutant-proofs-bad mutant-open-proofs
+
+mutant-proofs: $(foreach name,$(MUTANT_NAMES),$(MUTANT_PROOF_DIR)/$(name)/proved)
+
+$(MUTANT_PROOF_DIR)/%/proved: tests/cases/mutants/%.patch $(SYNTH_NETLIST)
+	@$(call mutant_copy,$(MUTANT_PROOF_DIR)/$*,$<)
+	@$(call equiv_mutant_proof,$(MUTANT_PROOF_DIR)/$*/equiv,$(SYNTH_DIR),$(MUTANT_PROOF_DIR)/$*/synth)
+	@touch $@
+
+mutant-proofs-bad: $(SYNTH_NETLIST)
+	@$(call mutant_copy,$(MUTANT_PROOF_DIR)/bad,tests/cases/mutants/bad/$(MUTANT_BAD_NAME).patch)
+	@( $(call equiv_mutant_proof,$(MUTANT_PROOF_DIR)/bad/equiv,$(SYNTH_DIR),$(MUTANT_PROOF_DIR)/bad/synth) ); \
+	  status=$$?; \
+	  if [ $$status -eq 1 ]; then \
+	    echo "bad case $(MUTANT_BAD_NAME): the proof fails as it must"; \
+	  else \
+	    echo "bad case $(MUTANT_BAD_NAME): the proof ended with exit $$status, not 1"; exit 1; \
+	  fi
+
+# The proof cannot settle the mutants in tests/cases/mutants/open. It compares the pins of
+# RAMs and clock gates, which some of them change without changing an output, and finds no
+# relation between the registers for others. The run record of the mutant draws argues
+# each one.
+# This target only keeps each proof's log and stops when a proof cannot run.
+mutant-open-proofs: $(SYNTH_NETLIST)
+	@for name in $(MUTANT_OPEN_NAMES); do \
+	  folder=$(MUTANT_PROOF_DIR)/open/$$name; \
+	  ( $(call mutant_copy,$$folder,tests/cases/mutants/open/$$name.patch) ) || exit 1; \
+	  ( $(call equiv_mutant_proof,$$folder/equiv,$(SYNTH_DIR),$$folder/synth) ); \
+	  status=$$?; \
+	  echo "$$name: exit $$status, log in $$folder/equiv/run.log"; \
+	  if [ $$status -gt 2 ]; then exit 1; fi; \
+	done
