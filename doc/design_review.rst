@@ -320,3 +320,122 @@ The B0 stepping was reviewed as built, with its patches, lists and layout stage.
      - ``+test=member_priority``
      - Stated as a limit of B0.
 
+
+Mutant draws
+------------
+
+Sign-off's draws 1 to 3 of mutants on A0 left survivors that the bench did not catch. Each is
+answered below, by a sharper check or by the reason why no check written from the interface
+page can catch it. The runs and
+figures are in the run record "Mutant draws 1 to 3 on A0".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 17 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R25
+     - Draw 1, mutant 1: any ``STATUS_CLEAR`` also clears ``MBR_SECOND_LAST``. The bench read
+       each error with a clear of every bit, so it never saw a bit cleared unasked.
+     - Medium
+     - Each error is read with an empty clear before it is cleared.
+     - ``+test=errors``
+     - Caught
+   * - R26
+     - Draw 1, mutant 21: with the fold on its bank and no host pick, member entry 1 is never
+       picked, which only slows the member port. Nothing checked its rate with the host idle.
+     - Medium
+     - With the host idle and beats spread over the banks, the member port must not be held
+       while a relocation folds.
+     - ``+test=conflicts``
+     - Caught (held 15 cycles)
+   * - R27
+     - Draw 1, mutant 91: every merge in bank 2 also starts an operation that writes nothing
+       and outputs nothing.
+     - Low
+     - None. It only reads a row that nothing uses and moves the RAM address while the RAM is
+       idle.
+     - ``make mutant-open-proofs`` (differs first at a RAM address pin)
+     - Listed
+   * - R28
+     - Draw 2, mutant 17: request 1 inverted in ``mbr_oldest``, which A0 reads only through
+       the tie-low ``member_first`` and the unread ``member_lost_q``.
+     - Low
+     - None in A0. B0 reads this logic.
+     - ``make mutant-proofs``
+     - Proved equal at the ports
+   * - R29
+     - Draw 2, mutant 21: slot 11 may finish draining while a fold into it waits for its
+       grant.
+     - Low
+     - None. The parity is the same, and only the job order against a slot that drains in
+       the same two cycles can change, which the interface page does not fix.
+     - Argument in the record
+     - Listed
+   * - R30
+     - Draw 2, mutant 24: with a host pick and no fold, member entry 3 is never picked. The
+       workload fell to 947 beats per 1,000 cycles, but the bench only printed the figure.
+     - Medium
+     - The workload run fails below 950, the Throughput figure.
+     - ``+test=workload``
+     - Caught
+   * - R31
+     - Draw 2, mutant 98: ``rd_req_row_q`` loads in every cycle.
+     - Low
+     - None. It is read only while a request waits, and its input holds then.
+     - Argument in the record (the proof gave no answer)
+     - Listed
+   * - R32
+     - Draw 2, mutant 99: the read data clock gate stays open.
+     - Low
+     - None. Every reader takes the register only in the cycle after ``rd_valid``.
+     - Argument in the record (the proof fails at the gate's enable pin)
+     - Listed
+   * - R33
+     - Draw 3, mutant 22: bank 3's RAMs are enabled in every cycle.
+     - Low
+     - None. The extra reads are never used.
+     - ``make mutant-open-proofs`` (differs only at the RAMs' ``ce_in``)
+     - Listed
+   * - R34
+     - Draw 3, mutant 26: a host entry rewritten for the row just granted can miss its merge
+       in R and then waits for a free bank.
+     - Low
+     - None. The beat still lands once, a few cycles later, and the interface page leaves the
+       time of landing free.
+     - Argument in the record
+     - Listed
+   * - R35
+     - Draw 3, mutant 28: the abandon job is stored as code 3.
+     - Low
+     - None. Every reader decodes 2 and 3 alike.
+     - ``make mutant-open-proofs`` (differs at the command queue RAM)
+     - Listed
+   * - R36
+     - Draw 3, mutant 31: slot 3 counts as busy whenever any fold waits, so it can finish
+       draining after a slot flushed later.
+     - Medium
+     - Empty parity slots are flushed in back-to-back packets during a relocation, at every
+       phase of its beats, and their records must keep packet order.
+     - ``+test=flush_order``
+     - Caught
+   * - R37
+     - Draw 3, mutant 91: a ``FLUSH`` no longer waits for host beats held inside the block.
+       Host beats spread over the banks had always landed before the flush arrived.
+     - High
+     - Host beats all on one bank are followed at once by a ``FLUSH``, and every one of them
+       must be in the parity.
+     - ``+test=flush_order``
+     - Caught
+   * - R38
+     - Draw 3, mutant 93: a discard of slot 3 keeps the slot's old job. The bench discarded
+       only slots 0 and 1.
+     - Medium
+     - Every slot is discarded once after one member completed.
+     - ``+test=discard``
+     - Caught

@@ -1,0 +1,218 @@
+Mutant draws 1 to 3 on A0
+=========================
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 more in control logic, and
+``--seed N`` gives another draw. We ran draws 1, 2 and 3 on the A0 RTL, answered every survivor
+with a sharper bench check or with the reason why no check written from the interface page can
+catch it, and ran the three draws again. The RTL, the draws and the weights are unchanged. Each draw was run as::
+
+    signoff run signoff/askim_rre.toml --only mutants --seed N -j 4 --out build/mut_a0_sN
+
+The first runs are at commit 2aad77e, the second at commit 7b4840f, which changes only the
+bench. A mutant that a proof or sign-off's own rule replaces is not counted as drawn.
+
+Results
+-------
+
+======  ==============  ===============  ==============  ===============
+Draw    All, before     Control, before  All, after      Control, after
+======  ==============  ===============  ==============  ===============
+1       28 of 30        19 of 20         30 of 30        19 of 20
+2       27 of 30        18 of 20         28 of 30        18 of 20
+3       26 of 30        18 of 20         27 of 30        20 of 20
+======  ==============  ===============  ==============  ===============
+
+The bars are 26 of 30 and 14 of 20, so every draw passed before and after. The default draw,
+with no ``--seed``, is not the same as ``--seed 1``. It is the draw of the release run (29 of 30
+and 20 of 20, Release sign-off runs, A0), and with the new bench it still gives 29 of 30 and
+20 of 20 (``--only mutants -j 4``, no seed, 350 s). Its one survivor is the lost reset of
+``u_alloc.rd_issue_bank_q``, which no port can tell apart (Six-bank layout to sign-off,
+Mutants).
+
+Bench changes
+-------------
+
+Six survivors were caught by checks that the bench lacked, all derived from the interface
+page and all at the ports. The runs stay at twelve.
+
+=================  ==========================================================================
+Run                New or sharper check
+=================  ==========================================================================
+``errors``         Each error is first read with an empty ``STATUS_CLEAR``, then cleared. A
+                   clear that drops a bit it was not asked to clear shows in the next record.
+``workload``       The slower inbound port must reach 950 beats per 1,000 cycles, the
+                   Throughput figure. The run printed the figure but did not check it.
+``conflicts``      With the host idle and member beats for four slots at one offset, so that
+                   consecutive beats take different banks, the member port must never be
+                   held while the first stripe's relocation folds.
+``flush_order``    Host beats all on one bank, so the last ones are still held inside when a
+                   ``FLUSH`` comes in the next cycle. Every one of them must be in the parity.
+``flush_order``    Ten empty parity slots flushed in back-to-back packets, highest number
+                   first, during a relocation, at every phase of its beats. The ``FLUSHED``
+                   records must come in packet order.
+``discard``        Every slot discarded once after one member completed, each having relocated
+                   and been flushed earlier in the run. The record must be ``ABANDONED``.
+=================  ==========================================================================
+
+All twelve runs pass in Verilator (``make sim-verilator``) and in the simulator (``make sim``),
+and on B0 (``make b0-sim-verilator``, after ``make b0-source`` applied both patches with no
+fuzz). ``signoff run signoff/askim_rre.toml --only bench,coverage -j 4`` passes with 100% of
+lines and 99.65% of branches, as at commit 2aad77e, with the same uncovered branch. The runs
+take 342,225 cycles together, against 311,481 before (``flush_order`` 27,958 to 56,456,
+``discard`` 81,269 to 83,220, ``errors`` 8,050 to 8,345), and 5.4 s in Verilator.
+
+Survivors
+---------
+
+Draw 1
+~~~~~~
+
+=====  =========  ===================================  ==========================================
+No.    Set        Place and change                     Answer
+=====  =========  ===================================  ==========================================
+1      all        ``rre_cfg_decoder.sv:178``, bit 3    Caught by ``errors`` (empty clear first).
+                  of the clear mask stuck at 1, so
+                  any ``STATUS_CLEAR`` clears
+                  ``MBR_SECOND_LAST``
+21     all        ``rre_bank_alloc.sv:81``, in         Caught by ``conflicts``: the member port
+                  ``mbr_pick_alone`` with the fold     was held 15 cycles with the host idle.
+                  on its bank, entry 1 never picked
+91     control    ``rre_acc_bank.sv:66``, bank 2:      No port can tell. See below.
+                  every merge also starts an
+                  operation
+=====  =========  ===================================  ==========================================
+
+Draw 2
+~~~~~~
+
+=====  =========  ===================================  ==========================================
+No.    Set        Place and change                     Answer
+=====  =========  ===================================  ==========================================
+17     all        ``rre_bank_alloc.sv:81``, in         Proved equal at the ports
+                  ``mbr_oldest``, request 1 inverted   (``make mutant-proofs``). See below.
+21     all        ``rre_stripe_tracker.sv:112``, slot  No check from the interface page can
+                  11 may finish draining with its      tell. See below.
+                  fold still waiting
+24     all        ``rre_bank_alloc.sv:81``, in         Caught by ``workload``: 947 beats per
+                  ``mbr_pick_after`` with no fold,     1,000 cycles.
+                  entry 3 never picked
+98     control    ``rre_egress.sv:511``,               No port can tell. See below.
+                  ``rd_req_row_q`` loads every cycle
+99     control    ``rre_egress.sv:526``, the read      No port can tell. See below.
+                  data clock gate always open
+=====  =========  ===================================  ==========================================
+
+Draw 3
+~~~~~~
+
+=====  =========  ===================================  ==========================================
+No.    Set        Place and change                     Answer
+=====  =========  ===================================  ==========================================
+22     all        ``rre_acc_bank.sv:138``, bank 3's    No port can tell. See below.
+                  RAMs enabled in every cycle
+26     all        ``rre_bank_alloc.sv:534``, a host    No check from the interface page can
+                  entry's compare with the host        tell. See below.
+                  operation in X stuck at 0
+28     all        ``rre_stripe_tracker.sv:187``, the   No port can tell. See below.
+                  abandon job stored as code 3
+31     all        ``rre_egress.sv:747``, slot 3 seen   Caught by ``flush_order`` (back-to-back
+                  busy whenever any fold waits         flushes): slot 2's record came first.
+91     control    ``rre_cfg_decoder.sv:131``, a        Caught by ``flush_order`` (host beats on
+                  ``FLUSH`` no longer waits for held   one bank): offset 127 of the parity
+                  host beats                           was wrong.
+93     control    ``rre_stripe_tracker.sv:186``, a     Caught by ``discard``: record kind 3
+                  discard of slot 3 keeps its old      (``CRC_FAILED``) where 5 was due.
+                  job
+=====  =========  ===================================  ==========================================
+
+Each catch above was first seen on the mutated bench that sign-off builds for the draw (its
+``bench0/build.log.cmd``, with our bench), run with ``+signoff_mutant=N``, and is confirmed by
+the second run of the draw.
+
+Proofs
+------
+
+``make mutant-proofs`` applies each patch in ``tests/cases/mutants`` to a copy of the RTL,
+synthesizes it and proves the netlist equal to the RTL's own reference at the ports, from any
+start state and with the registers free. The RAMs and clock gates are compared at their pins.
+``make mutant-proofs-bad`` does the same for draw 1's mutant 1, which the bench now catches,
+and passes only when that proof fails (it did, at ``status_q[3]``, in 126 s).
+``make mutant-open-proofs`` runs the mutants that the proof cannot settle and keeps their logs.
+The verdicts are in ``tools/logs/mutant_proofs.txt``.
+
+Survivors that stay
+-------------------
+
+Draw 2, 17
+    ``mbr_oldest`` feeds two things. One is ``host_mask``, which is ANDed with
+    ``member_first``, the output of a tie-low cell kept for B0. The other is
+    ``member_lost_q``, which no logic reads in A0. Sign-off's proof cuts the tie cell out and
+    so cannot finish. The netlist of the mutated RTL is proved equal to the RTL's reference
+    by ``make mutant-proofs`` (``tests/cases/mutants/draw2_17_oldest_entry.patch``, 16 to 22 s).
+    B0 reads this logic, so B0's draws should catch such a mutant.
+
+Draw 1, 91
+    A merge in bank 2 also starts an operation. Its write and keep flags come from the merge
+    code, so it writes nothing, its output flag is low, and it never meets a real operation
+    in BI, since the crossbar gives a bank one operation a cycle. All it does is read a row
+    that nothing uses and, because the stage registers load in more cycles, change the RAM
+    address while the RAM is idle. This is the class that sign-off sets aside without proof
+    (a RAM's idle pins, unused reads), but its analysis did not finish on this design. The
+    proof of the patched copy compares RAM pins, so it fails. It found the first difference
+    at ``g_bank[1].u_bank.u_sram_lo.u_macro.addr_in[7]`` after 668 cycles, a RAM pin, and
+    none at an output (``make mutant-open-proofs``, where the patch mutates every bank).
+
+Draw 2, 98
+    ``rd_req_row_q`` is read only while ``rd_req_valid_q`` is high. Its input, the row of
+    ``issue_count_q`` in the active slot, holds while a request waits, since
+    ``issue_count_q`` moves only on a grant, which also drops the request, and a pass or job
+    starts only when no request waits. The proof of the patched copy needs that invariant and
+    gave no answer (exit 2) in 3600 s from any start, in 1800 s from reset and in 1200 s with
+    unset registers chosen after reset.
+
+Draw 2, 99
+    The read data register then loads in every cycle. Each of its readers, the CRC unit
+    (``crc_beat_valid``) and the output buffer (``fill_entry``), takes it only in the cycle
+    after ``rd_valid``, when both designs loaded the same data, and during reset both load
+    it. This is a clock gate whose extra loads nothing uses. The proof of the patched copy
+    fails. The only point that it names as different is the gate's enable pin, and its trace
+    ends at ``eg_tdata[0]`` 880 cycles from any start, or 624 from reset. The checker compares
+    the gate as a cell, and we read the trace as the gated clock going free once the enable
+    differs, but we did not replay it, so this answer rests on the argument.
+
+Draw 3, 22
+    Bank 3's RAMs read ``bi_row_q`` in every idle cycle. A real operation's read is the one
+    made in its BI cycle, which no write meets, so the data that ``w_data_q`` takes is the
+    same. The proof of the patched copy, which mutates every bank, names only the twelve
+    RAMs' ``ce_in`` pins as different.
+
+Draw 3, 28
+    Every reader of a job's kind decodes 2 (``JOB_ABANDON``) and 3 alike: the sequencer's and
+    the record kind's ``default`` arms (``rre_egress.sv`` lines 282 and 421), and the compares
+    with ``JOB_RELOCATE`` (lines 286 and 401). The kind is stored in the command queue RAM,
+    so the proof fails at its data pins (``wdata_in[4]``).
+
+Draw 2, 21
+    Slot 11 (the parity slot of most runs) may finish draining while a fold into it waits in
+    the fold register. The fold passed the destination check when it was loaded and is
+    granted within two grant cycles, and the flush job that follows cannot start before the
+    relocation job that made the fold ends. The flush job reads the fold's row (offset 127)
+    last, so the parity is the same. Only the order of slot 11's job against another slot that
+    finishes draining in those two cycles can change. The interface page ties the job order
+    to the end of draining, which waits for the fold to land, but it gives no landing cycle,
+    so a bench written from it cannot know the order.
+
+Draw 3, 26
+    The mutated term compares a host entry with the host operation in X. It matters only
+    for an entry rewritten with a beat for the row that had just been granted, when a
+    readout or fold takes the bank in the next cycle, so that the entry cannot merge while
+    the operation is in X. The mutant then also denies it the merge in R, so it waits for a
+    free bank and starts its own read-modify-write after the first one has written. Every
+    beat still lands once, a few cycles later. The interface page
+    leaves the order and time of landing free and gives the host port no latency.
+
+Not run
+-------
+
+The B0 draws (``signoff/askim_rre_b0.toml``) were not run. Sign-off's ``gatesim`` check was
+not run with the new bench, since this build has no final netlist.
