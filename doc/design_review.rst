@@ -327,6 +327,42 @@ The B0 stepping was reviewed as built, with its patches, lists and layout stage.
        cycles late (``make b0-sim-verilator`` and ``make b0-sim``, ``runs/b0_member_beat_bench.rst``).
 
 
+Hand-off review
+---------------
+
+The hand-off views were checked against the layout they come from, and against a rebuild.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 17 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R39
+     - Sign-off does not judge the block's Liberty views against its layout, and the views had
+       never been compared with flat timing. A view written with the port drivers in its arcs
+       would time a parent's hold up to 25 ps too well.
+     - High
+     - An own check times a parent with a flop at every port once with the Liberty view and once
+       flat, at SS for setup and FF for hold, and holds every port's slack to 10 ps and its arcs
+       to 5 ps. The views are written without ``set_driving_cell``.
+     - ``make liberty-check``, in ``make signoff`` for A0 and B0; ``make liberty-check-bad``
+       (a view with the drivers, and one without the derates)
+     - Within 7.94 ps of slack and 3.00 ps on arcs on A0 and B0; both bad views fail
+       (``runs/liberty_flat.rst``)
+   * - R40
+     - The GDS held the time of its merge in its headers, so no rebuild matched the view
+       manifest, and nothing compared a rebuild with it.
+     - Medium
+     - The GDS is written with its headers dated 1970-01-01. An own check compares every
+       rebuilt view and the layout's DEF with the committed manifest.
+     - ``make check-manifest``, in ``make signoff`` for A0 and B0, and its bad case
+     - Two merges of r21 give the same bytes; A0 and B0 match their manifests
+
 Mutant draws
 ------------
 
