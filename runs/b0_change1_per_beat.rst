@@ -129,12 +129,15 @@ Sign-off
 Setup keeps +25.4 ps and hold +10.3 ps over all paths and corners, as in the B0 of commit
 ee488d3. 61,818 endpoints are timed, against 61,790 in A0's release run.
 
-Not run
--------
+Bench and logic afterwards
+--------------------------
 
-The whole B0 sign-off run was not made, so the bench, equivalence, rtl, layout, IR, DRC and LVS
-checks of sign-off are open for this B0. Sign-off's bench check and ``make ci-b0`` will fail on
-``member_priority`` until the testbench's expectations follow the interface page. ``make
-b0-bench-bad`` still passes, since the run fails on the A0 RTL as it must (20 errors,
-``FIGURE member_wait_cycles 477``). ``random-1`` in the simulator fails as described above. Change 1 alone was laid out and its stage report read, but
-not taken through sign-off.
+The bench's expectations of the old count were then written again from the interface page, with
+a check that a member beat loses at most four conflicts in a row
+(``runs/b0_member_beat_bench.rst``), and the race in the A0 testbench's ``random`` run that
+stopped ``random-1`` in the simulator was mended in the testbench (commit 7b824a2). At commit
+75c8780 every B0 run passes in Verilator and in the simulator (``make b0-sim-verilator``,
+``make b0-sim``), and sign-off's logic checks of this B0 pass
+(``signoff run signoff/askim_rre_b0.toml --only gatesim,rtl,equiv,crossings,structure -j 4``):
+gatesim 24 of 24, rtl 7 of 7, equiv 6 of 6, crossings 3 of 3, structure 7 of 7. The whole B0
+sign-off run belongs to the release runs (``runs/release_signoff.rst``).
