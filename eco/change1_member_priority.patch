@@ -105,7 +105,7 @@ index 1482746..f9a744b 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/askim_rre_tb.sv b/tb/askim_rre_tb.sv
-index 89fc2a9..9ee10e2 100644
+index 00328e9..97aa4ff 100644
 --- a/tb/askim_rre_tb.sv
 +++ b/tb/askim_rre_tb.sv
 @@ -209,6 +209,13 @@ module askim_rre_tb;
@@ -188,7 +188,7 @@ index 89fc2a9..9ee10e2 100644
      member_worst = worst_window(member_trace, member_worst_start);
      host_worst = worst_window(host_trace, host_worst_start);
      $display("workload: fewest in any 1,000 cycles: %0d member transfers from cycle %0d, %0d host transfers from cycle %0d",
-@@ -2443,6 +2469,377 @@ module askim_rre_tb;
+@@ -2526,6 +2552,436 @@ module askim_rre_tb;
        clear_status(16'hFFFF);
      endtask
  
@@ -281,11 +281,16 @@ index 89fc2a9..9ee10e2 100644
 +
 +    // A rebuild's last beat, for the bank under siege, followed by member beats for
 +    // another bank. The host sends its beats for the siege bank from the same edge,
-+    // and the member starts lead cycles later with gap idle cycles after the last
-+    // beat. Gives the cycles from the last beat's transfer to its rebuild's record.
++    // and the last beat comes lead cycles later with gap idle cycles after it. The
++    // ahead beats for the other bank come just before it, so that it takes another
++    // window entry. Gives the cycles from the last beat's transfer to its rebuild's
++    // record, and the grant cycle from which it is the member's oldest entry.
 +    task last_beat_trial(int host_count, int lead, int gap, int other_bank, int other_count,
 +                         output longint record_delay, output longint last_accept,
-+                         output longint others_span);
++                         output longint others_span, output longint oldest_from,
++                         input int ahead = 0);
++      // rows of the other bank that the beats after the last one reach only once these have left
++      localparam int AHEAD_ROW = 8;
 +      rre_stripe stripe = make_stripe(1, siege_parity, 1, 0, 1);
 +      open_stripe(stripe);
 +      while (stripe.next < stripe.beats() - 1)
@@ -296,8 +301,10 @@ index 89fc2a9..9ee10e2 100644
 +      #(period_ns * 0.2);
 +      for (int i = 0; i < host_count; i++)
 +        void'(push_host(siege_parity, bank_offset(siege_parity, siege_bank, i), rng.beat()));
-+      if (lead > 0)
-+        push_member_idle(lead);
++      if (lead > ahead)
++        push_member_idle(lead - ahead);
++      for (int i = 0; i < ahead; i++)
++        push_member(siege_rebuild, 15, bank_offset(siege_rebuild, other_bank, AHEAD_ROW + i), rng.beat(), 0);
 +      push_stripe_beat(stripe);
 +      if (gap > 0)
 +        push_member_idle(gap);
@@ -309,6 +316,11 @@ index 89fc2a9..9ee10e2 100644
 +      wait_member_sent();
 +      last_accept = stripe.last_ticket.accept;
 +      others_span = member_accepts[member_accepts.size() - 1] - last_accept;
++      oldest_from = last_accept + 2;
++      if (ahead > 0) begin
++        longint leaves = idle_bank_last_grant(member_accepts, ahead) + 1;
++        oldest_from = (leaves > oldest_from) ? leaves : oldest_from;
++      end
 +      wait_stripe(stripe);
 +      record_delay = stripe.record_time - last_accept;
 +      wait_host_sent();
@@ -316,33 +328,76 @@ index 89fc2a9..9ee10e2 100644
 +      ticks(40);
 +    endtask
 +
-+    // Losses of a member beat, counted at the host port. While that port is full, a
-+    // host transfer comes two cycles after the grant that freed its entry, so the
-+    // transfers from edge accept + 4 on are the host's grants from the member beat's
-+    // first grant cycle on. Under siege the bank takes a new operation at most three
-+    // cycles after the last, so the first gap of four or more is the member's win.
-+    // The beat is granted in the bank's next free cycle after the host's last grant,
-+    // one cycle later when that grant opened a pair and three when it closed one.
-+    // Gives the losses, and the grant cycles without a grant (-1 when the host's
-+    // beats ran out first).
-+    function int losses_before_win(longint accept, const ref longint host_times [$],
-+                                   output longint wait_cycles);
-+      int losses = 0;
-+      wait_cycles = -1;
-+      for (int i = 2; i < host_times.size(); i++) begin
-+        longint last;
-+        longint next_free;
-+        if (host_times[i] < accept + 4)
-+          continue;
-+        if (host_times[i] - host_times[i - 1] < 4) begin
-+          losses++;
-+          continue;
-+        end
-+        last = host_times[i - 1];
-+        next_free = (last - host_times[i - 2] >= 3) ? last + 1 : last + 3;
-+        wait_cycles = (next_free - accept - 4 > 0) ? next_free - accept - 4 : 0;
-+        break;
++    // Beats for a bank that nothing else uses, sent back to back into a window with
++    // room: each is granted in its first grant cycle, two after its transfer, or in
++    // the first later cycle in which the bank is free and no older one is granted.
++    // Gives the last one's grant cycle.
++    function longint idle_bank_last_grant(const ref longint accepts [$], int count);
++      longint grants [$];
++      for (int i = 0; i < count; i++) begin
++        longint grant = accepts[i] + 2;
++        if (i > 0 && grant <= grants[i - 1])
++          grant = grants[i - 1] + 1;
++        while ((i > 0 && grants[i - 1] == grant - 2) || (i > 1 && grants[i - 2] == grant - 2))
++          grant++;
++        grants.push_back(grant);
 +      end
++      return grants[count - 1];
++    endfunction
++
++    // Losses of the member's oldest entry, counted at the host port and checked cycle
++    // by cycle against the count table. While the host port is full, each host
++    // transfer comes two cycles after the grant that freed its entry, and every host
++    // beat is for the siege bank, so the host takes that bank in each free grant cycle
++    // unless it is held off. Only the host and the beat itself start operations there.
++    // From the grant cycle in which the beat becomes the oldest, with the count at
++    // zero, the outcome of each cycle moves the count two cycles on. The beat must win
++    // the first free cycle with the count at three, and the host must take no grant in
++    // that cycle or the next, where it is still held off. Gives the losses and the
++    // grant cycles without a grant.
++    function int member_win(string what, longint oldest_from, const ref longint host_times [$],
++                            output longint wait_cycles);
++      bit     host_grant [longint];
++      bit     started [longint];
++      int     count [longint];
++      int     losses = 0;
++      longint win = -1;
++      wait_cycles = -1;
++      foreach (host_times[i]) begin
++        host_grant[host_times[i] - 2] = 1;
++        if (host_times[i] - 2 < oldest_from)
++          started[host_times[i] - 2] = 1;
++      end
++      count[oldest_from] = 0;
++      count[oldest_from + 1] = 0;
++      for (longint g = oldest_from; g < oldest_from + 64; g++) begin
++        bit free = !started.exists(g - 2);
++        bit loss = free && count[g] < 3;
++        if (free && count[g] == 3) begin
++          win = g;
++          break;
++        end
++        if (host_grant.exists(g) != loss) begin
++          bench_fail($sformatf("%s: host %s the bank in grant cycle %0d of the beat as oldest, with the count at %0d and the bank %s",
++                               what, loss ? "did not take" : "took", g - oldest_from, count[g],
++                               free ? "free" : "barred"));
++          return losses;
++        end
++        if (loss) begin
++          started[g] = 1;
++          losses++;
++        end
++        count[g + 2] = (loss && count[g + 1] < 3) ? count[g + 1] + 1 : count[g + 1];
++      end
++      if (win < 0) begin
++        bench_fail($sformatf("%s: no win within 64 grant cycles", what));
++        return losses;
++      end
++      for (longint g = win; g <= win + 1; g++)
++        if (host_grant.exists(g))
++          bench_fail($sformatf("%s: host took the bank in grant cycle %0d of the beat as oldest, where it is held off",
++                               what, g - oldest_from));
++      wait_cycles = win - oldest_from;
 +      return losses;
 +    endfunction
 +
@@ -383,10 +438,11 @@ index 89fc2a9..9ee10e2 100644
 +      longint    record_delay;
 +      longint    beat_worst_wait;
 +      longint    grant_wait;
++      longint    oldest_from;
 +      int        losses;
 +      int        losses_worst;
 +      rre_stripe stripe;
-+      watchdog_cycles = 80000;
++      watchdog_cycles = 160000;
 +      siege_rebuild = 0;
 +      siege_parity = parity_slot(0);
 +      siege_bank = bank_of(1, 127);
@@ -456,9 +512,9 @@ index 89fc2a9..9ee10e2 100644
 +        int lead = (timing == 0) ? 0 : ((timing == 1) ? 3 : 1);
 +        int gap = (timing == 2) ? 2 : 0;
 +        last_beat_trial(0, lead, gap, other_bank, MEMBER_BEATS, last_beat_delay[0], last_accept,
-+                        others_span);
++                        others_span, oldest_from);
 +        last_beat_trial(60, lead, gap, other_bank, MEMBER_BEATS, last_beat_delay[1], last_accept,
-+                        others_span);
++                        others_span, oldest_from);
 +        delay = last_beat_delay[1] - last_beat_delay[0];
 +        $display("member_priority: last beat, timing %0d: its rebuild ends %0d cycles later than with the host idle, other beats taken within %0d cycles",
 +                 timing, delay, others_span);
@@ -468,33 +524,36 @@ index 89fc2a9..9ee10e2 100644
 +      end
 +
 +      // The host's port is full before the last beat arrives, so that its losses
-+      // can be counted at the host port. The other bank's grants meet the host's
-+      // operations on the siege bank at every phase: four host leads by four gaps.
++      // can be counted at the host port. With the last beat alone in the window, the
++      // other bank's grants meet the host's operations on the siege bank at every
++      // phase: four host leads by four gaps. One to six beats for the other bank just
++      // ahead of it put the last beat into each of the four window entries, and eight
++      // host leads let it lose to each of the host's entries from there.
 +      losses_worst = 0;
 +      beat_worst_wait = 0;
-+      for (int gap = 0; gap < 4; gap++) begin
-+        last_beat_trial(0, 0, gap, other_bank, MEMBER_BEATS, reference_delay, last_accept,
-+                        others_span);
-+        for (int phase = 0; phase < 4; phase++) begin
-+          last_beat_trial(STEADY_HOST_BEATS, STEADY_LEAD + phase, gap, other_bank, MEMBER_BEATS,
-+                          record_delay, last_accept, others_span);
-+          losses = losses_before_win(last_accept, host_accepts, grant_wait);
-+          delay = record_delay - reference_delay;
-+          losses_worst = (losses > losses_worst) ? losses : losses_worst;
-+          beat_worst_wait = (grant_wait > beat_worst_wait) ? grant_wait : beat_worst_wait;
-+          $display("member_priority: last beat, host %0d cycles ahead, gap %0d: %0d losses in a row, granted after %0d grant cycles, rebuild %0d cycles later than with the host idle",
-+                   STEADY_LEAD + phase, gap, losses, grant_wait, delay);
-+          if (losses > MEMBER_LOSS_LIMIT)
-+            bench_fail($sformatf("last beat, host %0d cycles ahead, gap %0d: lost %0d conflicts in a row to the host, at most %0d",
-+                                 STEADY_LEAD + phase, gap, losses, MEMBER_LOSS_LIMIT));
-+          else if (grant_wait < 0)
-+            bench_fail($sformatf("last beat, host %0d cycles ahead, gap %0d: no win before the host's beats ran out",
-+                                 STEADY_LEAD + phase, gap));
-+          else if (grant_wait > GRANT_WAIT_LIMIT)
-+            bench_fail($sformatf("last beat, host %0d cycles ahead, gap %0d: granted after %0d grant cycles without a grant, at most %0d",
-+                                 STEADY_LEAD + phase, gap, grant_wait, GRANT_WAIT_LIMIT));
++      for (int ahead = 0; ahead <= 6; ahead++)
++        for (int gap = 0; gap < ((ahead == 0) ? 4 : 1); gap++) begin
++          last_beat_trial(0, 0, gap, other_bank, MEMBER_BEATS, reference_delay, last_accept,
++                          others_span, oldest_from, ahead);
++          for (int phase = 0; phase < ((ahead == 0) ? 4 : 8); phase++) begin
++            string what = $sformatf("last beat, host %0d cycles ahead, gap %0d, %0d beats before it",
++                                    STEADY_LEAD + phase, gap, ahead);
++            last_beat_trial(STEADY_HOST_BEATS, STEADY_LEAD + phase, gap, other_bank, MEMBER_BEATS,
++                            record_delay, last_accept, others_span, oldest_from, ahead);
++            losses = member_win(what, oldest_from, host_accepts, grant_wait);
++            delay = record_delay - reference_delay;
++            losses_worst = (losses > losses_worst) ? losses : losses_worst;
++            beat_worst_wait = (grant_wait > beat_worst_wait) ? grant_wait : beat_worst_wait;
++            $display("member_priority: %s: oldest from grant cycle %0d, %0d losses in a row, granted after %0d grant cycles, rebuild %0d cycles later than with the host idle",
++                     what, oldest_from - last_accept - 2, losses, grant_wait, delay);
++            if (losses > MEMBER_LOSS_LIMIT)
++              bench_fail($sformatf("%s: lost %0d conflicts in a row to the host, at most %0d", what,
++                                   losses, MEMBER_LOSS_LIMIT));
++            else if (grant_wait > GRANT_WAIT_LIMIT)
++              bench_fail($sformatf("%s: granted after %0d grant cycles without a grant, at most %0d",
++                                   what, grant_wait, GRANT_WAIT_LIMIT));
++          end
 +        end
-+      end
 +      $display("FIGURE member_beat_worst_losses %0d", losses_worst);
 +      $display("FIGURE member_beat_worst_wait_cycles %0d", beat_worst_wait);
 +
@@ -566,7 +625,7 @@ index 89fc2a9..9ee10e2 100644
    endclass
  
    rre_bench bench;
-@@ -2498,6 +2895,7 @@ module askim_rre_tb;
+@@ -2581,6 +3037,7 @@ module askim_rre_tb;
        "flush_order": bench.test_flush_order();
        "discard": bench.test_discard();
        "random": bench.test_random();
