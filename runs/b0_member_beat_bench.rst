@@ -107,6 +107,74 @@ cycles simulated                     42,567               41,960
 Before the case was added the run took 16,312 cycles and 0.26 s. On the new change 1 it takes
 0.58 s, and all twelve runs take about 6 s together in Verilator.
 
+Losses from every window entry
+------------------------------
+
+Sign-off's mutant draw with seed 1 on B0 left three mutants of the loss detection alive. Each
+one drops the losses of one pair of host and member window entries from the count, and 108
+also keeps that member entry from a grant whenever the host entry is granted.
+
+======  ==============================================================  ================
+Mutant  Change, as sign-off gives it                                    Entries (host,
+                                                                        member)
+======  ==============================================================  ================
+91      ``mbr_could[3]`` stuck at 0 in the loss term                    2, 3
+105     the loss term stuck at 0                                        2, 1
+108     ``same_bank[3]`` stuck at 1                                     0, 3
+======  ==============================================================  ================
+
+The pairs were read from the mutated netlist of that draw. They survived for two reasons. The
+last beat always reached an empty member window, so it sat in entry 0. And in most phases a
+loss missing from the count makes no difference at the ports. Under the siege the bank is free
+in pairs, the third and fourth losses fill one pair and the two cycles after it are barred, so
+a count that reaches three one loss late still holds the host off before the next free cycle.
+A missing loss shows only where the beat loses three times, which happens when its first loss
+falls on the second cycle of a free pair (the host 17 or 21 cycles ahead). Then the host
+would take the first free cycle after the barred pair, where it must be held off.
+
+We now send one to six beats for the other bank just before the last beat. One, four and five
+such beats put the last beat into entries 1, 2 and 3, and a probe of the allocator on a scratch
+copy (not part of the bench) confirmed that its losses as the oldest entry met every host
+entry from every member entry. With three or more, the last beat waits behind older entries.
+The bench works out their grants from the bank rule, since nothing else uses the other bank,
+and counts the beat's losses from the cycle after the last of them is granted. The 48 new
+trials take each count of beats ahead at eight host leads, and the 16 earlier trials stay.
+
+Every trial is now checked cycle by cycle. From the cycle in which the beat becomes the oldest,
+the bench takes the count as zero, treats the bank as free when no new operation started two
+cycles before, and expects the host to take every free cycle while the count is below three.
+The count moves two cycles after each outcome, as the page's table gives. The beat must win the
+first free cycle with the count at three, and the host must take no grant in that cycle or the
+next. Any host grant that differs from this fails the trial.
+
+We built the bench at commit 26b0666 against the mutated netlist of the draw, as sign-off
+builds it, and ran ``+test=member_priority`` with each mutant selected. The unmutated design
+passes. Each mutant fails with lines such as these:
+
+.. code-block:: text
+
+   91:  ERROR: cycle 85621: last beat, host 17 cycles ahead, gap 0, 5 beats before it: host took the bank in grant cycle 7 of the beat as oldest, where it is held off
+   105: ERROR: cycle 44334: last beat, host 21 cycles ahead, gap 0, 1 beats before it: host took the bank in grant cycle 7 of the beat as oldest, where it is held off
+   108: ERROR: cycle 97253: last beat, host 17 cycles ahead, gap 0, 6 beats before it: host took the bank in grant cycle 7 of the beat as oldest, where it is held off
+
+Mutant 105 also fails the trial with three beats ahead and the host 19 cycles ahead.
+
+==============================  ===================  ===================
+``member_priority``             bench 75c8780        bench 26b0666
+==============================  ===================  ===================
+mutants 91, 105, 108            survive              caught
+member_beat_worst_losses        4                    4
+member_beat_worst_wait_cycles   10                   10
+member_wait_cycles              10                   10
+cycles simulated                41,960               111,670
+run time in Verilator           0.41 s               1.40 s
+==============================  ===================  ===================
+
+Both columns come from ``make b0-sim-verilator`` on B0 with both changes, which passes all
+twelve runs in about 7 s together at 26b0666. ``member_priority`` also passes in the four-state
+simulator, with both changes and with change 1 alone. ``make b0-bench-bad`` still fails
+``member_priority`` on the A0 RTL, now with 81 errors.
+
 What failed or was not checked
 ------------------------------
 
@@ -118,7 +186,11 @@ not change. Waiting until the queue is empty instead passed seeds 1 and 2 in the
 copy. ``member_priority`` passes there with the figures above.
 
 The worst rebuild end of the 16 trials (14 cycles) equals the rebuild limit, which is checked
-only on the three earlier timings. The losses are counted only where the host port is full
+only on the three earlier timings. The new trials report their rebuild ends (up to 18 cycles,
+since the beat first waits behind the other bank's beats) without a limit. The host is free
+again at w + 2 by the page, but the beat's own operation bars the bank in that cycle, so the
+host's return is not checked. Which window entry a beat takes is not visible at the ports, so
+the bench relies on the probe above for it. The losses are counted only where the host port is full
 before the beat arrives. The page's bound of 43 grant cycles from a beat's entry becoming
 valid, and the case in which a beat for the same row takes the entry of a granted one and
 keeps its count, are not tested.
