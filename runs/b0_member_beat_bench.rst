@@ -175,6 +175,22 @@ twelve runs in about 7 s together at 26b0666. ``member_priority`` also passes in
 simulator, with both changes and with change 1 alone. ``make b0-bench-bad`` still fails
 ``member_priority`` on the A0 RTL, now with 81 errors.
 
+Sign-off's mutant job then ran at commit 63e207b, one draw at a time, each as ``signoff run
+signoff/askim_rre_b0.toml --only mutants -j 4`` with the seed given below. In the seed-1 draw
+``member_priority`` catches 91, 105 and 108. The one survivor left there (92, the
+read-and-clear decode of bank 2) is not part of change 1. The other draws give the same
+verdicts as with the earlier bench, and none of their survivors is in change 1's logic.
+
+=======  ==================================  ==================================
+Seed     bench 75c8780                       bench 26b0666
+=======  ==================================  ==================================
+1        46 caught, 1 equivalent,            49 caught, 1 equivalent,
+         4 survived (91, 92, 105, 108)       1 survived (92)
+none     49 caught, 2 set aside, 1 survived  49 caught, 2 set aside, 1 survived
+2        47 caught, 1 set aside, 3 survived  47 caught, 1 set aside, 3 survived
+3        47 caught, 2 set aside, 3 survived  47 caught, 2 set aside, 3 survived
+=======  ==================================  ==================================
+
 What failed or was not checked
 ------------------------------
 
