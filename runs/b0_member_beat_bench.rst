@@ -179,7 +179,9 @@ Sign-off's mutant job then ran at commit 63e207b, one draw at a time, each as ``
 signoff/askim_rre_b0.toml --only mutants -j 4`` with the seed given below. In the seed-1 draw
 ``member_priority`` catches 91, 105 and 108. The one survivor left there (92, the
 read-and-clear decode of bank 2) is not part of change 1. The other draws give the same
-verdicts as with the earlier bench, and none of their survivors is in change 1's logic.
+verdicts as with the earlier bench, and none of their survivors is in change 1's logic. The
+earlier verdicts were read from the same job's results in the main checkout's build folder,
+made with the bench of 75c8780 before this change.
 
 =======  ==================================  ==================================
 Seed     bench 75c8780                       bench 26b0666
