@@ -481,3 +481,13 @@ figures are in the run record "Mutant draws 1 to 3 on A0".
      - Every slot is discarded once after one member completed.
      - ``+test=discard``
      - Caught
+   * - R41
+     - B0, seed-1 draw, mutants 91, 105 and 108: a loss of the member's oldest entry goes
+       uncounted for one pair of host and member entries, or is counted for a host entry on
+       another bank. The last beat of ``member_priority`` always sat in window entry 0, and
+       with the bank free in pairs a late hold-off changed nothing at the ports.
+     - Medium
+     - Trials with one to six member beats just ahead of the last beat put it in every window
+       entry, and each trial is checked grant cycle by grant cycle against the count table.
+     - ``+test=member_priority`` (B0)
+     - Caught; the other B0 survivors are A0's above (``runs/mutant_draws.rst``)

@@ -428,7 +428,7 @@ workload_member_wait_cycles``). In the same run a rebuild's last beat, for the b
 writes and followed by 24 member beats for another bank, ends its rebuild 10 or 11 cycles later
 than with the host idle. Its beat loses at most four conflicts in a row and is granted after at
 most 10 grant cycles without a grant (``FIGURE member_beat_worst_losses`` and
-``member_beat_worst_wait_cycles``, over 16 trials that cover every phase of the host's writes).
+``member_beat_worst_wait_cycles``, over 64 trials that cover every phase of the host's writes and put the beat in each window entry).
 
 CRC failure status bit
 ~~~~~~~~~~~~~~~~~~~~~~

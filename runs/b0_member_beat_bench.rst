@@ -196,12 +196,10 @@ none     49 caught, 2 set aside, 1 survived  49 caught, 2 set aside, 1 survived
 What failed or was not checked
 ------------------------------
 
-In ``make b0-sim`` on the new change 1, ``random-1`` stops with an access through a null handle
-in the random test's wind-down. That loop waits on each stripe of the watched queue by index
-while the monitor rebuilds the queue at each falling edge, so the index can run past its end.
-The new RTL's timing exposes it, and the test belongs to the A0 bench, which this patch does
-not change. Waiting until the queue is empty instead passed seeds 1 and 2 in the simulator on a
-copy. ``member_priority`` passes there with the figures above.
+In ``make b0-sim`` on the new change 1, ``random-1`` stopped with an access through a null
+handle in the random test's wind-down, which waited on each stripe of the watched queue by index
+while the monitor rebuilt the queue at each falling edge. The A0 testbench now waits on a copy of
+the queue (commit 7b824a2), and every B0 run passes in the simulator.
 
 The worst rebuild end of the 16 trials (14 cycles) equals the rebuild limit, which is checked
 only on the three earlier timings. The new trials report their rebuild ends (up to 18 cycles,
