@@ -215,20 +215,20 @@ B0
 --
 
 The same draws on B0 (``signoff run signoff/askim_rre_b0.toml --only mutants [--seed N] -j 4``,
-on the patched sources) were made at commit 75c8780 and, for the draw with seed 1, again with the
-sharper ``member_priority`` run of commit 26b0666 (``runs/b0_member_beat_bench.rst``). Mutants 91,
+on the patched sources) were made at commit 75c8780 (before) and all four again at commit
+63e207b (after), which adds the sharper ``member_priority`` trials of ``runs/b0_member_beat_bench.rst``. Mutants 91,
 105 and 108 of the seed-1 draw sit in change 1's loss detection and were caught only by the new
 trials, which put the last beat in each window entry and check it grant cycle by grant cycle.
 Every other survivor is one of A0's above, in logic that B0 does not change.
 
-=======  ==============  ===============  ==============  ===============  ==========================
-Draw     All, 75c8780    Control, 75c8780  All, 26b0666   Control, 26b0666  Survivors left
-=======  ==============  ===============  ==============  ===============  ==========================
-none     29 of 30        20 of 20         29 of 30        20 of 20         0 (R-row of survivor 0)
-1        30 of 30        16 of 20         30 of 30        19 of 20         92, as A0's draw 1, 91
-2        29 of 30        18 of 20         29 of 30        18 of 20         21, 98, 99, as A0's
-3        27 of 30        20 of 20         27 of 30        20 of 20         22, 26, 28, as A0's
-=======  ==============  ===============  ==============  ===============  ==========================
+=======  ============  ============  ============  ============  =========================
+Draw     All, before   Ctrl, before  All, after    Ctrl, after   Survivors left
+=======  ============  ============  ============  ============  =========================
+none     29 of 30      20 of 20      29 of 30      20 of 20      0, as A0's
+1        30 of 30      16 of 20      30 of 30      19 of 20      92, as A0's draw 1, 91
+2        29 of 30      18 of 20      29 of 30      18 of 20      21, 98, 99, as A0's
+3        27 of 30      20 of 20      27 of 30      20 of 20      22, 26, 28, as A0's
+=======  ============  ============  ============  ============  =========================
 
 Sign-off's ``gatesim`` check was not run with the new bench in this record's runs; the release
 runs make it (``runs/release_signoff.rst``).
