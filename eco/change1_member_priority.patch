@@ -105,7 +105,7 @@ index 1482746..f9a744b 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/askim_rre_tb.sv b/tb/askim_rre_tb.sv
-index 00328e9..97aa4ff 100644
+index 00328e9..b67b22d 100644
 --- a/tb/askim_rre_tb.sv
 +++ b/tb/askim_rre_tb.sv
 @@ -209,6 +209,13 @@ module askim_rre_tb;
@@ -188,7 +188,7 @@ index 00328e9..97aa4ff 100644
      member_worst = worst_window(member_trace, member_worst_start);
      host_worst = worst_window(host_trace, host_worst_start);
      $display("workload: fewest in any 1,000 cycles: %0d member transfers from cycle %0d, %0d host transfers from cycle %0d",
-@@ -2526,6 +2552,436 @@ module askim_rre_tb;
+@@ -2526,6 +2552,461 @@ module askim_rre_tb;
        clear_status(16'hFFFF);
      endtask
  
@@ -401,6 +401,19 @@ index 00328e9..97aa4ff 100644
 +      return losses;
 +    endfunction
 +
++    // Reads of one bank that a pass can issue while a port's operations still bar
++    // it. The pass starts after the last beat's transfer, and it reads each bank at
++    // most once every NUM_BANKS reads, which are at least read_pace() cycles apart.
++    function int reads_under_traffic(longint start, const ref longint times [$], input int tail);
++      longint span;
++      if (times.size() == 0)
++        return 0;
++      span = times[times.size() - 1] + tail - start;
++      if (span < 0)
++        return 0;
++      return int'(span / (NUM_BANKS * read_pace())) + 1;
++    endfunction
++
 +    task test_member_priority();
 +      localparam int MEMBER_BEATS = 24;
 +      localparam int HOST_BEATS = 240;
@@ -420,8 +433,14 @@ index 00328e9..97aa4ff 100644
 +      localparam int FOLD_WAIT_LIMIT = MEMBER_WAIT_LIMIT + 4;
 +      localparam int STEADY_LEAD = 16;
 +      localparam int STEADY_HOST_BEATS = 80;
++      // After its last transfer a port holds at most seven beats (port register,
++      // two-entry skid buffer and four window entries). The bank takes two new
++      // operations every four cycles, a read of the pass can take one free cycle, and
++      // the last operation bars the bank two cycles after its grant.
++      localparam int TRAFFIC_TAIL = 2 * 7 + 2 + 2;
 +      int        other_bank;
 +      int        last_beat_limit;
++      int        busy_reads;
 +      longint    last_beat_delay [2];
 +      longint    others_span;
 +      longint    delay;
@@ -449,10 +468,6 @@ index 00328e9..97aa4ff 100644
 +      other_bank = (siege_bank + NUM_BANKS / 2) % NUM_BANKS;
 +      open_siege_slots();
 +      ticks(20);
-+
-+      // The verify pass that ends a rebuild can start one read after the last beat's
-+      // late grant.
-+      last_beat_limit = GRANT_WAIT_LIMIT + read_pace();
 +
 +      // from the zero count that reset leaves
 +      siege(MEMBER_BEATS, HOST_BEATS, 0, reference_member, reference_host, worst);
@@ -516,11 +531,14 @@ index 00328e9..97aa4ff 100644
 +        last_beat_trial(60, lead, gap, other_bank, MEMBER_BEATS, last_beat_delay[1], last_accept,
 +                        others_span, oldest_from);
 +        delay = last_beat_delay[1] - last_beat_delay[0];
-+        $display("member_priority: last beat, timing %0d: its rebuild ends %0d cycles later than with the host idle, other beats taken within %0d cycles",
-+                 timing, delay, others_span);
++        busy_reads = reads_under_traffic(last_accept, host_accepts, TRAFFIC_TAIL)
++                     + reads_under_traffic(last_accept, member_accepts, TRAFFIC_TAIL);
++        last_beat_limit = GRANT_WAIT_LIMIT + 2 * busy_reads;
++        $display("member_priority: last beat, timing %0d: its rebuild ends %0d cycles later than with the host idle, other beats taken within %0d cycles, %0d reads under traffic",
++                 timing, delay, others_span, busy_reads);
 +        if (delay > last_beat_limit)
-+          bench_fail($sformatf("last beat, timing %0d: rebuild %0d cycles later, at most %0d after %0d losses",
-+                               timing, delay, last_beat_limit, MEMBER_LOSS_LIMIT));
++          bench_fail($sformatf("last beat, timing %0d: rebuild %0d cycles later, at most %0d after %0d losses and %0d reads under traffic",
++                               timing, delay, last_beat_limit, MEMBER_LOSS_LIMIT, busy_reads));
 +      end
 +
 +      // The host's port is full before the last beat arrives, so that its losses
@@ -544,8 +562,15 @@ index 00328e9..97aa4ff 100644
 +            delay = record_delay - reference_delay;
 +            losses_worst = (losses > losses_worst) ? losses : losses_worst;
 +            beat_worst_wait = (grant_wait > beat_worst_wait) ? grant_wait : beat_worst_wait;
-+            $display("member_priority: %s: oldest from grant cycle %0d, %0d losses in a row, granted after %0d grant cycles, rebuild %0d cycles later than with the host idle",
-+                     what, oldest_from - last_accept - 2, losses, grant_wait, delay);
++            busy_reads = reads_under_traffic(last_accept, host_accepts, TRAFFIC_TAIL)
++                         + reads_under_traffic(last_accept, member_accepts, TRAFFIC_TAIL);
++            $display("member_priority: %s: oldest from grant cycle %0d, %0d losses in a row, granted after %0d grant cycles, rebuild %0d cycles later than with the host idle, %0d reads under traffic",
++                     what, oldest_from - last_accept - 2, losses, grant_wait, delay, busy_reads);
++            // With the host idle the beat is granted in its first grant cycle.
++            last_beat_limit = oldest_from - last_accept - 2 + grant_wait + 2 * busy_reads;
++            if (grant_wait >= 0 && delay > last_beat_limit)
++              bench_fail($sformatf("%s: rebuild %0d cycles later, at most %0d with %0d reads under traffic",
++                                   what, delay, last_beat_limit, busy_reads));
 +            if (losses > MEMBER_LOSS_LIMIT)
 +              bench_fail($sformatf("%s: lost %0d conflicts in a row to the host, at most %0d", what,
 +                                   losses, MEMBER_LOSS_LIMIT));
@@ -625,7 +650,7 @@ index 00328e9..97aa4ff 100644
    endclass
  
    rre_bench bench;
-@@ -2581,6 +3037,7 @@ module askim_rre_tb;
+@@ -2581,6 +3062,7 @@ module askim_rre_tb;
        "flush_order": bench.test_flush_order();
        "discard": bench.test_discard();
        "random": bench.test_random();
