@@ -178,8 +178,9 @@ two of its three timings::
 The bench allows the 10 grant cycles of the per-beat rule plus one read pace, which is 2 at
 eight banks against 4 at six. The beat itself keeps to the rule (at most 4 losses in a row,
 granted after at most 10 grant cycles). Whether the bound or the RTL is wrong at eight banks is
-not settled here, and the run stands in ``signoff/pending``. The sustained workload reads 986
-beats per 1,000 cycles, and the rebuild takes 2,566 cycles.
+not settled here, and the run stood in ``signoff/pending``. The sustained workload reads 986
+beats per 1,000 cycles, and the rebuild takes 2,566 cycles. The bound turned out to be the
+fault, and the record D8 function at eight banks gives the fix.
 
 Not checked
 -----------
