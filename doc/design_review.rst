@@ -309,7 +309,8 @@ The B0 stepping was reviewed as built, with its patches, lists and layout stage.
      - B0's RTL, model and bench changes are patches in ``eco/`` that make applies to a copy, and
        the B0 stage starts from A0's final database.
      - ``make signoff`` from a clean checkout (A0, then B0)
-     - A0 rebuilt at commit 717e489 gave r21's final DEF byte for byte and SIGNOFF PASS.
+     - A0 rebuilt at the release commit de88143 gave r21's views and final DEF byte for byte
+       (``make check-manifest``) and SIGNOFF PASS.
    * - R24
      - Below four, any member grant cleared the loss count, so the oldest entry could keep losing
        while the member port took other banks: a rebuild's last beat behind 24 beats for

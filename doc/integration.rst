@@ -299,6 +299,6 @@ SDT, cell boundaries and the die area. On the r19 GDS against a copy of itself a
 are the same. ``make compare-layers-moved-cell`` moves one cell of A0 by one site and must see the
 comparison fail: with an ``INVx1`` moved 0.054 um east, 13 of the 17 layers differ. The
 comparison takes about four minutes on four threads. Between the final A0 (r21) and B0 GDS all 17
-layers below M1 are the same (``make signoff``, clean checkout of commit ee488d3).
+layers below M1 are the same (``make signoff``, clean checkout of the release commit de88143).
 
 The sign-off results of both revisions are handed over with the views.

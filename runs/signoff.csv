@@ -14,6 +14,8 @@ askim_rre,setup_slack_ns,0.025494
 askim_rre,synth_cells,52305
 askim_rre,timed_endpoints,61790
 askim_rre,wire_length_um,960471
+askim_rre_b0,bench_member_beat_worst_losses,4
+askim_rre_b0,bench_member_beat_worst_wait_cycles,10
 askim_rre_b0,bench_member_wait_cycles,10
 askim_rre_b0,bench_rebuild_cycles,3163
 askim_rre_b0,bench_sustained_beats_per_kcycle,961
@@ -26,8 +28,8 @@ askim_rre_b0,exceptions,6
 askim_rre_b0,hold_slack_ns,0.010269
 askim_rre_b0,max_delays_ns,5.909
 askim_rre_b0,period_ns,0.909
-askim_rre_b0,power_mw,93.1719
-askim_rre_b0,setup_slack_ns,0.025429
-askim_rre_b0,synth_cells,52340
-askim_rre_b0,timed_endpoints,61812
-askim_rre_b0,wire_length_um,960862
+askim_rre_b0,power_mw,93.1763
+askim_rre_b0,setup_slack_ns,0.025378
+askim_rre_b0,synth_cells,53060
+askim_rre_b0,timed_endpoints,61818
+askim_rre_b0,wire_length_um,961507
