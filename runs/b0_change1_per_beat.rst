@@ -110,9 +110,9 @@ Sign-off
 
 ``signoff run signoff/askim_rre_b0.toml --only lock,design,frozen,timing -D b0=build/b0
 -D b0_final=build/b0/final -D flow=build/flow -j 4 --out build/signoff_b0_chk`` on this layout took
-44 minutes, most of it in the timing audit at SS::
+44 minutes, most of it in the timing audit at SS. Lock was not applicable there, since that
+checkout had no locked limits beside it::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 64 s
    PASS  frozen       6 of 6 items passed, 294 s
    PASS  electrical   13 of 13 items passed, 743 s

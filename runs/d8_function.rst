@@ -145,9 +145,9 @@ Sign-off's function checks
 --------------------------
 
 ``signoff run signoff/askim_rre_d8.toml --only lock,design,bench,coverage,mutants -j 4 --out
-build/d8_function`` at commit 95d5e04 took about 8 minutes::
+build/d8_function`` at commit 95d5e04 took about 8 minutes. Lock was not applicable there, since
+that checkout had no locked limits beside it::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 12 s
     PASS  bench        15 of 15 items passed, 77 s
     PASS  coverage     3 of 3 items passed, 100 s
