@@ -186,8 +186,8 @@ six 25 um tiles. After B0, 3,022 spare cells are left, with 212 spare flops, and
 rows still holds at least one group. ``runs/b0_spare_tiles.txt`` gives the cells used and left in
 each tile. The new paths meet timing with no hold buffer: the worst new path has +98.9 ps of
 setup at SS and +17.6 ps of hold at FF, and the path through ``member_first`` into
-``host_mask_q`` has +178.9 ps of setup at SS (the B0 stage's own report on r21, with the lists of
-commit ea37c6f, ``runs/b0_change1_per_beat.rst``).
+``host_mask_q`` has +178.9 ps of setup at SS (the B0 stage's own report on r21 in the release run at
+commit de88143, ``runs/release_signoff.rst``; the same figures as the stage at commit ea37c6f).
 
 Views handed over
 -----------------
