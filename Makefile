@@ -131,4 +131,6 @@ signoff-d8:
 	$(call listed_miss,liberty-check,VARIANT=d8)
 	$(call listed_miss,liberty-check-bad,VARIANT=d8 LIBERTY_BAD_CASE=driving_cell)
 	$(call listed_miss,liberty-check-bad,VARIANT=d8 LIBERTY_BAD_CASE=no_derate)
+	$(call listed_miss,check-manifest,VARIANT=d8)
+	$(call listed_miss,check-manifest-bad-case,VARIANT=d8)
 	signoff run $(SIGNOFF_D8_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/d8_full

@@ -310,18 +310,20 @@ check-lef: $(VIEWS_DIR)/askim_rre.lef $(LAYOUT)/askim_rre.def
 # with the layout's run given as RUN (RUN=r20) and the commit taken from git. It also holds
 # the layout's DEF, which is no view but shows that a rebuild gives the same layout.
 MANIFEST_FILES = $(VIEWS) $(LAYOUT)/askim_rre.def
+MANIFEST_NAME = $(if $(filter d8,$(VARIANT)),d8,$(REV))
+MANIFEST = runs/views_$(MANIFEST_NAME).csv
 RUN ?=
 .PHONY: manifest
 manifest: $(MANIFEST_FILES)
 	@test -n "$(RUN)" || { echo "manifest: name the layout's run, as in RUN=r20"; exit 1; }
-	@$(PYTHON_EXE) scripts/views_manifest.py --rev $(REV) --run $(RUN) --out runs/views_$(REV).csv $(MANIFEST_FILES)
+	@$(PYTHON_EXE) scripts/views_manifest.py --rev $(MANIFEST_NAME) --run $(RUN) --out $(MANIFEST) $(MANIFEST_FILES)
 
-# Rebuilt views against the committed manifest runs/views_REV.csv: same names, sizes and
+# Rebuilt views against the committed manifest runs/views_REV.csv (views_d8.csv for D8): same names, sizes and
 # SHA-256. The check must fail on a copy of the views with one byte of the functional SDC changed.
 MANIFEST_CASE_DIR = $(VIEWS_DIR)/manifest_case
 .PHONY: check-manifest check-manifest-bad-case
 check-manifest: $(MANIFEST_FILES)
-	@python3 scripts/check_manifest.py runs/views_$(REV).csv $(MANIFEST_FILES) > $(VIEWS_DIR)/check_manifest.log 2>&1; status=$$?; \
+	@python3 scripts/check_manifest.py $(MANIFEST) $(MANIFEST_FILES) > $(VIEWS_DIR)/check_manifest.log 2>&1; status=$$?; \
 	  cat $(VIEWS_DIR)/check_manifest.log; \
 	  test $$status -eq 0 && grep -q '^check_manifest: all' $(VIEWS_DIR)/check_manifest.log
 
@@ -331,7 +333,7 @@ check-manifest-bad-case: $(MANIFEST_FILES)
 	@sed -i '0,/set_load/s/set_load/set_load /' $(MANIFEST_CASE_DIR)/askim_rre_func.sdc
 	@cmp -s $(VIEWS_DIR)/askim_rre_func.sdc $(MANIFEST_CASE_DIR)/askim_rre_func.sdc \
 	  && { echo "bad case changed_sdc: the copy was not changed"; exit 1; } || true
-	@python3 scripts/check_manifest.py runs/views_$(REV).csv $(addprefix $(MANIFEST_CASE_DIR)/,$(notdir $(MANIFEST_FILES))) \
+	@python3 scripts/check_manifest.py $(MANIFEST) $(addprefix $(MANIFEST_CASE_DIR)/,$(notdir $(MANIFEST_FILES))) \
 	  > $(MANIFEST_CASE_DIR)/check_manifest.log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL askim_rre_func.sdc' $(MANIFEST_CASE_DIR)/check_manifest.log; then \
 	    echo "bad case changed_sdc: the check fails as it must"; grep '^FAIL' $(MANIFEST_CASE_DIR)/check_manifest.log; \
