@@ -15,6 +15,7 @@ include eco/b0_source.mk
 include eco/b0_bench.mk
 include eco/b0_layout.mk
 include eco/d8_bench.mk
+include eco/d8_review.mk
 
 SIGNOFF_CONFIG := signoff/askim_rre.toml
 SIGNOFF_OUT := $(BUILD)/signoff
