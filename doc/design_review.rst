@@ -492,3 +492,126 @@ figures are in the run record "Mutant draws 1 to 3 on A0".
        entry, and each trial is checked grant cycle by grant cycle against the count table.
      - ``+test=member_priority`` (B0)
      - Caught; the other B0 survivors are A0's above (``runs/mutant_draws.rst``)
+
+D8 review
+---------
+
+D8 was reviewed as routed, on the layout d8-r5 (B0's RTL at eight banks, flow commit ad77ce0,
+80,828 standard cells), against the plan's Derivative D8 section. Figures are d8-r5's unless a
+row names A0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 17 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R42
+     - A channel is 14.55 um wide at eight banks. The plan counts about 1,850 wires of the
+       crossbar, the read data and the member bus across the centrelines of channels 3 and 4,
+       70% of the M6 tracks there, and leaves the rest to M4 in the south strip. North to south
+       a channel has 303 M5 tracks, about 40 of them under its supply via columns, and the host
+       bus crosses the row over channels 3 and 4. If the router could not spread these wires,
+       the channels beside the allocator would overflow and the row would be drawn anew.
+     - Medium
+     - None in the floorplan. The route stage counts the nets that cross each channel at
+       global route, and ``make channel-wires`` counts the routed wires against the tracks
+       that the supply and the macros leave clear (table below).
+     - Route stage of ``make gds VARIANT=d8``, ``make channel-wires VARIANT=d8`` on the final
+       DEF and ``make channel-wires-bad`` (the placed DEF fails), sign-off ``routing``
+     - Passes. Global route leaves no gcell edge short of tracks. Of the 1,009 tracks left over
+       the adjusted capacity, 972 are on east-west edges and 1,006 in bank columns 2 to 5, and
+       the tightest spot is 102% at the foot of bank 5's east RAM. Detailed routing went from
+       6,627 markers after its first pass to none. Channel 3 carries the most, 1,819 tracks
+       east to west, with M4 in the south strip the busiest layer at 50% of its clear tracks.
+       North to south, bank column 3 uses 247 of 929 clear M5 tracks at the row's middle.
+       Sign-off's ``routing`` passes 6 of 6 items.
+   * - R43
+     - The bumps stand over the centre pairs of the channels' M9 straps. A RAM's back edge lies
+       22.8 to 22.9 um from the nearest bump column, with another column just beyond it. The
+       end RAMs (``g_bank[0]``'s low RAM at the west edge, ``g_bank[7]``'s high RAM
+       at the east edge) have no column beyond their backs, which lie 25.2 um from the nearest
+       VSS and VDD column respectively.
+     - Low
+     - None. The worst RAM reads 0.54% at the Liberty power, against the block's 2.0% share
+       of the 2.5%.
+     - ``make ir VARIANT=d8``, at the specification's and at the Liberty macro power
+     - Passes. At the specification's power the end RAMs read 0.21% (VDD) and 0.25% (VSS)
+       for ``g_bank[0]`` and 0.25% and 0.22% for ``g_bank[7]``, and the worst RAM reads
+       0.29% (bank 1's high RAM, VDD). At the Liberty power they read 0.45% and 0.51%, and
+       0.51% and 0.44%, with the worst RAM at 0.54% (bank 5). The block's worst is 1.15% and
+       1.06% at the specification's power, and 1.16% and 1.68% at the Liberty power, the
+       latter at the completion queue RAM. The estimate gives each RAM one node at its
+       centre, and sign-off's ``ir`` has not been run on D8.
+   * - R44
+     - The tree feeds 16,672 registers over a 388.8 um die, against A0's 14,539 over
+       347.8 um. OCV takes 5% of the part of the tree that launch and capture do not share,
+       and A0 had only +10.3 ps of hold at FF. A chip tree planned on A0's insertion delay
+       would also clock D8's port registers late by the difference, which comes off the
+       hold of every input path.
+     - Medium
+     - None in the block. The ECO stage keeps 5 ps of hold on every path and 25 ps on the
+       input paths. The chip's tree must be planned on D8's own mean arrival at its port
+       registers, 431, 344 and 297 ps at SS, TT and FF, not on A0's 409, 325 and 280 ps.
+     - Sign-off ``slack`` and ``clocks`` (``signoff run signoff/askim_rre_d8.toml --only
+       slack,electrical,clocks``) and the worst path from a port in its FF path table,
+       against A0's release run on r21
+     - Passes. Hold reads +21.6, +14.7 and +10.1 ps at SS, TT and FF, against A0's +26.9,
+       +14.8 and +10.3 ps. The mean arrival is 22, 19 and 17 ps later than A0's, and the
+       insertion delay over all registers is 273 to 317 ps at FF and 406 to 462 ps at SS. The
+       worst hold from an input port at FF is +29.8 ps (``hw_tdata[104]``), against A0's
+       +13.2 ps, so a chip tree 17 ps late at FF still leaves +12.8 ps.
+   * - R45
+     - At eight banks every code of the 4-bit slot field names a slot, where at six banks
+       codes 12 to 15 are out of range. A table, decode or count sized for 12 slots would
+       leave slots 12 to 15 unchecked or broken at eight, and a bench that kept to low slot
+       numbers would not show it.
+     - Medium
+     - None needed. Every field that carries a slot is ``SLOT_BITS`` = 4 bits wide:
+       ``tuser[10:7]`` on the three ports, the destination in packet bits [99:96], the
+       record's ``tdata[15:12]`` and the slot of each queue entry. Every slot-indexed array
+       of the ingress stages, tracker, decoder, allocator and egress is sized by ``NUM_SLOTS`` = 2 x
+       ``NUM_BANKS``, and the address map's table of base rows has all 16 codes at any bank
+       count. ``SLOT_BITS`` and ``BANK_BITS`` are fixed at 4 and 3, which covers 6 to 8
+       banks and no more.
+     - Reading D8's source copy (``make d8-source VARIANT=d8`` at commit 007f2ef) and the
+       interface page, ``make d8-sim-verilator VARIANT=d8``, and a monitor of slot numbers
+       bound into a scratch build of the same bench (not kept)
+     - No defect found, and all 12 runs pass. In ``discard`` alone every slot from 0 to 15
+       takes member and host beats, passes through all four tracker states, sends a
+       relocated chunk and a flushed parity chunk, and is named as a destination.
+       ``flush_order`` flushes all 16 as parity slots. In every run each record's
+       ``tdata[15:12]`` equals its ``tuser[10:7]``. The check of out-of-range slot codes in
+       ``errors`` is skipped at eight banks, where no code is out of range.
+
+The channel counts of R42 come from ``make channel-wires VARIANT=d8`` on d8-r5's final DEF. A
+track is clear when no supply shape or macro obstruction lies on it within the channel (east to
+west) or over the RAM row (north to south). East to west, the tracks are counted where they
+cross the channel's centreline, in the south strip (2.16 to 82.08 um) and in the band of the row
+and its halos. Each cell gives the tracks used and the tracks clear, and "Used" adds up the four
+east-west cells. The plan's column is its count of wires that must pass each centreline. "M5
+use" is the M5 wire length inside the channel over the RAM row, as a share of the length of its
+clear tracks.
+
+=======  =====  =====  ===========  =========  ===========  ===========  =========  ======
+Channel  Plan   Used   M4, south    M6, south  M4, row      M6, row      M5, row's  M5 use
+                                                                         middle
+=======  =====  =====  ===========  =========  ===========  ===========  =========  ======
+0        0      285    47 / 1,518   16 / 998   186 / 1,676  36 / 1,105   65 / 270   18%
+1        524    1,012  412 / 1,518  235 / 998  268 / 1,676  97 / 1,105   104 / 267  35%
+2        1,323  1,610  622 / 1,518  396 / 998  383 / 1,676  209 / 1,105  132 / 267  48%
+3        1,847  1,819  764 / 1,518  475 / 998  377 / 1,676  203 / 1,105  142 / 268  51%
+4        1,828  1,566  670 / 1,518  402 / 998  310 / 1,676  184 / 1,105  118 / 270  42%
+5        1,048  1,492  609 / 1,518  334 / 998  398 / 1,676  151 / 1,105  138 / 267  46%
+6        524    764    215 / 879    193 / 943  264 / 1,676  92 / 1,105   106 / 267  37%
+7        0      267    38 / 879     15 / 943   187 / 1,676  27 / 1,105   64 / 268   20%
+=======  =====  =====  ===========  =========  ===========  ===========  =========  ======
+
+The measured traffic is flatter than the plan's count, as it was at global route. The centre
+channels carry a little less and the outer ones more, because the bank logic and the tracker
+spread along the row. The queue RAMs block M4 under channels 6 and 7, which is why fewer M4
+tracks are clear there.
