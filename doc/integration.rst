@@ -8,6 +8,9 @@ edges north and south, and the block has one clock at 1.1 GHz. Signals use M1 to
 is kept free for a chip-level bus, and M8 and M9 carry the block's power. What the ports carry is
 specified in the Askim-RRE interface page, and how the block is built in the Askim-RRE plan.
 
+Release 1.1 adds D8, a block of its own with eight banks and B0's function. The D8 section at
+the end gives what differs for it, and the sections before it cover A0 and B0.
+
 Ports and sides
 ---------------
 
@@ -302,3 +305,95 @@ comparison takes about four minutes on four threads. Between the final A0 (r21) 
 layers below M1 are the same (``make signoff``, clean checkout of the release commit de88143).
 
 The sign-off results of both revisions are handed over with the views.
+
+D8
+--
+
+D8 is the eight-bank derivative, a block of its own that release 1.1 hands over. It keeps the
+cell name ``askim_rre`` and is built with ``NUM_BANKS`` = 8, so it holds 16 slots (0 to 15) in
+16 ``fakeram_256x128`` macros, two for each bank, plus the two ``fakeregfile_128x64`` queues.
+Its function is B0's, with both changes built in as ordinary logic. Member priority and status
+bit 15 (``CRC_FAILED``) behave as the B0 section describes, and firmware keeps the rules given
+for B0 parts. All 12 bench runs pass on D8's sources in Verilator and in the simulator. In
+``member_priority`` the member port waits at most 10 cycles, as in B0, and the sustained
+workload reads 986 beats per 1,000 cycles (run record *D8 function at eight banks*).
+
+The clock, the reset, the two modes, the port budgets, the M7 share and the split of the IR
+limit are A0's, so the sections on clock and reset and on port timing hold for D8 with the
+figures given here. ``make gds VARIANT=d8`` lays D8 out with the same scripts into
+``build/d8``. The figures below are those of the routed layout d8-r5 (flow commit ad77ce0, run
+record *D8 from global route to GDS*), and each names the make target that gave it, always with
+``VARIANT=d8``. D8 has not been signed off. Sign-off's slack, electrical, clocks, placement,
+macros, grid and routing checks pass on d8-r5, and its antenna, power, ir, drc and lvs checks
+have not been run on it. The RAM timing views are typical only, so timing through a RAM is an
+estimate.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is a 2:1 rectangle of 388.80 x 194.40 um (75,583 um2) with its long edges north and
+south. The core is 384.48 x 190.08 um and lies 2.16 um inside the die on every side. The
+sixteen bank RAMs stand in one row from y = 84.24 um, and the two queue RAMs on the core's south
+edge under the two eastern bank channels. The plan's section on D8 derives these sizes.
+
+Pins are on M5 on the north and south edges and on M4 on the west edge, as in A0. The floorplan
+confines each group to the region in the table, and the pins of d8-r5's LEF fill the span
+beside it, both measured from the die's south-west corner.
+
+==================  ============================  =====  ====================  ====================
+Group               Ports                         Side   Region (um)           Pins in the LEF (um)
+==================  ============================  =====  ====================  ====================
+Member (inbound)    ``mbr_*`` (275 pins)          South  x = 4.00 to 190.40    x = 142.66 to 190.39
+Egress (outbound)   ``eg_*`` (275 pins)           South  x = 198.40 to 384.80  x = 198.43 to 258.46
+Host-write          ``hw_*`` (275 pins)           North  x = 97.20 to 291.60   x = 97.25 to 291.58
+(inbound)
+Clock and reset     ``clk``, ``rst_n``            West   y = 6.16 to 78.08     y = 40.51 to 50.04
+Scan                ``scan_en``,                  West   y = 6.16 to 78.08     y = 6.34 to 78.07
+                    ``scan_in[7:0]``,
+                    ``scan_out[7:0]``
+==================  ============================  =====  ====================  ====================
+
+The pins are not in bit order. The floorplan gives each group its region and the pin placer
+chooses the order within it, so the chip's wiring must take each pin's place from the LEF. The
+member port's controls (``mbr_tvalid``, ``mbr_tuser``, ``mbr_tready`` and ``mbr_tlast``) lie
+together at x = 180.68 to 182.89 um with five data pins among them, and 78 data pins lie east of
+them. Egress has its controls among its last data pins at x = 256.33 to 258.44 um, except five
+``eg_tuser`` bits that lie among the data between 232.0 and 252.4 um. Host-write has its
+controls among its last data pins at x = 268.14 to 271.02 um, and its unread inputs at the ends
+of its region: ``hw_tuser[15:12]`` at x = 97.3 um, ``hw_tuser[11]`` and ``hw_tlast`` at
+291.5 um. On the west edge, from south to north, come ``scan_in[7:6]`` at y = 6.3 um, the eight
+``scan_out`` pins at 18.7 to 19.7 um, ``rst_n`` at 40.52 um, ``scan_en`` and ``clk`` at 49.84
+and 50.03 um, and ``scan_in[5:0]`` at 77.2 to 78.1 um, all beside the south strip.
+
+``make check-lef`` passes all 22 items on d8-r5's LEF and fails on each of its three bad copies.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+A third of the M7 tracks is kept for the chip's bus, as in A0. In D8 that is seven vertical
+stripes, one over each inner bank boundary and so over the backs of two RAMs, each the die's
+full height. Their x ranges are those of the final DEF's M7 blockages, measured from the die's
+south-west corner:
+
+======  ==========================
+Stripe  x (um)
+======  ==========================
+1       40.944 to 59.504
+2       89.008 to 107.568
+3       137.072 to 155.568
+4       185.136 to 203.632
+5       233.200 to 251.696
+6       281.264 to 299.760
+7       329.328 to 347.824
+======  ==========================
+
+Each edge lies halfway between two M7 tracks, so two stripes are 18.560 um wide and five
+18.496 um. Together they hold 2,025 of the block's 6,075 M7 tracks (33.3%, ``make
+check-floorplan`` on d8-r5's placement). In the LEF the stripes are left open on M7 and the rest
+of M1 to M8 is obstructed. The chip may route north to south through the stripes on M7 and
+nowhere else below M8.
+
+M8 and M9 carry the block's power. Thin M8 straps run along the rows over the whole block. Over
+each bank channel M9 has five VDD and VSS pairs of 1.2 um straps, on the channel's centreline
+and 6.2 and 12.0 um out, with the outer pairs 0.99 um clear of the stripes. The LEF gives VDD
+and VSS as 40 M9 shapes each.
