@@ -397,3 +397,53 @@ M8 and M9 carry the block's power. Thin M8 straps run along the rows over the wh
 each bank channel M9 has five VDD and VSS pairs of 1.2 um straps, on the channel's centreline
 and 6.2 and 12.0 um out, with the outer pairs 0.99 um clear of the stripes. The LEF gives VDD
 and VSS as 40 M9 shapes each.
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+Our IR estimate for D8 feeds each rail at 16 um flip-chip bumps in one column over each bank
+channel, eight columns 48.06 um apart, with the rows 50 um apart north to south. The chip's bump
+plan must give each rail at least this density over the block. The bump points are those of
+D8's sign-off configuration, and ``make ir`` fails while the two differ.
+
+=====================  ======================================================================
+Bump item              Value
+=====================  ======================================================================
+Columns                Over the channel centres at x = 26.15 + 48.06 k um (k = 0 to 7), from
+                       26.15 to 362.57 um
+VDD bumps              y = 14.66, 64.66, 114.66 and 164.66 um, on the channel's VDD strap
+                       1.2 um west of its centre
+VSS bumps              y = 39.66, 89.66, 139.66 and 189.66 um, on the VSS strap 1.2 um east
+                       of the centre
+Bumps per rail         32
+=====================  ======================================================================
+
+Each bank's two RAMs stand on either side of its column, with their pin edges 7.27 um from its
+centre and their backs 24 um away, half the column pitch. Four bump rows (y = 89.66 to
+164.66 um) fall in the channels between them. The completion queue RAM (x = 310.39 to 318.75 um)
+lies under column 6 and the command queue RAM (x = 358.34 to 366.70 um) under column 7, both
+from the core's south edge to y = 35.76 um, so each has its column's lowest VDD bump over it.
+Without a bump column over them the queue RAMs dropped 5.1% in A0's r19, so a chip that moves
+the columns should keep one over each queue RAM.
+
+``make ir`` on d8-r5's final database gives our estimate at the typical corner, with the kit's
+resistances and the cells at a tenth of the clock rate. It takes the macros once at their
+Liberty power, as sign-off would, and once at the specification's 1.5 and 0.5 mW:
+
+=====================================  ======================================================
+IR figure, d8-r5                       Value
+=====================================  ======================================================
+Static IR drop per rail, own estimate  1.16% on VDD, 1.68% on VSS at the Liberty power,
+                                       1.15% and 1.06% at the specification's
+Block power in the estimate            112 mW at the Liberty power, 74.6 mW at the
+                                       specification's
+Sign-off ``power`` and ``ir``          Not run on D8
+=====================================  ======================================================
+
+At the Liberty power the worst VDD spot is the clock buffer ``clkbuf_3_4__f__018621_`` at
+(242.3, 45.1 um), 8.1 mV down, and the worst VSS spots are the queue RAMs themselves, 11.7 mV
+at the completion queue and 11.3 mV at the command queue. At the specification's power the VSS
+figure falls to 7.4 mV, at clock leaf buffers on the south edge. Both rails stay within the
+2.0% that we keep for the block out of the specification's 2.5%, so the chip's 0.5% above the
+block's M9 holds for D8 as for A0. With four times the Liberty power in every macro the
+estimate reads 2.20% and 6.31%, and ``make ir`` fails on it as it must.
