@@ -447,3 +447,46 @@ figure falls to 7.4 mV, at clock leaf buffers on the south edge. Both rails stay
 2.0% that we keep for the block out of the specification's 2.5%, so the chip's 0.5% above the
 block's M9 holds for D8 as for A0. With four times the Liberty power in every macro the
 estimate reads 2.20% and 6.31%, and ``make ir`` fails on it as it must.
+
+Clock
+~~~~~
+
+D8 puts the same condition on the chip's clock tree as A0. The tree must deliver ``clk`` to the
+block's pin earlier than to the neighbouring registers by the block's insertion delay to its
+port registers, and the chip's tree should plan for their mean at each corner.
+
+=========================================  ==================================================
+Clock figure (D8, d8-r5)                   Value
+=========================================  ==================================================
+Insertion delay, pin to port registers     431 ps at SS, 344 ps at TT, 297 ps at FF (mean)
+Port registers around their mean arrival   within 26.2 ps at SS, 21.1 at TT, 18.0 at FF
+Insertion delay over all registers         406 to 462 ps at SS (mean 429), 322 to 368 ps at
+                                           TT (mean 341), 273 to 317 ps at FF (mean 294)
+=========================================  ==================================================
+
+The first two rows are sign-off's ``clocks`` check on d8-r5 (``signoff run
+signoff/askim_rre_d8.toml --only slack,electrical,clocks``), over its 919 port registers and
+against a limit of 45.5 ps. The latest is ``port_payload_q[65]`` of the member port buffer, at
+457.6 ps at SS. The last row takes every one of the 16,672 registers and, for each, the middle
+of its early and late arrival with the OCV derates, which is how the flow's clock report times
+the port registers. It was read on d8-r5's final database and SPEF in a session of its own,
+outside the flow. The flow's own report of the late arrival at SS gives 435 to 492 ps, mean
+459 ps.
+
+Scan
+~~~~
+
+D8 has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted as in A0: ``scan_en``
+high in shift mode, every clock gate open, and 200 MHz. They hold all 16,668 scan flops, which
+is every flop but the four of the reset synchronisers, with the 247 spare flops among them.
+Chains 0, 2, 4 and 6 hold 2,083 flops and chains 1, 3, 5 and 7 hold 2,084. Because each flop
+inverts, the even-numbered chains, of odd length, invert their input and the others pass it
+through. ``make scan-shift`` shifts patterns through every chain of d8-r5's final netlist with no
+bit out of place, and fails on its cut chain (120 of 256 bits of chain 7 out of place).
+
+Unlike A0's released layout, D8 has a ``BUFx4_ASAP7_75t_L`` at each ``scan_in`` pin
+(``scan_in_buffer_*``), placed at the core's west edge beside its pin and kept from repair. In
+A0 each ``scan_in`` net runs from its pin to the start of its chain, which loads the pin with up
+to 15.6 fF in the Liberty view. In D8 the ``scan_in`` pins read 0.70 to 0.80 fF at SS, and the
+Liberty and flat hold slack agree within 0.4 ps at every timed port. So the extra hold margin that A0 asks of a parent at ``scan_in``
+is not needed for D8.
