@@ -490,3 +490,53 @@ A0 each ``scan_in`` net runs from its pin to the start of its chain, which loads
 to 15.6 fF in the Liberty view. In D8 the ``scan_in`` pins read 0.70 to 0.80 fF at SS, and the
 Liberty and flat hold slack agree within 0.4 ps at every timed port. So the extra hold margin that A0 asks of a parent at ``scan_in``
 is not needed for D8.
+
+Spare cells
+~~~~~~~~~~~
+
+D8 carries spare groups for a later metal-only change, placed by the same rules as A0's. Every
+25 x 25 um tile with rows gets one group, and further groups go to the tiles in proportion to
+their cells, with the cells of the allocator and of the status register counted ten times. A
+group holds a scan flop, thirteen gates and a tie-low cell for their inputs. AO22 serves as the
+multiplexer, since ASAP7 has no MUX2. The flops hang on the clock root, so each ends on an
+ungated clock leaf, and they are stitched into the scan chains like any other flop.
+
+``make check-cells`` on d8-r5 reads 247 groups over all 112 tiles with rows, 414.3 of
+12,873.4 um2 of standard cells in spares (3.22%), and each of the 247 spare flops on an ungated
+leaf and in a chain. The cells of the final DEF by kind:
+
+=========================  ===========  ======
+Spare cell                 Per group    In D8
+=========================  ===========  ======
+Scan flop (``SDFHx1``)     1            247
+``NAND2x1``                2            494
+``NOR2x1``                 2            494
+``INVx1``                  2            494
+``BUFx2``                  2            494
+``AND2x2``                 1            247
+``AOI22x1``                1            247
+``OAI22x1``                1            247
+``AO22x1``                 1            247
+``XOR2x1``                 1            247
+``TIELOx1``                1            247
+Total                      15           3,705
+=========================  ===========  ======
+
+Repair has resized 11 of the 247 spare flops to ``SDFHx2``. The map below gives the groups in
+each tile, counted from the spare cells of d8-r5's final DEF with each group in the tile of its
+cells' mean place, as ``check-cells`` counts them. Columns run west to east and rows south to
+north from the core's south-west corner, and a dot marks a tile over the RAMs with no rows::
+
+    row 7    1  1  1  2  2  3  2  2  2  2  2  2  2  1  1  1
+    row 6    1  1  2  2  3  2  3  2  3  2  3  2  3  2  2  1
+    row 5    1  .  1  .  2  .  2  .  2  .  2  .  2  .  1  .
+    row 4    1  .  2  .  2  .  2  .  2  .  2  .  2  .  1  .
+    row 3    2  2  2  2  2  2  3  2  3  2  3  2  2  1  2  1
+    row 2    1  2  3  4  4  4  3  3  4  4  4  4  3  2  1  1
+    row 1    1  1  3  4  3  3  3  3  3  3  4  4  3  1  1  1
+    row 0    1  1  3  3  3  3  3  3  3  3  4  3  2  1  1  1
+    column   0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15
+
+29 tiles hold one group, 42 two, 30 three and 11 four. The tiles with a single group are all in
+the three westmost and three eastmost columns, and those with four lie in rows 0 to 2 of the
+south strip, between columns 3 and 11.
