@@ -322,11 +322,14 @@ The clock, the reset, the two modes, the port budgets, the M7 share and the spli
 limit are A0's, so the sections on clock and reset and on port timing hold for D8 with the
 figures given here. ``make gds VARIANT=d8`` lays D8 out with the same scripts into
 ``build/d8``. The figures below are those of the routed layout d8-r5 (flow commit ad77ce0, run
-record *D8 from global route to GDS*), and each names the make target that gave it, always with
-``VARIANT=d8``. D8 has not been signed off. Sign-off's slack, electrical, clocks, placement,
-macros, grid and routing checks pass on d8-r5, and its antenna, power, ir, drc and lvs checks
-have not been run on it. The RAM timing views are typical only, so timing through a RAM is an
-estimate.
+record *D8 from global route to GDS*), and each names the command that gave it. Every make
+target named for D8 runs with ``VARIANT=d8``.
+
+D8 has not been signed off. Sign-off's design, bench, coverage and mutants checks pass on D8's
+sources, and its slack, electrical, clocks, placement, macros, grid and routing checks pass on
+d8-r5. Its gate-level simulation, logic checks, other timing checks and antenna, power, ir, drc
+and lvs checks have not been run on D8. The RAM timing views are typical only, so timing through
+a RAM is an estimate.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -334,7 +337,7 @@ Outline and pins
 The die is a 2:1 rectangle of 388.80 x 194.40 um (75,583 um2) with its long edges north and
 south. The core is 384.48 x 190.08 um and lies 2.16 um inside the die on every side. The
 sixteen bank RAMs stand in one row from y = 84.24 um, and the two queue RAMs on the core's south
-edge under the two eastern bank channels. The plan's section on D8 derives these sizes.
+edge under the two eastern bank channels. The plan's section Derivative D8 derives these sizes.
 
 Pins are on M5 on the north and south edges and on M4 on the west edge, as in A0. The floorplan
 confines each group to the region in the table, and the pins of d8-r5's LEF fill the span
@@ -367,8 +370,8 @@ and 50.03 um, and ``scan_in[5:0]`` at 77.2 to 78.1 um, all beside the south stri
 
 ``make check-lef`` passes all 22 items on d8-r5's LEF and fails on each of its three bad copies.
 
-Routing over the block
-~~~~~~~~~~~~~~~~~~~~~~
+Routing over D8
+~~~~~~~~~~~~~~~
 
 A third of the M7 tracks is kept for the chip's bus, as in A0. In D8 that is seven vertical
 stripes, one over each inner bank boundary and so over the backs of two RAMs, each the die's
@@ -473,12 +476,13 @@ the port registers. It was read on d8-r5's final database and SPEF in a session 
 outside the flow. The flow's own report of the late arrival at SS gives 435 to 492 ps, mean
 459 ps.
 
-Scan
-~~~~
+Scan chains
+~~~~~~~~~~~
 
-D8 has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted as in A0: ``scan_en``
-high in shift mode, every clock gate open, and 200 MHz. They hold all 16,668 scan flops, which
-is every flop but the four of the reset synchronisers, with the 247 spare flops among them.
+D8 has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``. They shift as A0's do, with
+``scan_en`` high in shift mode, which also opens every clock gate, at 200 MHz. They hold all
+16,668 scan flops, which is every flop but the four of the reset synchronisers, with the 247
+spare flops among them.
 Chains 0, 2, 4 and 6 hold 2,083 flops and chains 1, 3, 5 and 7 hold 2,084. Because each flop
 inverts, the even-numbered chains, of odd length, invert their input and the others pass it
 through. ``make scan-shift`` shifts patterns through every chain of d8-r5's final netlist with no
@@ -488,8 +492,8 @@ Unlike A0's released layout, D8 has a ``BUFx4_ASAP7_75t_L`` at each ``scan_in`` 
 (``scan_in_buffer_*``), placed at the core's west edge beside its pin and kept from repair. In
 A0 each ``scan_in`` net runs from its pin to the start of its chain, which loads the pin with up
 to 15.6 fF in the Liberty view. In D8 the ``scan_in`` pins read 0.70 to 0.80 fF at SS, and the
-Liberty and flat hold slack agree within 0.4 ps at every timed port. So the extra hold margin that A0 asks of a parent at ``scan_in``
-is not needed for D8.
+Liberty and flat hold slack agree within 0.4 ps at every timed port. So the extra hold margin
+that A0 asks of a parent at ``scan_in`` is not needed for D8.
 
 Spare cells
 ~~~~~~~~~~~
@@ -540,3 +544,34 @@ north from the core's south-west corner, and a dot marks a tile over the RAMs wi
 29 tiles hold one group, 42 two, 30 three and 11 four. The tiles with a single group are all in
 the three westmost and three eastmost columns, and those with four lie in rows 0 to 2 of the
 south strip, between columns 3 and 11.
+
+Liberty views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make liberty-check`` compares D8's Liberty views with flat timing in the same small parent as
+A0's and passes on d8-r5's views, with all 6,682 figures within their tolerance:
+
+=========================  ==========  =====================================================
+Figure                     Tolerance   Worst difference, d8-r5 (Liberty less flat)
+=========================  ==========  =====================================================
+Setup arc, SS              5 ps        -0.17 ps (``hw_tdata[247]``)
+Hold arc, FF               5 ps        +0.39 ps (``hw_tuser[8]``)
+Clock-to-output, SS        5 ps        +1.58 ps (``scan_out[4]``)
+Clock-to-output, FF        5 ps        +0.28 ps (``scan_out[1]``)
+Setup slack, SS            10 ps       -1.52 ps (``eg_tvalid``)
+Hold slack, FF             10 ps       -0.38 ps (``hw_tdata[178]``)
+=========================  ==========  =====================================================
+
+The inputs untimed in both timings are A0's seven, and ``rst_n`` is timed for setup on its
+rising edge only and has no hold check. Both bad views fail as they must. The view written with
+the port drivers misses by up to 100.57 ps on an arc (clock-to-output at FF, ``eg_tvalid``), and
+the view without the OCV derates by up to 36.35 ps (setup arc at SS, ``mbr_tdata[83]``).
+
+D8 views
+~~~~~~~~
+
+``make views VARIANT=d8`` writes D8's views of its final layout into ``build/d8/views``: the
+eleven files of A0's table, with the same names and written the same way, so a parent reads
+them as it reads A0's. D8's views of d8-r5 pass ``make check-lef`` and ``make liberty-check`` as
+given above. The manifest of D8's released views will be ``runs/views_d8.csv``, written from the
+release build in the same form as A0's, and it is not in the repository yet.
