@@ -8,6 +8,9 @@ edges north and south, and the block has one clock at 1.1 GHz. Signals use M1 to
 is kept free for a chip-level bus, and M8 and M9 carry the block's power. What the ports carry is
 specified in the Askim-RRE interface page, and how the block is built in the Askim-RRE plan.
 
+Release 1.1 adds D8, a block of its own with eight banks and B0's function. The D8 section at
+the end gives what differs for it, and the sections before it cover A0 and B0.
+
 Ports and sides
 ---------------
 
@@ -302,3 +305,273 @@ comparison takes about four minutes on four threads. Between the final A0 (r21) 
 layers below M1 are the same (``make signoff``, clean checkout of the release commit de88143).
 
 The sign-off results of both revisions are handed over with the views.
+
+D8
+--
+
+D8 is the eight-bank derivative, a block of its own that release 1.1 hands over. It keeps the
+cell name ``askim_rre`` and is built with ``NUM_BANKS`` = 8, so it holds 16 slots (0 to 15) in
+16 ``fakeram_256x128`` macros, two for each bank, plus the two ``fakeregfile_128x64`` queues.
+Its function is B0's, with both changes built in as ordinary logic. Member priority and status
+bit 15 (``CRC_FAILED``) behave as the B0 section describes, and firmware keeps the rules given
+for B0 parts. All 12 bench runs pass on D8's sources in Verilator and in the simulator. In
+``member_priority`` the member port waits at most 10 cycles, as in B0, and the sustained
+workload reads 986 beats per 1,000 cycles (run record *D8 function at eight banks*).
+
+The clock, the reset, the two modes, the port budgets, the M7 share and the split of the IR
+limit are A0's, so the sections on clock and reset and on port timing hold for D8 with the
+figures given here. ``make gds VARIANT=d8`` lays D8 out with the same scripts into
+``build/d8``. The figures below are those of the routed layout d8-r5 (flow commit ad77ce0, run
+record *D8 from global route to GDS*), and each names the command that gave it. Every make
+target named for D8 runs with ``VARIANT=d8``.
+
+D8 has not been signed off. Sign-off's design, bench, coverage and mutants checks pass on D8's
+sources, and its slack, electrical, clocks, placement, macros, grid and routing checks pass on
+d8-r5. Its gate-level simulation, logic checks, other timing checks and antenna, power, ir, drc
+and lvs checks have not been run on D8. The RAM timing views are typical only, so timing through
+a RAM is an estimate.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is a 2:1 rectangle of 388.80 x 194.40 um (75,583 um2) with its long edges north and
+south. The core is 384.48 x 190.08 um and lies 2.16 um inside the die on every side. The
+sixteen bank RAMs stand in one row from y = 84.24 um, and the two queue RAMs on the core's south
+edge under the two eastern bank channels. The plan's section Derivative D8 derives these sizes.
+
+Pins are on M5 on the north and south edges and on M4 on the west edge, as in A0. The floorplan
+confines each group to the region in the table, and the pins of d8-r5's LEF fill the span
+beside it, both measured from the die's south-west corner.
+
+==================  ============================  =====  ====================  ====================
+Group               Ports                         Side   Region (um)           Pins in the LEF (um)
+==================  ============================  =====  ====================  ====================
+Member (inbound)    ``mbr_*`` (275 pins)          South  x = 4.00 to 190.40    x = 142.66 to 190.39
+Egress (outbound)   ``eg_*`` (275 pins)           South  x = 198.40 to 384.80  x = 198.43 to 258.46
+Host-write          ``hw_*`` (275 pins)           North  x = 97.20 to 291.60   x = 97.25 to 291.58
+(inbound)
+Clock and reset     ``clk``, ``rst_n``            West   y = 6.16 to 78.08     y = 40.51 to 50.04
+Scan                ``scan_en``,                  West   y = 6.16 to 78.08     y = 6.34 to 78.07
+                    ``scan_in[7:0]``,
+                    ``scan_out[7:0]``
+==================  ============================  =====  ====================  ====================
+
+The pins are not in bit order. The floorplan gives each group its region and the pin placer
+chooses the order within it, so the chip's wiring must take each pin's place from the LEF. The
+member port's controls (``mbr_tvalid``, ``mbr_tuser``, ``mbr_tready`` and ``mbr_tlast``) lie
+together at x = 180.68 to 182.89 um with five data pins among them, and 78 data pins lie east of
+them. Egress has its controls among its last data pins at x = 256.33 to 258.44 um, except five
+``eg_tuser`` bits that lie among the data between 232.0 and 252.4 um. Host-write has its
+controls among its last data pins at x = 268.14 to 271.02 um, and its unread inputs at the ends
+of its region: ``hw_tuser[15:12]`` at x = 97.3 um, ``hw_tuser[11]`` and ``hw_tlast`` at
+291.5 um. On the west edge, from south to north, come ``scan_in[7:6]`` at y = 6.3 um, the eight
+``scan_out`` pins at 18.7 to 19.7 um, ``rst_n`` at 40.52 um, ``scan_en`` and ``clk`` at 49.84
+and 50.03 um, and ``scan_in[5:0]`` at 77.2 to 78.1 um, all beside the south strip.
+
+``make check-lef`` passes all 22 items on d8-r5's LEF and fails on each of its three bad copies.
+
+Routing over D8
+~~~~~~~~~~~~~~~
+
+A third of the M7 tracks is kept for the chip's bus, as in A0. In D8 that is seven vertical
+stripes, one over each inner bank boundary and so over the backs of two RAMs, each the die's
+full height. Their x ranges are those of the final DEF's M7 blockages, measured from the die's
+south-west corner:
+
+======  ==========================
+Stripe  x (um)
+======  ==========================
+1       40.944 to 59.504
+2       89.008 to 107.568
+3       137.072 to 155.568
+4       185.136 to 203.632
+5       233.200 to 251.696
+6       281.264 to 299.760
+7       329.328 to 347.824
+======  ==========================
+
+Each edge lies halfway between two M7 tracks, so two stripes are 18.560 um wide and five
+18.496 um. Together they hold 2,025 of the block's 6,075 M7 tracks (33.3%, ``make
+check-floorplan`` on d8-r5's placement). In the LEF the stripes are left open on M7 and the rest
+of M1 to M8 is obstructed. The chip may route north to south through the stripes on M7 and
+nowhere else below M8.
+
+M8 and M9 carry the block's power. Thin M8 straps run along the rows over the whole block. Over
+each bank channel M9 has five VDD and VSS pairs of 1.2 um straps, on the channel's centreline
+and 6.2 and 12.0 um out, with the outer pairs 0.99 um clear of the stripes. The LEF gives VDD
+and VSS as 40 M9 shapes each.
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+Our IR estimate for D8 feeds each rail at 16 um flip-chip bumps in one column over each bank
+channel, eight columns 48.06 um apart, with the rows 50 um apart north to south. The chip's bump
+plan must give each rail at least this density over the block. The bump points are those of
+D8's sign-off configuration, and ``make ir`` fails while the two differ.
+
+=====================  ======================================================================
+Bump item              Value
+=====================  ======================================================================
+Columns                Over the channel centres at x = 26.15 + 48.06 k um (k = 0 to 7), from
+                       26.15 to 362.57 um
+VDD bumps              y = 14.66, 64.66, 114.66 and 164.66 um, on the channel's VDD strap
+                       1.2 um west of its centre
+VSS bumps              y = 39.66, 89.66, 139.66 and 189.66 um, on the VSS strap 1.2 um east
+                       of the centre
+Bumps per rail         32
+=====================  ======================================================================
+
+Each bank's two RAMs stand on either side of its column, with their pin edges 7.27 um from its
+centre and their backs 24 um away, half the column pitch. Four bump rows (y = 89.66 to
+164.66 um) fall in the channels between them. The completion queue RAM (x = 310.39 to 318.75 um)
+lies under column 6 and the command queue RAM (x = 358.34 to 366.70 um) under column 7, both
+from the core's south edge to y = 35.76 um, so each has its column's lowest VDD bump over it.
+Without a bump column over them the queue RAMs dropped 5.1% in A0's r19, so a chip that moves
+the columns should keep one over each queue RAM.
+
+``make ir`` on d8-r5's final database gives our estimate at the typical corner, with the kit's
+resistances and the cells at a tenth of the clock rate. It takes the macros once at their
+Liberty power, as sign-off would, and once at the specification's 1.5 and 0.5 mW:
+
+=====================================  ======================================================
+IR figure, d8-r5                       Value
+=====================================  ======================================================
+Static IR drop per rail, own estimate  1.16% on VDD, 1.68% on VSS at the Liberty power,
+                                       1.15% and 1.06% at the specification's
+Block power in the estimate            112 mW at the Liberty power, 74.6 mW at the
+                                       specification's
+Sign-off ``power`` and ``ir``          Not run on D8
+=====================================  ======================================================
+
+At the Liberty power the worst VDD spot is the clock buffer ``clkbuf_3_4__f__018621_`` at
+(242.3, 45.1 um), 8.1 mV down, and the worst VSS spots are the queue RAMs themselves, 11.7 mV
+at the completion queue and 11.3 mV at the command queue. At the specification's power the VSS
+figure falls to 7.4 mV, at clock leaf buffers on the south edge. Both rails stay within the
+2.0% that we keep for the block out of the specification's 2.5%, so the chip's 0.5% above the
+block's M9 holds for D8 as for A0. With four times the Liberty power in every macro the
+estimate reads 2.20% and 6.31%, and ``make ir`` fails on it as it must.
+
+Clock
+~~~~~
+
+D8 puts the same condition on the chip's clock tree as A0. The tree must deliver ``clk`` to the
+block's pin earlier than to the neighbouring registers by the block's insertion delay to its
+port registers, and the chip's tree should plan for their mean at each corner.
+
+=========================================  ==================================================
+Clock figure (D8, d8-r5)                   Value
+=========================================  ==================================================
+Insertion delay, pin to port registers     431 ps at SS, 344 ps at TT, 297 ps at FF (mean)
+Port registers around their mean arrival   within 26.2 ps at SS, 21.1 at TT, 18.0 at FF
+Insertion delay over all registers         406 to 462 ps at SS (mean 429), 322 to 368 ps at
+                                           TT (mean 341), 273 to 317 ps at FF (mean 294)
+=========================================  ==================================================
+
+The first two rows are sign-off's ``clocks`` check on d8-r5 (``signoff run
+signoff/askim_rre_d8.toml --only slack,electrical,clocks``), over its 919 port registers and
+against a limit of 45.5 ps. The latest is ``port_payload_q[65]`` of the member port buffer, at
+457.6 ps at SS. The last row takes every one of the 16,672 registers and, for each, the middle
+of its early and late arrival with the OCV derates, which is how the flow's clock report times
+the port registers. It was read on d8-r5's final database and SPEF in a session of its own,
+outside the flow. The flow's own report of the late arrival at SS gives 435 to 492 ps, mean
+459 ps.
+
+Scan chains
+~~~~~~~~~~~
+
+D8 has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``. They shift as A0's do, with
+``scan_en`` high in shift mode, which also opens every clock gate, at 200 MHz. They hold all
+16,668 scan flops, which is every flop but the four of the reset synchronisers, with the 247
+spare flops among them.
+Chains 0, 2, 4 and 6 hold 2,083 flops and chains 1, 3, 5 and 7 hold 2,084. Because each flop
+inverts, the even-numbered chains, of odd length, invert their input and the others pass it
+through. ``make scan-shift`` shifts patterns through every chain of d8-r5's final netlist with no
+bit out of place, and fails on its cut chain (120 of 256 bits of chain 7 out of place).
+
+Unlike A0's released layout, D8 has a ``BUFx4_ASAP7_75t_L`` at each ``scan_in`` pin
+(``scan_in_buffer_*``), placed at the core's west edge beside its pin and kept from repair. In
+A0 each ``scan_in`` net runs from its pin to the start of its chain, which loads the pin with up
+to 15.6 fF in the Liberty view. In D8 the ``scan_in`` pins read 0.70 to 0.80 fF at SS, and the
+Liberty and flat hold slack agree within 0.4 ps at every timed port. So the extra hold margin
+that A0 asks of a parent at ``scan_in`` is not needed for D8.
+
+Spare cells
+~~~~~~~~~~~
+
+D8 carries spare groups for a later metal-only change, placed by the same rules as A0's. Every
+25 x 25 um tile with rows gets one group, and further groups go to the tiles in proportion to
+their cells, with the cells of the allocator and of the status register counted ten times. A
+group holds a scan flop, thirteen gates and a tie-low cell for their inputs. AO22 serves as the
+multiplexer, since ASAP7 has no MUX2. The flops hang on the clock root, so each ends on an
+ungated clock leaf, and they are stitched into the scan chains like any other flop.
+
+``make check-cells`` on d8-r5 reads 247 groups over all 112 tiles with rows, 414.3 of
+12,873.4 um2 of standard cells in spares (3.22%), and each of the 247 spare flops on an ungated
+leaf and in a chain. The cells of the final DEF by kind:
+
+=========================  ===========  ======
+Spare cell                 Per group    In D8
+=========================  ===========  ======
+Scan flop (``SDFHx1``)     1            247
+``NAND2x1``                2            494
+``NOR2x1``                 2            494
+``INVx1``                  2            494
+``BUFx2``                  2            494
+``AND2x2``                 1            247
+``AOI22x1``                1            247
+``OAI22x1``                1            247
+``AO22x1``                 1            247
+``XOR2x1``                 1            247
+``TIELOx1``                1            247
+Total                      15           3,705
+=========================  ===========  ======
+
+Repair has resized 11 of the 247 spare flops to ``SDFHx2``. The map below gives the groups in
+each tile, counted from the spare cells of d8-r5's final DEF with each group in the tile of its
+cells' mean place, as ``check-cells`` counts them. Columns run west to east and rows south to
+north from the core's south-west corner, and a dot marks a tile over the RAMs with no rows::
+
+    row 7    1  1  1  2  2  3  2  2  2  2  2  2  2  1  1  1
+    row 6    1  1  2  2  3  2  3  2  3  2  3  2  3  2  2  1
+    row 5    1  .  1  .  2  .  2  .  2  .  2  .  2  .  1  .
+    row 4    1  .  2  .  2  .  2  .  2  .  2  .  2  .  1  .
+    row 3    2  2  2  2  2  2  3  2  3  2  3  2  2  1  2  1
+    row 2    1  2  3  4  4  4  3  3  4  4  4  4  3  2  1  1
+    row 1    1  1  3  4  3  3  3  3  3  3  4  4  3  1  1  1
+    row 0    1  1  3  3  3  3  3  3  3  3  4  3  2  1  1  1
+    column   0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15
+
+29 tiles hold one group, 42 two, 30 three and 11 four. The tiles with a single group are all in
+the three westmost and three eastmost columns, and those with four lie in rows 0 to 2 of the
+south strip, between columns 3 and 11.
+
+Liberty views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make liberty-check`` compares D8's Liberty views with flat timing in the same small parent as
+A0's and passes on d8-r5's views, with all 6,682 figures within their tolerance:
+
+=========================  ==========  =====================================================
+Figure                     Tolerance   Worst difference, d8-r5 (Liberty less flat)
+=========================  ==========  =====================================================
+Setup arc, SS              5 ps        -0.17 ps (``hw_tdata[247]``)
+Hold arc, FF               5 ps        +0.39 ps (``hw_tuser[8]``)
+Clock-to-output, SS        5 ps        +1.58 ps (``scan_out[4]``)
+Clock-to-output, FF        5 ps        +0.28 ps (``scan_out[1]``)
+Setup slack, SS            10 ps       -1.52 ps (``eg_tvalid``)
+Hold slack, FF             10 ps       -0.38 ps (``hw_tdata[178]``)
+=========================  ==========  =====================================================
+
+The inputs untimed in both timings are A0's seven, and ``rst_n`` is timed for setup on its
+rising edge only and has no hold check. Both bad views fail as they must. The view written with
+the port drivers misses by up to 100.57 ps on an arc (clock-to-output at FF, ``eg_tvalid``), and
+the view without the OCV derates by up to 36.35 ps (setup arc at SS, ``mbr_tdata[83]``).
+
+D8 views
+~~~~~~~~
+
+``make views VARIANT=d8`` writes D8's views of its final layout into ``build/d8/views``: the
+eleven files of A0's table, with the same names and written the same way, so a parent reads
+them as it reads A0's. D8's views of d8-r5 pass ``make check-lef`` and ``make liberty-check`` as
+given above. The manifest of D8's released views will be ``runs/views_d8.csv``, written from the
+release build in the same form as A0's, and it is not in the repository yet.
