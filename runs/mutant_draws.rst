@@ -232,3 +232,137 @@ none     29 of 30      20 of 20      29 of 30      20 of 20      0, as A0's
 
 Sign-off's ``gatesim`` check was not run with the new bench in this record's runs; the release
 runs make it (``runs/release_signoff.rst``).
+
+D8 draws
+--------
+
+D8 is B0's RTL at eight banks, copied with both patches by ``make d8-source VARIANT=d8``. The
+three draws were run on it at commit e73624e, on that commit's bench, as::
+
+    signoff run signoff/askim_rre_d8.toml --only mutants --seed N -j 4 --out build/signoff/mut_d8_sN
+
+No bench run, proof or other run was made for this section. Every survivor was answered by
+reading D8's source copy, the bench and each draw's ``report.json`` and ``mutants.csv``. The
+design is read for the draws without its assertions, so only the bench can catch a mutant
+there, and each draw runs the twelve runs that sign-off gives the bench (``random`` with seeds
+1 and 2 only).
+
+======  ============  ============  =====================  ======
+Draw    All           Control       Survivors              Time
+======  ============  ============  =====================  ======
+1       30 of 30      18 of 20      92, 101                300 s
+2       29 of 30      17 of 20      21, 98, 99, 102        281 s
+3       26 of 30      19 of 20      3, 23, 29, 31, 102     358 s
+======  ============  ============  =====================  ======
+
+Every draw passes the bars of 85% and 70%. Draw 3 is at 86.7%, where one more survivor would
+fail it. Draw 1 also had mutant 12 (the host reset synchroniser's first stage without its reset)
+proved equivalent, and sign-off set aside mutant 28 of draw 2 and mutants 2 and 14 of draw 3 by
+its rule. The default draw gave 29 of 30 and 20 of 20 (D8 function at eight banks, Sign-off's
+function checks).
+
+=====  =====  =========  ===================================  ==========================================
+Draw   No.    Set        Place and change                     Answer
+=====  =====  =========  ===================================  ==========================================
+1      92     control    ``rre_acc_bank.sv:66``, bank 2:      As A0's draw 1, 91 (Askim-RRE design
+                         every merge also starts an           review, R27).
+                         operation
+1      101    control    ``rre_acc_bank.sv:138``, bank 6's    As A0's draw 3, 22 (R33). See below.
+                         RAMs enabled in every cycle
+2      21     all        ``rre_stripe_tracker.sv:112``, slot  As A0's draw 2, 21 (R29). See below.
+                         12 may finish draining with its
+                         fold still waiting
+2      98     control    ``rre_egress.sv:515``,               As A0's draw 2, 98 (R31).
+                         ``rd_req_row_q`` loads every cycle
+2      99     control    ``rre_egress.sv:530``, the read      As A0's draw 2, 99 (R32).
+                         data clock gate always open
+2      102    control    ``rre_acc_bank.sv:66``, bank 7:      As A0's draw 1, 91 (R27). See below.
+                         every merge also starts an
+                         operation
+3      3      all        ``rre_egress.sv:382``, bit 9 of      Open. A port can tell. See below.
+                         slot 11's old seed reaches the
+                         CRC unit as 0
+3      23     all        ``rre_acc_bank.sv:138``, bank 3's    As A0's draw 3, 22 (R33).
+                         RAMs enabled in every cycle
+3      29     all        ``rre_bank_alloc.sv:571``, a host    As A0's draw 3, 26 (R34).
+                         entry's compare with the host
+                         operation in X stuck at 0
+3      31     all        ``rre_stripe_tracker.sv:187``, the   As A0's draw 3, 28 (R35).
+                         abandon job stored as code 3
+3      102    control    ``rre_stripe_tracker.sv:189``, bit   Open. A port can tell. See below.
+                         0 of slot 5's job kind cleared in
+                         every cycle without a command
+=====  =====  =========  ===================================  ==========================================
+
+Survivors that A0 left
+~~~~~~~~~~~~~~~~~~~~~~
+
+Six survivors are the very changes that A0's and B0's draws left, at the same lines and in the
+same bank or module (draw 1's 92, draw 2's 98 and 99, draw 3's 23, 29 and 31). The line numbers
+of the egress and the allocator are B0's, which its patches moved. D8's RTL differs from B0's
+only in ``NUM_BANKS``, and none of the arguments of R27 and R31 to R35 uses the bank count.
+
+Draw 1, 101, and draw 2, 102
+    Both are the change of an earlier survivor made on another term of the same line. Draw 1's
+    101 sticks ``w_write || bi_valid_q`` at 1 where A0's draw 3, 22 stuck the whole OR with
+    ``sweep_active_q``, and both leave ``sram_enable`` equal to ``rst_sync_n``. Draw 2's 102
+    sticks ``x_op == OP_RMW || x_op == OP_READ`` at 1 where A0's draw 1, 91 stuck
+    ``x_op == OP_READ_CLEAR``, and both leave ``new_operation`` equal to ``x_valid``. Each
+    mutated bank is then the same logic as the one already answered. The arguments of R27 and
+    R33 use only the bank's own pipeline and the crossbar's rule of one operation per bank and
+    cycle, which every instance of ``rre_acc_bank`` has at any bank count. Banks 6 and 7 exist
+    only at eight banks, and ``make mutant-open-proofs`` patched A0's six banks, so for them
+    the answer rests on the argument alone.
+
+Draw 2, 21
+    This drops ``fold_busy`` for slot 12 where A0's draw dropped it for slot 11. The egress
+    forms ``fold_busy`` with the same compare of the fold register's slot for every slot, and
+    the tracker's ``landed`` and ``push`` terms are the same for every slot. R29's argument does
+    not use the slot's number. The waiting fold passed the destination check, it is granted
+    within two grant cycles, and the flush job cannot start before the relocation job that made
+    the fold ends. As at slot 11, only the order of slot 12's job against another slot that
+    finishes draining in those two cycles can change. At eight banks slot 15 is the parity
+    slot of most runs, and slot 12 is one in ``conflicts``, ``flush_order`` and ``discard``.
+
+Open survivors
+~~~~~~~~~~~~~~
+
+Both new survivors can be told apart at the ports, and neither is answered by a test yet.
+
+Draw 3, 3
+    The mutated bit is slot 11's input to the multiplexer that picks the active slot's old
+    seed for the CRC unit. A rebuild in slot 11 whose old seed has bit 9 set is then checked
+    against a wrong seed, so a good chunk is cleared without output and a ``CRC_FAILED``
+    record is sent where the interface page asks for the relocated chunk and a ``RELOCATED``
+    record. The bench draws every old seed at random. Of the twelve runs only ``discard`` (its
+    stripe from slot 11 into slot 10) and the two ``random`` runs relocate from slot 11, so the
+    survivor shows that each of those stripes had bit 9 clear. We did not run the bench to see
+    the seeds. A run that relocates from every slot twice, once with an old seed and once with
+    its complement, would give every bit of every slot's old seed both values and could catch
+    it.
+
+Draw 3, 102
+    The mutated pin is the hold path of slot 5's job kind, so bit 0 of the job is cleared in
+    every cycle without a command for slot 5. Only ``JOB_FLUSH`` (code 1) has that bit set. A
+    ``FLUSH`` of slot 5 keeps its job only if the slot stops draining in the next cycle, which
+    it does when no host beat or fold of the slot is left inside the block and no lower slot
+    finishes draining in that cycle. Otherwise the job goes to the egress as ``JOB_RELOCATE``.
+    Its verify pass checks the parity chunk against slot 5's stale old seed, and, barring a
+    chance of 1 in 2^32, the slot is cleared without output and a ``CRC_FAILED`` record is sent
+    where the parity chunk and a ``FLUSHED`` record were due. The mutant survived, so every
+    ``FLUSH`` of slot 5 in the twelve runs found nothing of the slot left inside. In
+    ``flush_order`` the one after a relocation is taken a cycle after the ``RELOCATED`` record
+    of slot 1 (as draw 3's unmutated ``flush_order`` run prints it), and in ``discard`` each one
+    comes after the stripe's record, with no host beat for the slot left to send. The case
+    that holds host beats inside the block at the ``FLUSH`` (all beats on one bank, R37) is
+    run on slot 15 only. That case, and the flush during a relocation into the slot, run with
+    every slot as the parity slot could catch it.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+No bench change was made for the two open survivors, and none was run, so no claim is made
+that a test catches them. The reading of draw 3's 3 (no relocation from slot 11 with bit 9
+set) and of draw 3's 102 (no ``FLUSH`` of slot 5 that had to wait) rests on the survivals and
+the bench's code, not on a trace. ``make mutant-proofs`` and ``make mutant-open-proofs`` were
+not run on D8.
