@@ -615,3 +615,95 @@ The measured traffic is flatter than the plan's count, as it was at global route
 channels carry a little less and the outer ones more, because the bank logic and the tracker
 spread along the row. The queue RAMs block M4 under channels 6 and 7, which is why fewer M4
 tracks are clear there.
+
+D8 mutant draws
+---------------
+
+Sign-off's draws 1 to 3 of mutants on D8 (B0's RTL at eight banks, commit e73624e) left eleven
+survivors. Nine are changes at the lines of survivors that A0's draws left, with the same effect
+in the same or another bank or slot, and the earlier rows answer them. Two are new, and the bench could see each of them at the ports with stimulus that it does
+not give yet, so they are open. The runs and the arguments are in the run record "Mutant draws
+1 to 3 on A0", section D8 draws. No run was made for these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 17 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R46
+     - Draw 1, mutant 92, and draw 2, mutant 102: in bank 2 and in bank 7 every merge also
+       starts an operation that writes and outputs nothing. Mutant 102 sticks another term of
+       the same decode, with the same result as A0's draw 1, 91.
+     - Low
+     - None. R27's argument rests only on the bank's own pipeline and on one operation per
+       bank and cycle, which holds for every bank.
+     - Argument of R27 (its open proof covered A0's six banks only)
+     - Listed, as R27
+   * - R47
+     - Draw 1, mutant 101, and draw 3, mutant 23: the RAMs of bank 6 and of bank 3 are
+       enabled in every cycle. Mutant 101 sticks a smaller term of the same enable, with the
+       same result as A0's draw 3, 22.
+     - Low
+     - None. The extra reads are never used, in any bank.
+     - Argument of R33 (its open proof covered A0's six banks only)
+     - Listed, as R33
+   * - R48
+     - Draw 2, mutant 21: slot 12 may finish draining while a fold into it waits for its
+       grant, as slot 11 did in A0's draw 2, 21.
+     - Low
+     - None. The fold check and the job push are the same for every slot, and R29's argument
+       does not use the slot's number.
+     - Argument in the record
+     - Listed, as R29
+   * - R49
+     - Draw 2, mutant 98: ``rd_req_row_q`` loads in every cycle.
+     - Low
+     - None, as R31.
+     - Argument in the record of R31
+     - Listed, as R31
+   * - R50
+     - Draw 2, mutant 99: the read data clock gate stays open.
+     - Low
+     - None, as R32.
+     - Argument in the record of R32
+     - Listed, as R32
+   * - R51
+     - Draw 3, mutant 29: a host entry rewritten for the row just granted can miss its merge
+       in R and then waits for a free bank.
+     - Low
+     - None, as R34.
+     - Argument in the record of R34
+     - Listed, as R34
+   * - R52
+     - Draw 3, mutant 31: the abandon job is stored as code 3.
+     - Low
+     - None, as R35.
+     - Argument in the record of R35
+     - Listed, as R35
+   * - R53
+     - Draw 3, mutant 3: bit 9 of slot 11's old seed reaches the CRC check as 0, so a good
+       chunk in slot 11 whose old seed has that bit set ends with ``CRC_FAILED`` and no
+       output. The bench draws old seeds at random and relocates from slot 11 only in
+       ``discard`` and the random runs, and the survival shows that those stripes had bit 9
+       clear.
+     - Medium
+     - None yet. A run that relocates from every slot with an old seed and again with its
+       complement would give every seed bit both values.
+     - None
+     - Open, not answered by a test
+   * - R54
+     - Draw 3, mutant 102: bit 0 of slot 5's job kind is cleared in every cycle without a
+       command, so a ``FLUSH`` of slot 5 that has to wait for a host beat or fold still inside
+       becomes a relocation and ends with ``CRC_FAILED`` instead of ``FLUSHED`` and the parity
+       chunk. As the survival shows, every ``FLUSH`` of slot 5 in the bench found the slot
+       empty, and the one-bank case of R37 flushes slot 15 only.
+     - Medium
+     - None yet. The one-bank flush of R37 and the flush during a relocation, run with every
+       slot as the parity slot, would reach it.
+     - None
+     - Open, not answered by a test
