@@ -777,7 +777,8 @@ module askim_rre_tb;
     endfunction
 
     // order: 0 round robin per beat, 1 members at random, 2 members and offsets at random
-    function rre_stripe make_stripe(int slot, int dest, int count, int order, bit bad_crc);
+    function rre_stripe make_stripe(int slot, int dest, int count, int order, bit bad_crc,
+                                    bit given_seed = 0, logic [31:0] old_seed = '0);
       rre_stripe stripe = new();
       rre_chunk  original = new();
       int        pool [$];
@@ -786,7 +787,7 @@ module askim_rre_tb;
       stripe.slot = slot;
       stripe.dest = dest;
       stripe.bad_crc = bad_crc;
-      stripe.old_seed = 32'(rng.next());
+      stripe.old_seed = given_seed ? old_seed : 32'(rng.next());
       stripe.new_seed = 32'(rng.next());
       for (int m = 0; m < 16; m++)
         pool.push_back(m);
@@ -2195,6 +2196,53 @@ module askim_rre_tb;
 
       // short jobs until the job queue has been passed through more than once
       job_churn(QUEUE_JOBS + 4);
+
+      // Every slot relocates twice, with an old seed and then with its complement, so
+      // that every bit of every slot's seed reaches the CRC check as 0 and as 1. Each
+      // destination is flushed once during the folds and once with host beats of one
+      // bank still held inside, so both flushes have to wait for the slot to drain.
+      for (int dest = 0; dest < NUM_SLOTS; dest++) begin
+        int          rebuild = (dest + 1) % NUM_SLOTS;
+        logic [31:0] seed = 32'(rng.next());
+        rre_ticket   last;
+        rre_ticket   ticket;
+        longint      taken;
+        watchdog_cycles = cycle + 20000;
+
+        // flush during the folds
+        open_parity(dest);
+        stripe = make_stripe(rebuild, dest, 2, 1, 0, 1, seed);
+        open_stripe(stripe);
+        push_stripe(stripe, 8);
+        while (!(eg_tvalid === 1'b1 && !eg_tuser[15] && eg_tuser[10:7] == 4'(rebuild) && eg_tuser[6:0] >= 7'd60))
+          tick();
+        ticket = control_packet(CMD_FLUSH, dest, '0);
+        wait_stripe(stripe);
+        while (!model.slot_free(dest))
+          tick();
+        clear_status(16'hFFFF);
+
+        // flush behind host beats of one bank
+        open_parity(dest);
+        stripe = make_stripe(rebuild, dest, 2, 1, 0, 1, ~seed);
+        open_stripe(stripe);
+        push_stripe(stripe, 8);
+        wait_stripe(stripe);
+        for (int n = 0; n < 128; n++)
+          if (bank_of(dest, n) == 0)
+            last = push_host(dest, n, rng.beat());
+        while (last.accept < 0)
+          tick();
+        ticket = control_packet(CMD_FLUSH, dest, '0);
+        while (ticket.accept < 0)
+          tick();
+        taken = ticket.accept - last.accept;
+        while (!model.slot_free(dest))
+          tick();
+        $display("discard: slot %0d relocated with old seeds %08h and %08h, slot %0d flushed %0d cycles after its last host beat",
+                 rebuild, seed, ~seed, dest, taken);
+        clear_status(16'hFFFF);
+      end
       $display("discard: %0d jobs and %0d records in the run", jobs_ended(), model.records);
     endtask
 
