@@ -366,3 +366,58 @@ that a test catches them. The reading of draw 3's 3 (no relocation from slot 11 
 set) and of draw 3's 102 (no ``FLUSH`` of slot 5 that had to wait) rests on the survivals and
 the bench's code, not on a trace. ``make mutant-proofs`` and ``make mutant-open-proofs`` were
 not run on D8.
+
+Bench change for the open survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After these draws ``discard`` got a last part (commit be4bcb6), and no other run changed.
+Every slot is relocated twice into the slot below it, first with a random old seed and then
+with its complement, so every bit of every slot's old seed reaches the CRC check once as 0
+and once as 1. Each destination is flushed in both passes while it still has to drain. In
+the first pass the ``FLUSH`` is sent when the relocated chunk reaches offset 60 on egress,
+with its folds still to come. In the second it is taken two cycles after the last of the
+host beats aimed at one bank of the slot, while some of them are still inside. The slot count
+follows ``NUM_BANKS``, so the part covers 12 slots at six banks and 16 at eight, and the
+whole ``discard`` run takes under 2.1 s in Verilator on A0, B0 and D8.
+
+Draw 3 was run again at commit be4bcb6 with the command above, after
+``make d8-source VARIANT=d8``. Both open survivors are now caught by ``discard``.
+
+=============  ============  ============  ======================  ======
+Bench          All           Control       Survivors               Time
+=============  ============  ============  ======================  ======
+e73624e        26 of 30      19 of 20      3, 23, 29, 31, 102      358 s
+be4bcb6        27 of 30      20 of 20      23, 29, 31              251 s
+=============  ============  ============  ======================  ======
+
+The mutants are the bad cases that the new checks were seen to fail on. Mutant 3 fails at
+slot 11, where the model wants the relocated chunk::
+
+    ERROR: cycle 71581: record kind 3 for slot 11, expected 2
+    ERROR: cycle 71581: record of slot 11: CRC e27b257f, expected 7ac2dd6b
+
+Mutant 102 fails at both flushes of slot 5, the one during the folds and the one behind
+the host beats, so each kind of waiting flush catches it on its own::
+
+    ERROR: cycle 61069: record kind 3 for slot 5, expected 4
+    ERROR: cycle 62459: record kind 3 for slot 5, expected 4
+
+Draws 1 and 2 were run again at the same commit and lost no kill. Draw 1 gave 30 of 30 and
+18 of 20 (survivors 92 and 101, 220 s), and draw 2 gave 29 of 30 and 17 of 20 (survivors
+21, 98, 99 and 102, 255 s), the survivors answered above. A0's function checks were run
+at that commit as::
+
+    signoff run signoff/askim_rre.toml --only bench,coverage,mutants -j 4 --out build/signoff/a0_function
+
+Every bench run passed, coverage stayed at 100% of lines and 99.65% of branches (287 of
+288), and the default draw stayed at 29 of 30 and 20 of 20 with its one survivor, the lost
+reset of ``u_alloc.rd_issue_bank_q``. Every run also passes in Verilator and in the
+simulator's four states at A0, B0 and D8 (``make sim-verilator``, ``make sim``,
+``make b0-sim-verilator``, ``make b0-sim``, ``make d8-sim-verilator VARIANT=d8`` and
+``make d8-sim VARIANT=d8``).
+
+We did not look inside the block to see that the host beats are held at the second
+``FLUSH``. The mutant 102 failure at slot 5 shows it for that slot at eight banks. For the
+other slots and at six banks it rests on the flush being taken two cycles after the last
+host beat, inside the seven cycles in which a read-modify-write lands. ``make mutant-proofs``
+and ``make mutant-open-proofs`` were not run on D8.
