@@ -621,9 +621,10 @@ D8 mutant draws
 
 Sign-off's draws 1 to 3 of mutants on D8 (B0's RTL at eight banks, commit e73624e) left eleven
 survivors. Nine are changes at the lines of survivors that A0's draws left, with the same effect
-in the same or another bank or slot, and the earlier rows answer them. Two are new, and the bench could see each of them at the ports with stimulus that it does
-not give yet, so they are open. The runs and the arguments are in the run record "Mutant draws
-1 to 3 on A0", section D8 draws. No run was made for these rows.
+in the same or another bank or slot, and the earlier rows answer them. Two are new and can be told apart at the ports.
+The bench of that commit did not reach them, and a last part of ``discard`` (commit be4bcb6)
+catches both, with draw 3 run again at 27 of 30 and 20 of 20. The runs and the arguments are
+in the run record "Mutant draws 1 to 3 on A0", section D8 draws.
 
 .. list-table::
    :header-rows: 1
@@ -692,10 +693,10 @@ not give yet, so they are open. The runs and the arguments are in the run record
        ``discard`` and the random runs, and the survival shows that those stripes had bit 9
        clear.
      - Medium
-     - None yet. A run that relocates from every slot with an old seed and again with its
-       complement would give every seed bit both values.
-     - None
-     - Open, not answered by a test
+     - ``discard`` relocates from every slot twice, with an old seed and then its
+       complement, so every seed bit takes both values (bench of be4bcb6)
+     - ``discard``; draw 3 again at be4bcb6
+     - Caught: record kind 3 for slot 11 where 2 was due
    * - R54
      - Draw 3, mutant 102: bit 0 of slot 5's job kind is cleared in every cycle without a
        command, so a ``FLUSH`` of slot 5 that has to wait for a host beat or fold still inside
@@ -703,7 +704,7 @@ not give yet, so they are open. The runs and the arguments are in the run record
        chunk. As the survival shows, every ``FLUSH`` of slot 5 in the bench found the slot
        empty, and the one-bank case of R37 flushes slot 15 only.
      - Medium
-     - None yet. The one-bank flush of R37 and the flush during a relocation, run with every
-       slot as the parity slot, would reach it.
-     - None
-     - Open, not answered by a test
+     - ``discard`` flushes every slot once during the folds of a relocation into it and once
+       behind held host beats of one bank (bench of be4bcb6)
+     - ``discard``; draw 3 again at be4bcb6
+     - Caught at both flushes of slot 5
