@@ -325,11 +325,9 @@ figures given here. ``make gds VARIANT=d8`` lays D8 out with the same scripts in
 record *D8 from global route to GDS*), and each names the command that gave it. Every make
 target named for D8 runs with ``VARIANT=d8``.
 
-D8 has not been signed off. Sign-off's design, bench, coverage and mutants checks pass on D8's
-sources, and its slack, electrical, clocks, placement, macros, grid and routing checks pass on
-d8-r5. Its gate-level simulation, logic checks, other timing checks and antenna, power, ir, drc
-and lvs checks have not been run on D8. The RAM timing views are typical only, so timing through
-a RAM is an estimate.
+D8 ends ``SIGNOFF PASS`` with 28 checks in ``make signoff-d8``, run in a clean clone of commit
+007f2ef, which rebuilt d8-r5 byte for byte (run record *D8 sign-off, release 1.1*). The RAM
+timing views are typical only, so timing through a RAM is an estimate.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -440,7 +438,9 @@ Static IR drop per rail, own estimate  1.16% on VDD, 1.68% on VSS at the Liberty
                                        1.15% and 1.06% at the specification's
 Block power in the estimate            112 mW at the Liberty power, 74.6 mW at the
                                        specification's
-Sign-off ``power`` and ``ir``          Not run on D8
+Sign-off ``power`` and ``ir``          113.2 mW at TT; 1.53% on VDD and 1.87% on VSS, with
+                                       the locked macro power added to the Liberty power
+                                       (``make signoff-d8``)
 =====================================  ======================================================
 
 At the Liberty power the worst VDD spot is the clock buffer ``clkbuf_3_4__f__018621_`` at
@@ -573,5 +573,6 @@ D8 views
 ``make views VARIANT=d8`` writes D8's views of its final layout into ``build/d8/views``: the
 eleven files of A0's table, with the same names and written the same way, so a parent reads
 them as it reads A0's. D8's views of d8-r5 pass ``make check-lef`` and ``make liberty-check`` as
-given above. The manifest of D8's released views will be ``runs/views_d8.csv``, written from the
-release build in the same form as A0's, and it is not in the repository yet.
+given above. The manifest of D8's released views is ``runs/views_d8.csv``, written from the views
+of the clean run at 007f2ef in the same form as A0's. ``make check-manifest VARIANT=d8``
+compares a rebuild with it.

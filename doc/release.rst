@@ -1,12 +1,81 @@
-Askim-RRE release 1.0
-=====================
+Askim-RRE releases
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 hands over D8, the eight-bank derivative of ``askim_rre``: a block of its own with
+sixteen slots in sixteen 256 x 128 RAMs and the two queue RAMs, B0's function with both changes
+as ordinary logic, laid out flat at A0's targets with spare cells. A0 and B0 are as in release
+1.0 and rebuild to its manifests.
+
+Commits
+~~~~~~~
+
+D8's build commit is 007f2ef. ``make signoff-d8`` ran once, as one command, in a clean clone of
+it with an empty build folder (``runs/d8_signoff.rst``). Later commits add D8's views manifest
+and its check, the D8 sections of the integration notes and the design review, the channel
+measurement of review row R42, one bench change (``discard`` relocates from and flushes every
+slot, commit be4bcb6) and the records. They change no file that D8's layout reads: a rebuild
+at the later head gave the same DEF, GDS and views, and A0's and B0's rebuilt views and DEFs
+still match ``runs/views_a0.csv`` and ``runs/views_b0.csv``.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 32
+
+   * - Block
+     - Command
+     - Verdict
+   * - D8 (layout d8-r5)
+     - ``make signoff-d8`` (own checks and ``signoff run signoff/askim_rre_d8.toml --record``)
+     - SIGNOFF PASS, 28 checks pass, lock included
+   * - D8, release bars
+     - ``signoff run signoff/askim_rre_d8.toml --release``
+     - @@D8REL@@
+
+D8's figures: setup +52.1 ps at SS, hold +21.6, +14.7 and +10.1 ps at SS, TT and FF, scan
+shift +2.57 ns, port registers within 26.2 ps of their mean at SS, IR 1.53% and 1.87%
+(sign-off) and 1.15% and 1.06% (own estimate at the specification's macro power), power
+113.2 mW, SLVT 7.2% of 80,828 cells, spares 3.22% in 247 groups over all 112 tiles, coverage
+100% of lines and branches, mutants 29 of 30 and 20 of 20, 986 beats per 1,000 cycles. The
+die is 388.80 x 194.40 um (75,583 um2, 2:1), from 10,641 um2 of standard cells and
+23,033 um2 of macros at 46.08% starting utilization.
+
+Views
+~~~~~
+
+``make views VARIANT=d8`` writes D8's views into ``build/d8/views``, the same eleven files as
+A0's. ``runs/views_d8.csv`` holds their sizes and SHA-256 with the final DEF's, written from
+the views of the clean run (commit column 007f2ef), and ``make check-manifest VARIANT=d8``
+compares a rebuild with it. ``make signoff-d8`` runs that check and its bad case from the
+commit after 007f2ef on.
+
+Open items
+~~~~~~~~~~
+
+* D8's limits have no outline goal on ``die_area_um2`` yet. The outline above is the one the
+  goal is to be set from.
+* Sign-off's function checks on D8 ran on the bench of 007f2ef. The later bench (commit
+  be4bcb6) passed on D8 in both simulators and in three mutant draws, not in a whole run.
+* The member wait in a verify pass reads 14 cycles at eight banks, equal to the bench's limit
+  (run record *D8 function at eight banks*).
+* The insertion delay is 406 to 462 ps at SS, against the plan's 300 ps, as in A0.
+* The RAMs' timing views are typical only, and their power is their Liberty figure plus the
+  locked macro power, so timing through the RAMs, power and IR are estimates.
+
+Release 1.0
+-----------
 
 Release 1.0 hands over both steppings of ``askim_rre``: A0, the spare-cell tape-out, and B0, its
 metal-only respin with member priority and the sticky ``CRC_FAILED`` status bit. In B0 a member
 beat loses at most four bank conflicts in a row to host writes, counted for each beat.
 
 Commits
--------
+~~~~~~~
 
 The release commit is de88143. Every file that a build reads is that of this commit, and
 ``make signoff`` ran once, as one command, in a clean clone of it with an empty build folder.
@@ -17,7 +86,7 @@ DEFs still match both manifests (``make check-manifest`` in the working build at
 23fd810).
 
 Sign-off runs
--------------
+~~~~~~~~~~~~~
 
 The figures of the whole runs are in ``runs/signoff.csv``, and ``runs/release_signoff.rst``
 gives their reports and the own checks that ran with them.
@@ -46,7 +115,7 @@ gives their reports and the own checks that ran with them.
      - not yet run at this commit
 
 Open items
-----------
+~~~~~~~~~~
 
 The release runs of the sign-off command (``--release``) have not been made at the release
 commit. They must run one at a time with nothing else on the machine, about an hour each, and
@@ -74,7 +143,7 @@ runs leave, each stated in its record:
 * The insertion delay stays near 435 ps at SS against the plan's 300 ps (``runs/clock_tree.rst``).
 
 Rebuilding the views
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` rebuilds A0 and then B0 from a clean checkout, with every view, and runs the own
 checks and sign-off of both. At the release commit it took 2 h 46 min (with other work beside it) on 15 cores. Single views:

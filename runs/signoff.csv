@@ -33,3 +33,22 @@ askim_rre_b0,setup_slack_ns,0.025378
 askim_rre_b0,synth_cells,53060
 askim_rre_b0,timed_endpoints,61818
 askim_rre_b0,wire_length_um,961507
+askim_rre_d8,bench_member_beat_worst_losses,4
+askim_rre_d8,bench_member_beat_worst_wait_cycles,10
+askim_rre_d8,bench_member_wait_cycles,10
+askim_rre_d8,bench_rebuild_cycles,2566
+askim_rre_d8,bench_sustained_beats_per_kcycle,986
+askim_rre_d8,bench_workload_member_wait_cycles,2
+askim_rre_d8,cell_area_um2,12873.4
+askim_rre_d8,core_area_um2,73082
+askim_rre_d8,die_area_um2,75582.7
+askim_rre_d8,excepted_endpoints,16
+askim_rre_d8,exceptions,6
+askim_rre_d8,hold_slack_ns,0.010056
+askim_rre_d8,max_delays_ns,5.909
+askim_rre_d8,period_ns,0.909
+askim_rre_d8,power_mw,113.172
+askim_rre_d8,setup_slack_ns,0.052122
+askim_rre_d8,synth_cells,58853
+askim_rre_d8,timed_endpoints,71388
+askim_rre_d8,wire_length_um,1.19025e+06
