@@ -546,7 +546,8 @@ row names A0.
        0.51% and 0.44%, with the worst RAM at 0.54% (bank 5). The block's worst is 1.15% and
        1.06% at the specification's power, and 1.16% and 1.68% at the Liberty power, the
        latter at the completion queue RAM. The estimate gives each RAM one node at its
-       centre, and sign-off's ``ir`` has not been run on D8.
+       centre. Sign-off's ``ir`` on the same layout (``make signoff-d8``, commit 007f2ef)
+       reads 1.53% and 1.87%, worst at a clock leaf buffer and an input buffer, not at a RAM.
    * - R44
      - The tree feeds 16,672 registers over a 388.8 um die, against A0's 14,539 over
        347.8 um. OCV takes 5% of the part of the tree that launch and capture do not share,

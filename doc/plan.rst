@@ -988,4 +988,5 @@ The layout d8-r5 routes with no router marker, and sign-off's slack, electrical 
 checks pass on it. Sign-off reads the port registers within 26.2 ps of their mean at SS, the
 flow's own report within 34.9 ps, against 13.0 ps for the A0 RTL at eight banks, because the
 tap trees came out less even on the placement of B0's RTL. The run record *D8 from global
-route to GDS* gives the figures.
+route to GDS* gives the figures. Rebuilt byte for byte in a clean clone of commit 007f2ef, the
+same layout ends ``SIGNOFF PASS`` in the whole run (run record *D8 sign-off, release 1.1*).
