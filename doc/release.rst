@@ -109,19 +109,17 @@ gives their reports and the own checks that ran with them.
      - SIGNOFF PARTIAL, 19 checks pass, none fails
    * - A0, release bars
      - ``signoff run signoff/askim_rre.toml --release``
-     - not yet run at this commit
+     - SIGNOFF PASS, 29 checks pass, lock and record included
    * - B0, release bars
      - ``signoff run signoff/askim_rre_b0.toml --release``
-     - not yet run at this commit
+     - SIGNOFF PASS, 30 checks pass, lock, frozen and record included
 
 Open items
 ~~~~~~~~~~
 
-The release runs of the sign-off command (``--release``) have not been made at the release
-commit. They must run one at a time with nothing else on the machine, about an hour each, and
-did not fit into the session that made the whole runs; they are to run on the same build. The
-earlier B0 release run, at commit ee488d3, passed with the first B0 patch, and A0's earlier
-release run was stopped before its end.
+The release runs of the sign-off command (``--release``) were made in a later session on the
+same clone and build, one at a time with nothing else on the machine, and both passed with
+every recorded figure matched (``runs/release_signoff.rst``, Release runs).
 
 ``signoff/pending`` is empty: no check of either configuration is open. Weaknesses that the
 runs leave, each stated in its record:

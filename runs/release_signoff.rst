@@ -133,9 +133,31 @@ change-1 RTL, every bench run, coverage 100% of lines and 99.66% of branches, an
 Release runs
 ------------
 
-The release runs of the sign-off command (``--release``) have not been made at this commit. They
-must run one at a time with nothing else on the machine, about an hour each, and did not fit into
-the session that made the whole run. They are to run next, on the same build.
+The release runs of the sign-off command were made in the next session on the same clone and
+build, one at a time with nothing else running on the machine, each with ``-j 10`` and a folder
+of its own. The clone's ``runs/signoff.csv`` held the figures that the whole runs had recorded,
+and the locked limits stood beside the clone, so both runs compared the lock and the record.
+
+A0, ``signoff run signoff/askim_rre.toml --release -j 10 --out build/signoff/a0_release``,
+2026-12-21 from 18:58 to 19:45 UTC (46 min)::
+
+    SIGNOFF PASS askim_rre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure matched its record within the record check's tolerance (17 of 17 items), both goals
+passed (961 beats per 1,000 cycles, at least 950, and a die of 60,469 um2, at most 60,470), and
+setup +25.5 ps at SS, hold +10.3 ps at FF and 93.165 mW are those of the whole run.
+
+B0, ``signoff run signoff/askim_rre_b0.toml --release -j 10 --out build/signoff/b0_release``,
+from 19:45 to 20:31 UTC (47 min)::
+
+    SIGNOFF PASS askim_rre_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+All 19 recorded figures matched, the six goals passed (961 beats per 1,000 cycles, a die of
+60,469 um2, and no cell added, removed, resized or moved), frozen found 0 changes to placement,
+base layers, outline, pins, pin order and clock tree, and setup +25.4 ps at SS, hold +10.3 ps
+at FF and 93.176 mW are those of the whole run. Neither release run changed
+``runs/signoff.csv``. Release 1.0 therefore rests on ``make signoff`` and both release runs at
+commit de88143, all ``SIGNOFF PASS``.
 
 Earlier runs
 ------------
