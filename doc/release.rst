@@ -35,7 +35,7 @@ Sign-off runs
      - SIGNOFF PASS, 28 checks pass, lock included
    * - D8, release bars
      - ``signoff run signoff/askim_rre_d8.toml --release``
-     - @@D8REL@@
+     - SIGNOFF PASS, 29 checks pass, lock and record included
 
 D8's figures: setup +52.1 ps at SS, hold +21.6, +14.7 and +10.1 ps at SS, TT and FF, scan
 shift +2.57 ns, port registers within 26.2 ps of their mean at SS, IR 1.53% and 1.87%

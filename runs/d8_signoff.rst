@@ -110,8 +110,14 @@ typical-only views, and power and IR on their Liberty power, so those are estima
 Release run
 -----------
 
-The ``--release`` run of D8 is made on the same build after A0's and B0's, alone on the
-machine. Its verdict is given in ``doc/release.rst``.
+``signoff run signoff/askim_rre_d8.toml --release -j 10 --out build/signoff/d8_release`` ran on
+the same clone and build after A0's and B0's release runs, alone on the machine, from 20:31 to
+21:39 UTC (68 min)::
+
+    SIGNOFF PASS askim_rre_d8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure matched the one that the whole run recorded, and the goal of 950 beats read 986.
+The figures are those of the whole run above.
 
 Not checked
 -----------
