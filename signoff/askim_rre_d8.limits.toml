@@ -65,5 +65,8 @@ load_ff = 5
 figure = "bench_sustained_beats_per_kcycle"
 min = 950
 
-# The outline goal (die_area_um2) is added once the first D8 floorplan gives the 2:1 outline
-# at 46% starting utilization.
+# outline: 2:1 die for 46% starting utilization of the scan-inserted standard cells and the
+# 18 macros, as D8's first floorplan measured it (388.80 x 194.40 um)
+[[goal]]
+figure = "die_area_um2"
+max = 75590
