@@ -439,8 +439,8 @@ Static IR drop per rail, own estimate  1.16% on VDD, 1.68% on VSS at the Liberty
 Block power in the estimate            112 mW at the Liberty power, 74.6 mW at the
                                        specification's
 Sign-off ``power`` and ``ir``          113.2 mW at TT; 1.53% on VDD and 1.87% on VSS, with
-                                       the locked macro power added to the Liberty power
-                                       (``make signoff-d8``)
+                                       each instance's power from the workload run and the
+                                       bumps at one strap (``make signoff-d8``)
 =====================================  ======================================================
 
 At the Liberty power the worst VDD spot is the clock buffer ``clkbuf_3_4__f__018621_`` at

@@ -64,8 +64,8 @@ Open items
 * The member wait in a verify pass reads 14 cycles at eight banks, equal to the bench's limit
   (run record *D8 function at eight banks*).
 * The insertion delay is 406 to 462 ps at SS, against the plan's 300 ps, as in A0.
-* The RAMs' timing views are typical only, and their power is their Liberty figure plus the
-  locked macro power, so timing through the RAMs, power and IR are estimates.
+* The RAMs' timing views are typical only, and their power is their Liberty figure at the
+  workload's activity, so timing through the RAMs, power and IR are estimates.
 
 Release 1.0
 -----------

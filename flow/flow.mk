@@ -435,6 +435,36 @@ ir: $(FINAL_DB) flow/ir.tcl
 	  fi; \
 	done
 
+# The estimate against sign-off's ir check: the same layout at the Liberty macro power with
+# each of sign-off's two inputs in turn, the power of every instance from its power report of
+# the workload run (IR_INSTANCE_POWER) and the bumps as the points that its configuration
+# lists, and with both. A comparison, not a check: it fails only when a run cannot be made.
+IR_SIGNOFF_POWER_a0 = $(SIGNOFF_OUT)/full/power/instances.tsv
+IR_SIGNOFF_POWER_d8 = $(SIGNOFF_OUT)/d8_full/power/instances.tsv
+IR_SIGNOFF_POWER ?= $(IR_SIGNOFF_POWER_$(VARIANT))
+IR_METHOD_own :=
+IR_METHOD_points := IR_BUMP_POINTS=1.2
+IR_METHOD_power = IR_INSTANCE_POWER=$(IR_SIGNOFF_POWER)
+IR_METHOD_both = IR_BUMP_POINTS=1.2 IR_INSTANCE_POWER=$(IR_SIGNOFF_POWER)
+.PHONY: ir-methods
+ir-methods: $(FINAL_DB) flow/ir.tcl
+	@test -s $(IR_SIGNOFF_POWER) || { echo "no power report at $(IR_SIGNOFF_POWER): run sign-off's power check first"; exit 1; }
+	@mkdir -p $(IR_RUNS_DIR) && set -o pipefail && for method in own points power both; do \
+	  folder=$(IR_RUNS_DIR)/method_$$method; rm -rf $$folder && mkdir -p $$folder; \
+	  case $$method in own) extra="$(IR_METHOD_own)";; points) extra="$(IR_METHOD_points)";; \
+	    power) extra="$(IR_METHOD_power)";; both) extra="$(IR_METHOD_both)";; esac; \
+	  env $$extra $(FLOW_ENV) FLOW_DIR=$$folder IR_DESIGN=$(FINAL_DB) IR_MACRO_POWER="$(IR_POWER_liberty)" \
+	    $(PNR_RUN) flow/ir.tcl > $$folder/ir.log 2>&1 || { tail -n 20 $$folder/ir.log; exit 1; }; \
+	  for net in VDD VSS; do \
+	    drop=$$(awk -v net=$$net '/^(VDD|VSS):/ { current = $$1 } current == net":" && /Percentage drop/ { print $$4 }' $$folder/ir/ir.txt); \
+	    mean=$$(awk -v net=$$net '/^(VDD|VSS):/ { current = $$1 } current == net":" && /Average IR drop/ { print $$5 * 1000 }' $$folder/ir/ir.txt); \
+	    test -n "$$drop" -a -n "$$mean" || { echo "$$method $$net: no drop in $$folder/ir/ir.txt"; exit 1; }; \
+	    sort_order=$$([ $$net = VDD ] && echo "-g" || echo "-gr"); \
+	    worst=$$(tail -n +2 $$folder/ir/voltage_$$net.csv | sort -t, -k6 $$sort_order | head -n 1 | cut -d, -f1,4,5); \
+	    printf "%-7s %s  worst %6s%%  mean %5.2f mV  at %s\n" $$method $$net $$drop $$mean "$$worst"; \
+	  done; \
+	done | tee $(IR_RUNS_DIR)/methods.txt
+
 # Setup slack that the respin's member_first hook will have, on the final layout
 hook-slack: $(FINAL_DB)
 	@$(FLOW_ENV) CHECK_DESIGN=$(FINAL_DB) CHECK_SDC=constraints/func.sdc $(PNR_RUN) scripts/member_first_slack.tcl \

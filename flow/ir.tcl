@@ -40,6 +40,33 @@ foreach inst [$block getInsts] {
 }
 report_power > $ir_dir/power.txt
 
+# Power of each instance from a table (instance, cell, internal, switching, leakage and total
+# watts, one header line), such as sign-off's power report of the workload run. It replaces the
+# activity and macro figures above, to compare the two estimates' inputs.
+if {[info exists ::env(IR_INSTANCE_POWER)]} {
+  set table [open $::env(IR_INSTANCE_POWER)]
+  gets $table
+  set count 0
+  while {[gets $table line] >= 0} {
+    set fields [split $line "\t"]
+    set watts [lindex $fields 5]
+    set inst [$block findInst [lindex $fields 0]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [lindex $fields 0]]]
+    }
+    if {$watts == 0} {
+      continue
+    }
+    if {$inst eq "NULL"} {
+      error "[lindex $fields 0] of $::env(IR_INSTANCE_POWER) is not in the design"
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    incr count
+  }
+  close $table
+  puts "instance power from $::env(IR_INSTANCE_POWER): $count instances"
+}
+
 # Bumps
 # Each rail is fed by bumps of 16 um at about 50 um pitch: a column over every bank
 # channel's centre pair of M9 straps and rows every 50 um, the VSS rows halfway between
@@ -78,10 +105,18 @@ foreach {net first_row} [list VDD [expr {$bump_pitch / 4}] VSS [expr {3 * $bump_
   for {set y [expr {$core_y0 + $first_row}]} {$y < $core_y1} {set y [expr {$y + $bump_pitch}]} {
     foreach x $channel_x {
       set strap [lindex [lsort -real -index 1 [lmap strap $straps {list $strap [expr {abs($strap - $x)}]}]] 0 0]
-      puts $channel [format "%.3f, %.3f, %.1f, %.2f" $strap $y $bump_size [expr {$net eq "VDD" ? 0.7 : 0.0}]]
-      # Points along the strap under the bump, for the sign-off configuration
+      # A bump of 16 um joins every strap of its rail under it. With IR_BUMP_POINTS, it is
+      # only the points along its one strap that the sign-off configuration lists, each a
+      # source of that size in um.
+      if {![info exists ::env(IR_BUMP_POINTS)]} {
+        puts $channel [format "%.3f, %.3f, %.1f, %.2f" $strap $y $bump_size [expr {$net eq "VDD" ? 0.7 : 0.0}]]
+      }
       for {set offset [expr {-$bump_size / 2}]} {$offset <= $bump_size / 2} {set offset [expr {$offset + $bump_size / 4}]} {
-        dict lappend points $net [format {["M9", %.3f, %.3f]} $strap [expr {min(max($y + $offset, $core_y0), $core_y1)}]]
+        set point_y [expr {min(max($y + $offset, $core_y0), $core_y1)}]
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $strap $point_y]
+        if {[info exists ::env(IR_BUMP_POINTS)]} {
+          puts $channel [format "%.3f, %.3f, %.1f, %.2f" $strap $point_y $::env(IR_BUMP_POINTS) [expr {$net eq "VDD" ? 0.7 : 0.0}]]
+        }
       }
     }
   }

@@ -103,8 +103,10 @@ size                                   58,658 cells after synthesis, buffers and
                                        aside (at most 150,000)
 =====================================  ===================================================
 
-Sign-off's IR figures are higher than our estimate, since sign-off adds the locked macro power
-to the macros' Liberty power, and both stay within 2.5%. Timing through the RAMs rests on their
+Sign-off's IR figures are higher than our estimate, because it takes each instance's power from
+the workload run and feeds each bump at one strap, where our estimate spreads the cell power
+by one activity and joins a bump to the three straps of its rail under it (run record *Our IR
+estimate against sign-off's*). Both stay within 2.5%. Timing through the RAMs rests on their
 typical-only views, and power and IR on their Liberty power, so those are estimates.
 
 Release run
