@@ -57,3 +57,10 @@ b0-eco-bad-case: $(B0_START)
 	  else \
 	    echo "bad case moved_filler: the stage did not stop on it (exit $$status)"; exit 1; \
 	  fi
+
+# The checks of a final layout read B0's with REV=b0.
+ifeq ($(REV),b0)
+CHECKED_DIR = $(B0_FINAL_DIR)
+CHECKED_DB = $(B0_DB)
+CHECKED_SPEF = $(B0_SPEF)
+endif

@@ -488,3 +488,56 @@ scan-shift: $(FINAL_NETLIST) scripts/scan_shift_tb.sv
 	  else \
 	    echo "bad case cut_chain: the shift did not fail (exit $$status)"; exit 1; \
 	  fi
+
+# Checks of a final layout
+# They read A0's or D8's final layout, or B0's with REV=b0 (eco/b0_layout.mk names it), and
+# write their tables beside it. Their rules name the layout with $$, since B0's comes later.
+CHECKED_DIR = $(FINAL_DIR)
+CHECKED_DB = $(FINAL_DB)
+CHECKED_SPEF = $(FINAL_SPEF)
+CHECKED_CASE_DIR = $(dir $(CHECKED_DIR:/=))check_cases
+CHECKED_RUN = make $(1)$(if $(filter d8,$(VARIANT)), VARIANT=d8)$(if $(filter b0,$(REV)), REV=b0)$(if $(RUN), RUN=$(RUN)) \
+  at commit $(shell git describe --always --dirty --abbrev=7)
+.PHONY: clock-insertion clock-insertion-bad
+
+# Clock insertion delay at the registers, the port registers and the macros, in one session
+# a corner, since a session with several corners mixes them in some figures. The port
+# registers must stay within 30 ps of their mean at every corner, and a figure
+# that cannot be read fails. The bad case hangs one port register behind six added buffers.
+CLOCK_CORNERS := ss tt ff
+
+# $(call clock_insertion_run,DB,SPEF,TABLE,RUN): one shell command that passes only if
+# every corner's session passed
+define clock_insertion_run
+mkdir -p $(dir $(3)) && status=0 && \
+	  for corner in $(CLOCK_CORNERS); do \
+	    rm -f $(3:.txt=_$$corner.txt); \
+	    $(FLOW_ENV) CORNERS=$$corner CHECK_DESIGN=$(1) CHECK_SPEF=$(2) CHECK_SDC=constraints/func.sdc \
+	      CHECK_OUT=$(3:.txt=_$$corner.txt) $(PNR_RUN) scripts/clock_insertion.tcl > $(3:.txt=_$$corner.log) 2>&1 || status=1; \
+	  done; \
+	  { echo "# Rising clock arrival (ps) at the clock pins of $(1) with $(2),"; \
+	    echo "# early and late with the SDC's derates and the middle between them, one session a corner."; \
+	    echo "# Written by $(4)."; \
+	    for corner in $(CLOCK_CORNERS); do echo; cat $(3:.txt=_$$corner.txt) 2>/dev/null || echo "$$corner: no figures"; done; } > $(3); \
+	  cat $(3); echo; \
+	  for corner in $(CLOCK_CORNERS); do \
+	    grep -E '^(PASS|FAIL)' $(3:.txt=_$$corner.log) || { echo "FAIL $$corner: no verdict, see $(3:.txt=_$$corner.log)"; status=1; }; \
+	  done; \
+	  test $$status -eq 0 && test $$(cat $(foreach corner,$(CLOCK_CORNERS),$(3:.txt=_$(corner).log)) | grep -c '^PASS spread') -eq $(words $(CLOCK_CORNERS))
+endef
+
+clock-insertion: $$(CHECKED_DB) $$(CHECKED_SPEF) scripts/clock_insertion.tcl flow/clock_report.tcl constraints/func.sdc
+	@$(call clock_insertion_run,$(CHECKED_DB),$(CHECKED_SPEF),$(CHECKED_DIR)/clock_insertion.txt,$(call CHECKED_RUN,clock-insertion))
+
+clock-insertion-bad: $$(CHECKED_DB) $$(CHECKED_SPEF) scripts/clock_insertion.tcl tests/cases/late_port_register.tcl
+	@mkdir -p $(CHECKED_CASE_DIR)
+	@CASE_IN=$(CHECKED_DB) CASE_OUT=$(CHECKED_CASE_DIR)/late_port_register.odb $(PNR_RUN) tests/cases/late_port_register.tcl \
+	  > $(CHECKED_CASE_DIR)/late_port_register.log 2>&1 || { tail -n 20 $(CHECKED_CASE_DIR)/late_port_register.log; exit 1; }
+	@register=$$(sed -n 's/^moved \(.*\) behind .*/\1/p' $(CHECKED_CASE_DIR)/late_port_register.log); \
+	  { $(call clock_insertion_run,$(CHECKED_CASE_DIR)/late_port_register.odb,$(CHECKED_SPEF),$(CHECKED_CASE_DIR)/late_port_register/clock_insertion.txt,$(call CHECKED_RUN,clock-insertion-bad)); } \
+	  > $(CHECKED_CASE_DIR)/late_port_register_check.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && [ -n "$$register" ] && grep '^FAIL spread' $(CHECKED_CASE_DIR)/late_port_register_check.log | grep -qF "farthest $$register"; then \
+	    echo "bad case late_port_register: the check fails as it must"; grep '^FAIL' $(CHECKED_CASE_DIR)/late_port_register_check.log; \
+	  else \
+	    echo "bad case late_port_register: the check did not fail on $${register:-its register} (exit $$status)"; exit 1; \
+	  fi
