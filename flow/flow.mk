@@ -498,7 +498,7 @@ CHECKED_SPEF = $(FINAL_SPEF)
 CHECKED_CASE_DIR = $(dir $(CHECKED_DIR:/=))check_cases
 CHECKED_RUN = make $(1)$(if $(filter d8,$(VARIANT)), VARIANT=d8)$(if $(filter b0,$(REV)), REV=b0)$(if $(RUN), RUN=$(RUN)) \
   at commit $(shell git describe --always --dirty --abbrev=7)
-.PHONY: clock-insertion clock-insertion-bad
+.PHONY: clock-insertion clock-insertion-bad spare-tiles spare-tiles-bad
 
 # Clock insertion delay at the registers, the port registers and the macros, in one session
 # a corner, since a session with several corners mixes them in some figures. The port
@@ -540,4 +540,35 @@ clock-insertion-bad: $$(CHECKED_DB) $$(CHECKED_SPEF) scripts/clock_insertion.tcl
 	    echo "bad case late_port_register: the check fails as it must"; grep '^FAIL' $(CHECKED_CASE_DIR)/late_port_register_check.log; \
 	  else \
 	    echo "bad case late_port_register: the check did not fail on $${register:-its register} (exit $$status)"; exit 1; \
+	  fi
+
+# Spare groups and their cells in each 25 um tile, counted as the cell check counts them.
+# Every tile with rows must hold a group. The bad case deletes the group of a tile with one.
+# $(call spare_tiles_run,DB,TABLE,RUN): one shell command
+define spare_tiles_run
+mkdir -p $(dir $(2)) && \
+	  CHECK_DESIGN=$(1) CHECK_OUT=$(2).new $(PNR_RUN) scripts/spare_tiles.tcl > $(2:.txt=.log) 2>&1; status=$$?; \
+	  { echo "# Spare groups per 25 um tile of $(1). Spare cells are counted where they"; \
+	    echo "# stand, reconnected ones too, in the group of their name."; \
+	    echo "# Written by $(3)."; \
+	    echo; cat $(2).new 2>/dev/null; } > $(2) && rm -f $(2).new; \
+	  sed -n '1,/^column /p' $(2); grep -E '^(column row|total)' $(2); \
+	  grep -E '^(PASS|FAIL)' $(2:.txt=.log) || echo "FAIL spare_tiles: no verdict, see $(2:.txt=.log)"; \
+	  test $$status -eq 0 && grep -q '^PASS spare_tiles' $(2:.txt=.log)
+endef
+
+spare-tiles: $$(CHECKED_DB) scripts/spare_tiles.tcl
+	@$(call spare_tiles_run,$(CHECKED_DB),$(CHECKED_DIR)/spare_tiles.txt,$(call CHECKED_RUN,spare-tiles))
+
+spare-tiles-bad: $$(CHECKED_DB) scripts/spare_tiles.tcl tests/cases/spare_tile_emptied.tcl
+	@mkdir -p $(CHECKED_CASE_DIR)
+	@CASE_IN=$(CHECKED_DB) CASE_OUT=$(CHECKED_CASE_DIR)/spare_tile_emptied.odb $(PNR_RUN) tests/cases/spare_tile_emptied.tcl \
+	  > $(CHECKED_CASE_DIR)/spare_tile_emptied.log 2>&1 || { tail -n 20 $(CHECKED_CASE_DIR)/spare_tile_emptied.log; exit 1; }
+	@tile=$$(sed -n 's/^emptied \(column [0-9]* row [0-9]*\),.*/\1/p' $(CHECKED_CASE_DIR)/spare_tile_emptied.log); \
+	  { $(call spare_tiles_run,$(CHECKED_CASE_DIR)/spare_tile_emptied.odb,$(CHECKED_CASE_DIR)/spare_tile_emptied/spare_tiles.txt,$(call CHECKED_RUN,spare-tiles-bad)); } \
+	  > $(CHECKED_CASE_DIR)/spare_tile_emptied_check.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && [ -n "$$tile" ] && grep -qE "^FAIL spare_tiles: .*$$tile(,|$$)" $(CHECKED_CASE_DIR)/spare_tile_emptied_check.log; then \
+	    echo "bad case spare_tile_emptied: the check fails as it must"; grep '^FAIL' $(CHECKED_CASE_DIR)/spare_tile_emptied_check.log; \
+	  else \
+	    echo "bad case spare_tile_emptied: the check did not fail on $${tile:-its tile} (exit $$status)"; exit 1; \
 	  fi
