@@ -75,6 +75,10 @@ signoff-a0: gds views layout-picture
 	$(call listed_miss,test-reset-x,)
 	$(call listed_miss,check-floorplan,)
 	$(call listed_miss,check-cells,)
+	$(call listed_miss,clock-insertion,)
+	$(call listed_miss,clock-insertion-bad,)
+	$(call listed_miss,spare-tiles,)
+	$(call listed_miss,spare-tiles-bad,)
 	$(call listed_miss,check-lef,)
 	$(call listed_miss,scan-shift,)
 	$(call listed_miss,ir,)
@@ -94,6 +98,10 @@ SIGNOFF_B0_CONFIG := signoff/askim_rre_b0.toml
 signoff-b0: b0-gds b0-synth
 	@$(MAKE) --no-print-directory views layout-picture REV=b0
 	$(call listed_miss,check-lef,REV=b0)
+	$(call listed_miss,clock-insertion,REV=b0)
+	$(call listed_miss,clock-insertion-bad,REV=b0)
+	$(call listed_miss,spare-tiles,REV=b0)
+	$(call listed_miss,spare-tiles-bad,REV=b0)
 	$(call listed_miss,b0-bench-bad,)
 	$(call listed_miss,b0-equiv-synth,)
 	$(call listed_miss,eco-check,)
@@ -126,6 +134,10 @@ signoff-d8:
 	@$(MAKE) --no-print-directory d8-source gds views layout-picture VARIANT=d8
 	$(call listed_miss,check-floorplan,VARIANT=d8)
 	$(call listed_miss,check-cells,VARIANT=d8)
+	$(call listed_miss,clock-insertion,VARIANT=d8)
+	$(call listed_miss,clock-insertion-bad,VARIANT=d8)
+	$(call listed_miss,spare-tiles,VARIANT=d8)
+	$(call listed_miss,spare-tiles-bad,VARIANT=d8)
 	$(call listed_miss,check-lef,VARIANT=d8)
 	$(call listed_miss,scan-shift,VARIANT=d8)
 	$(call listed_miss,ir,VARIANT=d8)
