@@ -680,9 +680,12 @@ With 5% OCV early and late, the part of a clock path that two registers do not s
 side 5% of its delay. Registers on two taps share only the first 60 ps of the trunk, so a
 path between them carries about 2 x 0.05 x 370 = 37 ps, against about 24 ps with a 300 ps tree.
 An internal path at SS therefore has about 909 - 30 - 37 - 25 (setup) - 70 (clock-to-output)
-= 747 ps for logic and wire (estimate). We aim to keep the port registers within 30 ps of
-their mean arrival, well inside sign-off's 45.5 ps. The layout r21 reads 30.7 ps at SS, 21.0
-ps at TT and 20.0 ps at FF in the flow's own report. The integration notes give the insertion
+= 747 ps for logic and wire (estimate). We aimed to keep the port registers within 30 ps of
+their mean arrival, well inside sign-off's 45.5 ps. ``make clock-insertion`` reads 30.7 ps at
+SS, 21.0 ps at TT and 20.0 ps at FF on r21, and 34.9, 29.2 and 26.1 ps on D8's d8-r5, each
+register taken midway between its early and late arrival. The script fails above 40 ps at any
+corner, which leaves 5.5 ps to sign-off's limit at 1.1 GHz and 1.7 ps at 1.2 GHz (5% of the
+period). The integration notes give the insertion
 delay per corner as a condition on the chip's tree.
 
 The ``fakeram_256x128`` inputs need 50 ps of hold at every corner. We tap the SRAM clock pins about

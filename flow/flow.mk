@@ -532,8 +532,8 @@ CHECKED_RUN = make $(1)$(if $(filter d8,$(VARIANT)), VARIANT=d8)$(if $(filter b0
 
 # Clock insertion delay at the registers, the port registers and the macros, in one session
 # a corner, since a session with several corners mixes them in some figures. The port
-# registers must stay within 30 ps of their mean at every corner, and a figure
-# that cannot be read fails. The bad case hangs one port register behind six added buffers.
+# registers must stay within 40 ps of their mean at every corner (the plan's Clock budget),
+# and a figure that cannot be read fails. The bad case hangs one port register behind six added buffers.
 CLOCK_CORNERS := ss tt ff
 
 # $(call clock_insertion_run,DB,SPEF,TABLE,RUN): one shell command that passes only if

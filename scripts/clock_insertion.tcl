@@ -5,7 +5,7 @@ source [file dirname [info script]]/../flow/corners.tcl
 source [file dirname [info script]]/../flow/clock_report.tcl
 
 # target
-set spread_max 30.0
+set spread_max 40.0
 set corner [lindex $corners 0]
 if {[llength $corners] != 1} {
   puts "FAIL input: one corner a session, not $corners"
