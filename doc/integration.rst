@@ -62,18 +62,33 @@ chip's skew budget. A tree that reaches the block's pin at the same time as the 
 registers clocks the port registers one insertion delay late. Outputs then lose that time from
 their budget, and inputs lose it from their hold margin.
 
-=========================================  ==================================================
-Clock figure (A0 and B0)                   Value
-=========================================  ==================================================
-Insertion delay, pin to port registers     409 ps at SS, 325 ps at TT, 280 ps at FF (mean)
-Port registers around their mean arrival   within 27.6 ps at SS, 21.4 at TT, 19.1 at FF
-Insertion delay over all registers, SS     397 to 460 ps, mean 435 ps
-=========================================  ==================================================
+The table gives the rising edge's arrival at the clock pins from the block's ``clk`` pin, as the
+lowest to the highest with the mean in parentheses. Early and late carry the 5% OCV derates of
+the constraints, and midway is the middle of the two, which is how the port budgets see a
+register. ``make clock-insertion`` reads it from the final database and SPEF, one corner a
+session (``runs/clock_insertion_a0.txt``, on r21 at commit 50ae580, and the same figures on B0
+in ``runs/clock_insertion_b0.txt``). It covers the 14,539 registers, the 910 port registers
+(every register that an input port reaches or that reaches an output port through logic) and
+the 16 clock pins of the RAMs.
 
-The first two rows are sign-off's ``clocks`` check on the final A0 layout r21; the last is the
-flow's own report of r21 (``runs/clock_tree.rst``). B0 keeps A0's clock tree cell for cell, which
-its sign-off holds (``[frozen]`` ``clock_tree``), so the figures stand for both steppings. The
-chip's tree should plan for the port registers' mean at each corner.
+==================================  ==================  ==================  ==================
+Clock arrival (ps), A0 and B0       SS                  TT                  FF
+==================================  ==================  ==================  ==================
+All registers, early                348 to 403 (377)    276 to 319 (299)    237 to 274 (257)
+All registers, late                 397 to 460 (434)    315 to 364 (344)    270 to 316 (296)
+Port registers, early               349 to 396 (377)    277 to 312 (296)    238 to 270 (252)
+Port registers, late                399 to 454 (433)    317 to 358 (340)    271 to 311 (289)
+Port registers, midway              374 to 425 (405)    297 to 335 (318)    254 to 290 (270)
+Macro clock pins, early             320 to 364 (343)    254 to 290 (272)    217 to 248 (231)
+Macro clock pins, late              366 to 416 (392)    291 to 331 (310)    248 to 283 (264)
+Port registers around their mean    within 30.7         within 21.0         within 20.0
+==================================  ==================  ==================  ==================
+
+Sign-off's ``clocks`` check on r21 takes a somewhat different set of port registers and reads
+their mean at 409, 325 and 280 ps with all of them within 27.6, 21.4 and 19.1 ps. B0 keeps
+A0's clock tree cell for cell, which its sign-off holds (``[frozen]`` ``clock_tree``), so the
+figures stand for both steppings. The chip's tree should plan for the port registers' mean at
+each corner.
 
 Routing over the block
 ----------------------
@@ -187,7 +202,12 @@ grid, so the notes above hold for both steppings unless they say otherwise. What
 The ECO uses 44 spare cells: 33 for change 1 (six flops) and 11 for change 2 (one flop), in
 six 25 um tiles. After B0, 3,022 spare cells are left, with 212 spare flops, and every tile with
 rows still holds at least one group. ``runs/b0_spare_tiles.txt`` gives the cells used and left in
-each tile. The new paths meet timing with no hold buffer: the worst new path has +98.9 ps of
+each tile. ``make spare-tiles`` maps the groups of a final database per tile with their cells by
+kind and the reconnected ones, and fails on a tile with rows and no group: A0's 219 groups cover
+all 86 tiles with rows, and B0 keeps them with 44 reconnected cells in six tiles
+(``runs/spare_tiles_a0.txt`` and ``runs/spare_tiles_b0.txt``, at commit 50ae580). It puts a group
+in the tile of its cells' mean place, as ``check-cells`` does, so one group that the B0 stage's
+table counts in tile (2, 6) stands in tile (2, 5) there. The new paths meet timing with no hold buffer: the worst new path has +98.9 ps of
 setup at SS and +17.6 ps of hold at FF, and the path through ``member_first`` into
 ``host_mask_q`` has +178.9 ps of setup at SS (the B0 stage's own report on r21 in the release run at
 commit de88143, ``runs/release_signoff.rst``; the same figures as the stage at commit ea37c6f).
@@ -458,23 +478,24 @@ D8 puts the same condition on the chip's clock tree as A0. The tree must deliver
 block's pin earlier than to the neighbouring registers by the block's insertion delay to its
 port registers, and the chip's tree should plan for their mean at each corner.
 
-=========================================  ==================================================
-Clock figure (D8, d8-r5)                   Value
-=========================================  ==================================================
-Insertion delay, pin to port registers     431 ps at SS, 344 ps at TT, 297 ps at FF (mean)
-Port registers around their mean arrival   within 26.2 ps at SS, 21.1 at TT, 18.0 at FF
-Insertion delay over all registers         406 to 462 ps at SS (mean 429), 322 to 368 ps at
-                                           TT (mean 341), 273 to 317 ps at FF (mean 294)
-=========================================  ==================================================
+==================================  ==================  ==================  ==================
+Clock arrival (ps), D8 d8-r5        SS                  TT                  FF
+==================================  ==================  ==================  ==================
+All registers, early                376 to 431 (398)    300 to 344 (317)    256 to 297 (273)
+All registers, late                 435 to 492 (459)    343 to 392 (365)    291 to 340 (314)
+Port registers, early               376 to 424 (391)    300 to 338 (310)    257 to 291 (267)
+Port registers, late                436 to 486 (450)    345 to 387 (356)    293 to 334 (306)
+Port registers, midway              406 to 455 (420)    324 to 363 (333)    275 to 312 (286)
+Macro clock pins, early             342 to 380 (365)    274 to 302 (290)    235 to 258 (248)
+Macro clock pins, late              392 to 434 (417)    313 to 345 (331)    269 to 296 (283)
+Port registers around their mean    within 34.9         within 29.2         within 26.1
+==================================  ==================  ==================  ==================
 
-The first two rows are sign-off's ``clocks`` check on d8-r5 (``signoff run
-signoff/askim_rre_d8.toml --only slack,electrical,clocks``), over its 919 port registers and
-against a limit of 45.5 ps. The latest is ``port_payload_q[65]`` of the member port buffer, at
-457.6 ps at SS. The last row takes every one of the 16,672 registers and, for each, the middle
-of its early and late arrival with the OCV derates, which is how the flow's clock report times
-the port registers. It was read on d8-r5's final database and SPEF in a session of its own,
-outside the flow. The flow's own report of the late arrival at SS gives 435 to 492 ps, mean
-459 ps.
+The figures are read as A0's (``make clock-insertion VARIANT=d8`` on d8-r5 at commit 50ae580,
+``runs/clock_insertion_d8.txt``), over the 16,672 registers, 921 port registers and the 20 RAM
+clock pins. The port register farthest from the mean is ``port_payload_q[15]`` of the member port
+buffer. Sign-off's ``clocks`` check on d8-r5 takes 919 port registers and reads their mean at
+431, 344 and 297 ps, all within 26.2, 21.1 and 18.0 ps, against its limit of 45.5 ps.
 
 Scan chains
 ~~~~~~~~~~~
@@ -507,7 +528,9 @@ ungated clock leaf, and they are stitched into the scan chains like any other fl
 
 ``make check-cells`` on d8-r5 reads 247 groups over all 112 tiles with rows, 414.3 of
 12,873.4 um2 of standard cells in spares (3.22%), and each of the 247 spare flops on an ungated
-leaf and in a chain. The cells of the final DEF by kind:
+leaf and in a chain. ``make spare-tiles VARIANT=d8`` counts the groups and their cells by kind
+in every 25 um tile of the final database and fails on a tile with rows and no group
+(``runs/spare_tiles_d8.txt``, on d8-r5 at commit 50ae580). The cells by kind:
 
 =========================  ===========  ======
 Spare cell                 Per group    In D8
@@ -526,9 +549,9 @@ Scan flop (``SDFHx1``)     1            247
 Total                      15           3,705
 =========================  ===========  ======
 
-Repair has resized 11 of the 247 spare flops to ``SDFHx2``. The map below gives the groups in
-each tile, counted from the spare cells of d8-r5's final DEF with each group in the tile of its
-cells' mean place, as ``check-cells`` counts them. Columns run west to east and rows south to
+Repair has resized 11 of the 247 spare flops to ``SDFHx2``. The map below is the one that
+``make spare-tiles`` writes, with each group in the tile of its cells' mean place, as
+``check-cells`` counts them. Columns run west to east and rows south to
 north from the core's south-west corner, and a dot marks a tile over the RAMs with no rows::
 
     row 7    1  1  1  2  2  3  2  2  2  2  2  2  2  1  1  1
