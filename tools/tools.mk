@@ -34,7 +34,8 @@ EQUIV_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t
              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 EQUIV_WALL_S ?= 3600
 
-# $(call equiv_job,FOLDER,EXTRA_LINES): the job file of one comparison
+# $(call equiv_job,FOLDER,EXTRA_LINES[,MODE_LINES]): the job file of one comparison, in
+# mode replace unless MODE_LINES name another
 define equiv_job
 	{ echo "input_paths:"; \
 	  echo "  - ['in/askim_rre_ref.v', 'in/askim_rre_ref.v.boxes']"; \
@@ -42,7 +43,7 @@ define equiv_job
 	  echo "verilog_design1_top: 'askim_rre'"; \
 	  echo "verilog_design2_top: 'askim_rre'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
-	  echo "mode: replace"; \
+	  $(if $(3),$(3),echo "mode: replace";) \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
@@ -83,6 +84,20 @@ rm -rf $(1) && mkdir -p $(1)/in && \
 	  cp $(2)/reference/askim_rre.v.boxes $(1)/in/askim_rre_ref.v.boxes && \
 	  cp $(3)/askim_rre.v $(1)/in/askim_rre.v && cp -r $(3)/stages $(1)/in/stages && \
 	  $(call equiv_job,$(1),echo "hints: ['in/stages']";) && \
+	  $(call equiv_run,$(1))
+endef
+
+# $(call equiv_mutant_trace,FOLDER,GOLDEN_SYNTH_FOLDER,MUTANT_SYNTH_FOLDER): the proof of
+# equiv_mutant_proof from reset (rst_n low for four ticks of clk), which writes the waves of
+# its first difference to FOLDER/trace.vcd. The trace's inputs are complete; the values of
+# its internal points and outputs are not (witness_complete false in report.json).
+equiv_reset_lines = echo "mode: reset"; echo "reset: {rst_n: 0}"; echo "reset_cycles: 4";
+define equiv_mutant_trace
+rm -rf $(1) && mkdir -p $(1)/in && \
+	  cp $(2)/reference/askim_rre.v $(1)/in/askim_rre_ref.v && \
+	  cp $(2)/reference/askim_rre.v.boxes $(1)/in/askim_rre_ref.v.boxes && \
+	  cp $(3)/askim_rre.v $(1)/in/askim_rre.v && cp -r $(3)/stages $(1)/in/stages && \
+	  $(call equiv_job,$(1),echo "hints: ['in/stages']"; echo "trace_vcd: 'trace.vcd'";,$(equiv_reset_lines)) && \
 	  $(call equiv_run,$(1))
 endef
 
