@@ -76,25 +76,35 @@ test-fold-apart:
 # Surviving mutants that no port can tell apart. Each patch in tests/cases/mutants is
 # applied to a copy of the RTL, which is synthesized and proved equal to the RTL at the
 # ports. The bad case is a mutant that the bench catches, and its proof must fail.
-MUTANT_PROOF_DIR := $(BUILD)/tests/mutant_proof
-MUTANT_NAMES := $(basename $(notdir $(wildcard tests/cases/mutants/*.patch)))
-MUTANT_OPEN_NAMES := $(basename $(notdir $(wildcard tests/cases/mutants/open/*.patch)))
+# With VARIANT=d8 the patches in tests/cases/mutants/d8 are applied to D8's source copy
+# and proved against D8's own synthesis.
+MUTANT_CASES_a0 := tests/cases/mutants
+MUTANT_CASES_d8 := tests/cases/mutants/d8
+MUTANT_CASES := $(MUTANT_CASES_$(VARIANT))
+MUTANT_RTL_a0 := rtl
+MUTANT_RTL_d8 := $(D8_SRC_DIR)/rtl
+MUTANT_RTL := $(MUTANT_RTL_$(VARIANT))
+MUTANT_PROOF_DIR_a0 := $(BUILD)/tests/mutant_proof
+MUTANT_PROOF_DIR_d8 := $(BUILD)/tests/mutant_proof_d8
+MUTANT_PROOF_DIR := $(MUTANT_PROOF_DIR_$(VARIANT))
+MUTANT_NAMES := $(basename $(notdir $(wildcard $(MUTANT_CASES)/*.patch)))
+MUTANT_OPEN_NAMES := $(basename $(notdir $(wildcard $(MUTANT_CASES)/open/*.patch)))
 MUTANT_BAD_NAME := draw1_1_status_clear
 
 # $(call mutant_copy,FOLDER,PATCH): synthesized netlist of a patched copy of the RTL
 define mutant_copy
-rm -rf $(1) && mkdir -p $(1)/synth && cp -r rtl $(1)/ && \
+rm -rf $(1) && mkdir -p $(1)/synth && cp -r $(MUTANT_RTL) $(1)/rtl && \
 	  patch -s -F0 -p1 -d $(1) < $(2) && \
-	  sed -e "s#^rtl/#$(1)/rtl/#" rtl/files.f > $(1)/files.f && \
+	  sed -e "s#^rtl/#$(1)/rtl/#" $(MUTANT_RTL)/files.f > $(1)/files.f && \
 	  { $(SYNTH_RUN) $(1)/synth $(1)/files.f constraints/func.sdc > $(1)/synth.log 2>&1 \
 	    || { tail -n 20 $(1)/synth.log; echo "synthesis of $(2) failed"; exit 1; }; }
 endef
 
-.PHONY: mutant-proofs mutant-proofs-bad mutant-open-proofs
+.PHONY: mutant-proofs mutant-proofs-bad mutant-open-proofs mutant-proof-always
 
 mutant-proofs: $(foreach name,$(MUTANT_NAMES),$(MUTANT_PROOF_DIR)/$(name)/proved)
 
-$(MUTANT_PROOF_DIR)/%/proved: tests/cases/mutants/%.patch $(SYNTH_NETLIST)
+$(MUTANT_PROOF_DIR)/%/proved: $(MUTANT_CASES)/%.patch $(SYNTH_NETLIST)
 	@$(call mutant_copy,$(MUTANT_PROOF_DIR)/$*,$<)
 	@$(call equiv_mutant_proof,$(MUTANT_PROOF_DIR)/$*/equiv,$(SYNTH_DIR),$(MUTANT_PROOF_DIR)/$*/synth)
 	@touch $@
@@ -109,17 +119,156 @@ mutant-proofs-bad: $(SYNTH_NETLIST)
 	    echo "bad case $(MUTANT_BAD_NAME): the proof ended with exit $$status, not 1"; exit 1; \
 	  fi
 
-# The proof cannot settle the mutants in tests/cases/mutants/open. It compares the pins of
-# RAMs and clock gates, which some of them change without changing an output, and finds no
-# relation between the registers for others. The run record of the mutant draws argues
-# each one.
-# This target only keeps each proof's log and stops when a proof cannot run.
-mutant-open-proofs: $(SYNTH_NETLIST)
-	@for name in $(MUTANT_OPEN_NAMES); do \
-	  folder=$(MUTANT_PROOF_DIR)/open/$$name; \
-	  ( $(call mutant_copy,$$folder,tests/cases/mutants/open/$$name.patch) ) || exit 1; \
-	  ( $(call equiv_mutant_proof,$$folder/equiv,$(SYNTH_DIR),$$folder/synth) ); \
+# The proof cannot settle the mutants in the open folder. It compares the pins of RAMs and
+# clock gates, which some of them change without changing an output, and finds no relation
+# between the registers for others. The run record of the mutant draws answers each one.
+# This target only keeps each proof's verdict and log, and stops when a proof cannot run.
+# Each mutant is a target of its own, so make -j2 runs two proofs at once.
+mutant-open-proofs: $(foreach name,$(MUTANT_OPEN_NAMES),$(MUTANT_PROOF_DIR)/open/$(name)/verdict.txt)
+	@cat $^
+
+$(MUTANT_PROOF_DIR)/open/%/verdict.txt: $(MUTANT_CASES)/open/%.patch $(SYNTH_NETLIST) mutant-proof-always
+	@$(call mutant_copy,$(MUTANT_PROOF_DIR)/open/$*,$<)
+	@( $(call equiv_mutant_proof,$(MUTANT_PROOF_DIR)/open/$*/equiv,$(SYNTH_DIR),$(MUTANT_PROOF_DIR)/open/$*/synth) ); \
 	  status=$$?; \
-	  echo "$$name: exit $$status, log in $$folder/equiv/run.log"; \
-	  if [ $$status -gt 2 ]; then exit 1; fi; \
-	done
+	  echo "$*: exit $$status, log in $(MUTANT_PROOF_DIR)/open/$*/equiv/run.log" > $@; \
+	  if [ $$status -gt 2 ]; then cat $@; exit 1; fi
+
+# Replay of a counterexample
+# mutant-trace asks the proof of one open mutant, from reset, for its first difference and
+# writes the trace's inputs to the replay folder of the cases. mutant-replay runs the RTL and
+# the mutated RTL on those inputs in the simulator and compares every output in every frame.
+# It passes when they match. The bad case replays a mutant that the bench catches, whose
+# outputs differ on the same inputs, and passes only when the comparison fails.
+MUTANT_REPLAY_NAME ?= draw2_99_read_gate
+MUTANT_REPLAY_BAD_NAME := record_opcode_zero
+MUTANT_REPLAY_BAD_PATCH := tests/faults/$(MUTANT_REPLAY_BAD_NAME).patch
+MUTANT_REPLAY_DIR := $(MUTANT_PROOF_DIR)/replay/$(MUTANT_REPLAY_NAME)
+MUTANT_VECTORS := $(MUTANT_CASES)/replay/$(MUTANT_REPLAY_NAME).vectors
+MUTANT_REPLAY_MODELS := model/fakeram_256x128.sv model/fakeregfile_128x64.sv model/asap7_cells.sv
+
+# $(call replay_list,RTL_FOLDER,LIST): the replay bench's file list for one copy of the RTL
+define replay_list
+sed -e 's://.*$$::' -e 's:#.*$$::' -e '/^[[:space:]]*$$/d' -e 's#^rtl/#$(1)/#' $(1)/files.f > $(2) && \
+	  printf '%s\n' $(MUTANT_REPLAY_MODELS) tests/mutant_replay_tb.sv >> $(2)
+endef
+
+# $(call replay_compare,FOLDER,GOLDEN_RTL,MUTANT_RTL,NAME): one shell command; exit 0 when
+# every output matches in every frame of the vectors
+define replay_compare
+mkdir -p $(1) && \
+	  $(call replay_list,$(2),$(1)/golden.f) && $(call replay_list,$(3),$(1)/mutant.f) && \
+	  frames=$$(grep -vc '^#' $(MUTANT_VECTORS)) && \
+	  for design in golden mutant; do \
+	    $(SIM_RUN) --timescale 1ns/1ps --top mutant_replay_tb -f $(1)/$$design.f \
+	      +vectors=$(MUTANT_VECTORS) +outputs=$(1)/$$design.out +internal=$(1)/$$design.internal \
+	      > $(1)/$$design.log 2>&1 \
+	      || { tail -n 5 $(1)/$$design.log; echo "replay $(4): the $$design run failed"; exit 3; }; \
+	    grep -q "^REPLAY DONE: $$frames frames" $(1)/$$design.log \
+	      || { tail -n 5 $(1)/$$design.log; echo "replay $(4): the $$design run did not take all $$frames frames"; exit 3; }; \
+	  done && \
+	  if cmp -s $(1)/golden.out $(1)/mutant.out; then \
+	    echo "replay $(4): every output matches in all $$frames frames"; \
+	  else \
+	    awk 'BEGIN { split("mbr_tready hw_tready eg_tvalid eg_tdata eg_tuser eg_tlast scan_out", name) } \
+	         NR == FNR { golden[FNR] = $$0; next } \
+	         golden[FNR] != $$0 { split(golden[FNR], value); \
+	           for (i = 2; i <= NF; i++) if (value[i] != $$i) { print "replay $(4): frame " $$1 ": " name[i-1] " " value[i] " in the RTL, " $$i " in the mutant" } \
+	           exit }' $(1)/golden.out $(1)/mutant.out; \
+	    exit 1; \
+	  fi
+endef
+
+.PHONY: mutant-trace mutant-replay mutant-replay-bad
+
+mutant-trace: $(SYNTH_NETLIST)
+	@$(call mutant_copy,$(MUTANT_REPLAY_DIR)/trace,$(MUTANT_CASES)/open/$(MUTANT_REPLAY_NAME).patch)
+	@( $(call equiv_mutant_trace,$(MUTANT_REPLAY_DIR)/trace/equiv,$(SYNTH_DIR),$(MUTANT_REPLAY_DIR)/trace/synth) ); \
+	  status=$$?; \
+	  if [ $$status -ne 1 ] || [ ! -s $(MUTANT_REPLAY_DIR)/trace/equiv/trace.vcd ]; then \
+	    echo "mutant-trace: the proof ended with exit $$status and no trace"; exit 1; \
+	  fi
+	@mkdir -p $(dir $(MUTANT_VECTORS))
+	python3 scripts/trace_vectors.py $(MUTANT_REPLAY_DIR)/trace/equiv/trace.vcd $(MUTANT_VECTORS) \
+	  $(MUTANT_REPLAY_DIR)/trace/trace_outputs.txt \
+	  "First difference of the proof from reset of $(MUTANT_CASES)/open/$(MUTANT_REPLAY_NAME).patch, written by make mutant-trace"
+
+mutant-replay: $(MUTANT_VECTORS)
+	@rm -rf $(MUTANT_REPLAY_DIR)/mutant && mkdir -p $(MUTANT_REPLAY_DIR)/mutant && \
+	  cp -r $(MUTANT_RTL) $(MUTANT_REPLAY_DIR)/mutant/rtl && \
+	  patch -s -F0 -p1 -d $(MUTANT_REPLAY_DIR)/mutant < $(MUTANT_CASES)/open/$(MUTANT_REPLAY_NAME).patch
+	@$(call replay_compare,$(MUTANT_REPLAY_DIR)/compare,$(MUTANT_RTL),$(MUTANT_REPLAY_DIR)/mutant/rtl,$(MUTANT_REPLAY_NAME))
+
+mutant-replay-bad: $(MUTANT_VECTORS)
+	@rm -rf $(MUTANT_REPLAY_DIR)/bad && mkdir -p $(MUTANT_REPLAY_DIR)/bad && \
+	  cp -r $(MUTANT_RTL) $(MUTANT_REPLAY_DIR)/bad/rtl && \
+	  patch -s -F0 -p1 -d $(MUTANT_REPLAY_DIR)/bad < $(MUTANT_REPLAY_BAD_PATCH)
+	@( $(call replay_compare,$(MUTANT_REPLAY_DIR)/bad/compare,$(MUTANT_RTL),$(MUTANT_REPLAY_DIR)/bad/rtl,$(MUTANT_REPLAY_BAD_NAME)) ); \
+	  status=$$?; \
+	  if [ $$status -eq 1 ]; then \
+	    echo "bad case $(MUTANT_REPLAY_BAD_NAME): the replay comparison fails as it must"; \
+	  else \
+	    echo "bad case $(MUTANT_REPLAY_BAD_NAME): the replay comparison ended with exit $$status, not 1"; exit 1; \
+	  fi
+
+# The same comparison under the bench: every bench run on the RTL and on the mutated RTL,
+# with every port recorded at both clock edges and the egress read data register at each
+# rising edge. Until a port differs, both copies see the same inputs. It passes when every
+# port matches at every edge of every run; the bad case must fail.
+MUTANT_BENCH_SRC_a0 := .
+MUTANT_BENCH_SRC_d8 := $(D8_SRC_DIR)
+MUTANT_BENCH_SRC := $(MUTANT_BENCH_SRC_$(VARIANT))
+MUTANT_RECORDS := tests/port_record.sv tests/read_data_record.sv
+MUTANT_PORT_NAMES := edge clk rst_n mbr_tvalid mbr_tdata mbr_tuser mbr_tlast hw_tvalid hw_tdata hw_tuser \
+                     hw_tlast eg_tready mbr_tready hw_tready eg_tvalid eg_tdata eg_tuser eg_tlast scan_en \
+                     scan_in scan_out
+
+# $(call bench_compare,FOLDER,PATCH,NAME): one shell command; exit 0 when every port matches
+define bench_compare
+rm -rf $(1) && mkdir -p $(1)/src && \
+	  cp -r $(addprefix $(MUTANT_BENCH_SRC)/,rtl model tb design.json) $(1)/src/ && \
+	  patch -s -F0 -p1 -d $(1)/src < $(2) && \
+	  differ=0; \
+	  while read -r plus; do \
+	    run=$$(echo "$$plus" | sed -e 's/+test=//' -e 's/ +seed=/-/'); \
+	    for design in golden mutant; do \
+	      if [ $$design = golden ]; then files="$(call b0_bench_files,$(MUTANT_BENCH_SRC))"; \
+	      else files="$(patsubst $(MUTANT_BENCH_SRC)/%,$(1)/src/%,$(call b0_bench_files,$(MUTANT_BENCH_SRC)))"; fi; \
+	      $(SIM_RUN) --timescale $(TB_TIMESCALE) --top askim_rre_tb $$files $(MUTANT_RECORDS) $$plus $(TB_PERIOD) \
+	        +port_record=$(1)/$$run.$$design.ports +read_data_record=$(1)/$$run.$$design.read \
+	        > $(1)/$$run.$$design.log 2>&1; \
+	    done; \
+	    grep -qx 'BENCH PASS' $(1)/$$run.golden.log \
+	      || { echo "$(3) $$run: the bench does not pass on the RTL, see $(1)/$$run.golden.log"; exit 3; }; \
+	    test -s $(1)/$$run.golden.ports && test -s $(1)/$$run.mutant.ports \
+	      || { echo "$(3) $$run: no port record"; exit 3; }; \
+	    reads=$$(paste -d' ' $(1)/$$run.golden.read $(1)/$$run.mutant.read \
+	      | awk '$$2 != $$4 { count++; if ($$1 == "1" || $$3 == "1") valid++ } END { printf "%d rising edges, %d", count, valid }'); \
+	    if cmp -s $(1)/$$run.golden.ports $(1)/$$run.mutant.ports; then \
+	      echo "$(3) $$run: ports equal at $$(wc -l < $(1)/$$run.golden.ports) edges; egress read data register differs at $$reads of them with rd_valid_q high"; \
+	      rm $(1)/$$run.*.ports $(1)/$$run.*.read; \
+	    else \
+	      differ=1; \
+	      awk 'BEGIN { split("$(MUTANT_PORT_NAMES)", name) } \
+	           NR == FNR { golden[FNR] = $$0; next } \
+	           golden[FNR] != $$0 { split(golden[FNR], value); \
+	             for (i = 2; i <= NF; i++) if (value[i] != $$i) { print "$(3) '"$$run"': edge " $$1 ": " name[i] " " value[i] " in the RTL, " $$i " in the mutant"; exit } }' \
+	        $(1)/$$run.golden.ports $(1)/$$run.mutant.ports; \
+	    fi; \
+	  done < <($(call b0_bench_runs,$(MUTANT_BENCH_SRC))); \
+	  exit $$differ
+endef
+
+.PHONY: mutant-bench-compare mutant-bench-compare-bad
+
+mutant-bench-compare: $(if $(filter d8,$(VARIANT)),$(D8_DESIGN))
+	@$(call bench_compare,$(MUTANT_REPLAY_DIR)/bench,$(MUTANT_CASES)/open/$(MUTANT_REPLAY_NAME).patch,$(MUTANT_REPLAY_NAME))
+
+mutant-bench-compare-bad: $(if $(filter d8,$(VARIANT)),$(D8_DESIGN))
+	@( $(call bench_compare,$(MUTANT_REPLAY_DIR)/bench_bad,$(MUTANT_REPLAY_BAD_PATCH),$(MUTANT_REPLAY_BAD_NAME)) ); \
+	  status=$$?; \
+	  if [ $$status -eq 1 ]; then \
+	    echo "bad case $(MUTANT_REPLAY_BAD_NAME): the bench comparison fails as it must"; \
+	  else \
+	    echo "bad case $(MUTANT_REPLAY_BAD_NAME): the bench comparison ended with exit $$status, not 1"; exit 1; \
+	  fi
