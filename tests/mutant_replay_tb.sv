@@ -34,7 +34,7 @@ module mutant_replay_tb;
     string line;
     int vectors;
     int outputs;
-    int internals = 0;
+    int internals;
     int fields;
     int frame;
     logic         clock_next;
@@ -51,6 +51,7 @@ module mutant_replay_tb;
     logic         scan_en_next;
     logic [7:0]   scan_in_next;
 
+    internals = 0;
     if (!$value$plusargs("vectors=%s", vector_path) || !$value$plusargs("outputs=%s", output_path)) begin
       $display("REPLAY FAIL: +vectors=FILE and +outputs=FILE are required");
       $finish;

@@ -169,6 +169,9 @@ mkdir -p $(1) && \
 	  done && \
 	  if cmp -s $(1)/golden.out $(1)/mutant.out; then \
 	    echo "replay $(4): every output matches in all $$frames frames"; \
+	    paste -d' ' $(1)/golden.internal $(1)/mutant.internal | awk '$$3 == "1" { reads++ } $$5 == "1" || $$6 == "1" { taken++ } \
+	      $$7 != $$14 { differ++; if ($$4 == "1" || $$11 == "1") both++ } \
+	      END { printf "replay $(4): read data returned in %d frames and taken in %d; the read data register differs in %d frames, %d of them with rd_valid_q high\n", reads, taken, differ, both }'; \
 	  else \
 	    awk 'BEGIN { split("mbr_tready hw_tready eg_tvalid eg_tdata eg_tuser eg_tlast scan_out", name) } \
 	         NR == FNR { golden[FNR] = $$0; next } \
