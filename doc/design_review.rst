@@ -437,8 +437,10 @@ figures are in the run record "Mutant draws 1 to 3 on A0".
      - Draw 2, mutant 99: the read data clock gate stays open.
      - Low
      - None. Every reader takes the register only in the cycle after ``rd_valid``.
-     - Argument in the record (the proof fails at the gate's enable pin)
-     - Listed
+     - ``make mutant-replay`` (the failed proof's trace from reset, 625 frames) and
+       ``make mutant-bench-compare`` (every port at both edges of the twelve bench runs), each
+       with a bad case
+     - Listed. No port differs in either, and the proof still fails at the gate's enable pin
    * - R33
      - Draw 3, mutant 22: bank 3's RAMs are enabled in every cycle.
      - Low
@@ -644,7 +646,9 @@ in the run record "Mutant draws 1 to 3 on A0", section D8 draws.
      - Low
      - None. R27's argument rests only on the bank's own pipeline and on one operation per
        bank and cycle, which holds for every bank.
-     - Argument of R27 (its open proof covered A0's six banks only)
+     - Argument of R27; ``make mutant-open-proofs VARIANT=d8`` (mutant 102 in every bank
+       differs first at bank 7's RAM enable, outputs undecided) and
+       ``make mutant-bench-compare VARIANT=d8`` (no port differs)
      - Listed, as R27
    * - R47
      - Draw 1, mutant 101, and draw 3, mutant 23: the RAMs of bank 6 and of bank 3 are
@@ -652,7 +656,9 @@ in the run record "Mutant draws 1 to 3 on A0", section D8 draws.
        same result as A0's draw 3, 22.
      - Low
      - None. The extra reads are never used, in any bank.
-     - Argument of R33 (its open proof covered A0's six banks only)
+     - ``make mutant-open-proofs VARIANT=d8`` (mutant 101 in every bank differs only at the
+       16 RAMs' ``ce_in``, outputs undecided) and ``make mutant-bench-compare VARIANT=d8`` (no
+       port differs)
      - Listed, as R33
    * - R48
      - Draw 2, mutant 21: slot 12 may finish draining while a fold into it waits for its
@@ -660,8 +666,9 @@ in the run record "Mutant draws 1 to 3 on A0", section D8 draws.
      - Low
      - None. The fold check and the job push are the same for every slot, and R29's argument
        does not use the slot's number.
-     - Argument in the record
-     - Listed, as R29
+     - Argument in the record; ``make mutant-bench-compare VARIANT=d8`` (no port differs)
+     - Listed, as R29. Its proofs gave no answer, in 595 s from any start and in 1,018 s from
+       reset
    * - R49
      - Draw 2, mutant 98: ``rd_req_row_q`` loads in every cycle.
      - Low
@@ -672,7 +679,8 @@ in the run record "Mutant draws 1 to 3 on A0", section D8 draws.
      - Draw 2, mutant 99: the read data clock gate stays open.
      - Low
      - None, as R32.
-     - Argument in the record of R32
+     - ``make mutant-open-proofs VARIANT=d8`` (fails at the gate's enable pin, as R32) and
+       ``make mutant-bench-compare VARIANT=d8`` (no port differs)
      - Listed, as R32
    * - R51
      - Draw 3, mutant 29: a host entry rewritten for the row just granted can miss its merge

@@ -140,6 +140,67 @@ and passes only when that proof fails (it did, at ``status_q[3]``, in 126 s).
 ``make mutant-open-proofs`` runs the mutants that the proof cannot settle and keeps their logs.
 The verdicts are in ``tools/logs/mutant_proofs.txt``.
 
+Replay of draw 2, 99
+--------------------
+
+The checker drives the clock as an input, so a frame of its trace is half a clock cycle or
+longer. ``make mutant-trace`` runs the proof of ``tests/cases/mutants/open/draw2_99_read_gate.patch``
+from reset (``rst_n`` low for four clock ticks) and writes the inputs of the trace, one line
+per frame, to ``tests/cases/mutants/replay/draw2_99_read_gate.vectors``. ``make mutant-replay``
+runs the RTL and the mutated RTL on those inputs in the simulator, with the SRAM and clock
+gate models of ``model/``, and compares every output in every frame. The replay bench moves
+the clock first in each frame, so that a rising edge samples the inputs of the frame before,
+as the checker does.
+
+The proof from reset failed again at ``eg_tdata[0]`` in frame 624, in 652 s alone and in 1,211 s
+beside another proof, with the same inputs both times. The replay of its 625 frames (commit
+a80aac6) passes, with every output equal in every frame::
+
+    replay draw2_99_read_gate: every output matches in all 625 frames
+    replay draw2_99_read_gate: read data returned in 14 frames and taken in 12; the read data register differs in 0 frames, 0 of them with rd_valid_q high
+
+The trace releases reset in frame 8, and the readys rise in frame 525, when the sweep has
+cleared the banks. In the remaining 100 frames the egress sends records and the first beats
+of a chunk, and the read data that it takes are all zero, so the two read data registers never
+differ. The trace is not a run of the design. Its report marks the witness as incomplete, its
+golden raises the readys in frame 15, long before the sweep can end, and in frame 624 it shows
+``eg_tdata[0]`` low in both designs. The report also leaves the gate's own compare point
+undecided. So the difference comes from the checker's model of the gate, not from the design.
+
+Because the trace carries no data, ``make mutant-bench-compare`` runs every bench run on both
+copies with ``tests/port_record.sv`` bound to the block, which writes every port at both clock
+edges, and ``tests/read_data_record.sv`` bound to the egress. Until a port differs, both copies
+see the same inputs, so equal records mean that no port told the mutant apart in that run.
+At commit e8502bf every port matched at every edge of the twelve runs, while the mutant's read
+data register held other data than the RTL's at many rising edges, never with ``rd_valid_q``
+high.
+
+==============  ==========  ===========================================
+Run             Edges       Rising edges with other read data (A0)
+==============  ==========  ===========================================
+workload        40,120      12,994
+crc_fail        16,376      5,858
+errors          16,690      4,620
+conflicts       149,638     56,610
+backpressure    42,462      14,921
+reset_traffic   33,904      9,640
+reset_stall     14,458      3,033
+flush_order     112,912     25,199
+discard         256,302     54,429
+random-1        31,414      5,235
+random-2        29,288      3,881
+random-3        28,520      5,606
+==============  ==========  ===========================================
+
+Both comparisons have a bad case, ``tests/faults/record_opcode_zero.patch``, in which every
+record carries opcode 0. The bench catches it (``errors``: ``COMMAND record 0: code 0 refused 0
+slot 11, expected code 2``). ``make mutant-replay-bad`` fails on it as it must, at frame 535
+(``eg_tdata`` ending ``91d1`` in the RTL and ``9101`` in the mutant), and
+``make mutant-bench-compare-bad`` fails in all twelve runs, first at edge 540.
+
+This settles what the trace and the bench can show, not every input sequence. No proof of
+this mutant has closed.
+
 Survivors that stay
 -------------------
 
@@ -175,10 +236,10 @@ Draw 2, 99
     (``crc_beat_valid``) and the output buffer (``fill_entry``), takes it only in the cycle
     after ``rd_valid``, when both designs loaded the same data, and during reset both load
     it. This is a clock gate whose extra loads nothing uses. The proof of the patched copy
-    fails. The only point that it names as different is the gate's enable pin, and its trace
-    ends at ``eg_tdata[0]`` 880 cycles from any start, or 624 from reset. The checker compares
-    the gate as a cell, and we read the trace as the gated clock going free once the enable
-    differs, but we did not replay it, so this answer rests on the argument.
+    fails. The only point that it names as different is the gate's enable pin, which it leaves
+    undecided, and its trace ends at ``eg_tdata[0]``. We replayed that trace and compared the
+    ports under the bench (Replay of draw 2, 99). No port differs in either, so the
+    mutant stays listed, now on runs rather than on the argument alone.
 
 Draw 3, 22
     Bank 3's RAMs read ``bi_row_q`` in every idle cycle. A real operation's read is the one
@@ -311,8 +372,8 @@ Draw 1, 101, and draw 2, 102
     mutated bank is then the same logic as the one already answered. The arguments of R27 and
     R33 use only the bank's own pipeline and the crossbar's rule of one operation per bank and
     cycle, which every instance of ``rre_acc_bank`` has at any bank count. Banks 6 and 7 exist
-    only at eight banks, and ``make mutant-open-proofs`` patched A0's six banks, so for them
-    the answer rests on the argument alone.
+    only at eight banks, and ``make mutant-open-proofs`` patched A0's six banks. The proofs
+    and bench comparisons on D8's own source are in Proofs and comparisons at eight banks.
 
 Draw 2, 21
     This drops ``fold_busy`` for slot 12 where A0's draw dropped it for slot 11. The egress
@@ -364,8 +425,8 @@ What was not checked
 
 The reading of draw 3's 3 (no relocation from slot 11 with bit 9
 set) and of draw 3's 102 (no ``FLUSH`` of slot 5 that had to wait) rests on the survivals and
-the bench's code, not on a trace. ``make mutant-proofs`` and ``make mutant-open-proofs`` were
-not run on D8.
+the bench's code, not on a trace. The proofs of D8's other survivors came later (Proofs and
+comparisons at eight banks).
 
 Bench change for the open survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,5 +480,53 @@ simulator's four states at A0, B0 and D8 (``make sim-verilator``, ``make sim``,
 We did not look inside the block to see that the host beats are held at the second
 ``FLUSH``. The mutant 102 failure at slot 5 shows it for that slot at eight banks. For the
 other slots and at six banks it rests on the flush being taken two cycles after the last
-host beat, inside the seven cycles in which a read-modify-write lands. ``make mutant-proofs``
-and ``make mutant-open-proofs`` were not run on D8.
+host beat, inside the seven cycles in which a read-modify-write lands.
+
+Proofs and comparisons at eight banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four of D8's draw-1 and draw-2 survivors rested on A0's proofs at six banks or on the
+argument. Their patches for D8's source copy are in ``tests/cases/mutants/d8/open``, with the
+change made in every bank where the draw made it in one (101 and 102), and at slot 12 for 21.
+Each was synthesized and proved against D8's own synthesis as A0's open proofs are, with a
+budget of 900 s and two proofs at a time::
+
+    make mutant-open-proofs VARIANT=d8 EQUIV_WALL_S=900
+
+Each was also run under the bench, every port compared at both clock edges of D8's twelve
+bench runs (``make mutant-bench-compare VARIANT=d8 MUTANT_REPLAY_NAME=NAME``). The patches
+and targets are those of commit 9515008, and the bench comparisons were run at commit e8502bf.
+
+======  ==============================  ==============================================  ==============
+Mutant  Change in the patch             Proof                                           Bench
+======  ==============================  ==============================================  ==============
+1, 101  ``sram_enable`` is              Fails in 70 s. The only points that differ      No port
+        ``rst_sync_n`` in every bank    are the 16 RAMs' ``ce_in``, first               differs
+                                        ``g_bank[0]`` in frame 534. The outputs are
+                                        left undecided.
+2, 102  ``new_operation`` is            Fails in 76 s, first at ``g_bank[7]``'s         No port
+        ``x_valid`` in every bank       ``ce_in`` in frame 662. The other points that   differs
+                                        differ are the eight banks' ``bi_valid_q``.
+                                        The outputs are left undecided.
+2, 21   slot 12's ``fold_busy``         No answer (exit 2) in 595 s from any start,     No port
+        left out of ``landed``          and none in 1,018 s from reset (``make          differs
+                                        mutant-trace``, 1,200 s budget). Neither found
+                                        a relation between the registers or a
+                                        difference.
+2, 99   the read data clock gate        Fails in 80 s. The only point that differs is   No port
+        always enabled                  the gate's enable pin, left undecided, and the  differs
+                                        trace ends at ``eg_tdata[0]`` in frame 714.
+======  ==============================  ==============================================  ==============
+
+Mutants 101 and 102 change the RAMs' pins and the bank's own stage registers and nothing
+that the proof can follow to a port, as A0's draw 3, 22 and draw 1, 91 did. The bench
+comparison holds them at every port in every run with every bank mutated, where the draw
+mutated one. For 99 the mutant's read data register held other data at 157,854 rising edges
+of the twelve runs, none with ``rd_valid_q`` high, as at A0. Mutant 21 changed no port in the
+bench runs, and no proof has settled it, so it stays on R29's argument. We did not look at
+whether any bench run let slot 12 finish draining with a fold still waiting. The case that
+could tell it apart at a port is the one R29 names: another slot that finishes draining in
+the two grant cycles in which slot 12's fold waits, whose job would then follow slot 12's.
+The interface page leaves that order free, so a bench written from it cannot catch it.
+The proof from reset with ``unset_registers: chosen_after_reset``, which A0's draw 2, 98
+also tried, was not run, and neither was a replay of D8's draw 2, 99 trace.
