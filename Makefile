@@ -29,8 +29,8 @@ all: place
 tests: test-map test-crc test-reset-x test-fold-apart sim sim-banks
 
 # CI: function checks, own tests, the flow through global placement, equivalence,
-# early sign-off of the placed design, floorplan check
-ci: lock signoff-function tests place ci-equiv signoff-early check-floorplan ci-b0
+# early sign-off of the placed design, floorplan check, D8F's constraints against D8's
+ci: lock signoff-function tests place ci-equiv signoff-early check-floorplan ci-b0 check-sdc-d8f
 
 # B0 in CI: its bench in Verilator and on the A0 RTL, its synthesis against its RTL, the ECO
 # lists against the patches, and sign-off's design and bench checks of the patched sources.

@@ -5,53 +5,81 @@
 
 # Variant
 # A0 is the block at six banks. D8 is the derivative at eight banks with B0's function, laid
-# out by the same scripts from a copy of the sources under its own build folder.
+# out by the same scripts from a copy of the sources under its own build folder. D8F is D8's
+# 1.2 GHz speed grade, from a copy of its own, in D8's outline and floorplan.
 VARIANT ?= a0
 FLOW_DIR_a0 := $(BUILD)/flow
 FLOW_DIR_d8 := $(BUILD)/d8
+FLOW_DIR_d8f := $(BUILD)/d8f
 FLOW_DIR := $(FLOW_DIR_$(VARIANT))
 ifeq ($(FLOW_DIR),)
-$(error VARIANT must be a0 or d8, not $(VARIANT))
+$(error VARIANT must be a0, d8 or d8f, not $(VARIANT))
 endif
 RTL_FILES = $(shell sed -e 's://.*$$::' -e 's:#.*$$::' rtl/files.f 2>/dev/null)
 FLOW_COMMON := flow/platform.tcl
 
-# D8 sources
-# D8's function is B0's: RTL, reference model, bench and design description are copied,
+# Functional constraints of each variant. The floorplan and power grid scripts know A0 and
+# D8 only, and D8F is laid out as D8, so they are told d8.
+FUNC_SDC_a0 := constraints/func.sdc
+FUNC_SDC_d8 := constraints/func.sdc
+FUNC_SDC_d8f := constraints/func_d8f.sdc
+FUNC_SDC := $(FUNC_SDC_$(VARIANT))
+SCRIPT_VARIANT_a0 := a0
+SCRIPT_VARIANT_d8 := d8
+SCRIPT_VARIANT_d8f := d8
+
+# D8 and D8F sources
+# Their function is B0's: RTL, reference model, bench and design description are copied,
 # both changes' patches are applied in their order with no fuzz, and NUM_BANKS is set. The
-# copy's design.json and files.f name the copied files, for sign-off and synthesis.
+# copy's design.json and files.f name the copied files, for sign-off and synthesis. D8F's
+# design.json also takes its period and constraints.
 D8_BANKS := 8
-D8_SRC_DIR := $(FLOW_DIR_d8)/src
-D8_DESIGN := $(D8_SRC_DIR)/design.json
 D8_PATCHES := $(wildcard eco/change1_*.patch) $(wildcard eco/change2_*.patch)
 D8_COPIED = $(sort $(shell find rtl model tb -type f)) design.json
 FILE_LIST_a0 := rtl/files.f
-FILE_LIST_d8 := $(D8_SRC_DIR)/files.f
-FILE_LIST := $(FILE_LIST_$(VARIANT))
-VARIANT_SOURCES_d8 = $(sort $(wildcard $(D8_SRC_DIR)/rtl/*))
 PACKAGE_a0 := rtl/rre_pkg.sv
-PACKAGE_d8 := $(D8_SRC_DIR)/rtl/rre_pkg.sv
+D8F_PERIOD_NS := 0.833
+D8F_PERIOD_PS := 833
+DESIGN_EDIT_d8 :=
+DESIGN_EDIT_d8f := -e 's@"(period|target)_ns": 0\.909@"\1_ns": $(D8F_PERIOD_NS)@' -e 's@"$(FUNC_SDC_a0)"@"$(FUNC_SDC_d8f)"@'
+PERIOD_WORD_d8 :=
+PERIOD_WORD_d8f := $(D8F_PERIOD_NS)
 
-.PHONY: d8-source
-d8-source: $(D8_DESIGN)
+# $(call derivative_source,VARIANT,NAME): the source copy of an eight-bank variant in its build folder
+define derivative_source
+SRC_DIR_$(1) := $$(FLOW_DIR_$(1))/src
+DESIGN_$(1) := $$(SRC_DIR_$(1))/design.json
+FILE_LIST_$(1) := $$(SRC_DIR_$(1))/files.f
+VARIANT_SOURCES_$(1) = $$(sort $$(wildcard $$(SRC_DIR_$(1))/rtl/*))
+PACKAGE_$(1) := $$(SRC_DIR_$(1))/rtl/rre_pkg.sv
 
-$(FLOW_DIR_d8)/source.sha256: flow-inputs
-	$(call inputs_stamp,$@,$(D8_COPIED) $(D8_PATCHES),$(D8_BANKS))
+.PHONY: $(1)-source
+$(1)-source: $$(DESIGN_$(1))
 
-$(D8_DESIGN) $(FILE_LIST_d8) &: $(FLOW_DIR_d8)/source.sha256
-	@rm -rf $(D8_SRC_DIR) && mkdir -p $(D8_SRC_DIR)
-	@cp -r rtl model tb design.json $(D8_SRC_DIR)/
-	@for patch in $(D8_PATCHES); do \
-	  patch -p1 -s -F0 --no-backup-if-mismatch -d $(D8_SRC_DIR) < $$patch \
-	    || { echo "$$patch does not apply"; rm -f $(D8_DESIGN); exit 1; }; \
-	  echo "applied $$patch"; \
+$$(FLOW_DIR_$(1))/source.sha256: flow-inputs
+	$$(call inputs_stamp,$$@,$$(D8_COPIED) $$(D8_PATCHES),$$(D8_BANKS)$$(if $$(PERIOD_WORD_$(1)), $$(PERIOD_WORD_$(1))))
+
+$$(DESIGN_$(1)) $$(FILE_LIST_$(1)) &: $$(FLOW_DIR_$(1))/source.sha256
+	@rm -rf $$(SRC_DIR_$(1)) && mkdir -p $$(SRC_DIR_$(1))
+	@cp -r rtl model tb design.json $$(SRC_DIR_$(1))/
+	@for patch in $$(D8_PATCHES); do \
+	  patch -p1 -s -F0 --no-backup-if-mismatch -d $$(SRC_DIR_$(1)) < $$$$patch \
+	    || { echo "$$$$patch does not apply"; rm -f $$(DESIGN_$(1)); exit 1; }; \
+	  echo "applied $$$$patch"; \
 	done
-	@sed -i -E 's/(localparam int NUM_BANKS = )[0-9]+;/\1$(D8_BANKS);/' $(PACKAGE_d8)
-	@grep -q 'localparam int NUM_BANKS = $(D8_BANKS);' $(PACKAGE_d8) \
-	  || { echo "NUM_BANKS not set in $(PACKAGE_d8)"; rm -f $(D8_DESIGN); exit 1; }
-	@sed -i -E 's#"(rtl|model|tb)/#"$(D8_SRC_DIR)/\1/#g' $(D8_DESIGN)
-	@sed -e 's#^rtl/#$(D8_SRC_DIR)/rtl/#' $(D8_SRC_DIR)/rtl/files.f > $(FILE_LIST_d8)
-	@echo "D8 sources in $(D8_SRC_DIR), $(D8_BANKS) banks$(if $(D8_PATCHES), with $(D8_PATCHES))"
+	@sed -i -E 's/(localparam int NUM_BANKS = )[0-9]+;/\1$$(D8_BANKS);/' $$(PACKAGE_$(1))
+	@grep -q 'localparam int NUM_BANKS = $$(D8_BANKS);' $$(PACKAGE_$(1)) \
+	  || { echo "NUM_BANKS not set in $$(PACKAGE_$(1))"; rm -f $$(DESIGN_$(1)); exit 1; }
+	@sed -i -E -e 's#"(rtl|model|tb)/#"$$(SRC_DIR_$(1))/\1/#g' $$(DESIGN_EDIT_$(1)) $$(DESIGN_$(1))
+	@sed -e 's#^rtl/#$$(SRC_DIR_$(1))/rtl/#' $$(SRC_DIR_$(1))/rtl/files.f > $$(FILE_LIST_$(1))
+	@echo "$(2) sources in $$(SRC_DIR_$(1)), $$(D8_BANKS) banks$$(if $$(D8_PATCHES), with $$(D8_PATCHES))"
+endef
+
+$(eval $(call derivative_source,d8,D8))
+$(eval $(call derivative_source,d8f,D8F))
+D8_SRC_DIR := $(SRC_DIR_d8)
+D8_DESIGN := $(DESIGN_d8)
+FILE_LIST := $(FILE_LIST_$(VARIANT))
 
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/askim_rre.v
@@ -80,7 +108,7 @@ define run_stage
 	@echo "stage $(1): $$(cat $(FLOW_DIR)/$(1)/seconds.txt) s"
 endef
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=constraints/func.sdc THREADS=$(THREADS) VARIANT=$(VARIANT)
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC) THREADS=$(THREADS) VARIANT=$(SCRIPT_VARIANT_$(VARIANT))
 
 .PHONY: synth floorplan pdn place picture check-floorplan flow-inputs
 
@@ -94,12 +122,12 @@ flow-inputs:
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha256: flow-inputs $(filter-out rtl/files.f,$(FILE_LIST))
-	$(call inputs_stamp,$@,$(FILE_LIST) $(RTL_FILES) $(VARIANT_SOURCES_$(VARIANT)) tools/synth.tcl constraints/func.sdc,$(SYNTH_RUN) $(SYNTH_VERSION))
+	$(call inputs_stamp,$@,$(FILE_LIST) $(RTL_FILES) $(VARIANT_SOURCES_$(VARIANT)) tools/synth.tcl $(FUNC_SDC),$(SYNTH_RUN) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@test -s $(FILE_LIST) || { echo "$(FILE_LIST) is missing"; exit 1; }
 	@find $(SYNTH_DIR) -mindepth 1 -not -name inputs.sha256 -delete
-	$(call run_stage,synth,$(SYNTH_RUN) $(SYNTH_DIR) $(FILE_LIST) constraints/func.sdc)
+	$(call run_stage,synth,$(SYNTH_RUN) $(SYNTH_DIR) $(FILE_LIST) $(FUNC_SDC))
 	@cat $(SYNTH_DIR)/area.txt
 
 # floorplan, then the scan flop swap on it
@@ -126,7 +154,7 @@ $(PDN_DB): $(FLOW_DIR)/pdn/inputs.sha256
 
 # placement, scan stitch, spares and repair
 $(FLOW_DIR)/place/inputs.sha256: flow-inputs $(PDN_DB)
-	$(call inputs_stamp,$@,$(PDN_DB) $(SYNTH_DIR)/dont_touch.txt flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl constraints/func.sdc $(FLOW_COMMON),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(PDN_DB) $(SYNTH_DIR)/dont_touch.txt flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_COMMON),$(PNR_RUN) $(PNR_VERSION))
 
 $(PLACED_DB): $(FLOW_DIR)/place/inputs.sha256
 	$(call run_stage,place,$(FLOW_ENV) $(PNR_RUN) flow/place.tcl)
@@ -183,7 +211,7 @@ gds: $(FINAL_GDS)
 
 # clock tree, with repair after it
 $(FLOW_DIR)/cts/inputs.sha256: flow-inputs $(PLACED_DB)
-	$(call inputs_stamp,$@,$(PLACED_DB) flow/cts.tcl $(LATER_COMMON) constraints/func.sdc,$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(PLACED_DB) flow/cts.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION))
 
 $(CTS_DB): $(FLOW_DIR)/cts/inputs.sha256
 	$(call run_stage,cts,$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl)
@@ -191,7 +219,7 @@ $(CTS_DB): $(FLOW_DIR)/cts/inputs.sha256
 
 # global and detailed routing; detailed routing takes eight threads of its own
 $(FLOW_DIR)/route/inputs.sha256: flow-inputs $(CTS_DB)
-	$(call inputs_stamp,$@,$(CTS_DB) flow/route.tcl $(LATER_COMMON) constraints/func.sdc,$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(CTS_DB) flow/route.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION))
 
 $(ROUTE_DB): $(FLOW_DIR)/route/inputs.sha256
 	$(call run_stage,route,$(FLOW_ENV) $(PNR_RUN) flow/route.tcl)
@@ -204,7 +232,7 @@ GLOBAL_ROUTE_DB := $(FLOW_DIR)/global_route/global_route.odb
 global-route: $(GLOBAL_ROUTE_DB)
 
 $(FLOW_DIR)/global_route/inputs.sha256: flow-inputs $(CTS_DB)
-	$(call inputs_stamp,$@,$(CTS_DB) flow/route.tcl $(LATER_COMMON) constraints/func.sdc,$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(CTS_DB) flow/route.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION))
 
 $(GLOBAL_ROUTE_DB): $(FLOW_DIR)/global_route/inputs.sha256
 	$(call run_stage,global_route,$(FLOW_ENV) ROUTE_STOP=global $(PNR_RUN) flow/route.tcl)
@@ -213,7 +241,7 @@ $(GLOBAL_ROUTE_DB): $(FLOW_DIR)/global_route/inputs.sha256
 
 # repair on extracted wires
 $(FLOW_DIR)/eco/inputs.sha256: flow-inputs $(ROUTE_DB)
-	$(call inputs_stamp,$@,$(ROUTE_DB) flow/eco.tcl $(LATER_COMMON) constraints/func.sdc,$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(ROUTE_DB) flow/eco.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION))
 
 $(ECO_DB): $(FLOW_DIR)/eco/inputs.sha256
 	$(call run_stage,eco,$(FLOW_ENV) $(PNR_RUN) flow/eco.tcl)
@@ -221,7 +249,7 @@ $(ECO_DB): $(FLOW_DIR)/eco/inputs.sha256
 
 # fill, final database, DEF, netlist and parasitics
 $(FLOW_DIR)/final/inputs.sha256: flow-inputs $(ECO_DB)
-	$(call inputs_stamp,$@,$(ECO_DB) flow/final.tcl $(LATER_COMMON) constraints/func.sdc,$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(ECO_DB) flow/final.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION))
 
 $(FINAL_DB): $(FLOW_DIR)/final/inputs.sha256
 	$(call run_stage,final,$(FLOW_ENV) $(PNR_RUN) flow/final.tcl)
@@ -257,7 +285,7 @@ $(VIEWS_DIR)/askim_rre.gds: $(LAYOUT)/askim_rre.gds
 	@cp $< $@
 
 # The Liberty views are timed without the port drivers of the functional SDC.
-$(VIEWS_DIR)/liberty.sdc: constraints/func.sdc
+$(VIEWS_DIR)/liberty.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	@grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
@@ -275,11 +303,31 @@ $(VIEWS_DIR)/askim_rre_%.spef: $(LAYOUT)/askim_rre.spef
 	@cp $< $@
 
 # SDC of each mode, read on the final layout at the slow corner and written out
-$(VIEWS_DIR)/askim_rre_%.sdc: $(LAYOUT)/askim_rre.odb $(LAYOUT)/askim_rre.spef constraints/%.sdc flow/views_sdc.tcl flow/corners.tcl
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = constraints/shift.sdc
+$(VIEWS_DIR)/askim_rre_%.sdc: $(LAYOUT)/askim_rre.odb $(LAYOUT)/askim_rre.spef $$(MODE_SDC_$$*) flow/views_sdc.tcl flow/corners.tcl
 	@mkdir -p $(@D)
-	@$(VIEWS_ENV) VIEWS_SDC=constraints/$*.sdc VIEWS_OUT=$@ CORNERS=ss $(PNR_RUN) flow/views_sdc.tcl \
+	@$(VIEWS_ENV) VIEWS_SDC=$(MODE_SDC_$*) VIEWS_OUT=$@ CORNERS=ss $(PNR_RUN) flow/views_sdc.tcl \
 	  > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 	@echo "views $*: $(notdir $@)"
+
+# D8F's functional constraints are D8's at 833 ps. They may differ from constraints/func.sdc
+# only in the title line, the period and the scan ports' 40% of it. The check must fail on a
+# copy with the member input budget changed.
+SDC_CASE_DIR := $(BUILD)/sdc_cases
+.PHONY: check-sdc-d8f
+check-sdc-d8f: $(FUNC_SDC_a0) $(FUNC_SDC_d8f) scripts/check_sdc_period.py
+	@python3 scripts/check_sdc_period.py $(FUNC_SDC_a0) $(FUNC_SDC_d8f) --period 909 $(D8F_PERIOD_PS) --share 40
+	@mkdir -p $(SDC_CASE_DIR)
+	@sed 's/-max 380 \$$member_inputs/-max 350 $$member_inputs/' $(FUNC_SDC_d8f) > $(SDC_CASE_DIR)/member_budget.sdc
+	@cmp -s $(FUNC_SDC_d8f) $(SDC_CASE_DIR)/member_budget.sdc && { echo "bad case member_budget: the copy was not changed"; exit 1; } || true
+	@python3 scripts/check_sdc_period.py $(FUNC_SDC_a0) $(SDC_CASE_DIR)/member_budget.sdc --period 909 $(D8F_PERIOD_PS) --share 40 \
+	  > $(SDC_CASE_DIR)/member_budget.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL line [0-9]*: .*-max 350 .member_inputs' $(SDC_CASE_DIR)/member_budget.log; then \
+	    echo "bad case member_budget: the check fails as it must"; grep '^FAIL' $(SDC_CASE_DIR)/member_budget.log; \
+	  else \
+	    echo "bad case member_budget: the check did not fail on it (exit $$status)"; exit 1; \
+	  fi
 
 # LEF check: pin sides and layers, the open M7 stripes and the M9 supply pins
 # It must pass on the views' LEF and fail on each of three copies with one fault.
@@ -310,7 +358,7 @@ check-lef: $(VIEWS_DIR)/askim_rre.lef $(LAYOUT)/askim_rre.def
 # with the layout's run given as RUN (RUN=r20) and the commit taken from git. It also holds
 # the layout's DEF, which is no view but shows that a rebuild gives the same layout.
 MANIFEST_FILES = $(VIEWS) $(LAYOUT)/askim_rre.def
-MANIFEST_NAME = $(if $(filter d8,$(VARIANT)),d8,$(REV))
+MANIFEST_NAME = $(if $(filter d8 d8f,$(VARIANT)),$(VARIANT),$(REV))
 MANIFEST = runs/views_$(MANIFEST_NAME).csv
 RUN ?=
 .PHONY: manifest
@@ -346,7 +394,7 @@ check-manifest-bad-case: $(MANIFEST_FILES)
 PICTURE_DIR = $(dir $(LAYOUT:/=))picture
 LAYOUT_PICTURE = $(PICTURE_DIR)/layout.png
 LAYOUT_PICTURE_SMALL = $(PICTURE_DIR)/layout_small.png
-PICTURE_NAME = $(if $(filter d8,$(VARIANT)),D8,$(shell echo $(REV) | tr a-z A-Z))
+PICTURE_NAME = $(shell echo $(if $(filter d8 d8f,$(VARIANT)),$(VARIANT),$(REV)) | tr a-z A-Z)
 PICTURE_TITLE = askim_rre $(PICTURE_NAME), $(if $(RUN),layout $(RUN),commit $(shell git rev-parse --short HEAD))
 .PHONY: layout-picture
 layout-picture: $(LAYOUT_PICTURE) $(LAYOUT_PICTURE_SMALL)
@@ -400,6 +448,7 @@ IR_POWER_liberty := fakeram_256x128 3.13e-3 fakeregfile_128x64 6.05e-3
 IR_POWER_bad := fakeram_256x128 12.52e-3 fakeregfile_128x64 24.2e-3
 IR_CONFIGS_a0 := signoff/askim_rre.toml signoff/askim_rre_b0.toml
 IR_CONFIGS_d8 := signoff/askim_rre_d8.toml
+IR_CONFIGS_d8f := signoff/askim_rre_d8f.toml
 .PHONY: ir hook-slack check-cells scan-shift
 
 ir_verdict = awk -v limit=$(IR_LIMIT_PCT) '/^(VDD|VSS):/ { net = $$1 } /Percentage drop/ { count++; \
@@ -437,7 +486,7 @@ ir: $(FINAL_DB) flow/ir.tcl
 
 # Setup slack that the respin's member_first hook will have, on the final layout
 hook-slack: $(FINAL_DB)
-	@$(FLOW_ENV) CHECK_DESIGN=$(FINAL_DB) CHECK_SDC=constraints/func.sdc $(PNR_RUN) scripts/member_first_slack.tcl \
+	@$(FLOW_ENV) CHECK_DESIGN=$(FINAL_DB) CHECK_SDC=$(FUNC_SDC) $(PNR_RUN) scripts/member_first_slack.tcl \
 	  > $(FINAL_DIR)/hook_slack.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)' $(FINAL_DIR)/hook_slack.log; \
 	  test $$status -eq 0 && grep -q '^PASS' $(FINAL_DIR)/hook_slack.log
