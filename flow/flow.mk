@@ -311,6 +311,21 @@ $(VIEWS_DIR)/askim_rre_%.sdc: $(LAYOUT)/askim_rre.odb $(LAYOUT)/askim_rre.spef $
 	  > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 	@echo "views $*: $(notdir $@)"
 
+# Setup endpoints by path class on a routed layout, timed at SS with the variant's functional
+# constraints and propagated clocks as the final stage times them. Every endpoint within
+# PATH_WINDOW_PS of failing is listed, with the worst path of each class.
+PATH_WINDOW_PS ?= 30
+PATH_CLASSES_DIR ?= $(dir $(LAYOUT:/=))path_classes
+.PHONY: path-classes
+path-classes: $(LAYOUT)/askim_rre.odb $(LAYOUT)/askim_rre.spef $(FUNC_SDC) scripts/path_classes.tcl scripts/path_classes.py
+	@rm -rf $(PATH_CLASSES_DIR) && mkdir -p $(PATH_CLASSES_DIR)
+	@FLOW_DIR=$(PATH_CLASSES_DIR) THREADS=$(THREADS) CORNERS=ss PATH_LAYOUT=$(LAYOUT) PATH_SDC=$(FUNC_SDC) \
+	  PATH_OUT=$(PATH_CLASSES_DIR) PATH_WINDOW_PS=$(PATH_WINDOW_PS) $(PNR_RUN) scripts/path_classes.tcl \
+	  > $(PATH_CLASSES_DIR)/path_classes.log 2>&1 || { tail -n 20 $(PATH_CLASSES_DIR)/path_classes.log; exit 1; }
+	@cat $(PATH_CLASSES_DIR)/summary.txt
+	@python3 scripts/path_classes.py $(PATH_CLASSES_DIR)/paths.json --window $(PATH_WINDOW_PS) \
+	  --table $(PATH_CLASSES_DIR)/classes.txt --worst $(PATH_CLASSES_DIR)/worst_paths.txt
+
 # D8F's functional constraints are D8's at 833 ps. They may differ from constraints/func.sdc
 # only in the title line, the period and the scan ports' 40% of it. The check must fail on a
 # copy with the member input budget changed.
