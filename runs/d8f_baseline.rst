@@ -98,9 +98,9 @@ decode, ``hw_tuser[8]`` into ``u_hw_ingress.slot_onehot_q[9]``, and three hold b
 Its hold at FF is 29.9 ps in the flow, against the 25 ps that the ECO stage keeps on input
 paths.
 
-Electrical fails at ``hw_tvalid``. The tree stage puts a buffer at every port, but repair at
-833 ps remapped the port's first gate and its buffer into one ``AND2x6`` (``remap22621``),
-which now takes the pin directly. d8-r5 still has that buffer (``input19152``). The tree
+Electrical fails at ``hw_tvalid``. The tree stage puts a buffer at every port, but in d8f-r1
+the pin drives an ``AND2x6`` that repair's remapping made (``remap22621``), and the buffer is
+gone. d8-r5 still has it (``input19152``). The tree
 stage must keep the port buffers from repair, as it already keeps the ``scan_in`` buffers.
 
 The clock check had not finished when this record was written.
@@ -122,8 +122,8 @@ Paths near the limit
 ``make path-classes VARIANT=d8f PATH_WINDOW_PS=60 PATH_CLASSES_DIR=build/d8f/path_classes_60``
 lists every endpoint within 60 ps at SS (``classes.txt`` of that run, written by
 ``scripts/path_classes.py``). None fails, 66 lie within 60 ps and 52 of those have their
-registers on two taps. The classes of the layout at 833 ps before any change are gone but
-for these:
+registers on two taps. Of the six classes that d8-r5 showed at 833 ps, the egress port and
+both CRC classes no longer come within 60 ps. These remain:
 
 =========================  ======  ======  =====  =============  =====  =======  =====  ======  =======
 Class                      Within  Across  Worst  End unit       Cells  Hold     Skew   Derate  Taps
