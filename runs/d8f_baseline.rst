@@ -47,6 +47,9 @@ Insertion at SS, late, min / mean /    435 / 459 / 492         413 / 442 / 463
 max (ps)
 Port registers from their mean,        34.9 / 29.2 / 26.1      23.4 / 17.2 / 17.7
 SS / TT / FF (ps)
+Sign-off port registers from their     26.2 / 21.1 / 18.0      18.2 / 15.1 / 16.5
+mean, SS / TT / FF (ps)                (at most 45.5)          (at most 41.65)
+Sign-off clock pin slew at TT (ps)     23.1                    24.8
 Router markers                         0                       0
 Utilization after fill                 49.4%                   49.7%
 IR estimate at the specification's     1.15% / 1.06%           1.50% / 1.52%
@@ -78,8 +81,11 @@ Sign-off
     FAIL  electrical   12 of 13 items passed, 917 s
             fail port_buffers: 1 ports meet logic with no buffer or pad between: hw_tvalid
     PASS  slack        42 of 42 items passed, 918 s
+    PASS  clocks       10 of 10 items passed, 3288 s
+    figures: period_ns=0.833 setup_slack_ns=0.012086 hold_slack_ns=0.009893
 
-Slack passes in both modes and at every corner. The worst setup path at SS is a host port
+The run took 55 minutes. Slack passes in both modes and at every corner, and so does the clock
+check, whose port registers lie closer to their mean than D8's. The worst setup path at SS is a host port
 decode, ``hw_tuser[8]`` into ``u_hw_ingress.slot_onehot_q[9]``, and three hold buffers take
 73 ps of it (sign-off's ``timing/func/SS/setup.rpt``, cut, in ns)::
 
@@ -102,8 +108,6 @@ Electrical fails at ``hw_tvalid``. The tree stage puts a buffer at every port, b
 the pin drives an ``AND2x6`` that repair's remapping made (``remap22621``), and the buffer is
 gone. d8-r5 still has it (``input19152``). The tree
 stage must keep the port buffers from repair, as it already keeps the ``scan_in`` buffers.
-
-The clock check had not finished when this record was written.
 
 Reference register of the port budgets
 --------------------------------------
@@ -193,7 +197,7 @@ the stage hashes will not show, or go into scripts of D8F's own.
 Not checked
 -----------
 
-Sign-off's clock check on d8f-r1 had not ended when this was written. Its other checks (power,
-ir, drc, lvs, antennas, routing, logic, function) were not run, and neither were the Liberty
-check, scan shift, equivalence and the views. Power at 833 ps was not measured. The RAM timing
-views are typical only, so every path through a RAM is an estimate.
+Sign-off's other checks (power, ir, drc, lvs, antennas, routing, logic, function) were not run
+on d8f-r1, and neither were the Liberty check, scan shift, equivalence and the views. Power at
+833 ps was not measured. The RAM timing views are typical only, so every path through a RAM is
+an estimate.

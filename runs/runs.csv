@@ -29,4 +29,4 @@ d8-r3,2026-12-21,6bb2434 at NUM_BANKS 8,3799f21,build/d8_r3,final,46.2,0,11.6,0,
 d8-r4,2026-12-21,6bb2434 with the eco/ patches of 6243907 at NUM_BANKS 8,working tree on 9528cf3 (the sources of ad77ce0),build/d8_r4,final,53.7,0,10.8,0,0,12874.9,"B0's RTL at eight banks: 58,853 cells and 16,425 flops synthesized; sign-off slack +40.7 ps setup at SS and +10.5 ps hold at FF; port registers within 38.2 ps of their mean at SS; Liberty check fails at scan_in[5] (-14.84 ps), whose port buffer the chain reorder had removed"
 d8-r5,2026-12-21,6bb2434 with the eco/ patches of 6243907 at NUM_BANKS 8,ad77ce0,build/d8,final,64.3,0,10.1,0,0,12873.4,"a buffer back at every scan_in pin: Liberty check passes (-1.52 ps at worst); sign-off slack, electrical and clocks pass (+52.1 ps setup at SS, +10.1 ps hold at FF, port registers within 26.2 ps of their mean at SS; build/signoff/d8_r5_timing); own IR 1.16% VDD and 1.68% VSS; every own check but hook-slack passes"
 d8-r5 (release 1.1),2026-12-21,007f2ef with its eco/ patches at NUM_BANKS 8,007f2ef,clean clone of 007f2ef (build/d8),final,64.3,0,10.1,0,0,12873.4,"make signoff-d8 in a clean clone: the same DEF, GDS and views as d8-r5, every own check passes, SIGNOFF PASS with 28 checks (runs/d8_signoff.rst)"
-d8f-r1,2026-12-21,6bb2434 with the eco/ patches of 95d5e04 at NUM_BANKS 8,182161a,build/d8f,final,19.0,0,10.0,0,0,13112.6,"D8F baseline: D8's flow at 833 ps with no other change, in D8's outline at 46.15%; 82,957 cells, SLVT 17.3%; ECO hold repair took setup from +35.1 to +19.0 ps; sign-off slack passes (+12.1 ps setup at SS, +9.9 ps hold at FF), electrical fails (hw_tvalid meets an AND2x6 with no port buffer); own IR 1.50% VDD and 1.68% VSS (runs/d8f_baseline.rst)"
+d8f-r1,2026-12-21,6bb2434 with the eco/ patches of 95d5e04 at NUM_BANKS 8,182161a,build/d8f,final,19.0,0,10.0,0,0,13112.6,"D8F baseline: D8's flow at 833 ps with no other change, in D8's outline at 46.15%; 82,957 cells, SLVT 17.3%; ECO hold repair took setup from +35.1 to +19.0 ps; sign-off slack and clocks pass (+12.1 ps setup at SS, +9.9 ps hold at FF, port registers within 18.2 ps of their mean at SS; build/signoff/d8f_base), electrical fails (hw_tvalid meets an AND2x6 with no port buffer); own IR 1.50% VDD and 1.68% VSS (runs/d8f_baseline.rst)"
