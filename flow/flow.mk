@@ -313,9 +313,10 @@ $(VIEWS_DIR)/askim_rre_%.sdc: $(LAYOUT)/askim_rre.odb $(LAYOUT)/askim_rre.spef $
 
 # Setup endpoints by path class on a routed layout, timed at SS with the variant's functional
 # constraints and propagated clocks as the final stage times them. Every endpoint within
-# PATH_WINDOW_PS of failing is listed, with the worst path of each class.
+# PATH_WINDOW_PS of failing is listed, with the worst path of each class. The report goes
+# into the variant's build folder, since LAYOUT may name a folder that is not ours to write.
 PATH_WINDOW_PS ?= 30
-PATH_CLASSES_DIR ?= $(dir $(LAYOUT:/=))path_classes
+PATH_CLASSES_DIR ?= $(FLOW_DIR)/path_classes
 .PHONY: path-classes
 path-classes: $(LAYOUT)/askim_rre.odb $(LAYOUT)/askim_rre.spef $(FUNC_SDC) scripts/path_classes.tcl scripts/path_classes.py
 	@rm -rf $(PATH_CLASSES_DIR) && mkdir -p $(PATH_CLASSES_DIR)
