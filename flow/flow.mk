@@ -382,8 +382,9 @@ manifest: $(MANIFEST_FILES)
 	@test -n "$(RUN)" || { echo "manifest: name the layout's run, as in RUN=r20"; exit 1; }
 	@$(PYTHON_EXE) scripts/views_manifest.py --rev $(MANIFEST_NAME) --run $(RUN) --out $(MANIFEST) $(MANIFEST_FILES)
 
-# Rebuilt views against the committed manifest runs/views_REV.csv (views_d8.csv for D8): same names, sizes and
-# SHA-256. The check must fail on a copy of the views with one byte of the functional SDC changed.
+# Rebuilt views against the committed manifest runs/views_REV.csv (views_d8.csv for D8,
+# views_d8f.csv for D8F, or MANIFEST=FILE): same names, sizes and SHA-256. The check must
+# fail on a copy of the views with one byte of the functional SDC changed.
 MANIFEST_CASE_DIR = $(VIEWS_DIR)/manifest_case
 .PHONY: check-manifest check-manifest-bad-case
 check-manifest: $(MANIFEST_FILES)
@@ -452,14 +453,19 @@ compare-layers-moved-cell: $(A0_GDS)
 # The drop must stay within the specification's 2.5% on each rail, with the macros at the
 # specification's power (spec) and at the power of their Liberty views, which sign-off takes
 # (liberty: 3.13 and 6.05 mW, internal and leakage, as sign-off's power check read them on r19).
+# D8F runs at 1.2 GHz, so its spec setting is the specification's figures times 1.2/1.1. No
+# sign-off power report of D8F exists yet, so its Liberty setting stays D8's.
 # IR_POWERS picks the settings to judge. The check must fail on the same layout with four
 # times the Liberty power in every macro. Sign-off must be fed at the same points: the target
-# fails while a sign-off configuration of the variant holds others (A0 and B0, or D8).
+# fails while a sign-off configuration of the variant holds others (A0 and B0, D8 or D8F).
 IR_DIR := $(FLOW_DIR)/ir
 IR_RUNS_DIR := $(FLOW_DIR)/ir_runs
 IR_LIMIT_PCT := 2.5
 IR_POWERS ?= spec liberty
-IR_POWER_spec := fakeram_256x128 1.5e-3 fakeregfile_128x64 0.5e-3
+IR_POWER_spec_a0 := fakeram_256x128 1.5e-3 fakeregfile_128x64 0.5e-3
+IR_POWER_spec_d8 := $(IR_POWER_spec_a0)
+IR_POWER_spec_d8f := fakeram_256x128 1.64e-3 fakeregfile_128x64 0.55e-3
+IR_POWER_spec := $(IR_POWER_spec_$(VARIANT))
 IR_POWER_liberty := fakeram_256x128 3.13e-3 fakeregfile_128x64 6.05e-3
 IR_POWER_bad := fakeram_256x128 12.52e-3 fakeregfile_128x64 24.2e-3
 IR_CONFIGS_a0 := signoff/askim_rre.toml signoff/askim_rre_b0.toml
@@ -506,6 +512,7 @@ ir: $(FINAL_DB) flow/ir.tcl
 # lists, and with both. A comparison, not a check: it fails only when a run cannot be made.
 IR_SIGNOFF_POWER_a0 = $(SIGNOFF_OUT)/full/power/instances.tsv
 IR_SIGNOFF_POWER_d8 = $(SIGNOFF_OUT)/d8_full/power/instances.tsv
+IR_SIGNOFF_POWER_d8f = $(SIGNOFF_OUT)/d8f_full/power/instances.tsv
 IR_SIGNOFF_POWER ?= $(IR_SIGNOFF_POWER_$(VARIANT))
 IR_METHOD_own :=
 IR_METHOD_points := IR_BUMP_POINTS=1.2
@@ -585,20 +592,20 @@ scan-shift: $(FINAL_NETLIST) scripts/scan_shift_tb.sv
 	  fi
 
 # Checks of a final layout
-# They read A0's or D8's final layout, or B0's with REV=b0 (eco/b0_layout.mk names it), and
+# They read the variant's final layout, or B0's with REV=b0 (eco/b0_layout.mk names it), and
 # write their tables beside it. Their rules name the layout with $$, since B0's comes later.
 CHECKED_DIR = $(FINAL_DIR)
 CHECKED_DB = $(FINAL_DB)
 CHECKED_SPEF = $(FINAL_SPEF)
 CHECKED_CASE_DIR = $(dir $(CHECKED_DIR:/=))check_cases
-CHECKED_RUN = make $(1)$(if $(filter d8,$(VARIANT)), VARIANT=d8)$(if $(filter b0,$(REV)), REV=b0)$(if $(RUN), RUN=$(RUN)) \
+CHECKED_RUN = make $(1)$(if $(filter d8 d8f,$(VARIANT)), VARIANT=$(VARIANT))$(if $(filter b0,$(REV)), REV=b0)$(if $(RUN), RUN=$(RUN)) \
   at commit $(shell git describe --always --dirty --abbrev=7)
 .PHONY: clock-insertion clock-insertion-bad spare-tiles spare-tiles-bad
 
 # Clock insertion delay at the registers, the port registers and the macros, in one session
-# a corner, since a session with several corners mixes them in some figures. The port
-# registers must stay within 40 ps of their mean at every corner (the plan's Clock budget),
-# and a figure that cannot be read fails. The bad case hangs one port register behind six added buffers.
+# a corner, since a session with several corners mixes them in some figures. Each variant is
+# timed with its own functional constraints. The port registers must stay within 40 ps of
+# their mean at every corner (the plan's Clock budget), and a figure that cannot be read fails. The bad case hangs one port register behind six added buffers.
 CLOCK_CORNERS := ss tt ff
 
 # $(call clock_insertion_run,DB,SPEF,TABLE,RUN): one shell command that passes only if
@@ -607,7 +614,7 @@ define clock_insertion_run
 mkdir -p $(dir $(3)) && status=0 && \
 	  for corner in $(CLOCK_CORNERS); do \
 	    rm -f $(3:.txt=_$$corner.txt); \
-	    $(FLOW_ENV) CORNERS=$$corner CHECK_DESIGN=$(1) CHECK_SPEF=$(2) CHECK_SDC=constraints/func.sdc \
+	    $(FLOW_ENV) CORNERS=$$corner CHECK_DESIGN=$(1) CHECK_SPEF=$(2) CHECK_SDC=$(FUNC_SDC) \
 	      CHECK_OUT=$(3:.txt=_$$corner.txt) $(PNR_RUN) scripts/clock_insertion.tcl > $(3:.txt=_$$corner.log) 2>&1 || status=1; \
 	  done; \
 	  { echo "# Rising clock arrival (ps) at the clock pins of $(1) with $(2),"; \
@@ -621,7 +628,7 @@ mkdir -p $(dir $(3)) && status=0 && \
 	  test $$status -eq 0 && test $$(cat $(foreach corner,$(CLOCK_CORNERS),$(3:.txt=_$(corner).log)) | grep -c '^PASS spread') -eq $(words $(CLOCK_CORNERS))
 endef
 
-clock-insertion: $$(CHECKED_DB) $$(CHECKED_SPEF) scripts/clock_insertion.tcl flow/clock_report.tcl constraints/func.sdc
+clock-insertion: $$(CHECKED_DB) $$(CHECKED_SPEF) scripts/clock_insertion.tcl flow/clock_report.tcl $(FUNC_SDC)
 	@$(call clock_insertion_run,$(CHECKED_DB),$(CHECKED_SPEF),$(CHECKED_DIR)/clock_insertion.txt,$(call CHECKED_RUN,clock-insertion))
 
 clock-insertion-bad: $$(CHECKED_DB) $$(CHECKED_SPEF) scripts/clock_insertion.tcl tests/cases/late_port_register.tcl

@@ -8,7 +8,10 @@
 LIBERTY_CHECK_DIR ?= $(dir $(LAYOUT:/=))liberty_check
 LIBERTY_ARC_TOLERANCE_PS := 5
 LIBERTY_SLACK_TOLERANCE_PS := 10
-LIBERTY_CHECK_SDC := constraints/liberty_parent.sdc
+LIBERTY_CHECK_SDC_a0 := constraints/liberty_parent.sdc
+LIBERTY_CHECK_SDC_d8 := constraints/liberty_parent.sdc
+LIBERTY_CHECK_SDC_d8f := $(FLOW_DIR_d8f)/liberty_parent.sdc
+LIBERTY_CHECK_SDC := $(LIBERTY_CHECK_SDC_$(VARIANT))
 LIBERTY_CHECK_SCRIPTS := scripts/liberty_parent.py scripts/liberty_port_spef.py scripts/liberty_timing.tcl \
                          scripts/liberty_compare.py $(LIBERTY_CHECK_SDC) flow/corners.tcl
 
@@ -38,10 +41,16 @@ endef
 LIBERTY_CHECK_VIEWS = $(VIEWS_DIR)/askim_rre.v $(VIEWS_DIR)/askim_rre.lef \
                       $(foreach corner,ss ff,$(VIEWS_DIR)/askim_rre_$(corner).lib $(VIEWS_DIR)/askim_rre_$(corner).spef)
 
+# D8F's parent is A0's at D8F's clock.
+$(FLOW_DIR_d8f)/liberty_parent.sdc: constraints/liberty_parent.sdc
+	@mkdir -p $(@D)
+	@sed 's/-period 909 /-period $(D8F_PERIOD_PS) /' $< > $@
+	@grep -q -- '-period $(D8F_PERIOD_PS) ' $@ || { echo "no period set in $@"; rm -f $@; exit 1; }
+
 # The views are named as files, not as prerequisites, so that a check of views written
 # elsewhere never rebuilds them. make views comes first.
 .PHONY: liberty-check liberty-check-bad
-liberty-check:
+liberty-check: $(filter $(BUILD)/%,$(LIBERTY_CHECK_SDC))
 	@for file in $(LIBERTY_CHECK_VIEWS); do test -s $$file || { echo "liberty-check: $$file is missing"; exit 1; }; done
 	@echo "liberty-check: views $(VIEWS_DIR)"
 	@$(call liberty_check_run,$(VIEWS_DIR),$(LIBERTY_CHECK_DIR)/views)
@@ -54,14 +63,14 @@ liberty-check:
 LIBERTY_BAD_CASE ?= driving_cell
 LIBERTY_BAD_DIR = $(LIBERTY_CHECK_DIR)/$(LIBERTY_BAD_CASE)
 OPENROAD_TIMER ?= openroad -exit -no_init
-liberty-check-bad:
+liberty-check-bad: $(filter $(BUILD)/%,$(LIBERTY_CHECK_SDC))
 	@test -s $(LAYOUT)/askim_rre.odb && test -s $(LAYOUT)/askim_rre.def && test -s $(LAYOUT)/askim_rre.spef \
 	  || { echo "liberty-check-bad: $(LAYOUT) holds no routed layout"; exit 1; }
 	@for file in $(LIBERTY_CHECK_VIEWS); do test -s $$file || { echo "liberty-check-bad: $$file is missing"; exit 1; }; done
 	@rm -rf $(LIBERTY_BAD_DIR) && mkdir -p $(LIBERTY_BAD_DIR)/views
 	@case $(LIBERTY_BAD_CASE) in \
-	  no_derate) grep -Ev '^[[:space:]]*(set_driving_cell|set_timing_derate)' constraints/func.sdc;; \
-	  driving_cell) cat constraints/func.sdc;; \
+	  no_derate) grep -Ev '^[[:space:]]*(set_driving_cell|set_timing_derate)' $(FUNC_SDC);; \
+	  driving_cell) cat $(FUNC_SDC);; \
 	  *) echo "liberty-check-bad: no case $(LIBERTY_BAD_CASE)" >&2; exit 1;; \
 	esac > $(LIBERTY_BAD_DIR)/views/views.sdc
 	@cp $(VIEWS_DIR)/askim_rre.v $(VIEWS_DIR)/askim_rre.lef $(LIBERTY_BAD_DIR)/views/

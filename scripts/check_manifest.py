@@ -13,6 +13,9 @@ manifest, *files = sys.argv[1:]
 if not files:
     sys.exit("check_manifest: no views given")
 
+if not os.path.isfile(manifest):
+    sys.exit(f"check_manifest: no manifest {manifest}; make manifest writes it from the final layout's views")
+
 rows = {}
 with open(manifest, newline="") as channel:
     lines = [line for line in channel if not line.startswith("#")]

@@ -39,7 +39,7 @@ for path in arguments.files:
     rows.append([os.path.basename(path), os.path.getsize(path), digest.hexdigest(), arguments.run, commit])
 
 with open(arguments.out, "w", newline="") as channel:
-    selector = "VARIANT=d8" if arguments.rev == "d8" else f"REV={arguments.rev}"
+    selector = f"VARIANT={arguments.rev}" if arguments.rev in ("d8", "d8f") else f"REV={arguments.rev}"
     channel.write(f"# written by scripts/views_manifest.py (make manifest {selector} RUN={arguments.run});"
                   " the views themselves are not in git\n")
     writer = csv.writer(channel, lineterminator="\n")
