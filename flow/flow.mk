@@ -369,6 +369,33 @@ check-lef: $(VIEWS_DIR)/askim_rre.lef $(LAYOUT)/askim_rre.def
 	  fi; \
 	done
 
+# D8F against D8's LEF
+# D8F takes D8's place on the chip, so its LEF must have D8's size, the same pins in the same
+# order with the same direction, layers and shapes, and the same M7 obstructions around the
+# bus stripes. D8's LEF is the one that D8's flow writes, built here when it is missing (a
+# whole D8 layout in a clean checkout), and it must be the released one of runs/views_d8.csv.
+# That fingerprint alone could only tell that two files differ, so the comparison reads both.
+# It must fail on a copy of the variant's LEF with one pin moved, and name that pin.
+D8_LEF ?= $(FLOW_DIR_d8)/views/askim_rre.lef
+D8_MANIFEST := runs/views_d8.csv
+LEF_MOVED_PIN := eg_tvalid
+.PHONY: check-lef-d8
+check-lef-d8: $(VIEWS_DIR)/askim_rre.lef $(D8_MANIFEST) scripts/compare_lef.py tests/cases/lef_pin_moved.py
+	@test -s $(D8_LEF) || $(MAKE) --no-print-directory $(D8_LEF) VARIANT=d8 REV=a0 LAYOUT=$(FLOW_DIR_d8)/final
+	@python3 scripts/compare_lef.py $(D8_LEF) $< --reference-manifest $(D8_MANIFEST) \
+	  > $(VIEWS_DIR)/check_lef_d8.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|compare_lef)' $(VIEWS_DIR)/check_lef_d8.log; \
+	  test $$status -eq 0 && grep -q '^compare_lef: all' $(VIEWS_DIR)/check_lef_d8.log
+	@mkdir -p $(LEF_CASE_DIR)
+	@python3 tests/cases/lef_pin_moved.py $< $(LEF_CASE_DIR)/pin_moved.lef $(LEF_MOVED_PIN)
+	@python3 scripts/compare_lef.py $(D8_LEF) $(LEF_CASE_DIR)/pin_moved.lef --reference-manifest $(D8_MANIFEST) \
+	  > $(LEF_CASE_DIR)/pin_moved.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL pin $(LEF_MOVED_PIN):' $(LEF_CASE_DIR)/pin_moved.log; then \
+	    echo "bad case pin_moved: the check fails as it must"; grep '^FAIL' $(LEF_CASE_DIR)/pin_moved.log; \
+	  else \
+	    echo "bad case pin_moved: the check did not fail on $(LEF_MOVED_PIN) (exit $$status)"; exit 1; \
+	  fi
+
 # Manifest of the released views
 # The views stay out of git. Their manifest runs/views_REV.csv is committed in their place,
 # with the layout's run given as RUN (RUN=r20) and the commit taken from git. It also holds
