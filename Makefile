@@ -21,7 +21,7 @@ SIGNOFF_CONFIG := signoff/askim_rre.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 10
 
-.PHONY: all ci ci-b0 ci-equiv test tests signoff signoff-a0 signoff-b0 signoff-b0-change1 signoff-d8 signoff-function signoff-early lock
+.PHONY: all ci ci-b0 ci-equiv test tests signoff signoff-a0 signoff-b0 signoff-b0-change1 signoff-d8 signoff-d8f signoff-function signoff-early lock
 
 all: place
 
@@ -147,3 +147,25 @@ signoff-d8:
 	$(call listed_miss,check-manifest,VARIANT=d8)
 	$(call listed_miss,check-manifest-bad-case,VARIANT=d8)
 	signoff run $(SIGNOFF_D8_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/d8_full
+
+# D8F, D8's 1.2 GHz grade in D8's outline: the same as D8, and its LEF held to D8's.
+SIGNOFF_D8F_CONFIG := signoff/askim_rre_d8f.toml
+
+signoff-d8f:
+	@$(MAKE) --no-print-directory d8f-source gds views layout-picture VARIANT=d8f
+	$(call listed_miss,check-floorplan,VARIANT=d8f)
+	$(call listed_miss,check-cells,VARIANT=d8f)
+	$(call listed_miss,clock-insertion,VARIANT=d8f)
+	$(call listed_miss,clock-insertion-bad,VARIANT=d8f)
+	$(call listed_miss,spare-tiles,VARIANT=d8f)
+	$(call listed_miss,spare-tiles-bad,VARIANT=d8f)
+	$(call listed_miss,check-lef,VARIANT=d8f)
+	$(call listed_miss,check-lef-d8,VARIANT=d8f)
+	$(call listed_miss,scan-shift,VARIANT=d8f)
+	$(call listed_miss,ir,VARIANT=d8f)
+	$(call listed_miss,liberty-check,VARIANT=d8f)
+	$(call listed_miss,liberty-check-bad,VARIANT=d8f LIBERTY_BAD_CASE=driving_cell)
+	$(call listed_miss,liberty-check-bad,VARIANT=d8f LIBERTY_BAD_CASE=no_derate)
+	$(call listed_miss,check-manifest,VARIANT=d8f)
+	$(call listed_miss,check-manifest-bad-case,VARIANT=d8f)
+	signoff run $(SIGNOFF_D8F_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/d8f_full
