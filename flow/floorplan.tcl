@@ -157,14 +157,7 @@ set_io_pin_constraint -pin_names $west_pins -region left:[expr {$core_y0 + $pin_
 set_io_pin_constraint -pin_names [get_ports mbr_*] -region bottom:$pin_margin-[expr {$centre - $pin_margin}]
 set_io_pin_constraint -pin_names [get_ports eg_*] -region bottom:[expr {$centre + $pin_margin}]-[expr {$die_width - $pin_margin}]
 set_io_pin_constraint -pin_names [get_ports hw_*] -region top:[expr {$centre - $die_width / 4}]-[expr {$centre + $die_width / 4}]
-
-# D8F takes D8's place on the chip, so it takes D8's pins as released (FLOORPLAN_PINS) rather
-# than the pin placer's choice for its own netlist.
-if {[info exists ::env(FLOORPLAN_PINS)] && $::env(FLOORPLAN_PINS) ne ""} {
-  source $::env(FLOORPLAN_PINS)
-} else {
-  place_pins -hor_layers M4 -ver_layers M5
-}
+place_pins -hor_layers M4 -ver_layers M5
 
 # Signals route on M2 to M7; M1 holds the rails and the cell pins.
 set_routing_layers -signal M2-M7

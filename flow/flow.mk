@@ -131,13 +131,11 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@cat $(SYNTH_DIR)/area.txt
 
 # floorplan, then the scan flop swap on it
-# D8F places its pins from D8's released LEF (flow/pins_d8.tcl, written by scripts/lef_pins.py).
-FLOORPLAN_PINS_d8f := flow/pins_d8.tcl
 $(FLOW_DIR)/floorplan/inputs.sha256: flow-inputs $(SYNTH_NETLIST)
-	$(call inputs_stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOORPLAN_PINS_$(VARIANT)) $(FLOW_COMMON),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(PNR_RUN) $(PNR_VERSION))
 
 $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan/inputs.sha256
-	$(call run_stage,floorplan,$(FLOW_ENV) FLOORPLAN_PINS=$(FLOORPLAN_PINS_$(VARIANT)) $(PNR_RUN) flow/floorplan.tcl)
+	$(call run_stage,floorplan,$(FLOW_ENV) $(PNR_RUN) flow/floorplan.tcl)
 	@cat $(FLOW_DIR)/floorplan/floorplan.txt
 
 $(FLOW_DIR)/scan/inputs.sha256: flow-inputs $(FLOORPLAN_DB)
@@ -397,14 +395,6 @@ check-lef-d8: $(VIEWS_DIR)/askim_rre.lef $(D8_MANIFEST) scripts/compare_lef.py t
 	  else \
 	    echo "bad case pin_moved: the check did not fail on $(LEF_MOVED_PIN) (exit $$status)"; exit 1; \
 	  fi
-
-# D8F's pin file from D8's released LEF (it must match runs/views_d8.csv)
-.PHONY: pins-d8
-pins-d8: $(D8_MANIFEST) scripts/lef_pins.py
-	@test -s $(D8_LEF) || $(MAKE) --no-print-directory $(D8_LEF) VARIANT=d8 REV=a0 LAYOUT=$(FLOW_DIR_d8)/final
-	@grep -q "^askim_rre.lef,$$(stat -c %s $(D8_LEF)),$$(sha256sum $(D8_LEF) | cut -c1-64)," $(D8_MANIFEST) \
-	  || { echo "$(D8_LEF) is not the LEF of $(D8_MANIFEST)"; exit 1; }
-	@python3 scripts/lef_pins.py $(D8_LEF) flow/pins_d8.tcl "D8's released layout d8-r5 (runs/views_d8.csv)"
 
 # Manifest of the released views
 # The views stay out of git. Their manifest runs/views_REV.csv is committed in their place,
