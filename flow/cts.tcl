@@ -24,6 +24,19 @@ unset_dont_touch [get_cells $kept]
 buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_buffer -net_name scan_en_buffered
 
+# Held port nets
+# In d8f-r1 setup repair merged the buffer of hw_tvalid into the gate behind it, and
+# sign-off found the port meeting logic directly. Holding each port's own net keeps its
+# buffer, which repair may still size. The scan ports are left free, since the chains are
+# stitched again below.
+if {[info exists ::env(KEEP_PORT_BUFFERS)]} {
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {![string match scan_* [get_full_name $port]]} {
+      set_dont_touch [get_nets -of_objects $port]
+    }
+  }
+}
+
 # Floorplan figures from the RAM row
 set core_y1 [microns [[$block getCoreArea] yMax]]
 set rams [lsort -real -index 0 [lmap inst [$block getInsts] {

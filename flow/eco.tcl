@@ -89,14 +89,26 @@ proc port_hold_repair {margin} {
 # keeps 5 ps in hand, since sign-off's own extraction has read a few picoseconds worse.
 # The rounds end when both meet or a round gains nothing.
 set hold_margin 5.0
+
+# Setup margin of D8F
+# In d8f-r1 hold repair took setup from +35.1 to +19.0 ps, and sign-off read 7 ps less
+# again. With a margin, setup repair aims at it and hold repair keeps that much setup
+# slack where it pads a path.
+set setup_goal 0
+set setup_options {}
+if {[info exists ::env(ECO_SETUP_MARGIN_PS)]} {
+  set setup_goal $::env(ECO_SETUP_MARGIN_PS)
+  set setup_options [list -setup_margin $setup_goal]
+}
+
 set rounds 0
 set current $before
 set port_buffers 0
-while {$rounds < 3 && ([lindex $current 0] < 0 || [lindex $current 2] < $hold_margin || [llength [port_hold_pins $port_hold_margin]])} {
+while {$rounds < 3 && ([lindex $current 0] < $setup_goal || [lindex $current 2] < $hold_margin || [llength [port_hold_pins $port_hold_margin]])} {
   set start [connections]
   global_route -start_incremental
-  repair_timing -setup -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup {*}$setup_options -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin {*}$setup_options
   incr port_buffers [port_hold_repair $port_hold_margin]
   detailed_placement
   set changed 0

@@ -108,7 +108,14 @@ define run_stage
 	@echo "stage $(1): $$(cat $(FLOW_DIR)/$(1)/seconds.txt) s"
 endef
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC) THREADS=$(THREADS) VARIANT=$(SCRIPT_VARIANT_$(VARIANT))
+# Layout settings of D8F
+# Its tree stage keeps every port buffer from repair, and in its ECO stage setup repair aims
+# at ECO_SETUP_MARGIN_PS and hold repair keeps that much setup slack in hand. The settings
+# reach the scripts from the placement on and count among those stages' inputs.
+LAYOUT_SETTINGS_d8f := KEEP_PORT_BUFFERS=1 ECO_SETUP_MARGIN_PS=30
+LAYOUT_SETTINGS = $(if $(LAYOUT_SETTINGS_$(VARIANT)), $(LAYOUT_SETTINGS_$(VARIANT)))
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC) THREADS=$(THREADS) VARIANT=$(SCRIPT_VARIANT_$(VARIANT))$(LAYOUT_SETTINGS)
 
 .PHONY: synth floorplan pdn place picture check-floorplan flow-inputs
 
@@ -154,7 +161,7 @@ $(PDN_DB): $(FLOW_DIR)/pdn/inputs.sha256
 
 # placement, scan stitch, spares and repair
 $(FLOW_DIR)/place/inputs.sha256: flow-inputs $(PDN_DB)
-	$(call inputs_stamp,$@,$(PDN_DB) $(SYNTH_DIR)/dont_touch.txt flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_COMMON),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(PDN_DB) $(SYNTH_DIR)/dont_touch.txt flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_COMMON),$(PNR_RUN) $(PNR_VERSION)$(LAYOUT_SETTINGS))
 
 $(PLACED_DB): $(FLOW_DIR)/place/inputs.sha256
 	$(call run_stage,place,$(FLOW_ENV) $(PNR_RUN) flow/place.tcl)
@@ -211,7 +218,7 @@ gds: $(FINAL_GDS)
 
 # clock tree, with repair after it
 $(FLOW_DIR)/cts/inputs.sha256: flow-inputs $(PLACED_DB)
-	$(call inputs_stamp,$@,$(PLACED_DB) flow/cts.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(PLACED_DB) flow/cts.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION)$(LAYOUT_SETTINGS))
 
 $(CTS_DB): $(FLOW_DIR)/cts/inputs.sha256
 	$(call run_stage,cts,$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl)
@@ -219,7 +226,7 @@ $(CTS_DB): $(FLOW_DIR)/cts/inputs.sha256
 
 # global and detailed routing; detailed routing takes eight threads of its own
 $(FLOW_DIR)/route/inputs.sha256: flow-inputs $(CTS_DB)
-	$(call inputs_stamp,$@,$(CTS_DB) flow/route.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(CTS_DB) flow/route.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION)$(LAYOUT_SETTINGS))
 
 $(ROUTE_DB): $(FLOW_DIR)/route/inputs.sha256
 	$(call run_stage,route,$(FLOW_ENV) $(PNR_RUN) flow/route.tcl)
@@ -232,7 +239,7 @@ GLOBAL_ROUTE_DB := $(FLOW_DIR)/global_route/global_route.odb
 global-route: $(GLOBAL_ROUTE_DB)
 
 $(FLOW_DIR)/global_route/inputs.sha256: flow-inputs $(CTS_DB)
-	$(call inputs_stamp,$@,$(CTS_DB) flow/route.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(CTS_DB) flow/route.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION)$(LAYOUT_SETTINGS))
 
 $(GLOBAL_ROUTE_DB): $(FLOW_DIR)/global_route/inputs.sha256
 	$(call run_stage,global_route,$(FLOW_ENV) ROUTE_STOP=global $(PNR_RUN) flow/route.tcl)
@@ -241,7 +248,7 @@ $(GLOBAL_ROUTE_DB): $(FLOW_DIR)/global_route/inputs.sha256
 
 # repair on extracted wires
 $(FLOW_DIR)/eco/inputs.sha256: flow-inputs $(ROUTE_DB)
-	$(call inputs_stamp,$@,$(ROUTE_DB) flow/eco.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(ROUTE_DB) flow/eco.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION)$(LAYOUT_SETTINGS))
 
 $(ECO_DB): $(FLOW_DIR)/eco/inputs.sha256
 	$(call run_stage,eco,$(FLOW_ENV) $(PNR_RUN) flow/eco.tcl)
@@ -249,7 +256,7 @@ $(ECO_DB): $(FLOW_DIR)/eco/inputs.sha256
 
 # fill, final database, DEF, netlist and parasitics
 $(FLOW_DIR)/final/inputs.sha256: flow-inputs $(ECO_DB)
-	$(call inputs_stamp,$@,$(ECO_DB) flow/final.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(ECO_DB) flow/final.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION)$(LAYOUT_SETTINGS))
 
 $(FINAL_DB): $(FLOW_DIR)/final/inputs.sha256
 	$(call run_stage,final,$(FLOW_ENV) $(PNR_RUN) flow/final.tcl)
