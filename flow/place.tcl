@@ -32,41 +32,6 @@ proc area_of {insts} {
 set core_area [expr {[microns [[$block getCoreArea] dx]] * [microns [[$block getCoreArea] dy]]}]
 set start_utilization [expr {100.0 * [area_of [$block getInsts]] / $core_area}]
 
-# Bank regions of D8F
-# The beat registers behind each bank's clock gate lie about the bank's own channel, but
-# its row, valid and write registers go to the allocator, up to 240 um away, and the gate's
-# tree must reach both. Each bank's gated registers are kept in the channel between its
-# two RAMs. The router closes a region to every other cell, so the region stops at the
-# RAMs' ends and the channel's mouths stay open.
-if {[info exists ::env(BANK_REGIONS)]} {
-  foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]] || ![regexp {^(.*\.u_bank)\.u_clock_gate\.} [$gate getName] -> bank]} {
-      continue
-    }
-    set boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock] || [string first $bank. [$inst getName]] != 0} continue
-      set box [$inst getBBox]
-      list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
-    }]]
-    set x0 [lindex $boxes 0 1]
-    set x1 [lindex $boxes end 0]
-    set y0 [lindex $boxes 0 2]
-    set y1 [lindex $boxes 0 3]
-    set name [string map {\\ "" . _ \[ _ \] ""} $bank]
-    set region [odb::dbRegion_create $block ${name}_region]
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set group [odb::dbGroup_create $region ${name}_registers]
-    set count 0
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        $group addInst [$iterm getInst]
-        incr count
-      }
-    }
-    puts [format "region %s: x %.2f to %.2f um, y %.2f to %.2f um, %d registers" $name [microns $x0] [microns $x1] [microns $y0] [microns $y1] $count]
-  }
-}
-
 # Global placement
 # The cells take about a quarter of the free area. A target density near 1.5 times that
 # spreads each bank's logic to its own channel instead of gathering it at the middle.
