@@ -592,18 +592,19 @@ scan-shift: $(FINAL_NETLIST) scripts/scan_shift_tb.sv
 	  fi
 
 # Checks of a final layout
-# They read A0's or D8's final layout, or B0's with REV=b0 (eco/b0_layout.mk names it), and
+# They read the final layout of A0, D8 or D8F, or B0's with REV=b0 (eco/b0_layout.mk names it), and
 # write their tables beside it. Their rules name the layout with $$, since B0's comes later.
 CHECKED_DIR = $(FINAL_DIR)
 CHECKED_DB = $(FINAL_DB)
 CHECKED_SPEF = $(FINAL_SPEF)
 CHECKED_CASE_DIR = $(dir $(CHECKED_DIR:/=))check_cases
-CHECKED_RUN = make $(1)$(if $(filter d8,$(VARIANT)), VARIANT=d8)$(if $(filter b0,$(REV)), REV=b0)$(if $(RUN), RUN=$(RUN)) \
+CHECKED_RUN = make $(1)$(if $(filter d8 d8f,$(VARIANT)), VARIANT=$(VARIANT))$(if $(filter b0,$(REV)), REV=b0)$(if $(RUN), RUN=$(RUN)) \
   at commit $(shell git describe --always --dirty --abbrev=7)
 .PHONY: clock-insertion clock-insertion-bad spare-tiles spare-tiles-bad
 
 # Clock insertion delay at the registers, the port registers and the macros, in one session
-# a corner, since a session with several corners mixes them in some figures. The port
+# a corner, since a session with several corners mixes them in some figures. Each variant
+# is timed with its own functional constraints (D8F's at 833 ps). The port
 # registers must stay within 40 ps of their mean at every corner (the plan's Clock budget),
 # and a figure that cannot be read fails. The bad case hangs one port register behind six added buffers.
 CLOCK_CORNERS := ss tt ff
@@ -614,7 +615,7 @@ define clock_insertion_run
 mkdir -p $(dir $(3)) && status=0 && \
 	  for corner in $(CLOCK_CORNERS); do \
 	    rm -f $(3:.txt=_$$corner.txt); \
-	    $(FLOW_ENV) CORNERS=$$corner CHECK_DESIGN=$(1) CHECK_SPEF=$(2) CHECK_SDC=constraints/func.sdc \
+	    $(FLOW_ENV) CORNERS=$$corner CHECK_DESIGN=$(1) CHECK_SPEF=$(2) CHECK_SDC=$(FUNC_SDC) \
 	      CHECK_OUT=$(3:.txt=_$$corner.txt) $(PNR_RUN) scripts/clock_insertion.tcl > $(3:.txt=_$$corner.log) 2>&1 || status=1; \
 	  done; \
 	  { echo "# Rising clock arrival (ps) at the clock pins of $(1) with $(2),"; \
@@ -628,7 +629,7 @@ mkdir -p $(dir $(3)) && status=0 && \
 	  test $$status -eq 0 && test $$(cat $(foreach corner,$(CLOCK_CORNERS),$(3:.txt=_$(corner).log)) | grep -c '^PASS spread') -eq $(words $(CLOCK_CORNERS))
 endef
 
-clock-insertion: $$(CHECKED_DB) $$(CHECKED_SPEF) scripts/clock_insertion.tcl flow/clock_report.tcl constraints/func.sdc
+clock-insertion: $$(CHECKED_DB) $$(CHECKED_SPEF) scripts/clock_insertion.tcl flow/clock_report.tcl $(FUNC_SDC)
 	@$(call clock_insertion_run,$(CHECKED_DB),$(CHECKED_SPEF),$(CHECKED_DIR)/clock_insertion.txt,$(call CHECKED_RUN,clock-insertion))
 
 clock-insertion-bad: $$(CHECKED_DB) $$(CHECKED_SPEF) scripts/clock_insertion.tcl tests/cases/late_port_register.tcl
