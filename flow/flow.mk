@@ -111,8 +111,9 @@ endef
 # Layout settings of D8F
 # Its tree stage keeps every port buffer from repair, and in its ECO stage setup repair aims
 # at ECO_SETUP_MARGIN_PS and hold repair keeps that much setup slack in hand. The settings
-# reach the scripts from the placement on and count among those stages' inputs.
-LAYOUT_SETTINGS_d8f := KEEP_PORT_BUFFERS=1 ECO_SETUP_MARGIN_PS=30
+# reach the scripts from the placement on and count among those stages' inputs. With a
+# margin of 30 ps the ECO stage ended at +31.6 ps, with 40 at +40.6 and with 60 at +40.4.
+LAYOUT_SETTINGS_d8f := KEEP_PORT_BUFFERS=1 ECO_SETUP_MARGIN_PS=40
 LAYOUT_SETTINGS = $(if $(LAYOUT_SETTINGS_$(VARIANT)), $(LAYOUT_SETTINGS_$(VARIANT)))
 
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC) THREADS=$(THREADS) VARIANT=$(SCRIPT_VARIANT_$(VARIANT))$(LAYOUT_SETTINGS)
