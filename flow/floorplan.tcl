@@ -157,7 +157,22 @@ set_io_pin_constraint -pin_names $west_pins -region left:[expr {$core_y0 + $pin_
 set_io_pin_constraint -pin_names [get_ports mbr_*] -region bottom:$pin_margin-[expr {$centre - $pin_margin}]
 set_io_pin_constraint -pin_names [get_ports eg_*] -region bottom:[expr {$centre + $pin_margin}]-[expr {$die_width - $pin_margin}]
 set_io_pin_constraint -pin_names [get_ports hw_*] -region top:[expr {$centre - $die_width / 4}]-[expr {$centre + $die_width / 4}]
-place_pins -hor_layers M4 -ver_layers M5
+
+# D8F takes D8's pins from a table, since place_pins follows the netlist and moved 806 of
+# D8F's 844 pins (d8f-r1), where D8F must fit D8's place on the chip.
+if {[info exists ::env(PIN_TABLE)]} {
+  set channel [open $::env(PIN_TABLE) r]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+  }
+  close $channel
+} else {
+  place_pins -hor_layers M4 -ver_layers M5
+}
 
 # Signals route on M2 to M7; M1 holds the rails and the cell pins.
 set_routing_layers -signal M2-M7

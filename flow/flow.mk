@@ -116,7 +116,12 @@ endef
 LAYOUT_SETTINGS_d8f := KEEP_PORT_BUFFERS=1 ECO_SETUP_MARGIN_PS=40
 LAYOUT_SETTINGS = $(if $(LAYOUT_SETTINGS_$(VARIANT)), $(LAYOUT_SETTINGS_$(VARIANT)))
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC) THREADS=$(THREADS) VARIANT=$(SCRIPT_VARIANT_$(VARIANT))$(LAYOUT_SETTINGS)
+# D8F's pins are D8's, as D8's released layout d8-r5 has them. The table is written by
+# make d8-pin-table from that layout's DEF.
+PIN_TABLE_d8f := flow/d8_pins.txt
+PIN_SETTING = $(if $(PIN_TABLE_$(VARIANT)), PIN_TABLE=$(PIN_TABLE_$(VARIANT)))
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC) THREADS=$(THREADS) VARIANT=$(SCRIPT_VARIANT_$(VARIANT))$(PIN_SETTING)$(LAYOUT_SETTINGS)
 
 .PHONY: synth floorplan pdn place picture check-floorplan flow-inputs
 
@@ -140,7 +145,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # floorplan, then the scan flop swap on it
 $(FLOW_DIR)/floorplan/inputs.sha256: flow-inputs $(SYNTH_NETLIST)
-	$(call inputs_stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(PIN_TABLE_$(VARIANT)),$(PNR_RUN) $(PNR_VERSION))
 
 $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan/inputs.sha256
 	$(call run_stage,floorplan,$(FLOW_ENV) $(PNR_RUN) flow/floorplan.tcl)
@@ -352,6 +357,14 @@ check-sdc-d8f: $(FUNC_SDC_a0) $(FUNC_SDC_d8f) scripts/check_sdc_period.py
 	  else \
 	    echo "bad case member_budget: the check did not fail on it (exit $$status)"; exit 1; \
 	  fi
+
+# D8's pin table for D8F, from D8's final DEF (make d8-pin-table VARIANT=d8), which must be
+# the DEF that runs/views_d8.csv lists.
+.PHONY: d8-pin-table
+d8-pin-table: $(FLOW_DIR_d8)/final/askim_rre.def scripts/pin_table.py
+	@run=$$(awk -F, -v sum=$$(sha256sum < $< | cut -d' ' -f1) '$$1 == "askim_rre.def" && $$3 == sum { print $$4 }' runs/views_d8.csv); \
+	  test -n "$$run" || { echo "$< is not the DEF of runs/views_d8.csv"; exit 1; }; \
+	  python3 scripts/pin_table.py $< --source "D8's released layout $$run, as runs/views_d8.csv lists it" --out $(PIN_TABLE_d8f)
 
 # LEF check: pin sides and layers, the open M7 stripes and the M9 supply pins
 # It must pass on the views' LEF and fail on each of three copies with one fault.
