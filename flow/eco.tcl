@@ -68,12 +68,37 @@ proc port_hold_pins {margin} {
   return [lsort -unique $pins]
 }
 
+# With a setup margin, a port's hold buffer goes on the pin nearest the register, along the
+# port's shortest path, through which setup keeps the margin after the buffer's 25 ps. In
+# d8f-r4 two hold buffers at a D pin took 44 ps from the host port's slot decode.
+proc port_hold_point {endpoint} {
+  global setup_goal
+  set path [lindex [find_timing_paths -from [all_inputs -no_clocks] -to [get_pins $endpoint] -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    return $endpoint
+  }
+  foreach point [lreverse [get_property $path points]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input" || [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+      continue
+    }
+    if {[get_property $pin slack_max] >= $setup_goal + 25.0} {
+      return [get_full_name $pin]
+    }
+  }
+  return $endpoint
+}
+
 proc port_hold_repair {margin} {
+  global setup_goal
   set added 0
   for {set pass 0} {$pass < 4} {incr pass} {
     set pins [port_hold_pins $margin]
     if {[llength $pins] == 0} {
       break
+    }
+    if {$setup_goal > 0} {
+      set pins [lsort -unique [lmap pin $pins {port_hold_point $pin}]]
     }
     foreach pin $pins {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name port_hold -net_name port_hold
