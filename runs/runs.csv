@@ -30,3 +30,6 @@ d8-r4,2026-12-21,6bb2434 with the eco/ patches of 6243907 at NUM_BANKS 8,working
 d8-r5,2026-12-21,6bb2434 with the eco/ patches of 6243907 at NUM_BANKS 8,ad77ce0,build/d8,final,64.3,0,10.1,0,0,12873.4,"a buffer back at every scan_in pin: Liberty check passes (-1.52 ps at worst); sign-off slack, electrical and clocks pass (+52.1 ps setup at SS, +10.1 ps hold at FF, port registers within 26.2 ps of their mean at SS; build/signoff/d8_r5_timing); own IR 1.16% VDD and 1.68% VSS; every own check but hook-slack passes"
 d8-r5 (release 1.1),2026-12-21,007f2ef with its eco/ patches at NUM_BANKS 8,007f2ef,clean clone of 007f2ef (build/d8),final,64.3,0,10.1,0,0,12873.4,"make signoff-d8 in a clean clone: the same DEF, GDS and views as d8-r5, every own check passes, SIGNOFF PASS with 28 checks (runs/d8_signoff.rst)"
 d8f-r1,2026-12-21,6bb2434 with the eco/ patches of 95d5e04 at NUM_BANKS 8,182161a,build/d8f,final,19.0,0,10.0,0,0,13112.6,"D8F baseline: D8's flow at 833 ps with no other change, in D8's outline at 46.15%; 82,957 cells, SLVT 17.3%; ECO hold repair took setup from +35.1 to +19.0 ps; sign-off slack and clocks pass (+12.1 ps setup at SS, +9.9 ps hold at FF, port registers within 18.2 ps of their mean at SS; build/signoff/d8f_base), electrical fails (hw_tvalid meets an AND2x6 with no port buffer); own IR 1.50% VDD and 1.68% VSS (runs/d8f_baseline.rst)"
+d8f-r2,2026-12-21,6bb2434 with the eco/ patches of 95d5e04 at NUM_BANKS 8,working tree of 7d10e0a,build/d8f,final,40.6,0,10.1,0,0,13104.6,"attempt 1, repair settings: port nets held in the tree stage (hw_tvalid keeps its BUFx6f), ECO setup repair aimed at 40 ps with hold repair keeping it (+31.6 ps at 30 ps, +40.4 at 60); 82,909 cells, SLVT 14.6%, 5,927 hold and 112 port hold buffers; pins placed by the netlist, 806 of 844 not at D8's, so not signed off (runs/d8f_r2.rst)"
+d8f-r3,2026-12-21,6bb2434 with the eco/ patches of 95d5e04 at NUM_BANKS 8,7a27c9e,build/d8f,global route,-149.1,-4523.5,-6.4,0,,,"attempt 2, dropped: each bank's gated registers in a region of its channel; mean insertion after the tree 18 ps lower, but the gate trees' buffers stood outside the regions (skew 40 to 51 ps, slew up to 87 ps) and 27,402 gcell edges went over the adjusted capacity (runs/d8f_r3.rst)"
+d8f-r4,2026-12-21,6bb2434 with the eco/ patches of 95d5e04 at NUM_BANKS 8,working tree of 6c1ebc9,build/d8f,final,5.7,0,10.3,0,0,13021.3,"d8f-r2's flow with D8's pins from flow/d8_pins.txt: LEF byte for byte D8's; the ECO stage's port hold buffers at D pins took 44 ps from the host slot decode (runs/d8f_r4.rst)"
