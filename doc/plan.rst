@@ -674,7 +674,9 @@ six bank clock gates each clock 801 registers that placement spreads along the c
 0's over 260 um), and their trees take up to 250 ps. Every other tap is padded to the tap that
 holds the slowest of them. Larger tree cells, wider sink clusters and copies of the clock gates
 did not shorten it (``runs/clock_tree.rst``). Shortening it would take a placement change, such
-as a fence for each bank's gated registers, which A0 does not have.
+as a fence for each bank's gated registers, which A0 does not have. D8F tried such fences in the
+channels and dropped them, because the router keeps every other cell out of a fence, the gate
+trees' own buffers included, and the channel mouths crowded (run record *D8F bank regions*).
 
 With 5% OCV early and late, the part of a clock path that two registers do not share costs each
 side 5% of its delay. Registers on two taps share only the first 60 ps of the trunk, so a
