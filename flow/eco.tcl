@@ -68,12 +68,37 @@ proc port_hold_pins {margin} {
   return [lsort -unique $pins]
 }
 
+# With a setup margin, a port's hold buffer goes on the pin nearest the register, along the
+# port's shortest path, through which setup keeps the margin after the buffer's 25 ps. In
+# d8f-r4 two hold buffers at a D pin took 44 ps from the host port's slot decode.
+proc port_hold_point {endpoint} {
+  global setup_goal
+  set path [lindex [find_timing_paths -from [all_inputs -no_clocks] -to [get_pins $endpoint] -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    return $endpoint
+  }
+  foreach point [lreverse [get_property $path points]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input" || [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+      continue
+    }
+    if {[get_property $pin slack_max] >= $setup_goal + 25.0} {
+      return [get_full_name $pin]
+    }
+  }
+  return $endpoint
+}
+
 proc port_hold_repair {margin} {
+  global setup_goal
   set added 0
   for {set pass 0} {$pass < 4} {incr pass} {
     set pins [port_hold_pins $margin]
     if {[llength $pins] == 0} {
       break
+    }
+    if {$setup_goal > 0} {
+      set pins [lsort -unique [lmap pin $pins {port_hold_point $pin}]]
     }
     foreach pin $pins {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name port_hold -net_name port_hold
@@ -89,14 +114,26 @@ proc port_hold_repair {margin} {
 # keeps 5 ps in hand, since sign-off's own extraction has read a few picoseconds worse.
 # The rounds end when both meet or a round gains nothing.
 set hold_margin 5.0
+
+# Setup margin of D8F
+# In d8f-r1 hold repair took setup from +35.1 to +19.0 ps, and sign-off read 7 ps less
+# again. With a margin, setup repair aims at it and hold repair keeps that much setup
+# slack where it pads a path.
+set setup_goal 0
+set setup_options {}
+if {[info exists ::env(ECO_SETUP_MARGIN_PS)]} {
+  set setup_goal $::env(ECO_SETUP_MARGIN_PS)
+  set setup_options [list -setup_margin $setup_goal]
+}
+
 set rounds 0
 set current $before
 set port_buffers 0
-while {$rounds < 3 && ([lindex $current 0] < 0 || [lindex $current 2] < $hold_margin || [llength [port_hold_pins $port_hold_margin]])} {
+while {$rounds < 3 && ([lindex $current 0] < $setup_goal || [lindex $current 2] < $hold_margin || [llength [port_hold_pins $port_hold_margin]])} {
   set start [connections]
   global_route -start_incremental
-  repair_timing -setup -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup {*}$setup_options -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin {*}$setup_options
   incr port_buffers [port_hold_repair $port_hold_margin]
   detailed_placement
   set changed 0

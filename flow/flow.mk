@@ -108,7 +108,20 @@ define run_stage
 	@echo "stage $(1): $$(cat $(FLOW_DIR)/$(1)/seconds.txt) s"
 endef
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC) THREADS=$(THREADS) VARIANT=$(SCRIPT_VARIANT_$(VARIANT))
+# Layout settings of D8F
+# Its tree stage keeps every port buffer from repair, and in its ECO stage setup repair aims
+# at ECO_SETUP_MARGIN_PS and hold repair keeps that much setup slack in hand. The settings
+# reach the scripts from the placement on and count among those stages' inputs. With a
+# margin of 30 ps the ECO stage ended at +31.6 ps, with 40 at +40.6 and with 60 at +40.4.
+LAYOUT_SETTINGS_d8f := KEEP_PORT_BUFFERS=1 ECO_SETUP_MARGIN_PS=40
+LAYOUT_SETTINGS = $(if $(LAYOUT_SETTINGS_$(VARIANT)), $(LAYOUT_SETTINGS_$(VARIANT)))
+
+# D8F's pins are D8's, as D8's released layout d8-r5 has them. The table is written by
+# make d8-pin-table from that layout's DEF.
+PIN_TABLE_d8f := flow/d8_pins.txt
+PIN_SETTING = $(if $(PIN_TABLE_$(VARIANT)), PIN_TABLE=$(PIN_TABLE_$(VARIANT)))
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC) THREADS=$(THREADS) VARIANT=$(SCRIPT_VARIANT_$(VARIANT))$(PIN_SETTING)$(LAYOUT_SETTINGS)
 
 .PHONY: synth floorplan pdn place picture check-floorplan flow-inputs
 
@@ -132,7 +145,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # floorplan, then the scan flop swap on it
 $(FLOW_DIR)/floorplan/inputs.sha256: flow-inputs $(SYNTH_NETLIST)
-	$(call inputs_stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(PIN_TABLE_$(VARIANT)),$(PNR_RUN) $(PNR_VERSION))
 
 $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan/inputs.sha256
 	$(call run_stage,floorplan,$(FLOW_ENV) $(PNR_RUN) flow/floorplan.tcl)
@@ -154,7 +167,7 @@ $(PDN_DB): $(FLOW_DIR)/pdn/inputs.sha256
 
 # placement, scan stitch, spares and repair
 $(FLOW_DIR)/place/inputs.sha256: flow-inputs $(PDN_DB)
-	$(call inputs_stamp,$@,$(PDN_DB) $(SYNTH_DIR)/dont_touch.txt flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_COMMON),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(PDN_DB) $(SYNTH_DIR)/dont_touch.txt flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_COMMON),$(PNR_RUN) $(PNR_VERSION)$(LAYOUT_SETTINGS))
 
 $(PLACED_DB): $(FLOW_DIR)/place/inputs.sha256
 	$(call run_stage,place,$(FLOW_ENV) $(PNR_RUN) flow/place.tcl)
@@ -211,7 +224,7 @@ gds: $(FINAL_GDS)
 
 # clock tree, with repair after it
 $(FLOW_DIR)/cts/inputs.sha256: flow-inputs $(PLACED_DB)
-	$(call inputs_stamp,$@,$(PLACED_DB) flow/cts.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(PLACED_DB) flow/cts.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION)$(LAYOUT_SETTINGS))
 
 $(CTS_DB): $(FLOW_DIR)/cts/inputs.sha256
 	$(call run_stage,cts,$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl)
@@ -219,7 +232,7 @@ $(CTS_DB): $(FLOW_DIR)/cts/inputs.sha256
 
 # global and detailed routing; detailed routing takes eight threads of its own
 $(FLOW_DIR)/route/inputs.sha256: flow-inputs $(CTS_DB)
-	$(call inputs_stamp,$@,$(CTS_DB) flow/route.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(CTS_DB) flow/route.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION)$(LAYOUT_SETTINGS))
 
 $(ROUTE_DB): $(FLOW_DIR)/route/inputs.sha256
 	$(call run_stage,route,$(FLOW_ENV) $(PNR_RUN) flow/route.tcl)
@@ -232,7 +245,7 @@ GLOBAL_ROUTE_DB := $(FLOW_DIR)/global_route/global_route.odb
 global-route: $(GLOBAL_ROUTE_DB)
 
 $(FLOW_DIR)/global_route/inputs.sha256: flow-inputs $(CTS_DB)
-	$(call inputs_stamp,$@,$(CTS_DB) flow/route.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(CTS_DB) flow/route.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION)$(LAYOUT_SETTINGS))
 
 $(GLOBAL_ROUTE_DB): $(FLOW_DIR)/global_route/inputs.sha256
 	$(call run_stage,global_route,$(FLOW_ENV) ROUTE_STOP=global $(PNR_RUN) flow/route.tcl)
@@ -241,7 +254,7 @@ $(GLOBAL_ROUTE_DB): $(FLOW_DIR)/global_route/inputs.sha256
 
 # repair on extracted wires
 $(FLOW_DIR)/eco/inputs.sha256: flow-inputs $(ROUTE_DB)
-	$(call inputs_stamp,$@,$(ROUTE_DB) flow/eco.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(ROUTE_DB) flow/eco.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION)$(LAYOUT_SETTINGS))
 
 $(ECO_DB): $(FLOW_DIR)/eco/inputs.sha256
 	$(call run_stage,eco,$(FLOW_ENV) $(PNR_RUN) flow/eco.tcl)
@@ -249,7 +262,7 @@ $(ECO_DB): $(FLOW_DIR)/eco/inputs.sha256
 
 # fill, final database, DEF, netlist and parasitics
 $(FLOW_DIR)/final/inputs.sha256: flow-inputs $(ECO_DB)
-	$(call inputs_stamp,$@,$(ECO_DB) flow/final.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(ECO_DB) flow/final.tcl $(LATER_COMMON) $(FUNC_SDC),$(PNR_RUN) $(PNR_VERSION)$(LAYOUT_SETTINGS))
 
 $(FINAL_DB): $(FLOW_DIR)/final/inputs.sha256
 	$(call run_stage,final,$(FLOW_ENV) $(PNR_RUN) flow/final.tcl)
@@ -344,6 +357,14 @@ check-sdc-d8f: $(FUNC_SDC_a0) $(FUNC_SDC_d8f) scripts/check_sdc_period.py
 	  else \
 	    echo "bad case member_budget: the check did not fail on it (exit $$status)"; exit 1; \
 	  fi
+
+# D8's pin table for D8F, from D8's final DEF (make d8-pin-table VARIANT=d8), which must be
+# the DEF that runs/views_d8.csv lists.
+.PHONY: d8-pin-table
+d8-pin-table: $(FLOW_DIR_d8)/final/askim_rre.def scripts/pin_table.py
+	@run=$$(awk -F, -v sum=$$(sha256sum < $< | cut -d' ' -f1) '$$1 == "askim_rre.def" && $$3 == sum { print $$4 }' runs/views_d8.csv); \
+	  test -n "$$run" || { echo "$< is not the DEF of runs/views_d8.csv"; exit 1; }; \
+	  python3 scripts/pin_table.py $< --source "D8's released layout $$run, as runs/views_d8.csv lists it" --out $(PIN_TABLE_d8f)
 
 # LEF check: pin sides and layers, the open M7 stripes and the M9 supply pins
 # It must pass on the views' LEF and fail on each of three copies with one fault.
@@ -619,7 +640,7 @@ scan-shift: $(FINAL_NETLIST) scripts/scan_shift_tb.sv
 	  fi
 
 # Checks of a final layout
-# They read the variant's final layout, or B0's with REV=b0 (eco/b0_layout.mk names it), and
+# They read the final layout of A0, D8 or D8F, or B0's with REV=b0 (eco/b0_layout.mk names it), and
 # write their tables beside it. Their rules name the layout with $$, since B0's comes later.
 CHECKED_DIR = $(FINAL_DIR)
 CHECKED_DB = $(FINAL_DB)
@@ -630,9 +651,10 @@ CHECKED_RUN = make $(1)$(if $(filter d8 d8f,$(VARIANT)), VARIANT=$(VARIANT))$(if
 .PHONY: clock-insertion clock-insertion-bad spare-tiles spare-tiles-bad
 
 # Clock insertion delay at the registers, the port registers and the macros, in one session
-# a corner, since a session with several corners mixes them in some figures. Each variant is
-# timed with its own functional constraints. The port registers must stay within 40 ps of
-# their mean at every corner (the plan's Clock budget), and a figure that cannot be read fails. The bad case hangs one port register behind six added buffers.
+# a corner, since a session with several corners mixes them in some figures. Each variant
+# is timed with its own functional constraints (D8F's at 833 ps). The port registers must
+# stay within 40 ps of their mean at every corner (the plan's Clock budget), and a figure that
+# cannot be read fails. The bad case hangs one port register behind six added buffers.
 CLOCK_CORNERS := ss tt ff
 
 # $(call clock_insertion_run,DB,SPEF,TABLE,RUN): one shell command that passes only if
