@@ -4,8 +4,9 @@ D8F at 1.2 GHz (d8f-r5)
 d8f-r5 is the D8F layout that we hand on. It is D8's flow at 833 ps with three changes of
 D8F's own: the port nets are held in the tree stage, so that every port keeps its buffer; the
 ECO stage repairs setup to a 40 ps margin and pads hold only where that margin stays, port
-hold buffers included; and the pins are D8's, from ``flow/d8_pins.txt``. The first two came
-out of d8f-r2 and d8f-r4, the third out of d8f-r4. ``make gds VARIANT=d8f THREADS=4`` built it
+hold buffers included; and the pins are D8's, from ``flow/d8_pins.txt``. The held port nets
+and the margin come from d8f-r2, the pins and the place of the port hold buffers from d8f-r4.
+``make gds VARIANT=d8f THREADS=4`` built it
 in ``build/d8f`` at commit 644347a, from d8f-r1's synthesis (the RTL is B0's at eight banks, as
 in d8-r5). Up to routing it is d8f-r4, since only the ECO stage changed. The stages took 2 s
 (floorplan, scan swap and grid), 24 s (placement), 48 s (tree), 35 s (routing), 41 s (ECO)
@@ -54,8 +55,8 @@ LEF against D8's released LEF          806 pins elsewhere      byte for byte the
 Insertion and port registers of d8f-r5 are ``make clock-insertion VARIANT=d8f``, one session a
 corner, with D8F's own constraints. Its SS figures equal those of the final stage's
 ``clock.txt``, from which d8f-r1's are taken (the baseline record read d8f-r1 with D8's
-constraints, at 413 / 442 / 463 ps). The IR figures are ``make ir VARIANT=d8f``. The hold buffer counts are the
-``hold*`` and ``port_hold*`` instances of the final DEF. ``make check-cells VARIANT=d8f``
+constraints, at 413 / 442 / 463 ps). The IR figures are ``make ir VARIANT=d8f``. The hold
+buffer counts are the ``hold*`` and ``port_hold*`` instances of the final DEF. ``make check-cells VARIANT=d8f``
 passes all four items (SLVT 14.4%, spares 3.21% of the cell area, all 112 tiles, 249 spare
 flops on ungated leaves), and ``make check-floorplan VARIANT=d8f`` all 12, each with its bad
 case failing. ``make check-lef VARIANT=d8f`` passes on the views of d8f-r5, and its LEF has the
