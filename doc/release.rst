@@ -1,6 +1,61 @@
 Askim-RRE releases
 ==================
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 hands over D8 again, with the same layout d8-r5, signed off at its limits with
+the outline goal and on the current bench. A0 and B0 are as in release 1.0.
+
+Commits
+~~~~~~~
+
+The release commit is 322bb50. Its limits add D8's outline goal (``die_area_um2`` at most
+75,590), its bench has ``discard``'s every-slot part, and ``make signoff`` and ``make
+signoff-d8`` also run ``clock-insertion`` and ``spare-tiles`` with their bad cases. It corrects
+the IR statements of release 1.1 (run record *Our IR estimate against sign-off's*) and answers
+draw 2's mutant 99 and D8's eight-bank survivors by runs (run record *Mutant draws 1 to 3 on
+A0*). ``make signoff-d8`` ran once, as one command, in a clean clone of it with an empty build
+folder (``runs/d8_signoff.rst``, Release 1.1.1), and rebuilt d8-r5 byte for byte.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 32
+
+   * - Block
+     - Command
+     - Verdict
+   * - D8 (layout d8-r5)
+     - ``make signoff-d8`` (own checks and ``signoff run signoff/askim_rre_d8.toml --record``)
+     - SIGNOFF PASS, 28 checks pass, lock and goals included
+   * - D8, release bars
+     - ``signoff run signoff/askim_rre_d8.toml --release``
+     - SIGNOFF PASS, 29 checks pass, lock, goals and record included
+
+The release run was made on the same clone and build, alone on the machine, from 00:01 to
+01:07 UTC on 2026-12-22 (66 min), and every one of its 21 recorded figures matched. D8's
+figures are those of release 1.1, and sign-off read the die at 75,583 um2 against the goal of
+75,590. The insertion delay from the block's ``clk`` pin, midway between early and late
+arrival, is 406 to 462 ps at SS (mean 429), 322 to 368 ps at TT (mean 341) and 273 to 317 ps at
+FF (mean 294) over all registers, and the port registers' mean is 420, 333 and 286 ps, all
+within 34.9, 29.2 and 26.1 ps of it (``make clock-insertion VARIANT=d8``). The integration notes
+give these figures with the early and late arrivals.
+
+Open items
+~~~~~~~~~~
+
+* The member wait in a verify pass reads 14 cycles at eight banks, equal to the bench's limit
+  (run record *D8 function at eight banks*).
+* The insertion delay is 406 to 462 ps at SS, against the plan's 300 ps, as in A0.
+* The RAMs' timing views are typical only, and their power is their Liberty figure at the
+  workload's activity, so timing through the RAMs, power and IR are estimates.
+* D8's survivor 21 of draw 2 (slot 12) rests on the argument of review row R29: its proofs at
+  eight banks gave no answer. No proof of mutant 99 closes. Its answer rests on the replayed
+  trace, which read only zero data, and on every port being equal in all twelve bench runs.
+
 Release 1.1
 -----------
 

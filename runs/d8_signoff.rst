@@ -128,3 +128,46 @@ The bench of this commit is the one before ``discard`` got its every-slot part (
 be4bcb6), so sign-off's function checks on D8 ran without it. The later bench was run on D8
 in the mutant draws and in both simulators (run record *Mutant draws 1 to 3 on A0*, section D8
 draws), not in a whole sign-off run.
+
+Release 1.1.1
+-------------
+
+D8 was signed off again at commit 322bb50, whose limits add the outline goal (``die_area_um2``
+at most 75,590) and whose bench is the one with ``discard``'s every-slot part. ``make
+signoff-d8`` ran once, as one command, in a clean clone of that commit with an empty build
+folder, on 2026-12-21 from 22:48 to 00:00 UTC (1 h 11 min on 15 cores, with D8F layouts and a
+partial sign-off of one of them beside it, so the time is an upper bound). The flow rebuilt
+d8-r5: ``make check-manifest VARIANT=d8`` found all 12 files of ``runs/views_d8.csv``, the
+final DEF included, byte for byte.
+
+The own checks gave the figures of the 1.1 run above, and two new ones ran with them:
+
+=======================  ================================================================
+Own check                Result
+=======================  ================================================================
+``clock-insertion``      port registers within 34.9, 29.2 and 26.1 ps of their mean at SS,
+                         TT and FF (at most 40 ps); one port register behind six added
+                         buffers fails at 107.9 ps
+``spare-tiles``          247 groups over all 112 tiles with rows; the copy with the group
+                         of tile (0, 0) deleted fails on that tile
+``check-manifest``       all 12 files match; the changed SDC fails
+=======================  ================================================================
+
+Every other own check passed as in 1.1 and each bad case failed. Sign-off with ``--record``:
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS askim_rre_d8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The goals read 986 beats per 1,000 cycles (at least 950) and a die of 75,583 um2 (at most
+75,590). Every recorded figure came out as in the 1.1 run, so ``runs/signoff.csv`` did not
+change. The function checks ran on the bench of this commit: 12 bench runs, 100% of 828
+lines and 295 branches, mutants 29 of 30 and 20 of 20.
+
+``signoff run signoff/askim_rre_d8.toml --release -j 10 --out build/signoff/d8_release`` then
+ran on the same clone and build, alone on the machine, from 00:01 to 01:07 UTC (66 min)::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS askim_rre_d8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
