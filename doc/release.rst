@@ -16,7 +16,11 @@ signoff-d8`` also run ``clock-insertion`` and ``spare-tiles`` with their bad cas
 the IR statements of release 1.1 (run record *Our IR estimate against sign-off's*) and answers
 draw 2's mutant 99 and D8's eight-bank survivors by runs (run record *Mutant draws 1 to 3 on
 A0*). ``make signoff-d8`` ran once, as one command, in a clean clone of it with an empty build
-folder (``runs/d8_signoff.rst``, Release 1.1.1), and rebuilt d8-r5 byte for byte.
+folder (``runs/d8_signoff.rst``, Release 1.1.1), and rebuilt d8-r5 byte for byte. Later
+commits add the 1.2 GHz grade D8F, whose layout settings the shared scripts take under the
+variant, and the records. At commit 60f642d, A0's, B0's and D8's views and DEFs rebuilt in the
+working build still match ``runs/views_a0.csv``, ``runs/views_b0.csv`` and ``runs/views_d8.csv``
+(``make check-manifest``, with ``REV=b0`` and ``VARIANT=d8``).
 
 Sign-off runs
 ~~~~~~~~~~~~~
