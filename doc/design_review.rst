@@ -717,3 +717,103 @@ in the run record "Mutant draws 1 to 3 on A0", section D8 draws.
        behind held host beats of one bank (bench of be4bcb6)
      - ``discard``; draw 3 again at be4bcb6
      - Caught at both flushes of slot 5
+
+D8F review
+----------
+
+D8F is D8 closed at 833 ps in D8's outline and pins (the plan's and the integration notes' D8F
+parts). It was reviewed on D8's layout d8-r5 timed at 833 ps, the first D8F layout d8f-r1 (D8's
+flow at the new clock and nothing else) and the released layout d8f-r5 (run records *D8 at 1.2
+GHz before any change*, *D8F baseline layout* and *D8F at 1.2 GHz (d8f-r5)*). Figures are
+d8f-r5's unless a row names another layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 17 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R55
+     - At 833 ps the host port's slot decode (``hw_tvalid`` and ``hw_tuser`` into
+       ``u_hw_ingress.slot_onehot_q``) fails on d8-r5 by 11.9 ps at SS, in nine cells after
+       the input buffer with 21 ps of hold buffers, against the 333 ps that the 470 ps budget
+       leaves inside. Four endpoints fail and 16 lie within 30 ps.
+     - High
+     - D8's flow at 833 ps, with the port nets held in the tree stage, setup repaired to a 40 ps
+       margin that hold repair keeps, and port hold buffers placed on the pin nearest the
+       register where setup keeps that margin, not at the D pin
+     - ``make path-classes VARIANT=d8f`` on d8-r5 and on each D8F layout, sign-off ``slack``
+     - Passes with the least margin of the block: +3.2 ps at SS in sign-off
+       (``hw_tuser[9]`` into ``slot_onehot_q[1]``, ``make signoff-d8f`` at commit 60f642d),
+       +89.6 ps at TT and +136.0 ps at FF. The flow read +35.2 ps, and R59 gives the cause.
+   * - R56
+     - The allocator's one-cycle grant with its hazard compare misses by 1.2 ps on d8-r5 at
+       833 ps (``u_egress.fold_bank_q`` to ``u_alloc.fold_issue_data_q``, 26 cells, seven hold
+       buffers of 174 ps whose hold slack at FF is 47 ps). 12 endpoints lie within 30 ps, all
+       between taps.
+     - High
+     - The same repair settings: hold repair no longer pads paths whose setup would drop under
+       the margin
+     - ``make path-classes VARIANT=d8f`` (60 ps window on d8f-r5), sign-off ``slack``
+     - Passes. The grant class is the largest near the limit on d8f-r5 (61 endpoints within
+       60 ps, worst +40.2 ps in the flow), and no internal endpoint reads below +37.6 ps in
+       sign-off's timing of d8f-r5.
+   * - R57
+     - Read data into the CRC terms (four full adders in a row, 397 ps) and the CRC control
+       were within 15 ps at 833 ps on d8-r5, and the ingress decode and window within 11 ps.
+       An RTL change was planned for them.
+     - Medium
+     - None needed. Synthesis and repair at 833 ps met them without an RTL change, and
+       D8F's RTL is D8's.
+     - ``make path-classes VARIANT=d8f`` on d8f-r1 and d8f-r5
+     - Passes. On d8f-r1 the CRC classes left the 60 ps window. On d8f-r5 the closest
+       classes are the ports and the grant.
+   * - R58
+     - Hold at FF with the changed tree. D8F's tree is shorter than D8's (late insertion 413
+       to 457 ps at SS against 435 to 492), and its clock follows the period nowhere, but hold
+       repair now keeps a setup margin, so a path that needs hold buffers could be left short.
+     - Medium
+     - The ECO stage keeps 5 ps of hold on every path and 25 ps on input paths, as in D8, and
+       pads hold only where the setup margin stays.
+     - Sign-off ``slack`` at SS, TT and FF; ``make clock-insertion VARIANT=d8f``
+     - Passes. Hold reads +26.2, +15.7 and +10.2 ps at SS, TT and FF in sign-off, against
+       D8's +21.6, +14.7 and +10.1 ps, and the insertion delay over all registers is 11 to 17
+       ps shorter on average than D8's at each corner (``make clock-insertion VARIANT=d8f``).
+   * - R59
+     - The port budgets at 833 ps leave 308 ps inside for ``hw_`` inputs (833 - 30 - 470 - 25)
+       against 384 ps at 909 ps, and the reference register of the port budgets is picked per
+       session: the flow's final stage (three corners) launched the host inputs 30 ps earlier
+       than sign-off (one corner), so the flow repaired against timing that sign-off does not
+       see.
+     - High
+     - None in d8f-r5. The fix is to repair the ports against sign-off's reference, one corner
+       a session, in the ECO stage.
+     - Sign-off ``slack`` and ``clocks``; ``make clock-insertion VARIANT=d8f``
+     - Passes, thinly. Of the 49 endpoints within 40 ps of failing at SS in sign-off, 47 are
+       paths from input ports, the host port's at +3.2 ps, and two start in the host window. Sign-off's ``clocks`` puts the 918 port registers within
+       16.3 ps of their mean at SS (at most 41.65), and ``make clock-insertion`` within 18.8
+       ps. Listed as the first work for more margin.
+   * - R60
+     - IR and power at 1.2 GHz. The cells and the RAMs switch 9% more often, and SLVT rises
+       from 7.2% to 14.4% of the cells. The RAMs' Liberty power is their only power figure,
+       and the own estimate takes the specification's macro power scaled to the clock (1.64
+       and 0.55 mW).
+     - Medium
+     - None needed in the grid, which is D8's.
+     - ``make ir VARIANT=d8f``, sign-off ``power`` and ``ir``
+     - Passes, as an estimate. Sign-off reads 124.0 mW at TT (D8 113.2 mW) and 1.93% on VDD
+       and 1.97% on VSS (D8 1.53% and 1.87%), within the specification's 2.5% and at the
+       2.0% that the integration notes keep for the block. The own estimate reads 1.57% and
+       1.32% at the scaled specification power.
+   * - R61
+     - The RAMs have typical timing views only, with 10% derate. At 833 ps the read from a RAM
+       into the XOR of the M stage and into the CRC, and the write into a RAM from the bank
+       input register, each lose 76 ps against D8.
+     - Medium
+     - None needed. No endpoint within 60 ps of failing on d8f-r5 starts or ends at a RAM.
+     - ``make path-classes VARIANT=d8f`` (60 ps window), sign-off ``slack``
+     - Passes, as an estimate: timing through the RAMs rests on their typical-only views.

@@ -599,3 +599,78 @@ them as it reads A0's. D8's views of d8-r5 pass ``make check-lef`` and ``make li
 given above. The manifest of D8's released views is ``runs/views_d8.csv``, written from the views
 of the clean run at 007f2ef in the same form as A0's. ``make check-manifest VARIANT=d8``
 compares a rebuild with it.
+
+D8F
+---
+
+D8F is D8's faster grade, for parts whose core clock runs at 1.2 GHz (833 ps). It is D8 in
+every way that a parent sees but its timing: the same cell name ``askim_rre``, the same RTL at
+eight banks with B0's function, the same outline of 388.80 x 194.40 um and the same LEF, byte
+for byte, so a D8F part takes D8's place on the chip with no change to the floorplan or the
+routing above it. The port budgets are D8's in picoseconds (380 ps on the member port, 470 ps on
+the host-write port and 400 ps on egress), since they come from the chip's wires and the
+neighbours' clock-to-output, which the faster core does not shorten. Everything that follows
+the clock is D8F's own: its constraints, its timing views, its insertion delay and its power.
+
+``make gds VARIANT=d8f`` lays it out into ``build/d8f`` with D8's scripts and three settings of
+its own (run record *D8F at 1.2 GHz (d8f-r5)*): the pins are placed from a table of D8's released
+layout (``flow/d8_pins.txt``, written by ``make d8-pin-table VARIANT=d8``), the port nets are held
+in the tree stage so that every port keeps its buffer, and the ECO stage repairs setup to a 40 ps
+margin and pads hold only where that margin stays. The released layout is d8f-r5. Its functional
+constraints are ``constraints/func_d8f.sdc``, which ``make check-sdc-d8f`` holds to
+``constraints/func.sdc`` in everything but the period and the two figures that follow it, the
+scan ports' 40% of the period and the bound on ``rst_n``. Scan shift is D8's, at 200 MHz.
+
+``make check-lef-d8 VARIANT=d8f`` compares D8F's LEF with D8's released one (size, pins with their
+order, direction, layers and shapes, and the M7 stripes) and passes all six items, and it fails
+on a copy with ``eg_tvalid`` moved by 0.288 um along its edge.
+
+=====================================  ======================================================
+Figure, D8F d8f-r5                     Value
+=====================================  ======================================================
+Clock                                  833 ps in func, 5,000 ps in shift
+Setup at SS, func                      +3.2 ps (sign-off), on the host port's slot decode;
+                                       +89.6 ps at TT and +136.0 ps at FF
+Hold at SS, TT and FF                  +26.2, +15.7 and +10.2 ps (sign-off)
+Block power at the sign-off workload   124.0 mW at TT, against 113.2 mW for D8 (sign-off)
+Static IR drop per rail, sign-off      1.93% on VDD and 1.97% on VSS, against 1.53% and 1.87%
+                                       for D8
+Static IR drop per rail, own estimate  1.57% on VDD and 1.32% on VSS at the specification's
+                                       macro power scaled to 1.2 GHz (1.64 and 0.55 mW)
+Standard cells, SLVT share             81,946 cells, 14.4% SLVT (``make check-cells``)
+Spares                                 249 groups over all 112 tiles with rows, 3.21% of the
+                                       cell area (``make check-cells``, ``make spare-tiles``)
+=====================================  ======================================================
+
+The figures are those of ``make signoff-d8f`` in a clean clone of commit 60f642d (run record
+*D8F sign-off, release 1.2*), which rebuilt d8f-r5 byte for byte. The RAMs' timing views are
+typical only, and their power is their Liberty figure, so timing through the RAMs, power and IR
+are estimates.
+
+The chip's clock tree must meet the same condition as for D8: it delivers ``clk`` to the
+block's pin earlier than to the neighbouring registers by the block's insertion delay to its
+port registers. D8F's tree is 11 to 17 ps shorter than D8's on average at each corner, so a chip
+that carries both grades must plan each grade's own mean. The table is ``make clock-insertion
+VARIANT=d8f`` on d8f-r5, read with D8F's constraints:
+
+==================================  ==================  ==================  ==================
+Clock arrival (ps), D8F d8f-r5      SS                  TT                  FF
+==================================  ==================  ==================  ==================
+All registers, early                360 to 396 (382)    288 to 316 (305)    246 to 273 (263)
+All registers, late                 413 to 457 (442)    327 to 364 (351)    279 to 316 (303)
+Port registers, early               365 to 396 (381)    289 to 315 (302)    247 to 272 (259)
+Port registers, late                417 to 455 (438)    330 to 362 (347)    282 to 311 (298)
+Port registers, midway              391 to 425 (410)    310 to 338 (325)    265 to 291 (278)
+Macro clock pins, early             332 to 361 (352)    265 to 287 (280)    228 to 245 (240)
+Macro clock pins, late              380 to 413 (404)    304 to 328 (321)    261 to 280 (274)
+Port registers around their mean    within 18.8         within 14.8         within 13.8
+==================================  ==================  ==================  ==================
+
+The port registers' mean at 410, 325 and 278 ps lies 10, 9 and 8 ps before D8's. Sign-off's
+``clocks`` check takes 918 port registers and reads their mean at 414, 330 and 285 ps, all
+within 16.3, 14.8 and 15.4 ps of it, against its limit of 41.65 ps at 833 ps. D8F's views
+are the eleven files of D8's, written the same way, and ``runs/views_d8f.csv`` is their
+manifest, which ``make check-manifest VARIANT=d8f`` compares with a rebuild. The LEF in it has
+the SHA-256 of D8's. The Liberty views give D8F's own arcs at 833 ps, and ``make liberty-check
+VARIANT=d8f`` passes on them in the small parent, run at 833 ps, with the worst difference in
+slack 1.51 ps (setup at SS, ``eg_tdata[62]``).

@@ -52,3 +52,22 @@ askim_rre_d8,setup_slack_ns,0.052122
 askim_rre_d8,synth_cells,58853
 askim_rre_d8,timed_endpoints,71388
 askim_rre_d8,wire_length_um,1.19025e+06
+askim_rre_d8f,bench_member_beat_worst_losses,4
+askim_rre_d8f,bench_member_beat_worst_wait_cycles,10
+askim_rre_d8f,bench_member_wait_cycles,10
+askim_rre_d8f,bench_rebuild_cycles,2566
+askim_rre_d8f,bench_sustained_beats_per_kcycle,986
+askim_rre_d8f,bench_workload_member_wait_cycles,2
+askim_rre_d8f,cell_area_um2,13001
+askim_rre_d8f,core_area_um2,73082
+askim_rre_d8f,die_area_um2,75582.7
+askim_rre_d8f,excepted_endpoints,16
+askim_rre_d8f,exceptions,6
+askim_rre_d8f,hold_slack_ns,0.010167
+askim_rre_d8f,max_delays_ns,5.833
+askim_rre_d8f,period_ns,0.833
+askim_rre_d8f,power_mw,123.954
+askim_rre_d8f,setup_slack_ns,0.003222
+askim_rre_d8f,synth_cells,59121
+askim_rre_d8f,timed_endpoints,71392
+askim_rre_d8f,wire_length_um,1.19414e+06
