@@ -1,6 +1,67 @@
 Askim-RRE releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 hands over D8F, the 1.2 GHz grade of D8: D8's RTL at eight banks with B0's function,
+laid out at 833 ps in D8's outline and with D8's LEF byte for byte, so that it takes D8's place
+on the chip. Its limits are D8's with the clock at 833 ps. A0, B0 and D8 are as in releases 1.0
+and 1.1.1 and rebuild to their manifests.
+
+Commits
+~~~~~~~
+
+The release commit is 60f642d, whose layout is d8f-r5 (run record *D8F at 1.2 GHz (d8f-r5)*).
+``make signoff-d8f`` ran once, as one command, in a clean clone of it with an empty build folder
+(``runs/d8f_signoff.rst``), and rebuilt d8f-r5 byte for byte against ``runs/views_d8f.csv``. D8F
+has no RTL change of its own. Its layout differs from D8's flow in three settings chosen by the
+variant: D8's pins from a table of d8-r5, port nets held in the tree stage, and an ECO stage that
+repairs setup to a 40 ps margin and pads hold only where that margin stays.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 32
+
+   * - Block
+     - Command
+     - Verdict
+   * - D8F (layout d8f-r5)
+     - ``make signoff-d8f`` (own checks, D8's LEF among them, and ``signoff run
+       signoff/askim_rre_d8f.toml --record``)
+     - SIGNOFF PASS, 28 checks pass, lock and goals included
+   * - D8F, release bars
+     - ``signoff run signoff/askim_rre_d8f.toml --release``
+     - started at 02:37 UTC on the same build, no verdict in this commit
+
+D8F's figures: setup +3.2 ps at SS (+89.6 at TT, +136.0 at FF), hold +26.2, +15.7 and +10.2 ps
+at SS, TT and FF, scan shift +2.56 ns, port registers within 16.3 ps of their mean at SS, IR
+1.93% and 1.97% (sign-off) and 1.57% and 1.32% (own estimate at the specification's macro power
+scaled to 1.2 GHz), power 124.0 mW, SLVT 14.4% of 81,946 cells, spares 3.21% in 249 groups over
+all 112 tiles, coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20, 986 beats per
+1,000 cycles, die 75,583 um2. The insertion delay midway between early and late arrival is 387
+to 426 ps at SS (mean 412), 308 to 339 ps at TT (mean 328) and 262 to 294 ps at FF (mean 283)
+over all registers (``make clock-insertion VARIANT=d8f``).
+
+Open items
+~~~~~~~~~~
+
+* The setup margin at SS is +3.2 ps, on the host port's slot decode, where the flow reads
+  +35.2 ps. The flow repairs the port paths against the reference register that
+  ``at_mean_arrival`` picks with three corners loaded, 30 ps earlier than sign-off's pick with
+  one corner. Repairing against sign-off's reference is the next step and was not tried.
+* Sign-off's IR on VSS reads 1.97%, at the 2.0% that the integration notes keep for the block.
+* The Liberty setting of ``make ir`` for D8F keeps D8's macro figures (3.13 and 6.05 mW), not
+  those of D8F's own power report.
+* The bank regions tried for a shorter clock tree were dropped (run record *D8F bank regions
+  (d8f-r3, dropped)*). The insertion delay stays at 387 to 426 ps at SS, against the plan's
+  300 ps.
+* Mutant draws other than sign-off's default draw were not run on D8F, whose RTL is D8's. The
+  RAMs' timing views are typical only, so timing through the RAMs, power and IR are estimates.
+
 Release 1.1.1
 -------------
 

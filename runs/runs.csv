@@ -34,3 +34,5 @@ d8f-r2,2026-12-21,6bb2434 with the eco/ patches of 95d5e04 at NUM_BANKS 8,workin
 d8f-r3,2026-12-21,6bb2434 with the eco/ patches of 95d5e04 at NUM_BANKS 8,7a27c9e,build/d8f,global route,-149.1,-4523.5,-6.4,0,,,"attempt 2, dropped: each bank's gated registers in a region of its channel; mean insertion after the tree 18 ps lower, but the gate trees' buffers stood outside the regions (skew 40 to 51 ps, slew up to 87 ps) and 27,402 gcell edges went over the adjusted capacity (runs/d8f_r3.rst)"
 d8f-r4,2026-12-21,6bb2434 with the eco/ patches of 95d5e04 at NUM_BANKS 8,working tree of 6c1ebc9,build/d8f,final,5.7,0,10.3,0,0,13021.3,"d8f-r2's flow with D8's pins from flow/d8_pins.txt: LEF byte for byte D8's; the ECO stage's port hold buffers at D pins took 44 ps from the host slot decode (runs/d8f_r4.rst)"
 d8f-r5,2026-12-21,6bb2434 with the eco/ patches of 95d5e04 at NUM_BANKS 8,644347a,build/d8f,final,35.2,0,10.3,0,0,13001.0,"D8's pins, port nets held, ECO setup margin 40 ps with port hold buffers only where setup keeps it; 81,946 cells, SLVT 14.4%, 6,067 hold and 131 port hold buffers; LEF byte for byte D8's; sign-off stopped at the release start without a verdict, its timing reports read +3.2 / +89.6 / +136.0 ps setup and +26.2 / +15.7 / +10.2 ps hold at SS / TT / FF (hw_tuser[9] into the slot decode, 30 ps of it from the port reference), electrical and clocks not run (build/signoff/d8f_r5); own IR 1.57% VDD and 1.67% VSS (runs/d8f_r5.rst)"
+d8-r5 (release 1.1.1),2026-12-21,322bb50 with its eco/ patches at NUM_BANKS 8,322bb50,clean clone of 322bb50 (build/d8),final,64.3,0,10.1,0,0,12873.4,"make signoff-d8 in a clean clone: the same DEF, GDS and views as d8-r5 (runs/views_d8.csv), every own check passes with clock-insertion and spare-tiles, SIGNOFF PASS with 28 checks and the outline goal (75,583 of at most 75,590 um2); release run SIGNOFF PASS, 29 checks (runs/d8_signoff.rst)"
+d8f-r5 (release 1.2),2026-12-22,60f642d with its eco/ patches at NUM_BANKS 8,60f642d,clean clone of 60f642d (build/d8f),final,35.2,0,10.3,0,0,13001.0,"make signoff-d8f in a clean clone: the same DEF, GDS and views as d8f-r5 (runs/views_d8f.csv), D8's LEF, every own check passes, SIGNOFF PASS with 28 checks, setup +3.2 ps at SS in sign-off (runs/d8f_signoff.rst)"
