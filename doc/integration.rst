@@ -346,7 +346,8 @@ record *D8 from global route to GDS*), and each names the command that gave it. 
 target named for D8 runs with ``VARIANT=d8``.
 
 D8 ends ``SIGNOFF PASS`` with 28 checks in ``make signoff-d8``, run in a clean clone of commit
-007f2ef, which rebuilt d8-r5 byte for byte (run record *D8 sign-off, release 1.1*). The RAM
+322bb50 for release 1.1.1 with the outline goal in its limits, which rebuilt d8-r5 byte for byte
+(run record *D8 sign-off, release 1.1*, section Release 1.1.1). The RAM
 timing views are typical only, so timing through a RAM is an estimate.
 
 Outline and pins
