@@ -14,7 +14,9 @@ Commits
 
 The release commit is 60f642d, whose layout is d8f-r5 (run record *D8F at 1.2 GHz (d8f-r5)*).
 ``make signoff-d8f`` ran once, as one command, in a clean clone of it with an empty build folder
-(``runs/d8f_signoff.rst``), and rebuilt d8f-r5 byte for byte against ``runs/views_d8f.csv``. D8F
+(``runs/d8f_signoff.rst``), and rebuilt d8f-r5 byte for byte against ``runs/views_d8f.csv``.
+The release run followed on the same clone and build, alone on the machine, from 02:37 to
+03:55 UTC (78 min), with 21 recorded figures matched. D8F
 has no RTL change of its own. Its layout differs from D8's flow in three settings chosen by the
 variant: D8's pins from a table of d8-r5, port nets held in the tree stage, and an ECO stage that
 repairs setup to a 40 ps margin and pads hold only where that margin stays.
@@ -35,7 +37,7 @@ Sign-off runs
      - SIGNOFF PASS, 28 checks pass, lock and goals included
    * - D8F, release bars
      - ``signoff run signoff/askim_rre_d8f.toml --release``
-     - started at 02:37 UTC on the same build, no verdict in this commit
+     - SIGNOFF PASS, 29 checks pass, lock, goals and record included
 
 D8F's figures: setup +3.2 ps at SS (+89.6 at TT, +136.0 at FF), hold +26.2, +15.7 and +10.2 ps
 at SS, TT and FF, scan shift +2.56 ns, port registers within 16.3 ps of their mean at SS, IR

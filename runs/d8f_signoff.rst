@@ -100,9 +100,13 @@ holds D8F's recorded figures from this run.
 Release run
 -----------
 
-``signoff run signoff/askim_rre_d8f.toml --release -j 10 --out build/signoff/d8f_release`` was
-started on the same clone and build at 02:37 UTC, alone on the machine, and had not ended when
-this record was written.
+``signoff run signoff/askim_rre_d8f.toml --release -j 10 --out build/signoff/d8f_release`` ran
+on the same clone and build, alone on the machine, from 02:37 to 03:55 UTC (78 min)::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS askim_rre_d8f: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure matched the one that the whole run recorded.
 
 Not checked
 -----------
