@@ -33,3 +33,4 @@ proc microns {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
+source [file dirname [info script]]/port_reference.tcl

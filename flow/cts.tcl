@@ -66,12 +66,33 @@ foreach iterm $macro_clock_pins {
   $iterm disconnect
 }
 
+# Macro clock gates
+# A clock gate whose gated clock reaches macro clock pins alone (D8L's RAM gates) goes with
+# its macro: it leaves the tree here, and below its macro's buffer clocks it, beside the pins
+# that it drives, so that the macro keeps its lead over its registers.
+set macro_gates {}
+set macro_gate_pins {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {![llength $loads]} continue
+  if {[llength [lmap iterm $loads { if {[[[$iterm getInst] getMaster] isBlock]} continue; set iterm }]]} continue
+  lappend macro_gates $inst
+  foreach iterm $loads {
+    dict set macro_gate_pins $iterm $inst
+  }
+  [$inst findITerm CLK] disconnect
+}
+
 # Clock gates beside their registers
 # Placement leaves a gate near the logic of its enable, up to 200 um from its registers.
 # It is moved to the middle of its registers, so that the tree behind it stays short and
 # the gate is clocked only a little ahead of the free registers.
 set gates [lmap inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $macro_gates} continue
   set inst
 }]
 foreach gate $gates {
@@ -248,7 +269,7 @@ set macro_lead 50.0
 set hang_cell BUFx12f_ASAP7_75t_SL
 set delay_cell BUFx4_ASAP7_75t_L
 set hung {}
-foreach iterm $macro_clock_pins {
+foreach iterm [concat $macro_clock_pins [dict keys $macro_gate_pins]] {
   dict lappend hung [$iterm getInst] $iterm
 }
 set leads {}
@@ -267,7 +288,19 @@ dict for {macro pins} $hung {
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   foreach pin $pins {
-    $pin connect $output
+    if {[dict exists $macro_gate_pins $pin]} {
+      set gate [dict get $macro_gate_pins $pin]
+      if {[[$gate findITerm CLK] getNet] eq "NULL"} {
+        set gate_cell [get_cells [string map {\\ ""} [$gate getName]]]
+        unset_dont_touch $gate_cell
+        [$gate findITerm CLK] connect $output
+        set_dont_touch $gate_cell
+        set gate_box [$pin getBBox]
+        $gate setLocation [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}] [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
+      }
+    } else {
+      $pin connect $output
+    }
   }
   $inst setLocation $pin_x $pin_y
   $inst setPlacementStatus PLACED
@@ -388,7 +421,7 @@ estimate_parasitics -placement
 # of its own beside it first. Added after the repair, those buffers' inputs reached sign-off
 # at 0.332 ns of slew against 0.32 (r18).
 unset_case_analysis [get_ports scan_en]
-foreach gate $gates {
+foreach gate [concat $gates $macro_gates] {
   set cell [get_cells [string map {\\ ""} [$gate getName]]]
   lassign [$gate getLocation] x y
   unset_dont_touch $cell

@@ -6,33 +6,38 @@
 # Variant
 # A0 is the block at six banks. D8 is the derivative at eight banks with B0's function, laid
 # out by the same scripts from a copy of the sources under its own build folder. D8F is D8's
-# 1.2 GHz speed grade, from a copy of its own, in D8's outline and floorplan.
+# 1.2 GHz speed grade, from a copy of its own, in D8's outline and floorplan. D8L is D8 with
+# its RAM clocks gated, from a copy of its own with one more patch, in D8's floorplan.
 VARIANT ?= a0
 FLOW_DIR_a0 := $(BUILD)/flow
 FLOW_DIR_d8 := $(BUILD)/d8
 FLOW_DIR_d8f := $(BUILD)/d8f
+FLOW_DIR_d8l := $(BUILD)/d8l
 FLOW_DIR := $(FLOW_DIR_$(VARIANT))
 ifeq ($(FLOW_DIR),)
-$(error VARIANT must be a0, d8 or d8f, not $(VARIANT))
+$(error VARIANT must be a0, d8, d8f or d8l, not $(VARIANT))
 endif
 RTL_FILES = $(shell sed -e 's://.*$$::' -e 's:#.*$$::' rtl/files.f 2>/dev/null)
 FLOW_COMMON := flow/platform.tcl
 
 # Functional constraints of each variant. The floorplan and power grid scripts know A0 and
-# D8 only, and D8F is laid out as D8, so they are told d8.
+# D8 only, and D8F and D8L are laid out as D8, so they are told d8.
 FUNC_SDC_a0 := constraints/func.sdc
 FUNC_SDC_d8 := constraints/func.sdc
 FUNC_SDC_d8f := constraints/func_d8f.sdc
+FUNC_SDC_d8l := constraints/func_d8l.sdc
 FUNC_SDC := $(FUNC_SDC_$(VARIANT))
 SCRIPT_VARIANT_a0 := a0
 SCRIPT_VARIANT_d8 := d8
 SCRIPT_VARIANT_d8f := d8
+SCRIPT_VARIANT_d8l := d8
 
-# D8 and D8F sources
+# D8, D8F and D8L sources
 # Their function is B0's: RTL, reference model, bench and design description are copied,
 # both changes' patches are applied in their order with no fuzz, and NUM_BANKS is set. The
 # copy's design.json and files.f name the copied files, for sign-off and synthesis. D8F's
-# design.json also takes its period and constraints.
+# design.json also takes its period and constraints, D8L's its constraints. D8L's copy takes
+# one more patch after those: each RAM's clock gated by its own enable.
 D8_BANKS := 8
 D8_PATCHES := $(wildcard eco/change1_*.patch) $(wildcard eco/change2_*.patch)
 D8_COPIED = $(sort $(shell find rtl model tb -type f)) design.json
@@ -44,6 +49,9 @@ DESIGN_EDIT_d8 :=
 DESIGN_EDIT_d8f := -e 's@"(period|target)_ns": 0\.909@"\1_ns": $(D8F_PERIOD_NS)@' -e 's@"$(FUNC_SDC_a0)"@"$(FUNC_SDC_d8f)"@'
 PERIOD_WORD_d8 :=
 PERIOD_WORD_d8f := $(D8F_PERIOD_NS)
+DESIGN_EDIT_d8l := -e 's@"$(FUNC_SDC_a0)"@"$(FUNC_SDC_d8l)"@'
+PERIOD_WORD_d8l :=
+VARIANT_PATCHES_d8l := eco/d8l_ram_clock_gates.patch
 
 # $(call derivative_source,VARIANT,NAME): the source copy of an eight-bank variant in its build folder
 define derivative_source
@@ -57,12 +65,12 @@ PACKAGE_$(1) := $$(SRC_DIR_$(1))/rtl/rre_pkg.sv
 $(1)-source: $$(DESIGN_$(1))
 
 $$(FLOW_DIR_$(1))/source.sha256: flow-inputs
-	$$(call inputs_stamp,$$@,$$(D8_COPIED) $$(D8_PATCHES),$$(D8_BANKS)$$(if $$(PERIOD_WORD_$(1)), $$(PERIOD_WORD_$(1))))
+	$$(call inputs_stamp,$$@,$$(D8_COPIED) $$(D8_PATCHES) $$(VARIANT_PATCHES_$(1)),$$(D8_BANKS)$$(if $$(PERIOD_WORD_$(1)), $$(PERIOD_WORD_$(1))))
 
 $$(DESIGN_$(1)) $$(FILE_LIST_$(1)) &: $$(FLOW_DIR_$(1))/source.sha256
 	@rm -rf $$(SRC_DIR_$(1)) && mkdir -p $$(SRC_DIR_$(1))
 	@cp -r rtl model tb design.json $$(SRC_DIR_$(1))/
-	@for patch in $$(D8_PATCHES); do \
+	@for patch in $$(D8_PATCHES) $$(VARIANT_PATCHES_$(1)); do \
 	  patch -p1 -s -F0 --no-backup-if-mismatch -d $$(SRC_DIR_$(1)) < $$$$patch \
 	    || { echo "$$$$patch does not apply"; rm -f $$(DESIGN_$(1)); exit 1; }; \
 	  echo "applied $$$$patch"; \
@@ -72,11 +80,12 @@ $$(DESIGN_$(1)) $$(FILE_LIST_$(1)) &: $$(FLOW_DIR_$(1))/source.sha256
 	  || { echo "NUM_BANKS not set in $$(PACKAGE_$(1))"; rm -f $$(DESIGN_$(1)); exit 1; }
 	@sed -i -E -e 's#"(rtl|model|tb)/#"$$(SRC_DIR_$(1))/\1/#g' $$(DESIGN_EDIT_$(1)) $$(DESIGN_$(1))
 	@sed -e 's#^rtl/#$$(SRC_DIR_$(1))/rtl/#' $$(SRC_DIR_$(1))/rtl/files.f > $$(FILE_LIST_$(1))
-	@echo "$(2) sources in $$(SRC_DIR_$(1)), $$(D8_BANKS) banks$$(if $$(D8_PATCHES), with $$(D8_PATCHES))"
+	@echo "$(2) sources in $$(SRC_DIR_$(1)), $$(D8_BANKS) banks, with $$(D8_PATCHES) $$(VARIANT_PATCHES_$(1))"
 endef
 
 $(eval $(call derivative_source,d8,D8))
 $(eval $(call derivative_source,d8f,D8F))
+$(eval $(call derivative_source,d8l,D8L))
 D8_SRC_DIR := $(SRC_DIR_d8)
 D8_DESIGN := $(DESIGN_d8)
 FILE_LIST := $(FILE_LIST_$(VARIANT))
@@ -114,11 +123,15 @@ endef
 # reach the scripts from the placement on and count among those stages' inputs. With a
 # margin of 30 ps the ECO stage ended at +31.6 ps, with 40 at +40.6 and with 60 at +40.4.
 LAYOUT_SETTINGS_d8f := KEEP_PORT_BUFFERS=1 ECO_SETUP_MARGIN_PS=40
+# D8L's flow repairs the port paths against the reference register that sign-off takes at
+# SS (flow/port_reference.tcl), where D8F's flow read 32 ps more slack than sign-off.
+LAYOUT_SETTINGS_d8l := PORT_REFERENCE_CORNER=ss
 LAYOUT_SETTINGS = $(if $(LAYOUT_SETTINGS_$(VARIANT)), $(LAYOUT_SETTINGS_$(VARIANT)))
 
 # D8F's pins are D8's, as D8's released layout d8-r5 has them. The table is written by
 # make d8-pin-table from that layout's DEF.
 PIN_TABLE_d8f := flow/d8_pins.txt
+PIN_TABLE_d8l := flow/d8_pins.txt
 PIN_SETTING = $(if $(PIN_TABLE_$(VARIANT)), PIN_TABLE=$(PIN_TABLE_$(VARIANT)))
 
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC) THREADS=$(THREADS) VARIANT=$(SCRIPT_VARIANT_$(VARIANT))$(PIN_SETTING)$(LAYOUT_SETTINGS)
@@ -212,7 +225,7 @@ FINAL_DEF := $(FINAL_DIR)/askim_rre.def
 FINAL_NETLIST := $(FINAL_DIR)/askim_rre.v
 FINAL_SPEF := $(FINAL_DIR)/askim_rre.spef
 FINAL_GDS := $(FINAL_DIR)/askim_rre.gds
-LATER_COMMON := flow/corners.tcl flow/clock_report.tcl
+LATER_COMMON := flow/corners.tcl flow/clock_report.tcl flow/port_reference.tcl
 
 .PHONY: cts route eco final gds views
 
@@ -422,7 +435,7 @@ check-lef-d8: $(VIEWS_DIR)/askim_rre.lef $(D8_MANIFEST) scripts/compare_lef.py t
 # with the layout's run given as RUN (RUN=r20) and the commit taken from git. It also holds
 # the layout's DEF, which is no view but shows that a rebuild gives the same layout.
 MANIFEST_FILES = $(VIEWS) $(LAYOUT)/askim_rre.def
-MANIFEST_NAME = $(if $(filter d8 d8f,$(VARIANT)),$(VARIANT),$(REV))
+MANIFEST_NAME = $(if $(filter d8 d8f d8l,$(VARIANT)),$(VARIANT),$(REV))
 MANIFEST = runs/views_$(MANIFEST_NAME).csv
 RUN ?=
 .PHONY: manifest
@@ -459,7 +472,7 @@ check-manifest-bad-case: $(MANIFEST_FILES)
 PICTURE_DIR = $(dir $(LAYOUT:/=))picture
 LAYOUT_PICTURE = $(PICTURE_DIR)/layout.png
 LAYOUT_PICTURE_SMALL = $(PICTURE_DIR)/layout_small.png
-PICTURE_NAME = $(shell echo $(if $(filter d8 d8f,$(VARIANT)),$(VARIANT),$(REV)) | tr a-z A-Z)
+PICTURE_NAME = $(shell echo $(if $(filter d8 d8f d8l,$(VARIANT)),$(VARIANT),$(REV)) | tr a-z A-Z)
 PICTURE_TITLE = askim_rre $(PICTURE_NAME), $(if $(RUN),layout $(RUN),commit $(shell git rev-parse --short HEAD))
 .PHONY: layout-picture
 layout-picture: $(LAYOUT_PICTURE) $(LAYOUT_PICTURE_SMALL)
@@ -513,12 +526,14 @@ IR_POWERS ?= spec liberty
 IR_POWER_spec_a0 := fakeram_256x128 1.5e-3 fakeregfile_128x64 0.5e-3
 IR_POWER_spec_d8 := $(IR_POWER_spec_a0)
 IR_POWER_spec_d8f := fakeram_256x128 1.64e-3 fakeregfile_128x64 0.55e-3
+IR_POWER_spec_d8l := $(IR_POWER_spec_a0)
 IR_POWER_spec := $(IR_POWER_spec_$(VARIANT))
 IR_POWER_liberty := fakeram_256x128 3.13e-3 fakeregfile_128x64 6.05e-3
 IR_POWER_bad := fakeram_256x128 12.52e-3 fakeregfile_128x64 24.2e-3
 IR_CONFIGS_a0 := signoff/askim_rre.toml signoff/askim_rre_b0.toml
 IR_CONFIGS_d8 := signoff/askim_rre_d8.toml
 IR_CONFIGS_d8f := signoff/askim_rre_d8f.toml
+IR_CONFIGS_d8l := signoff/askim_rre_d8l.toml
 .PHONY: ir hook-slack check-cells scan-shift
 
 ir_verdict = awk -v limit=$(IR_LIMIT_PCT) '/^(VDD|VSS):/ { net = $$1 } /Percentage drop/ { count++; \
@@ -561,6 +576,7 @@ ir: $(FINAL_DB) flow/ir.tcl
 IR_SIGNOFF_POWER_a0 = $(SIGNOFF_OUT)/full/power/instances.tsv
 IR_SIGNOFF_POWER_d8 = $(SIGNOFF_OUT)/d8_full/power/instances.tsv
 IR_SIGNOFF_POWER_d8f = $(SIGNOFF_OUT)/d8f_full/power/instances.tsv
+IR_SIGNOFF_POWER_d8l = $(SIGNOFF_OUT)/d8l_full/power/instances.tsv
 IR_SIGNOFF_POWER ?= $(IR_SIGNOFF_POWER_$(VARIANT))
 IR_METHOD_own :=
 IR_METHOD_points := IR_BUMP_POINTS=1.2
@@ -646,7 +662,7 @@ CHECKED_DIR = $(FINAL_DIR)
 CHECKED_DB = $(FINAL_DB)
 CHECKED_SPEF = $(FINAL_SPEF)
 CHECKED_CASE_DIR = $(dir $(CHECKED_DIR:/=))check_cases
-CHECKED_RUN = make $(1)$(if $(filter d8 d8f,$(VARIANT)), VARIANT=$(VARIANT))$(if $(filter b0,$(REV)), REV=b0)$(if $(RUN), RUN=$(RUN)) \
+CHECKED_RUN = make $(1)$(if $(filter d8 d8f d8l,$(VARIANT)), VARIANT=$(VARIANT))$(if $(filter b0,$(REV)), REV=b0)$(if $(RUN), RUN=$(RUN)) \
   at commit $(shell git describe --always --dirty --abbrev=7)
 .PHONY: clock-insertion clock-insertion-bad spare-tiles spare-tiles-bad
 
