@@ -21,7 +21,7 @@ SIGNOFF_CONFIG := signoff/askim_rre.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 10
 
-.PHONY: all ci ci-b0 ci-equiv test tests signoff signoff-a0 signoff-b0 signoff-b0-change1 signoff-d8 signoff-d8f signoff-function signoff-early lock
+.PHONY: all ci ci-b0 ci-equiv test tests signoff signoff-a0 signoff-b0 signoff-b0-change1 signoff-d8 signoff-d8f signoff-d8l signoff-function signoff-early lock
 
 all: place
 
@@ -169,3 +169,26 @@ signoff-d8f:
 	$(call listed_miss,check-manifest,VARIANT=d8f)
 	$(call listed_miss,check-manifest-bad-case,VARIANT=d8f)
 	signoff run $(SIGNOFF_D8F_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/d8f_full
+
+# D8L, D8 with its RAM clocks gated, in D8's outline: the same as D8, its LEF held to D8's,
+# and its power split by unit and kind.
+SIGNOFF_D8L_CONFIG := signoff/askim_rre_d8l.toml
+
+signoff-d8l:
+	@$(MAKE) --no-print-directory d8l-source gds views layout-picture VARIANT=d8l
+	$(call listed_miss,check-floorplan,VARIANT=d8l)
+	$(call listed_miss,check-cells,VARIANT=d8l)
+	$(call listed_miss,clock-insertion,VARIANT=d8l)
+	$(call listed_miss,clock-insertion-bad,VARIANT=d8l)
+	$(call listed_miss,spare-tiles,VARIANT=d8l)
+	$(call listed_miss,spare-tiles-bad,VARIANT=d8l)
+	$(call listed_miss,check-lef,VARIANT=d8l)
+	$(call listed_miss,check-lef-d8,VARIANT=d8l)
+	$(call listed_miss,scan-shift,VARIANT=d8l)
+	$(call listed_miss,ir,VARIANT=d8l)
+	$(call listed_miss,liberty-check,VARIANT=d8l)
+	$(call listed_miss,liberty-check-bad,VARIANT=d8l LIBERTY_BAD_CASE=driving_cell)
+	$(call listed_miss,liberty-check-bad,VARIANT=d8l LIBERTY_BAD_CASE=no_derate)
+	$(call listed_miss,check-manifest,VARIANT=d8l)
+	$(call listed_miss,check-manifest-bad-case,VARIANT=d8l)
+	signoff run $(SIGNOFF_D8L_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/d8l_full
