@@ -16,6 +16,7 @@ include eco/b0_bench.mk
 include eco/b0_layout.mk
 include eco/d8_bench.mk
 include eco/d8_review.mk
+include flow/power_split.mk
 
 SIGNOFF_CONFIG := signoff/askim_rre.toml
 SIGNOFF_OUT := $(BUILD)/signoff
