@@ -19,7 +19,7 @@ Most cells carry their unit in their hierarchical name. The 58,960 cells that do
 Such a cell takes the unit that most of its loads have, level by level back from the named
 registers, RAMs and clock cells, and a tie splits it evenly. A cell that feeds no named cell,
 such as an output buffer, takes the unit of its drivers in the same way. Every one of them
-found a unit.
+found a unit in both runs below.
 
 By unit
 -------
@@ -104,11 +104,48 @@ trading threshold voltage gives at most about 0.1 mW.
 D8L first layout (d8l-r1)
 -------------------------
 
-D8L's first layout was not split, because its power run had not finished.
+D8L's first layout was run through sign-off's power check alone (``--only power``, so its
+report reads PARTIAL), and we split it the same way at commit 9764e3b::
+
+    make power-split VARIANT=d8l POWER_RUN=/work/main/build/signoff/d8l_r1_power \
+        POWER_SPLIT_TABLE=runs/power_split_d8l_r1.txt
+
+Both splits add up to its ``power_mw`` of 73.555 mW. Beside D8:
+
+===========================  ==========  ==============  ==========
+Unit or kind                 D8 (mW)     D8L first       Change
+                                         layout (mW)     (mW)
+===========================  ==========  ==============  ==========
+Host ingress                 6.76        6.68            -0.08
+Member ingress               6.25        5.97            -0.29
+Configuration decoder        0.04        0.03            -0.01
+Stripe tracker               2.69        2.66            -0.03
+Allocator and crossbar       3.17        3.33            +0.16
+Eight banks together         66.57       39.23           -27.35
+CRC                          0.31        0.31            0.00
+Egress                       14.47       2.61            -11.86
+Clock tree                   12.54       12.38           -0.17
+Spares, resets, scan         0.36        0.36            0.00
+RAM (kind)                   59.76       20.39           -39.37
+Clock network (kind)         12.50       12.44           -0.06
+Registers (kind)             20.36       20.37           +0.02
+Combinational (kind)         18.01       17.79           -0.22
+Leakage (kind)               2.55        2.57            +0.02
+Total                        113.17      73.56           -39.62
+===========================  ==========  ==============  ==========
+
+The gates gave what the split predicted. Each bank RAM's clock pin now toggles in 41.7 to
+42.0% of the cycles, exactly as often as its ``ce_in`` is high, and the RAM reads 1.39 to
+1.41 mW, of which 1.23 to 1.24 mW is clock-pin charge. The queue RAMs read 0.14 and 0.15 mW.
+The RAMs fell by 39.37 mW against the 39.35 mW of idle charge that D8's split gave, , and with
+the sixteen bank gates the banks' clock network grew from 0.02 to 0.13 mW. The rest of the block moved by
+less than 0.3 mW per unit, which is the change of layout. D8L's 73.6 mW meets the goal of
+at most 90 mW, but as an estimate on the kit's RAM views, for the reason given above.
 
 What was not checked
 --------------------
 
 The split rests on sign-off's per-instance power, which leaves out glitch power, and on the
-RAMs' typical-only views. The gains above were computed from the D8 report and not measured
-on a changed design, except as the D8L column shows.
+RAMs' typical-only views. The gains above were computed from the D8 report. Only the two RAM gates
+were measured on a changed design, in D8L's first layout, and that layout's other sign-off
+checks were not part of this run.
