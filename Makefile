@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/liberty_check.mk
 include tb/tb.mk
 include tests/tests.mk
+include tests/ram_clock_gates.mk
 include formal/model.mk
 include eco/b0_source.mk
 include eco/b0_bench.mk
