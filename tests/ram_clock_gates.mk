@@ -108,3 +108,16 @@ test-ram-clock-gate: $(DESIGN_$(RAM_GATES_VARIANT))
 	  else \
 	    echo "bad case ungated_ram_wrappers: the test did not see edges in idle cycles (see $(GATE_TEST_DIR)/bad/run.log)"; exit 1; \
 	  fi
+
+# The same check on a copy of D8L's sources with one patch applied, for a surviving mutant:
+# make ram-clock-gates-patch RAM_GATES_PATCH=tests/cases/mutants/d8l/open/NAME.patch
+RAM_GATES_PATCH ?=
+
+.PHONY: ram-clock-gates-patch
+ram-clock-gates-patch: $(DESIGN_$(RAM_GATES_VARIANT))
+	@test -f "$(RAM_GATES_PATCH)" || { echo "RAM_GATES_PATCH names no file: '$(RAM_GATES_PATCH)'"; exit 1; }
+	@rm -rf $(RAM_GATES_DIR)/$(basename $(notdir $(RAM_GATES_PATCH))) && \
+	  mkdir -p $(RAM_GATES_DIR)/$(basename $(notdir $(RAM_GATES_PATCH)))/src
+	@cp -r $(addprefix $(RAM_GATES_SRC)/,rtl model tb) $(RAM_GATES_DIR)/$(basename $(notdir $(RAM_GATES_PATCH)))/src/
+	@patch -s -F0 -p1 -d $(RAM_GATES_DIR)/$(basename $(notdir $(RAM_GATES_PATCH)))/src < $(RAM_GATES_PATCH)
+	@$(call ram_clock_run,$(RAM_GATES_DIR)/$(basename $(notdir $(RAM_GATES_PATCH)))/src,$(RAM_GATES_DIR)/$(basename $(notdir $(RAM_GATES_PATCH))))
