@@ -31,8 +31,9 @@ all: place
 tests: test-map test-crc test-reset-x test-fold-apart sim sim-banks
 
 # CI: function checks, own tests, the flow through global placement, equivalence,
-# early sign-off of the placed design, floorplan check, D8F's constraints against D8's
-ci: lock signoff-function tests place ci-equiv signoff-early check-floorplan ci-b0 check-sdc-d8f
+# early sign-off of the placed design, floorplan check, D8F's constraints against D8's,
+# D8L's RAM clock gates
+ci: lock signoff-function tests place ci-equiv signoff-early check-floorplan ci-b0 check-sdc-d8f ci-d8l
 
 # B0 in CI: its bench in Verilator and on the A0 RTL, its synthesis against its RTL, the ECO
 # lists against the patches, and sign-off's design and bench checks of the patched sources.
@@ -173,11 +174,14 @@ signoff-d8f:
 	signoff run $(SIGNOFF_D8F_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/d8f_full
 
 # D8L, D8 with its RAM clocks gated, in D8's outline: the same as D8, its LEF held to D8's,
-# and its power split by unit and kind.
+# its RAM clock gates checked against their accesses, and its power split by unit and kind.
 SIGNOFF_D8L_CONFIG := signoff/askim_rre_d8l.toml
 
 signoff-d8l:
 	@$(MAKE) --no-print-directory d8l-source gds views layout-picture VARIANT=d8l
+	$(call listed_miss,test-ram-clock-gate,VARIANT=d8l)
+	$(call listed_miss,ram-clock-gates,VARIANT=d8l)
+	$(call listed_miss,ram-clock-gates-bad,VARIANT=d8l)
 	$(call listed_miss,check-floorplan,VARIANT=d8l)
 	$(call listed_miss,check-cells,VARIANT=d8l)
 	$(call listed_miss,clock-insertion,VARIANT=d8l)
@@ -194,3 +198,9 @@ signoff-d8l:
 	$(call listed_miss,check-manifest,VARIANT=d8l)
 	$(call listed_miss,check-manifest-bad-case,VARIANT=d8l)
 	signoff run $(SIGNOFF_D8L_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/d8l_full
+	$(call listed_miss,power-split,VARIANT=d8l)
+	$(call listed_miss,power-split-bad,VARIANT=d8l)
+
+# D8L in CI: the wrappers' gates, and every RAM clock pin against its accesses in the workload
+ci-d8l: test-ram-clock-gate
+	@$(MAKE) --no-print-directory ram-clock-gates ram-clock-gates-bad VARIANT=d8l
