@@ -18,6 +18,7 @@ include eco/b0_layout.mk
 include eco/d8_bench.mk
 include eco/d8_review.mk
 include flow/power_split.mk
+include flow/ram_gate_timing.mk
 
 SIGNOFF_CONFIG := signoff/askim_rre.toml
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -174,7 +175,8 @@ signoff-d8f:
 	signoff run $(SIGNOFF_D8F_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/d8f_full
 
 # D8L, D8 with its RAM clocks gated, in D8's outline: the same as D8, its LEF held to D8's,
-# its RAM clock gates checked against their accesses, and its power split by unit and kind.
+# its RAM clock gates checked against their accesses and timed with the RAMs at every corner,
+# and its power split by unit and kind.
 SIGNOFF_D8L_CONFIG := signoff/askim_rre_d8l.toml
 
 signoff-d8l:
@@ -186,6 +188,8 @@ signoff-d8l:
 	$(call listed_miss,check-cells,VARIANT=d8l)
 	$(call listed_miss,clock-insertion,VARIANT=d8l)
 	$(call listed_miss,clock-insertion-bad,VARIANT=d8l)
+	$(call listed_miss,ram-gate-timing,VARIANT=d8l)
+	$(call listed_miss,ram-gate-timing-bad,VARIANT=d8l)
 	$(call listed_miss,spare-tiles,VARIANT=d8l)
 	$(call listed_miss,spare-tiles-bad,VARIANT=d8l)
 	$(call listed_miss,check-lef,VARIANT=d8l)
