@@ -124,8 +124,10 @@ endef
 # margin of 30 ps the ECO stage ended at +31.6 ps, with 40 at +40.6 and with 60 at +40.4.
 LAYOUT_SETTINGS_d8f := KEEP_PORT_BUFFERS=1 ECO_SETUP_MARGIN_PS=40
 # D8L's flow repairs the port paths against the reference register that sign-off takes at
-# SS (flow/port_reference.tcl), where D8F's flow read 32 ps more slack than sign-off.
-LAYOUT_SETTINGS_d8l := PORT_REFERENCE_CORNER=ss
+# SS (flow/port_reference.tcl), where D8F's flow read 32 ps more slack than sign-off. Its
+# port nets are held in the tree stage as D8F's: in d8l-r1 repair replaced the buffer of
+# hw_tuser[6] by one 91 um inside, and its Liberty pin then missed flat timing by 5.3 ps.
+LAYOUT_SETTINGS_d8l := KEEP_PORT_BUFFERS=1 PORT_REFERENCE_CORNER=ss
 LAYOUT_SETTINGS = $(if $(LAYOUT_SETTINGS_$(VARIANT)), $(LAYOUT_SETTINGS_$(VARIANT)))
 
 # D8F's pins are D8's, as D8's released layout d8-r5 has them. The table is written by
