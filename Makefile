@@ -184,6 +184,7 @@ signoff-d8l:
 	$(call listed_miss,test-ram-clock-gate,VARIANT=d8l)
 	$(call listed_miss,ram-clock-gates,VARIANT=d8l)
 	$(call listed_miss,ram-clock-gates-bad,VARIANT=d8l)
+	$(call listed_miss,ram-clock-gates-mutant,VARIANT=d8l)
 	$(call listed_miss,check-floorplan,VARIANT=d8l)
 	$(call listed_miss,check-cells,VARIANT=d8l)
 	$(call listed_miss,clock-insertion,VARIANT=d8l)
@@ -205,6 +206,7 @@ signoff-d8l:
 	$(call listed_miss,power-split,VARIANT=d8l)
 	$(call listed_miss,power-split-bad,VARIANT=d8l)
 
-# D8L in CI: the wrappers' gates, and every RAM clock pin against its accesses in the workload
+# D8L in CI: the wrappers' gates, and every RAM clock pin against its accesses and its
+# unit's needs in the workload
 ci-d8l: test-ram-clock-gate
-	@$(MAKE) --no-print-directory ram-clock-gates ram-clock-gates-bad VARIANT=d8l
+	@$(MAKE) --no-print-directory ram-clock-gates ram-clock-gates-bad ram-clock-gates-mutant VARIANT=d8l

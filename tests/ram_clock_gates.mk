@@ -5,6 +5,7 @@ RAM_GATES_SRC := $(SRC_DIR_$(RAM_GATES_VARIANT))
 RAM_GATES_DIR := $(BUILD)/tests/ram_clock_gates
 RAM_GATES_BAD_PATCH := tests/faults/d8l_bank5_hi_gate_open.patch
 RAM_GATES_BAD_PIN := g_bank[5].u_bank.u_sram_hi clk
+RAM_GATES_MUTANT_PATCH := tests/faults/d8l_bank_enable_stuck.patch
 
 # A workload run takes seconds, so a run still going after ten minutes has hung.
 RAM_GATES_WALL_S := 600
@@ -29,11 +30,14 @@ mkdir -p $(2) && \
 	  exit $${PIPESTATUS[0]}
 endef
 
-.PHONY: ram-clock-gates ram-clock-gates-bad test-ram-clock-gate
+.PHONY: ram-clock-gates ram-clock-gates-bad ram-clock-gates-mutant test-ram-clock-gate
 
 # The workload on D8L's source copy with tests/ram_clock_count.sv bound into both RAM
 # wrappers. It counts, at every macro clock pin, the rising edges and the cycles whose port
 # enable is high, and scripts/ram_clock_table.py fails unless they fall in the same cycles.
+# Each enable is also compared with what the bank's pipeline or the queue's pointers say
+# needs the RAM, and a RAM enabled in a cycle that does not need it fails even when its
+# edges follow its enable.
 ram-clock-gates: $(DESIGN_$(RAM_GATES_VARIANT))
 	@$(call ram_clock_run,$(RAM_GATES_SRC),$(RAM_GATES_DIR)/$(RAM_GATES_VARIANT))
 
@@ -72,6 +76,37 @@ ram-clock-gates-bad: $(DESIGN_$(RAM_GATES_VARIANT))
 	    echo "bad case unfinished run: refused as it must"; \
 	  else \
 	    echo "bad case unfinished run: exit $$status, not refused (see $(RAM_GATES_DIR)/bad/unfinished.txt)"; exit 1; \
+	  fi
+
+# Bad case: the bank RAM enable with its read and write term held at 1 clocks every bank RAM
+# in every cycle out of reset. The edges still follow the enable, so each bank RAM pin must
+# fail on cycles enabled without need alone, and no queue pin may fail. The same run with one
+# pin's need count taken out must be refused as unjudged.
+ram-clock-gates-mutant: $(DESIGN_$(RAM_GATES_VARIANT))
+	@rm -rf $(RAM_GATES_DIR)/mutant && mkdir -p $(RAM_GATES_DIR)/mutant/src
+	@cp -r $(addprefix $(RAM_GATES_SRC)/,rtl model tb) $(RAM_GATES_DIR)/mutant/src/
+	@patch -s -F0 -p1 -d $(RAM_GATES_DIR)/mutant/src < $(RAM_GATES_MUTANT_PATCH)
+	@( $(call ram_clock_run,$(RAM_GATES_DIR)/mutant/src,$(RAM_GATES_DIR)/mutant) ) > $(RAM_GATES_DIR)/mutant/check.txt; \
+	  status=$$?; \
+	  banks=$$(sed -n 's/^ *localparam int NUM_BANKS = \([0-9]*\);.*/\1/p' $(RAM_GATES_DIR)/mutant/src/rtl/rre_pkg.sv); \
+	  failed=$$(grep -c '^FAIL ' $(RAM_GATES_DIR)/mutant/check.txt); \
+	  unneeded=$$(grep -cE '^FAIL g_bank\[[0-9]+\]\.u_bank\.u_sram_(lo|hi) clk: [0-9]+ cycles enabled without need$$' \
+	    $(RAM_GATES_DIR)/mutant/check.txt); \
+	  if [ $$status -eq 1 ] && [ -n "$$banks" ] && [ $$failed -eq $$((2 * banks)) ] && [ $$unneeded -eq $$failed ]; then \
+	    echo "bad case bank enable stuck: the check fails as it must on all $$failed bank RAM pins, $$(grep -m 1 '^FAIL ' $(RAM_GATES_DIR)/mutant/check.txt)"; \
+	  else \
+	    cat $(RAM_GATES_DIR)/mutant/check.txt; \
+	    echo "bad case bank enable stuck: exit $$status, $$failed failures, not every bank RAM pin on cycles enabled without need alone"; exit 1; \
+	  fi
+	@grep -vF 'RAM_NEED askim_rre_tb.dut.g_bank[6].u_bank.u_sram_lo_need ' $(RAM_GATES_DIR)/mutant/workload.log \
+	  > $(RAM_GATES_DIR)/mutant/missing.log
+	@python3 scripts/ram_clock_table.py $(RAM_GATES_DIR)/mutant/missing.log $(RAM_GATES_DIR)/mutant/src/rtl/rre_pkg.sv \
+	  > $(RAM_GATES_DIR)/mutant/missing.txt; \
+	  status=$$?; \
+	  if [ $$status -eq 2 ] && grep -qF 'CANNOT JUDGE: g_bank[6].u_bank.u_sram_lo clk: no need count' $(RAM_GATES_DIR)/mutant/missing.txt; then \
+	    echo "bad case missing need count: refused as it must, $$(grep -F 'no need count' $(RAM_GATES_DIR)/mutant/missing.txt)"; \
+	  else \
+	    echo "bad case missing need count: exit $$status, not refused (see $(RAM_GATES_DIR)/mutant/missing.txt)"; exit 1; \
 	  fi
 
 # Unit test of the two gated wrappers of D8L: with test_enable high every macro clock pin
