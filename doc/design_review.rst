@@ -817,3 +817,107 @@ d8f-r5's unless a row names another layout.
      - None needed. No endpoint within 60 ps of failing on d8f-r5 starts or ends at a RAM.
      - ``make path-classes VARIANT=d8f`` (60 ps window), sign-off ``slack``
      - Passes, as an estimate: timing through the RAMs rests on their typical-only views.
+
+D8L review
+----------
+
+D8L is D8 with each RAM's clock gated by its own enable, for the same place on the chip at
+lower power (the integration notes' D8L part). It was reviewed on D8's power report of its
+release 1.1.1 run and on the first D8L layout d8l-r1 (run records *Where D8's power goes* and
+*D8L with gated RAM clocks (d8l-r1)*), which ``make signoff-d8l`` rebuilt for release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 17 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R62
+     - A bank RAM's gate must pass an edge in exactly the cycles of its access. An enable
+       taken one cycle early or late, or from the bank's datapath gate, would lose a write or
+       a read, or keep the charge. In scan shift the RAM must be clocked as in D8.
+     - High
+     - The gate's enable is the net that drives the macro's ``ce_in``, so both see the same
+       cycle. Its test enable is ``scan_en``.
+     - ``make ram-clock-gates VARIANT=d8l`` and its bad case, ``make test-ram-clock-gate``,
+       sign-off ``bench`` and ``equiv``
+     - Passes. In the workload every bank RAM's clock pin rises exactly in its 7,452 to
+       7,514 access cycles of 17,880. The wrapper test covers idle, busy and scan-shift cycles
+       (13,624 checks).
+   * - R63
+     - The queue RAMs have two clocks. One gate on both would clock reads in write cycles.
+       The command queue's write enable comes from the decoder's ``job_valid``, later in the
+       cycle than a register.
+     - Medium
+     - One gate on ``wclk`` enabled by ``wen_in``'s net and one on ``rclk`` by ``ren_in``'s
+     - ``make ram-clock-gates VARIANT=d8l``, ``make ram-gate-timing VARIANT=d8l``
+     - Passes. Both pins of each queue RAM rise in exactly their access cycles (20 and 52 in
+       the workload). The worst gating setup of all gates is the completion queue's write
+       gate, +84.8 ps at SS, from the member port's payload register.
+   * - R64
+     - Gating checks at the new gates, and their hold at FF, with the gate clocked by the
+       RAM's own buffer ahead of the registers.
+     - Medium
+     - None needed
+     - ``make ram-gate-timing VARIANT=d8l`` (one session a corner), sign-off ``slack``
+     - Passes. Gating setup +84.8, +306.5 and +427.9 ps and gating hold +281.5, +195.4 and
+       +144.3 ps at SS, TT and FF on d8l-r1.
+   * - R65
+     - The gate sits between the RAM's buffer and its clock pin, and the tree stage only
+       delays a RAM that comes out early. The RAMs lose their 50 ps lead over their
+       registers, which makes hold into the RAMs (50 ps in their views) and the read path
+       harder. The views are typical only.
+     - Medium
+     - Hold repair pads the RAM inputs. Clocking the gates earlier in the tree was not tried.
+     - ``make ram-gate-timing VARIANT=d8l``, ``make clock-insertion VARIANT=d8l``, sign-off
+       ``slack``
+     - Passes, as an estimate. The lead at SS is -28 to +31 ps (bank 5's ``u_sram_lo``
+       last). Hold into the RAMs is +40.4, +27.8 and +19.6 ps at SS, TT and FF in the flow's
+       parasitics and +15.1 ps at FF in sign-off's. Reads out of the RAMs keep +420.7 ps of
+       setup at SS.
+   * - R66
+     - The flow's timing of the ports must match sign-off's. D8F's flow read +35.2 ps where
+       sign-off read +3.2 ps (R59).
+     - High
+     - ``PORT_REFERENCE_CORNER=ss``: in D8L's flow the SDC takes the register nearest the
+       mean at SS, which sign-off takes at SS
+     - The final stage's ``final.txt`` against sign-off ``slack``
+     - Passes. The flow reads +55.4 ps and sign-off +53.0 ps at SS on d8l-r1, on the same
+       path (``eg_tready`` into egress's output gate).
+   * - R67
+     - The power split must add up and must not pass a report that lacks a part.
+     - Medium
+     - Both tables are checked against sign-off's ``power_mw`` within 0.5%, and the kinds
+       against its macro, clock, sequential and combinational figures
+     - ``make power-split`` and ``make power-split-bad``
+     - Passes on D8 (113.172 mW) and on D8L. A report without its RAM rows and one without
+       ``power_mw`` fail, each for its own reason.
+   * - R68
+     - Mutants in the new gates and enables. A gate held open is seen at no port, so the
+       bench cannot catch it.
+     - Medium
+     - ``make ram-clock-gates`` counts the edges at every RAM clock pin, and its bad case is a
+       gate held open
+     - Sign-off ``mutants`` (default draw and seeds 1 to 3), ``make ram-clock-gates-bad``,
+       ``make ram-clock-gates-mutant``
+     - Sign-off's default draw placed two mutants in the new logic: #11 (bank 7's
+       ``u_sram_lo`` clock stuck low) and #90 (the command queue's write enable inverted),
+       both caught by the bench. Sign-off sets a gate held open aside as a change at a RAM's
+       idle pins, and ``make ram-clock-gates`` catches it (bank 5's ``u_sram_hi``, 10,402
+       edges without access). Seeds 1 and 3 left D8's survivors 101 and 23, which hold
+       ``sram_enable`` high and with it the bank's RAM gates. The check now compares every
+       access with the bank's own need and catches them (10,360 cycles enabled without need
+       on every bank RAM pin). The other survivors are D8's and A0's (*Mutant draws 1 to 3
+       on A0*, D8L draws).
+   * - R69
+     - The saving rests on the kit's RAM views, which charge a full access at every clock
+       edge. A real memory draws less when deselected.
+     - Medium
+     - Stated wherever the figure stands
+     - Sign-off ``power``, ``make power-split VARIANT=d8l``
+     - Open as an estimate. The RAMs fall from 62.1 to 22.7 mW and the block from 113.2 to
+       73.6 mW, so the real saving would be smaller than 39.6 mW.

@@ -530,3 +530,38 @@ the two grant cycles in which slot 12's fold waits, whose job would then follow 
 The interface page leaves that order free, so a bench written from it cannot catch it.
 The proof from reset with ``unset_registers: chosen_after_reset``, which A0's draw 2, 98
 also tried, was not run, and neither was a replay of D8's draw 2, 99 trace.
+
+D8L draws
+---------
+
+D8L is D8's source copy with each RAM's clock gated by the RAM's own enable
+(``make d8l-source VARIANT=d8l``). The default draw was run on it at commit e9716ff and the
+three seeded draws at commit 0227d56, which has the same source patch, on the bench of
+93ee4b1, as::
+
+    signoff run signoff/askim_rre_d8l.toml --only mutants [--seed N] -j 4 --out build/signoff/...
+
+=======  ============  ============  =====================  ======
+Draw     All           Control       Survivors              Time
+=======  ============  ============  =====================  ======
+default  29 of 30      20 of 20      0                      204 s
+1        30 of 30      18 of 20      92, 101                276 s
+2        29 of 30      17 of 20      21, 98, 99, 102        326 s
+3        27 of 30      20 of 20      23, 29, 31             322 s
+=======  ============  ============  =====================  ======
+
+The default draw placed two mutants in the new logic, both caught by the bench: 11 (bank 7's
+``u_sram_lo`` gated clock stuck low) and 90 (the command queue's write enable inverted, which
+feeds both its gate and ``wen_in``). Draw 3 set aside mutants 2 and 14 by sign-off's rule for
+changes at a RAM's idle pins, which is also where a RAM gate held open falls.
+
+Every survivor is one of D8's at the same line and bank, and 0 is A0's default survivor (the
+reset of ``u_alloc.rd_issue_bank_q``). Two of them now reach a RAM gate: draw 1's 101 and draw
+3's 23 stick the bank's ``sram_enable`` high, which in D8L is also the enable of that bank's
+two RAM gates, so the RAMs are clocked in every cycle. No port tells them apart, as in D8, but
+the bank's RAM power rises to D8's. ``make ram-clock-gates VARIANT=d8l`` now compares every RAM
+access with the bank's own need (a row read at R, a row written at W, or the sweep), written
+apart from the RTL's enable, and the queue RAMs' with their pointer steps. Its bad case
+``make ram-clock-gates-mutant`` is that change on every bank, and it fails on all 16 bank RAM
+pins with 10,360 cycles enabled without need. The other survivors keep D8's answers above
+(92 and 102 as R27, 98 as R31, 99 as R32, 29 and 31 as R34 and R35, 21 on R29's argument).
