@@ -824,7 +824,9 @@ D8L review
 D8L is D8 with each RAM's clock gated by its own enable, for the same place on the chip at
 lower power (the integration notes' D8L part). It was reviewed on D8's power report of its
 release 1.1.1 run and on the first D8L layout d8l-r1 (run records *Where D8's power goes* and
-*D8L with gated RAM clocks (d8l-r1)*), which ``make signoff-d8l`` rebuilt for release 1.3.
+*D8L with gated RAM clocks (d8l-r1)*) and on d8l-r2, which holds the port nets and which
+``make signoff-d8l`` rebuilt for release 1.3 (*D8L with its port buffers held (d8l-r2)*).
+Figures are d8l-r2's unless a row names d8l-r1.
 
 .. list-table::
    :header-rows: 1
@@ -857,15 +859,15 @@ release 1.1.1 run and on the first D8L layout d8l-r1 (run records *Where D8's po
      - ``make ram-clock-gates VARIANT=d8l``, ``make ram-gate-timing VARIANT=d8l``
      - Passes. Both pins of each queue RAM rise in exactly their access cycles (20 and 52 in
        the workload). The worst gating setup of all gates is the completion queue's write
-       gate, +84.8 ps at SS, from the member port's payload register.
+       gate, +88.3 ps at SS, from the member port's skid register.
    * - R64
      - Gating checks at the new gates, and their hold at FF, with the gate clocked by the
        RAM's own buffer ahead of the registers.
      - Medium
      - None needed
      - ``make ram-gate-timing VARIANT=d8l`` (one session a corner), sign-off ``slack``
-     - Passes. Gating setup +84.8, +306.5 and +427.9 ps and gating hold +281.5, +195.4 and
-       +144.3 ps at SS, TT and FF on d8l-r1.
+     - Passes. Gating setup +88.3, +310.4 and +428.0 ps and gating hold +290.0, +202.2 and
+       +151.1 ps at SS, TT and FF.
    * - R65
      - The gate sits between the RAM's buffer and its clock pin, and the tree stage only
        delays a RAM that comes out early. The RAMs lose their 50 ps lead over their
@@ -875,10 +877,9 @@ release 1.1.1 run and on the first D8L layout d8l-r1 (run records *Where D8's po
      - Hold repair pads the RAM inputs. Clocking the gates earlier in the tree was not tried.
      - ``make ram-gate-timing VARIANT=d8l``, ``make clock-insertion VARIANT=d8l``, sign-off
        ``slack``
-     - Passes, as an estimate. The lead at SS is -28 to +31 ps (bank 5's ``u_sram_lo``
-       last). Hold into the RAMs is +40.4, +27.8 and +19.6 ps at SS, TT and FF in the flow's
-       parasitics and +15.1 ps at FF in sign-off's. Reads out of the RAMs keep +420.7 ps of
-       setup at SS.
+     - Passes, as an estimate. The lead at SS is -27 to +30 ps (bank 5's ``u_sram_lo``
+       last). Hold into the RAMs is +41.1, +28.3 and +15.3 ps at SS, TT and FF. Reads out of
+       the RAMs keep +433.2 ps of setup at SS.
    * - R66
      - The flow's timing of the ports must match sign-off's. D8F's flow read +35.2 ps where
        sign-off read +3.2 ps (R59).
@@ -886,8 +887,8 @@ release 1.1.1 run and on the first D8L layout d8l-r1 (run records *Where D8's po
      - ``PORT_REFERENCE_CORNER=ss``: in D8L's flow the SDC takes the register nearest the
        mean at SS, which sign-off takes at SS
      - The final stage's ``final.txt`` against sign-off ``slack``
-     - Passes. The flow reads +55.4 ps and sign-off +53.0 ps at SS on d8l-r1, on the same
-       path (``eg_tready`` into egress's output gate).
+     - Passes. The flow reads +30.7 ps and sign-off +23.7 ps at SS, on the same path
+       (``eg_tready`` into egress's output gate); on d8l-r1 +55.4 and +53.0 ps.
    * - R67
      - The power split must add up and must not pass a report that lacks a part.
      - Medium
