@@ -9,7 +9,9 @@ is kept free for a chip-level bus, and M8 and M9 carry the block's power. What t
 specified in the Askim-RRE interface page, and how the block is built in the Askim-RRE plan.
 
 Release 1.1 adds D8, a block of its own with eight banks and B0's function. The D8 section at
-the end gives what differs for it, and the sections before it cover A0 and B0.
+the end gives what differs for it, and the sections before it cover A0 and B0. Release 1.2 adds
+D8F, D8's 1.2 GHz grade, and release 1.3 adds D8L, D8 with its RAM clocks gated for lower power.
+Both have D8's LEF and sections of their own after D8's.
 
 Ports and sides
 ---------------
@@ -675,3 +677,137 @@ manifest, which ``make check-manifest VARIANT=d8f`` compares with a rebuild. The
 the SHA-256 of D8's. The Liberty views give D8F's own arcs at 833 ps, and ``make liberty-check
 VARIANT=d8f`` passes on them in the small parent, run at 833 ps, with the worst difference in
 slack 1.51 ps (setup at SS, ``eg_tdata[62]``).
+
+D8L
+---
+
+D8L is D8 at lower power, for parts whose thermal budget does not allow D8's 113.2 mW. It is D8
+in every way that a parent sees but its power and its timing views: the same cell name
+``askim_rre``, the same function at the ports cycle for cycle, the same clock of 1.1 GHz and the
+same port budgets, the same outline of 388.80 x 194.40 um and the same LEF, byte for byte, so a
+D8L part drops into D8's place on the chip. The difference is inside: each RAM's clock passes
+through a clock gate enabled by the RAM's own enable, so a RAM is clocked only in the cycles in
+which it reads or writes. The bank RAMs are busy in 42% of the cycles of the sign-off workload,
+and the queue RAMs in 0.1 to 0.3%.
+
+``make gds VARIANT=d8l`` lays it out into ``build/d8l`` from D8's source copy with one more
+patch, ``eco/d8l_ram_clock_gates.patch`` (run records *D8L with gated RAM clocks (d8l-r1)* and
+*D8L with its port buffers held (d8l-r2)*). The floorplan, pins (from ``flow/d8_pins.txt``),
+grid and clock trunk are D8's. The released layout is d8l-r2. Its functional constraints are
+``constraints/func_d8l.sdc``, which sign-off reads exactly as D8's ``constraints/func.sdc``.
+
+RAM clock gates in test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+There are 20 new gates, all ``ICGx1_ASAP7_75t_L`` behind ``rre_clock_gate``:
+
+==============================================  ==========  ============================
+Gate                                            Clocks      Enable
+==============================================  ==========  ============================
+``g_bank[i].u_bank.u_sram_lo.u_clock_gate``     ``clk``     the macro's ``ce_in``
+``g_bank[i].u_bank.u_sram_hi.u_clock_gate``     ``clk``     the macro's ``ce_in``
+``u_egress.u_cmd_queue.u_write_clock_gate``     ``wclk``    the macro's ``wen_in``
+``u_egress.u_cmd_queue.u_read_clock_gate``      ``rclk``    the macro's ``ren_in``
+``u_egress.u_cpl_queue.u_write_clock_gate``     ``wclk``    the macro's ``wen_in``
+``u_egress.u_cpl_queue.u_read_clock_gate``      ``rclk``    the macro's ``ren_in``
+==============================================  ==========  ============================
+
+Each gate's test enable is ``scan_en``. In scan shift every RAM is clocked in every cycle, as
+in D8, with its enables driven by logic whose flops are shifting, so a RAM's contents are
+undefined after a scan test, as in D8. In capture (``scan_en`` low) the RAM gates follow their
+enables like the block's other clock gates, so an ATPG model must take the ICG cells as clock
+gates with ``SE`` as their test enable. The chip needs no new pin or mode for them. The scan
+chains are D8's in number and length (eight chains of 2,083 or 2,084 flops).
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The gates sit at the RAMs' clock pins and take their clock from each RAM's own buffer, where
+D8 hung the RAM itself, so the block's clock structure is D8's. The gate's delay now lies ahead
+of the pin, and the RAMs are clocked about when their registers are, not 50 ps ahead as in D8:
+from 27 ps after to 30 ps before them at SS (``make ram-gate-timing VARIANT=d8l``). Hold
+repair pads the RAM inputs for it, so nothing changes at the ports.
+
+=====================================  ======================================================
+Figure, D8L d8l-r2                     Value
+=====================================  ======================================================
+Clock                                  909 ps in func, 5,000 ps in shift
+Setup at SS, func                      +23.7 ps (sign-off), on ``eg_tready`` into egress's output gate;
+                                       +140.2 ps at TT and +188.7 ps at FF; the flow read
+                                       +30.7 ps at SS
+Hold at SS, TT and FF                  +28.0, +15.6 and +10.6 ps (sign-off)
+Gates and RAM paths, worst slack       gating setup +88.3 ps and hold +151.1 ps, into the
+                                       RAMs +182.9 ps setup at SS and +15.3 ps hold at FF
+                                       (``make ram-gate-timing``, est.)
+Block power at the sign-off workload   73.3 mW at TT (sign-off, est.), against 113.2 mW for D8;
+                                       the goal is at most 90 mW
+Static IR drop per rail, sign-off      1.51% on VDD and 1.66% on VSS, against 1.53% and 1.87%
+                                       for D8
+Static IR drop per rail, own estimate  1.54% on VDD and 1.32% on VSS at the specification's
+                                       macro power (1.5 and 0.5 mW), which the estimate
+                                       keeps whatever the gates save
+Standard cells, SLVT share             81,308 cells, 6.2% SLVT (``make check-cells``)
+Spares                                 247 groups over all 112 tiles with rows, 3.21% of the
+                                       cell area, every spare flop on an ungated clock leaf
+                                       and in a chain (``make check-cells``)
+=====================================  ======================================================
+
+The figures are those of ``make signoff-d8l`` in a clean clone of commit 6963103 (run record
+*D8L sign-off, release 1.3*), which rebuilt d8l-r2 byte for byte. The power saving rests on the
+kit's RAM views, which charge a full access at every clock edge: a real memory draws less when
+it is not selected, so its real saving would be smaller. Timing through the RAMs, power and IR
+are estimates, as for D8.
+
+Power by unit
+~~~~~~~~~~~~~
+
+Sign-off's power of the workload at TT, split by ``make power-split VARIANT=d8l`` (D8's from its
+release 1.1.1 run, ``runs/power_split_d8.txt``; D8L's from the clean run,
+``runs/power_split_d8l.txt``). Each bank RAM is busy in 42% of the cycles and now draws 1.40 mW
+in place of 3.13 mW, and each queue RAM 0.14 mW in place of 6.05 mW.
+
+==========================  =========  =========
+Unit or kind (mW)           D8         D8L
+==========================  =========  =========
+Host ingress                6.76       6.51
+Member ingress              6.25       5.95
+Stripe tracker              2.69       2.66
+Allocator and crossbar      3.17       3.30
+Eight banks together        66.57      39.24
+CRC                         0.31       0.31
+Egress, queue RAMs in it    14.47      2.61
+Clock tree                  12.54      12.33
+Others                      0.40       0.39
+RAMs, with leakage          62.08      22.71
+Clock network               12.57      12.46
+Registers                   20.41      20.39
+Combinational               18.12      17.74
+Total                       113.17     73.30
+==========================  =========  =========
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The chip's clock tree must meet the same condition as for D8. D8L's tree is 25 ps shorter than
+D8's on average at SS, so a chip that carries both must plan each one's own mean. The table is
+``make clock-insertion VARIANT=d8l`` on d8l-r2, one session a corner:
+
+==================================  ==================  ==================  ==================
+Clock arrival (ps), D8L d8l-r2      SS                  TT                  FF
+==================================  ==================  ==================  ==================
+All registers, early                343 to 404 (374)    278 to 325 (300)    237 to 285 (260)
+All registers, late                 399 to 469 (433)    318 to 377 (346)    270 to 330 (300)
+All registers, midway               371 to 436 (403)    298 to 351 (323)    254 to 307 (280)
+Port registers, midway              379 to 429 (395)    300 to 341 (314)    255 to 293 (270)
+Macro clock pins, midway            363 to 434 (397)    281 to 331 (304)    237 to 275 (254)
+Port registers around their mean    within 33.9         within 26.3         within 22.4
+==================================  ==================  ==================  ==================
+
+Sign-off's ``clocks`` check takes 919 port registers and reads their mean at 406, 326 and
+283 ps, all within 24.1, 20.4 and 22.7 ps of it, against its limit of 45.45 ps. D8L's views are the eleven files of D8's, written the same way, and
+``runs/views_d8l.csv`` is their manifest, which ``make check-manifest VARIANT=d8l`` compares
+with a rebuild. The LEF in it has the SHA-256 of D8's, and ``make check-lef-d8 VARIANT=d8l``
+passes all six items against D8's released LEF. The Liberty views give D8L's own arcs, and
+``make liberty-check VARIANT=d8l`` passes on them in the small parent, with the worst port
+``hw_tuser[6]`` (setup arc -4.23 ps and setup slack -4.65 ps at SS, against tolerances of 5
+and 10 ps).

@@ -137,7 +137,7 @@ Total                        113.17      73.56           -39.62
 The gates gave what the split predicted. Each bank RAM's clock pin now toggles in 41.7 to
 42.0% of the cycles, exactly as often as its ``ce_in`` is high, and the RAM reads 1.39 to
 1.41 mW, of which 1.23 to 1.24 mW is clock-pin charge. The queue RAMs read 0.14 and 0.15 mW.
-The RAMs fell by 39.37 mW against the 39.35 mW of idle charge that D8's split gave, , and with
+The RAMs fell by 39.37 mW against the 39.35 mW of idle charge that D8's split gave, and with
 the sixteen bank gates the banks' clock network grew from 0.02 to 0.13 mW. The rest of the block moved by
 less than 0.3 mW per unit, which is the change of layout. D8L's 73.6 mW meets the goal of
 at most 90 mW, but as an estimate on the kit's RAM views, for the reason given above.

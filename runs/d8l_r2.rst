@@ -43,5 +43,9 @@ on the same path as in d8l-r1 and stays positive. ``make liberty-check VARIANT=d
 views passes, with ``hw_tuser[6]`` still the worst port (-4.23 ps on its setup arc, +4.28 ps
 of hold slack at FF, against tolerances of 5 and 10 ps).
 
-d8l-r2 is the layout of release 1.3. Its sign-off figures are in *D8L sign-off, release 1.3*,
+.. image:: layout_d8l.png
+   :alt: Routed layout d8l-r2 of askim_rre D8L, cells coloured by unit
+
+The picture is d8l-r2 as the clean run of release 1.3 rebuilt it. d8l-r2 is the layout of
+release 1.3. Its sign-off figures are in *D8L sign-off, release 1.3*,
 from the second ``make signoff-d8l``, which rebuilt it in a clean clone.

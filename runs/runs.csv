@@ -38,3 +38,4 @@ d8-r5 (release 1.1.1),2026-12-21,322bb50 with its eco/ patches at NUM_BANKS 8,32
 d8f-r5 (release 1.2),2026-12-22,60f642d with its eco/ patches at NUM_BANKS 8,60f642d,clean clone of 60f642d (build/d8f),final,35.2,0,10.3,0,0,13001.0,"make signoff-d8f in a clean clone: the same DEF, GDS and views as d8f-r5 (runs/views_d8f.csv), D8's LEF, every own check passes, SIGNOFF PASS with 28 checks, setup +3.2 ps at SS in sign-off (runs/d8f_signoff.rst)"
 d8l-r1,2026-12-22,e9716ff with the eco/ patches and eco/d8l_ram_clock_gates.patch at NUM_BANKS 8,e9716ff,build/d8l,final,55.4,0,9.9,0,0,12918.2,"D8 with each RAM's clock gated by its own enable, D8's pins, ports repaired against sign-off's reference at SS; 81,523 cells, SLVT 8.5%; sign-off partial runs: power 73.6 mW at TT (D8 113.2), setup +53.0 / +150.9 / +193.9 ps and hold +26.4 / +15.3 / +9.4 ps at SS / TT / FF, electrical passes; the first make signoff-d8l (clean clone of 0227d56) stopped at the Liberty check, hw_tuser[6] setup arc -5.31 ps against 5 (runs/d8l_r1.rst, runs/d8l_r2.rst)"
 d8l-r2,2026-12-22,fdd73a0 with the eco/ patches and eco/d8l_ram_clock_gates.patch at NUM_BANKS 8,fdd73a0,build/d8l,final,30.7,0,10.6,0,0,12905.4,"d8l-r1's flow with the port nets held in the tree stage; 81,308 cells, SLVT 6.2%, 193 port hold buffers; Liberty check passes (hw_tuser[6] -4.23 ps); sign-off partial run: setup +23.7 ps at SS, hold +10.6 ps, slack and electrical pass; a clean clone's rebuild matched its views (runs/views_d8l.csv, runs/d8l_r2.rst)"
+d8l-r2 (release 1.3),2026-12-22,6963103 with its eco/ patches and eco/d8l_ram_clock_gates.patch at NUM_BANKS 8,6963103,clean clone of 6963103 (build/d8l),final,30.7,0,10.6,0,0,12905.4,"make signoff-d8l in a clean clone: the same DEF, GDS and views as d8l-r2 (runs/views_d8l.csv), D8's LEF, every own check passes, SIGNOFF PASS with 28 checks, 73.3 mW at TT (goal at most 90), setup +23.7 ps at SS in sign-off (runs/d8l_signoff.rst)"

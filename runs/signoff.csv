@@ -71,3 +71,22 @@ askim_rre_d8f,setup_slack_ns,0.003222
 askim_rre_d8f,synth_cells,59121
 askim_rre_d8f,timed_endpoints,71392
 askim_rre_d8f,wire_length_um,1.19414e+06
+askim_rre_d8l,bench_member_beat_worst_losses,4
+askim_rre_d8l,bench_member_beat_worst_wait_cycles,10
+askim_rre_d8l,bench_member_wait_cycles,10
+askim_rre_d8l,bench_rebuild_cycles,2566
+askim_rre_d8l,bench_sustained_beats_per_kcycle,986
+askim_rre_d8l,bench_workload_member_wait_cycles,2
+askim_rre_d8l,cell_area_um2,12905.4
+askim_rre_d8l,core_area_um2,73082
+askim_rre_d8l,die_area_um2,75582.7
+askim_rre_d8l,excepted_endpoints,16
+askim_rre_d8l,exceptions,6
+askim_rre_d8l,hold_slack_ns,0.010574
+askim_rre_d8l,max_delays_ns,5.909
+askim_rre_d8l,period_ns,0.909
+askim_rre_d8l,power_mw,73.3006
+askim_rre_d8l,setup_slack_ns,0.023737
+askim_rre_d8l,synth_cells,59308
+askim_rre_d8l,timed_endpoints,71428
+askim_rre_d8l,wire_length_um,1.18004e+06
