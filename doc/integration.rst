@@ -753,7 +753,8 @@ Spares                                 247 groups over all 112 tiles with rows, 
 =====================================  ======================================================
 
 The figures are those of ``make signoff-d8l`` in a clean clone of commit 6963103 (run record
-*D8L sign-off, release 1.3*), which rebuilt d8l-r2 byte for byte. The power saving rests on the
+*D8L sign-off, release 1.3*), which rebuilt d8l-r2 byte for byte, and its repeat in a clean
+clone of commit 916e49e gave the same views and figures. The power saving rests on the
 kit's RAM views, which charge a full access at every clock edge: a real memory draws less when
 it is not selected, so its real saving would be smaller. Timing through the RAMs, power and IR
 are estimates, as for D8.

@@ -1,6 +1,82 @@
 Askim-RRE releases
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 hands over D8L, D8 at lower power: D8's function at the ports cycle for cycle, its
+clock, port budgets, outline and LEF byte for byte, with each RAM's clock gated by the RAM's own
+enable. Its limits are D8's with one more goal, at most 90 mW on the sign-off workload. A0, B0,
+D8 and D8F are as in releases 1.0, 1.1.1 and 1.2 and rebuild to their manifests.
+
+Commits
+~~~~~~~
+
+The release commit is 6963103, whose layout is d8l-r2 (run records *D8L with gated RAM clocks
+(d8l-r1)* and *D8L with its port buffers held (d8l-r2)*). ``make signoff-d8l`` ran once, as one
+command, in a clean clone of it with an empty build folder (``runs/d8l_signoff.rst``), and
+rebuilt d8l-r2 byte for byte against ``runs/views_d8l.csv``. That build was lost when its
+machine was shut down, so the command was repeated in a clean clone of commit 916e49e, which
+adds only records to 6963103: from 11:30 to 13:04 UTC on 2026-12-22 it rebuilt the same views
+and figures and ended ``SIGNOFF PASS`` with 27 checks, lock not applicable since that clone had
+no locked limits beside it (``signoff lock`` then passed in it). The release run on the repeat's build started at 14:14 UTC, alone on the machine; no result is recorded here yet. D8L's one RTL change
+is ``eco/d8l_ram_clock_gates.patch``, applied to D8's source copy: a clock gate in each SRAM
+wrapper, enabled by the macro's own enable, with ``scan_en`` as its test enable. Its layout
+differs from D8's flow in three settings of the variant: D8's pins from a table of d8-r5, port
+nets held in the tree stage, and port paths repaired against the register that sign-off takes
+at SS. The tree stage now hangs a RAM's gate where D8 hung the RAM, which changes nothing in
+A0, B0, D8 or D8F (``make check-manifest`` for each at commit 0227d56).
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 32
+
+   * - Block
+     - Command
+     - Verdict
+   * - D8L (layout d8l-r2)
+     - ``make signoff-d8l`` (own checks, D8's LEF, the RAM clock gates and the power split
+       among them, and ``signoff run signoff/askim_rre_d8l.toml --record``)
+     - SIGNOFF PASS, 28 checks pass, lock and goals included
+   * - D8L, repeated at 916e49e
+     - ``make signoff-d8l``, as above
+     - SIGNOFF PASS, 27 checks pass, goals included, lock not applicable in that clone
+   * - D8L, release bars
+     - ``signoff run signoff/askim_rre_d8l.toml --release``
+     - no result recorded yet
+
+D8L's figures: power 73.3 mW at TT on the workload (D8 113.2 mW, goal at most 90 mW), RAMs
+22.7 mW of it (D8 62.1 mW), setup +23.7 ps at SS (+140.2 at TT, +188.7 at FF) where the flow
+read +30.7 ps, hold +28.0, +15.6 and +10.6 ps at SS, TT and FF, scan shift +2.51 ns, port
+registers within 24.1 ps of their mean at SS, clock slew 27.1 ps, IR 1.51% and 1.66% (sign-off)
+and 1.54% and 1.32% (own estimate at the specification's macro power), SLVT 6.2% of 81,308
+cells, spares 3.21% in 247 groups over all 112 tiles, coverage 100% of lines and branches,
+mutants 29 of 30 and 20 of 20, 986 beats per 1,000 cycles, die 75,583 um2. The insertion delay
+midway between early and late arrival is 371 to 436 ps at SS (mean 403), 298 to 351 ps at TT
+(mean 323) and 254 to 307 ps at FF (mean 280) over all registers (``make clock-insertion
+VARIANT=d8l``). Every RAM gate and RAM path meets its checks at SS, TT and FF, the worst gating
+setup +88.3 ps at SS and the worst hold into a RAM +15.3 ps at FF (``make ram-gate-timing
+VARIANT=d8l``, est.).
+
+Open items
+~~~~~~~~~~
+
+* The power figure and its saving rest on the kit's RAM views, which charge a full access at
+  every clock edge. A real memory draws less when not selected, so the real saving would be
+  smaller than the 39.9 mW that sign-off reads.
+* The RAMs lost their 50 ps clock lead over their registers (from 27 ps after to 30 ps before
+  them at SS), which hold repair pays for at the RAM inputs. Clocking the RAM gates earlier in
+  the tree was not tried.
+* The Liberty check's worst port is ``hw_tuser[6]``, at -4.23 ps on its setup arc against the
+  tolerance of 5 ps.
+* The Liberty setting of ``make ir`` for D8L keeps D8's ungated macro figures (3.13 and 6.05 mW),
+  which bound D8L's own (1.40 and 0.14 mW in sign-off's power report).
+* Mutant survivor 21 (slot 12's ``fold_busy``) stays on R29's argument, as for D8. The RAMs'
+  timing views are typical only, so timing through the RAMs, power and IR are estimates.
+
 Release 1.2
 -----------
 
@@ -285,6 +361,9 @@ Command                                Result
 ``make check-manifest [REV=b0]``       Rebuilt views and DEF against the manifest
 ``make liberty-check [REV=b0]``        Liberty views against flat timing at a parent
 ``make compare-layers``                A0 against B0 below M1
+``make views VARIANT=d8l``             D8L's views in ``build/d8l/views`` (``d8`` and
+                                       ``d8f`` alike), checked by ``make check-manifest
+                                       VARIANT=d8l`` against ``runs/views_d8l.csv``
 =====================================  ==================================================
 
 The GDS is written with its library and structure headers dated 1970-01-01 00:00:00, so a
