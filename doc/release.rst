@@ -19,7 +19,8 @@ rebuilt d8l-r2 byte for byte against ``runs/views_d8l.csv``. That build was lost
 machine was shut down, so the command was repeated in a clean clone of commit 916e49e, which
 adds only records to 6963103: from 11:30 to 13:04 UTC on 2026-12-22 it rebuilt the same views
 and figures and ended ``SIGNOFF PASS`` with 27 checks, lock not applicable since that clone had
-no locked limits beside it (``signoff lock`` then passed in it). The release run on the repeat's build started at 14:14 UTC, alone on the machine; no result is recorded here yet. D8L's one RTL change
+no locked limits beside it (``signoff lock`` then passed in it). The release run followed on the repeat's build, alone on the machine, from 14:14 to 15:30 UTC
+(76 min), with lock passed and 21 recorded figures matched. D8L's one RTL change
 is ``eco/d8l_ram_clock_gates.patch``, applied to D8's source copy: a clock gate in each SRAM
 wrapper, enabled by the macro's own enable, with ``scan_en`` as its test enable. Its layout
 differs from D8's flow in three settings of the variant: D8's pins from a table of d8-r5, port
@@ -46,7 +47,7 @@ Sign-off runs
      - SIGNOFF PASS, 27 checks pass, goals included, lock not applicable in that clone
    * - D8L, release bars
      - ``signoff run signoff/askim_rre_d8l.toml --release``
-     - no result recorded yet
+     - SIGNOFF PASS, 29 checks pass, lock, goals and record included
 
 D8L's figures: power 73.3 mW at TT on the workload (D8 113.2 mW, goal at most 90 mW), RAMs
 22.7 mW of it (D8 62.1 mW), setup +23.7 ps at SS (+140.2 at TT, +188.7 at FF) where the flow

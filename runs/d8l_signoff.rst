@@ -134,8 +134,18 @@ D8L's recorded figures from this run, ``runs/clock_insertion_d8l.txt``,
 Release run
 -----------
 
-``signoff run signoff/askim_rre_d8l.toml --release -j 10`` started on the repeat's build at
-14:14 UTC, alone on the machine. No result is recorded here yet.
+``signoff run signoff/askim_rre_d8l.toml --release -j 10`` ran on the repeat's build, alone on
+the machine, from 14:14 to 15:30 UTC on 2026-12-22 (76 min):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  power        3 of 3 items passed, 1221 s
+   PASS  slack        42 of 42 items passed, 1527 s
+   PASS  clocks       10 of 10 items passed, 4108 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS askim_rre_d8l: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not checked
 -----------

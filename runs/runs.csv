@@ -39,3 +39,4 @@ d8f-r5 (release 1.2),2026-12-22,60f642d with its eco/ patches at NUM_BANKS 8,60f
 d8l-r1,2026-12-22,e9716ff with the eco/ patches and eco/d8l_ram_clock_gates.patch at NUM_BANKS 8,e9716ff,build/d8l,final,55.4,0,9.9,0,0,12918.2,"D8 with each RAM's clock gated by its own enable, D8's pins, ports repaired against sign-off's reference at SS; 81,523 cells, SLVT 8.5%; sign-off partial runs: power 73.6 mW at TT (D8 113.2), setup +53.0 / +150.9 / +193.9 ps and hold +26.4 / +15.3 / +9.4 ps at SS / TT / FF, electrical passes; the first make signoff-d8l (clean clone of 0227d56) stopped at the Liberty check, hw_tuser[6] setup arc -5.31 ps against 5 (runs/d8l_r1.rst, runs/d8l_r2.rst)"
 d8l-r2,2026-12-22,fdd73a0 with the eco/ patches and eco/d8l_ram_clock_gates.patch at NUM_BANKS 8,fdd73a0,build/d8l,final,30.7,0,10.6,0,0,12905.4,"d8l-r1's flow with the port nets held in the tree stage; 81,308 cells, SLVT 6.2%, 193 port hold buffers; Liberty check passes (hw_tuser[6] -4.23 ps); sign-off partial run: setup +23.7 ps at SS, hold +10.6 ps, slack and electrical pass; a clean clone's rebuild matched its views (runs/views_d8l.csv, runs/d8l_r2.rst)"
 d8l-r2 (release 1.3),2026-12-22,6963103 with its eco/ patches and eco/d8l_ram_clock_gates.patch at NUM_BANKS 8,6963103,clean clone of 6963103 (build/d8l),final,30.7,0,10.6,0,0,12905.4,"make signoff-d8l in a clean clone: the same DEF, GDS and views as d8l-r2 (runs/views_d8l.csv), D8's LEF, every own check passes, SIGNOFF PASS with 28 checks, 73.3 mW at TT (goal at most 90), setup +23.7 ps at SS in sign-off (runs/d8l_signoff.rst)"
+d8l-r2 (release 1.3 repeat),2026-12-22,916e49e (6963103's sources) with its eco/ patches and eco/d8l_ram_clock_gates.patch at NUM_BANKS 8,916e49e,clean clone of 916e49e (build/d8l),final,30.7,0,10.6,0,0,12905.4,"make signoff-d8l repeated after the first clone's build was lost: the same views (runs/views_d8l.csv) and 19 recorded figures, every own check passes, SIGNOFF PASS with 27 checks (lock not applicable in that clone); its release run then ended SIGNOFF PASS with 29 checks, lock and record included (runs/d8l_signoff.rst)"
