@@ -24,7 +24,7 @@ SIGNOFF_CONFIG := signoff/askim_rre.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 10
 
-.PHONY: all ci ci-b0 ci-equiv test tests signoff signoff-a0 signoff-b0 signoff-b0-change1 signoff-d8 signoff-d8f signoff-d8l signoff-function signoff-early lock
+.PHONY: all ci ci-b0 ci-equiv test tests signoff signoff-a0 signoff-b0 signoff-b0-change1 signoff-d8 signoff-d8f signoff-d8l signoff-d8c signoff-function signoff-early lock
 
 all: place
 
@@ -205,6 +205,36 @@ signoff-d8l:
 	signoff run $(SIGNOFF_D8L_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/d8l_full
 	$(call listed_miss,power-split,VARIANT=d8l)
 	$(call listed_miss,power-split-bad,VARIANT=d8l)
+
+# D8C, D8L in A0's slot: the same as D8L, with its LEF held to A0's in place of D8's.
+SIGNOFF_D8C_CONFIG := signoff/askim_rre_d8c.toml
+
+signoff-d8c:
+	@$(MAKE) --no-print-directory d8c-source gds views layout-picture VARIANT=d8c
+	$(call listed_miss,test-ram-clock-gate,VARIANT=d8c)
+	$(call listed_miss,ram-clock-gates,VARIANT=d8c)
+	$(call listed_miss,ram-clock-gates-bad,VARIANT=d8c)
+	$(call listed_miss,ram-clock-gates-mutant,VARIANT=d8c)
+	$(call listed_miss,check-floorplan,VARIANT=d8c)
+	$(call listed_miss,check-cells,VARIANT=d8c)
+	$(call listed_miss,clock-insertion,VARIANT=d8c)
+	$(call listed_miss,clock-insertion-bad,VARIANT=d8c)
+	$(call listed_miss,ram-gate-timing,VARIANT=d8c)
+	$(call listed_miss,ram-gate-timing-bad,VARIANT=d8c)
+	$(call listed_miss,spare-tiles,VARIANT=d8c)
+	$(call listed_miss,spare-tiles-bad,VARIANT=d8c)
+	$(call listed_miss,check-lef,VARIANT=d8c)
+	$(call listed_miss,check-lef-a0,VARIANT=d8c)
+	$(call listed_miss,scan-shift,VARIANT=d8c)
+	$(call listed_miss,ir,VARIANT=d8c)
+	$(call listed_miss,liberty-check,VARIANT=d8c)
+	$(call listed_miss,liberty-check-bad,VARIANT=d8c LIBERTY_BAD_CASE=driving_cell)
+	$(call listed_miss,liberty-check-bad,VARIANT=d8c LIBERTY_BAD_CASE=no_derate)
+	$(call listed_miss,check-manifest,VARIANT=d8c)
+	$(call listed_miss,check-manifest-bad-case,VARIANT=d8c)
+	signoff run $(SIGNOFF_D8C_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/d8c_full
+	$(call listed_miss,power-split,VARIANT=d8c)
+	$(call listed_miss,power-split-bad,VARIANT=d8c)
 
 # D8L in CI: the wrappers' gates, and every RAM clock pin against its accesses and its
 # unit's needs in the workload

@@ -34,6 +34,15 @@ set row_count [expr {4 * round($core_height / $row_height / 4.0)}]
 set core_height [expr {$row_count * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set die_width [expr {2 * $die_height}]
+# D8C takes A0's die, whatever its utilization.
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "a0"}]
+if {$variant eq "d8c"} {
+  source [file dirname [info script]]/a0_slot.tcl
+  set die_width $a0_die_width
+  set die_height $a0_die_height
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  set row_count [expr {round($core_height / $row_height)}]
+}
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -79,6 +88,39 @@ set channel_sites [expr {($core_sites - 2 * $bank_count * $ram_sites) / $bank_co
 set end_sites [expr {($core_sites - $bank_count * (2 * $ram_sites + $channel_sites)) / 2}]
 set bank_pitch [expr {(2 * $ram_sites + $channel_sites) * $site_width}]
 set channel_width [expr {$channel_sites * $site_width + $ram_sites * $site_width - $ram_width}]
+set channel_list [lrepeat $bank_count $channel_sites]
+
+# D8C: the eight channels share A0's core width, about 9.4 um each where D8 had 14.5. Half
+# of them fall under A0's M7 stripes whatever their order, so the style sets each channel's
+# width in sites: 'row' keeps them equal, 'wide_under_stripes' gives the four under the
+# stripes, which lose M7, 198 sites and the four between them 148.
+if {$variant eq "d8c"} {
+  set style [expr {[info exists ::env(FLOORPLAN_STYLE)] ? $::env(FLOORPLAN_STYLE) : "row"}]
+  switch $style {
+    row { set channel_list [lrepeat $bank_count $channel_sites] }
+    wide_under_stripes { set channel_list {148 198 198 148 148 198 198 148} }
+    default { error "no D8C floorplan style $style" }
+  }
+  if {[llength $channel_list] != $bank_count} {
+    error "[llength $channel_list] channel widths for $bank_count banks"
+  }
+  set end_sites [expr {($core_sites - 2 * $bank_count * $ram_sites - [tcl::mathfunc::round [expr [join $channel_list +]]]) / 2}]
+  if {$end_sites < 0} {
+    error "the channels of style $style take [expr {-2 * $end_sites}] sites more than the core has"
+  }
+  set channel_sites [tcl::mathfunc::min {*}$channel_list]
+  set channel_width [expr {$channel_sites * $site_width + $ram_sites * $site_width - $ram_width}]
+  set bank_pitch [expr {$core_width / $bank_count}]
+}
+# west edge of bank INDEX in um
+proc bank_west {index} {
+  global core_x0 end_sites ram_sites channel_list site_width
+  set sites $end_sites
+  for {set other 0} {$other < $index} {incr other} {
+    incr sites [expr {2 * $ram_sites + [lindex $channel_list $other]}]
+  }
+  return [expr {$core_x0 + $sites * $site_width}]
+}
 
 # A channel holds the M9 supply pair (4.8 um), two halos and the cells at the RAM pins.
 # Below about 8 um the floorplan has to be drawn anew.
@@ -99,8 +141,8 @@ foreach index [lsort -integer [dict keys $banks]] {
   if {[llength $pair] != 2 || ![string match *_lo* [[lindex $pair 0] getName]]} {
     error "bank $index has no pair of lo and hi RAMs"
   }
-  set west_x [expr {$core_x0 + ($end_sites + $index * (2 * $ram_sites + $channel_sites)) * $site_width}]
-  set east_x [expr {$west_x + ($ram_sites + $channel_sites) * $site_width}]
+  set west_x [bank_west $index]
+  set east_x [expr {$west_x + ($ram_sites + [lindex $channel_list $index]) * $site_width}]
   place_macro -macro_name [[lindex $pair 0] getName] -location [list $west_x $ram_y] -orientation MY -exact
   place_macro -macro_name [[lindex $pair 1] getName] -location [list $east_x $ram_y] -orientation R0 -exact
 }
@@ -112,8 +154,13 @@ foreach index [lsort -integer [dict keys $banks]] {
 # RAM was fed through M8 alone and dropped 5.1% (r19).
 set channel_centres {}
 foreach index [lsort -integer [dict keys $banks]] {
-  set west_x [expr {$core_x0 + ($end_sites + $index * (2 * $ram_sites + $channel_sites)) * $site_width}]
-  lappend channel_centres [expr {$west_x + $ram_width + ($channel_sites * $site_width + $ram_sites * $site_width - $ram_width) / 2}]
+  set west_x [bank_west $index]
+  set sites [lindex $channel_list $index]
+  lappend channel_centres [expr {$west_x + $ram_width + ($sites * $site_width + $ram_sites * $site_width - $ram_width) / 2}]
+}
+# D8C's queue RAMs stand under A0's two eastern bump columns, whose M9 pairs D8C keeps.
+if {$variant eq "d8c"} {
+  set channel_centres [lreplace $channel_centres end-1 end {*}[lrange $a0_bump_columns end-1 end]]
 }
 set queues [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
@@ -181,13 +228,21 @@ set_routing_layers -signal M2-M7
 # A third of the M7 tracks is kept for a bus over the block, as one stripe on every inner
 # bank boundary, over the backs of the RAMs. The channels, their power straps and the queue
 # RAMs at the east end stay clear of them.
+# D8C keeps A0's stripes, since the chip's bus crosses the slot on the same tracks.
 set stripe_width [expr {$die_width / 3 / ($bank_count - 1)}]
-for {set boundary 1} {$boundary < $bank_count} {incr boundary} {
-  set centre_x [expr {$core_x0 + $end_sites * $site_width + $boundary * $bank_pitch}]
-  # edges halfway between M7 tracks (pitch 0.064, offset 0.016)
-  set x0 [expr {round(($centre_x - $stripe_width / 2 + 0.016) / 0.064) * 0.064 - 0.016}]
-  set x1 [expr {round(($centre_x + $stripe_width / 2 + 0.016) / 0.064) * 0.064 - 0.016}]
-  create_obstruction -layer M7 -region [list $x0 0 $x1 $die_height]
+if {$variant eq "d8c"} {
+  foreach stripe $a0_stripes {
+    create_obstruction -layer M7 -region [list {*}[lindex $stripe 0] 0 [lindex $stripe 1] $die_height]
+  }
+  set stripe_width [expr {[lindex $a0_stripes 0 1] - [lindex $a0_stripes 0 0]}]
+} else {
+  for {set boundary 1} {$boundary < $bank_count} {incr boundary} {
+    set centre_x [expr {$core_x0 + $end_sites * $site_width + $boundary * $bank_pitch}]
+    # edges halfway between M7 tracks (pitch 0.064, offset 0.016)
+    set x0 [expr {round(($centre_x - $stripe_width / 2 + 0.016) / 0.064) * 0.064 - 0.016}]
+    set x1 [expr {round(($centre_x + $stripe_width / 2 + 0.016) / 0.064) * 0.064 - 0.016}]
+    create_obstruction -layer M7 -region [list $x0 0 $x1 $die_height]
+  }
 }
 
 # Report
@@ -200,6 +255,10 @@ puts $report [format "%-28s %10.2f" utilization_pct [expr {100 * ($cell_area + $
 puts $report [format "%-28s %10d" banks $bank_count]
 puts $report [format "%-28s %10.3f" bank_pitch_um $bank_pitch]
 puts $report [format "%-28s %10.3f" channel_um $channel_width]
+if {$variant eq "d8c"} {
+  puts $report [format "%-28s %10s" floorplan_style $style]
+  puts $report [format "%-28s %10s" channel_sites [join $channel_list ,]]
+}
 puts $report [format "%-28s %10.3f" end_margin_um [expr {$end_sites * $site_width}]]
 puts $report [format "%-28s %10.2f" ram_row_y_um $ram_y]
 puts $report [format "%-28s %10.3f" m7_stripe_um $stripe_width]

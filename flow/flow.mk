@@ -7,37 +7,45 @@
 # A0 is the block at six banks. D8 is the derivative at eight banks with B0's function, laid
 # out by the same scripts from a copy of the sources under its own build folder. D8F is D8's
 # 1.2 GHz speed grade, from a copy of its own, in D8's outline and floorplan. D8L is D8 with
-# its RAM clocks gated, from a copy of its own with one more patch, in D8's floorplan.
+# its RAM clocks gated, from a copy of its own with one more patch, in D8's floorplan. D8C is
+# D8L in A0's outline, pins, M7 stripes and bumps, from a copy of its own made as D8L's.
 VARIANT ?= a0
 FLOW_DIR_a0 := $(BUILD)/flow
 FLOW_DIR_d8 := $(BUILD)/d8
 FLOW_DIR_d8f := $(BUILD)/d8f
 FLOW_DIR_d8l := $(BUILD)/d8l
+# a study run may take a folder of its own (D8C_DIR=build/d8c_NAME)
+D8C_DIR ?= $(BUILD)/d8c
+FLOW_DIR_d8c := $(D8C_DIR)
 FLOW_DIR := $(FLOW_DIR_$(VARIANT))
 ifeq ($(FLOW_DIR),)
-$(error VARIANT must be a0, d8, d8f or d8l, not $(VARIANT))
+$(error VARIANT must be a0, d8, d8f, d8l or d8c, not $(VARIANT))
 endif
 RTL_FILES = $(shell sed -e 's://.*$$::' -e 's:#.*$$::' rtl/files.f 2>/dev/null)
-FLOW_COMMON := flow/platform.tcl
+FLOW_COMMON_d8c := flow/a0_slot.tcl
+FLOW_COMMON := flow/platform.tcl $(FLOW_COMMON_$(VARIANT))
 
-# Functional constraints of each variant. The floorplan and power grid scripts know A0 and
-# D8 only, and D8F and D8L are laid out as D8, so they are told d8.
+# Functional constraints of each variant. The floorplan and power grid scripts know A0, D8
+# and D8C; D8F and D8L are laid out as D8, so they are told d8. D8C keeps D8L's constraints.
 FUNC_SDC_a0 := constraints/func.sdc
 FUNC_SDC_d8 := constraints/func.sdc
 FUNC_SDC_d8f := constraints/func_d8f.sdc
 FUNC_SDC_d8l := constraints/func_d8l.sdc
+FUNC_SDC_d8c := constraints/func_d8l.sdc
 FUNC_SDC := $(FUNC_SDC_$(VARIANT))
 SCRIPT_VARIANT_a0 := a0
 SCRIPT_VARIANT_d8 := d8
 SCRIPT_VARIANT_d8f := d8
 SCRIPT_VARIANT_d8l := d8
+SCRIPT_VARIANT_d8c := d8c
 
 # D8, D8F and D8L sources
 # Their function is B0's: RTL, reference model, bench and design description are copied,
 # both changes' patches are applied in their order with no fuzz, and NUM_BANKS is set. The
 # copy's design.json and files.f name the copied files, for sign-off and synthesis. D8F's
 # design.json also takes its period and constraints, D8L's its constraints. D8L's copy takes
-# one more patch after those: each RAM's clock gated by its own enable.
+# one more patch after those: each RAM's clock gated by its own enable. D8C's copy is made
+# as D8L's, with the same patches and constraints.
 D8_BANKS := 8
 D8_PATCHES := $(wildcard eco/change1_*.patch) $(wildcard eco/change2_*.patch)
 D8_COPIED = $(sort $(shell find rtl model tb -type f)) design.json
@@ -52,6 +60,9 @@ PERIOD_WORD_d8f := $(D8F_PERIOD_NS)
 DESIGN_EDIT_d8l := -e 's@"$(FUNC_SDC_a0)"@"$(FUNC_SDC_d8l)"@'
 PERIOD_WORD_d8l :=
 VARIANT_PATCHES_d8l := eco/d8l_ram_clock_gates.patch
+DESIGN_EDIT_d8c := $(DESIGN_EDIT_d8l)
+PERIOD_WORD_d8c :=
+VARIANT_PATCHES_d8c := $(VARIANT_PATCHES_d8l)
 
 # $(call derivative_source,VARIANT,NAME): the source copy of an eight-bank variant in its build folder
 define derivative_source
@@ -86,6 +97,7 @@ endef
 $(eval $(call derivative_source,d8,D8))
 $(eval $(call derivative_source,d8f,D8F))
 $(eval $(call derivative_source,d8l,D8L))
+$(eval $(call derivative_source,d8c,D8C))
 D8_SRC_DIR := $(SRC_DIR_d8)
 D8_DESIGN := $(DESIGN_d8)
 FILE_LIST := $(FILE_LIST_$(VARIANT))
@@ -128,15 +140,23 @@ LAYOUT_SETTINGS_d8f := KEEP_PORT_BUFFERS=1 ECO_SETUP_MARGIN_PS=40
 # port nets are held in the tree stage as D8F's: in d8l-r1 repair replaced the buffer of
 # hw_tuser[6] by one 91 um inside, and its Liberty pin then missed flat timing by 5.3 ps.
 LAYOUT_SETTINGS_d8l := KEEP_PORT_BUFFERS=1 PORT_REFERENCE_CORNER=ss
+# D8C's layout takes D8L's settings.
+LAYOUT_SETTINGS_d8c := $(LAYOUT_SETTINGS_d8l)
 LAYOUT_SETTINGS = $(if $(LAYOUT_SETTINGS_$(VARIANT)), $(LAYOUT_SETTINGS_$(VARIANT)))
 
 # D8F's pins are D8's, as D8's released layout d8-r5 has them. The table is written by
 # make d8-pin-table from that layout's DEF.
 PIN_TABLE_d8f := flow/d8_pins.txt
 PIN_TABLE_d8l := flow/d8_pins.txt
+# D8C's pins are A0's, as A0's released layout r21 has them (make a0-pin-table).
+PIN_TABLE_d8c := flow/a0_pins.txt
 PIN_SETTING = $(if $(PIN_TABLE_$(VARIANT)), PIN_TABLE=$(PIN_TABLE_$(VARIANT)))
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC) THREADS=$(THREADS) VARIANT=$(SCRIPT_VARIANT_$(VARIANT))$(PIN_SETTING)$(LAYOUT_SETTINGS)
+# D8C's floorplan style (flow/floorplan.tcl), one of the floorplans studied at global route
+D8C_FLOORPLAN ?= row
+FLOORPLAN_SETTING = $(if $(filter d8c,$(VARIANT)), FLOORPLAN_STYLE=$(D8C_FLOORPLAN))
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC) THREADS=$(THREADS) VARIANT=$(SCRIPT_VARIANT_$(VARIANT))$(PIN_SETTING)$(FLOORPLAN_SETTING)$(LAYOUT_SETTINGS)
 
 .PHONY: synth floorplan pdn place picture check-floorplan flow-inputs
 
@@ -160,7 +180,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # floorplan, then the scan flop swap on it
 $(FLOW_DIR)/floorplan/inputs.sha256: flow-inputs $(SYNTH_NETLIST)
-	$(call inputs_stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(PIN_TABLE_$(VARIANT)),$(PNR_RUN) $(PNR_VERSION))
+	$(call inputs_stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(PIN_TABLE_$(VARIANT)),$(PNR_RUN) $(PNR_VERSION)$(FLOORPLAN_SETTING))
 
 $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan/inputs.sha256
 	$(call run_stage,floorplan,$(FLOW_ENV) $(PNR_RUN) flow/floorplan.tcl)
@@ -201,15 +221,20 @@ $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 # Floorplan and scan check
 # It must pass on the placed design and fail on a copy with one pin moved to the wrong side.
 CHECK_CASE_DIR := $(FLOW_DIR)/check_cases
+# D8C fills A0's die: its utilization at the start of placement is about 58% (57.84 in its
+# floorplan study), and its channels under the stripes take their own feeds.
+FLOORPLAN_CHECK_SETTINGS_d8c := CHECK_TARGET_UTILIZATION=57.8 CHECK_CHANNEL_FEEDS=1 \
+  CHECK_BUMP_COLUMNS="$(shell sed -n 's/^set a0_bump_columns {\(.*\)}/\1/p' flow/a0_slot.tcl)"
+FLOORPLAN_CHECK_SETTINGS = $(FLOORPLAN_CHECK_SETTINGS_$(VARIANT))
 check-floorplan: $(PLACED_DB) $(PDN_DEF)
 	@mkdir -p $(CHECK_CASE_DIR)
-	@CHECK_DESIGN=$(PLACED_DB) CHECK_START_DEF=$(PDN_DEF) CHECK_PACKAGE=$(PACKAGE_$(VARIANT)) $(PNR_RUN) scripts/check_floorplan.tcl \
+	@$(FLOORPLAN_CHECK_SETTINGS) CHECK_DESIGN=$(PLACED_DB) CHECK_START_DEF=$(PDN_DEF) CHECK_PACKAGE=$(PACKAGE_$(VARIANT)) $(PNR_RUN) scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_DIR)/check_floorplan.log; \
 	  test $$status -eq 0 && grep -q '^check_floorplan: all' $(FLOW_DIR)/check_floorplan.log
 	@CASE_IN=$(PLACED_DB) CASE_OUT=$(CHECK_CASE_DIR)/pin_on_wrong_side.odb $(PNR_RUN) tests/cases/pin_on_wrong_side.tcl \
 	  > $(CHECK_CASE_DIR)/pin_on_wrong_side.log 2>&1 || { tail -n 20 $(CHECK_CASE_DIR)/pin_on_wrong_side.log; exit 1; }
-	@CHECK_DESIGN=$(CHECK_CASE_DIR)/pin_on_wrong_side.odb CHECK_START_DEF=$(PDN_DEF) CHECK_PACKAGE=$(PACKAGE_$(VARIANT)) $(PNR_RUN) scripts/check_floorplan.tcl \
+	@$(FLOORPLAN_CHECK_SETTINGS) CHECK_DESIGN=$(CHECK_CASE_DIR)/pin_on_wrong_side.odb CHECK_START_DEF=$(PDN_DEF) CHECK_PACKAGE=$(PACKAGE_$(VARIANT)) $(PNR_RUN) scripts/check_floorplan.tcl \
 	  > $(CHECK_CASE_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL pins: .*hw_tdata\[0\]' $(CHECK_CASE_DIR)/check_floorplan.log; then \
 	    echo "bad case pin_on_wrong_side: the check fails as it must"; grep '^FAIL' $(CHECK_CASE_DIR)/check_floorplan.log; \
@@ -432,12 +457,50 @@ check-lef-d8: $(VIEWS_DIR)/askim_rre.lef $(D8_MANIFEST) scripts/compare_lef.py t
 	    echo "bad case pin_moved: the check did not fail on $(LEF_MOVED_PIN) (exit $$status)"; exit 1; \
 	  fi
 
+# D8C against A0's LEF
+# D8C takes A0's slot, so its LEF must have A0's outline, the same pins in the same order
+# with the same direction, use, layers, shapes and places (the supply pins, A0's M9 straps,
+# among them) and the same M7 obstructions around the bus stripes. A0's LEF is the one that
+# A0's flow writes, built here when it is missing, and it must be the released one of
+# runs/views_a0.csv. The check also says whether the two files are the same byte for byte
+# and, if not, which lines differ. It must fail on a copy of D8C's LEF with one pin moved,
+# naming that pin, and on one with a stripe moved.
+A0_LEF ?= $(FLOW_DIR_a0)/views/askim_rre.lef
+A0_MANIFEST := runs/views_a0.csv
+.PHONY: check-lef-a0
+check-lef-a0: $(VIEWS_DIR)/askim_rre.lef $(A0_MANIFEST) scripts/compare_lef.py tests/cases/lef_pin_moved.py tests/cases/lef_stripe_moved.py
+	@test -s $(A0_LEF) || $(MAKE) --no-print-directory $(A0_LEF) VARIANT=a0 REV=a0 LAYOUT=$(FLOW_DIR_a0)/final
+	@python3 scripts/compare_lef.py $(A0_LEF) $< --reference-manifest $(A0_MANIFEST) \
+	  > $(VIEWS_DIR)/check_lef_a0.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|compare_lef)' $(VIEWS_DIR)/check_lef_a0.log; \
+	  test $$status -eq 0 && grep -q '^compare_lef: all' $(VIEWS_DIR)/check_lef_a0.log
+	@if cmp -s $(A0_LEF) $<; then echo "byte for byte: $< is A0's LEF"; \
+	  else echo "byte for byte: $< differs from A0's LEF in $$(diff $(A0_LEF) $< | grep -c '^[<>]') lines:"; \
+	    diff $(A0_LEF) $< | head -n 20; fi
+	@mkdir -p $(LEF_CASE_DIR)
+	@python3 tests/cases/lef_pin_moved.py $< $(LEF_CASE_DIR)/a0_pin_moved.lef $(LEF_MOVED_PIN)
+	@python3 scripts/compare_lef.py $(A0_LEF) $(LEF_CASE_DIR)/a0_pin_moved.lef --reference-manifest $(A0_MANIFEST) \
+	  > $(LEF_CASE_DIR)/a0_pin_moved.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL pin $(LEF_MOVED_PIN):' $(LEF_CASE_DIR)/a0_pin_moved.log; then \
+	    echo "bad case pin_moved: the check fails as it must"; grep '^FAIL' $(LEF_CASE_DIR)/a0_pin_moved.log; \
+	  else \
+	    echo "bad case pin_moved: the check did not fail on $(LEF_MOVED_PIN) (exit $$status)"; exit 1; \
+	  fi
+	@python3 tests/cases/lef_stripe_moved.py $< $(LEF_CASE_DIR)/a0_stripe_moved.lef
+	@python3 scripts/compare_lef.py $(A0_LEF) $(LEF_CASE_DIR)/a0_stripe_moved.lef --reference-manifest $(A0_MANIFEST) \
+	  > $(LEF_CASE_DIR)/a0_stripe_moved.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL m7 obstructions' $(LEF_CASE_DIR)/a0_stripe_moved.log; then \
+	    echo "bad case stripe_moved: the check fails as it must"; grep '^FAIL' $(LEF_CASE_DIR)/a0_stripe_moved.log; \
+	  else \
+	    echo "bad case stripe_moved: the check did not fail on the moved stripe (exit $$status)"; exit 1; \
+	  fi
+
 # Manifest of the released views
 # The views stay out of git. Their manifest runs/views_REV.csv is committed in their place,
 # with the layout's run given as RUN (RUN=r20) and the commit taken from git. It also holds
 # the layout's DEF, which is no view but shows that a rebuild gives the same layout.
 MANIFEST_FILES = $(VIEWS) $(LAYOUT)/askim_rre.def
-MANIFEST_NAME = $(if $(filter d8 d8f d8l,$(VARIANT)),$(VARIANT),$(REV))
+MANIFEST_NAME = $(if $(filter d8 d8f d8l d8c,$(VARIANT)),$(VARIANT),$(REV))
 MANIFEST = runs/views_$(MANIFEST_NAME).csv
 RUN ?=
 .PHONY: manifest
@@ -474,7 +537,7 @@ check-manifest-bad-case: $(MANIFEST_FILES)
 PICTURE_DIR = $(dir $(LAYOUT:/=))picture
 LAYOUT_PICTURE = $(PICTURE_DIR)/layout.png
 LAYOUT_PICTURE_SMALL = $(PICTURE_DIR)/layout_small.png
-PICTURE_NAME = $(shell echo $(if $(filter d8 d8f d8l,$(VARIANT)),$(VARIANT),$(REV)) | tr a-z A-Z)
+PICTURE_NAME = $(shell echo $(if $(filter d8 d8f d8l d8c,$(VARIANT)),$(VARIANT),$(REV)) | tr a-z A-Z)
 PICTURE_TITLE = askim_rre $(PICTURE_NAME), $(if $(RUN),layout $(RUN),commit $(shell git rev-parse --short HEAD))
 .PHONY: layout-picture
 layout-picture: $(LAYOUT_PICTURE) $(LAYOUT_PICTURE_SMALL)
@@ -529,13 +592,22 @@ IR_POWER_spec_a0 := fakeram_256x128 1.5e-3 fakeregfile_128x64 0.5e-3
 IR_POWER_spec_d8 := $(IR_POWER_spec_a0)
 IR_POWER_spec_d8f := fakeram_256x128 1.64e-3 fakeregfile_128x64 0.55e-3
 IR_POWER_spec_d8l := $(IR_POWER_spec_a0)
+IR_POWER_spec_d8c := $(IR_POWER_spec_a0)
 IR_POWER_spec := $(IR_POWER_spec_$(VARIANT))
-IR_POWER_liberty := fakeram_256x128 3.13e-3 fakeregfile_128x64 6.05e-3
+IR_POWER_liberty_a0 := fakeram_256x128 3.13e-3 fakeregfile_128x64 6.05e-3
+IR_POWER_liberty_d8 := $(IR_POWER_liberty_a0)
+IR_POWER_liberty_d8f := $(IR_POWER_liberty_a0)
+IR_POWER_liberty_d8l := $(IR_POWER_liberty_a0)
+# D8C: the gated RAMs' Liberty power, the highest of each kind in D8L's sign-off power report
+# of its release 1.3 run (runs/power_split_d8l.txt): 1.412 mW a bank RAM, 0.146 mW a queue RAM
+IR_POWER_liberty_d8c := fakeram_256x128 1.412e-3 fakeregfile_128x64 0.146e-3
+IR_POWER_liberty := $(IR_POWER_liberty_$(VARIANT))
 IR_POWER_bad := fakeram_256x128 12.52e-3 fakeregfile_128x64 24.2e-3
 IR_CONFIGS_a0 := signoff/askim_rre.toml signoff/askim_rre_b0.toml
 IR_CONFIGS_d8 := signoff/askim_rre_d8.toml
 IR_CONFIGS_d8f := signoff/askim_rre_d8f.toml
 IR_CONFIGS_d8l := signoff/askim_rre_d8l.toml
+IR_CONFIGS_d8c := signoff/askim_rre_d8c.toml
 .PHONY: ir hook-slack check-cells scan-shift
 
 ir_verdict = awk -v limit=$(IR_LIMIT_PCT) '/^(VDD|VSS):/ { net = $$1 } /Percentage drop/ { count++; \
@@ -579,6 +651,7 @@ IR_SIGNOFF_POWER_a0 = $(SIGNOFF_OUT)/full/power/instances.tsv
 IR_SIGNOFF_POWER_d8 = $(SIGNOFF_OUT)/d8_full/power/instances.tsv
 IR_SIGNOFF_POWER_d8f = $(SIGNOFF_OUT)/d8f_full/power/instances.tsv
 IR_SIGNOFF_POWER_d8l = $(SIGNOFF_OUT)/d8l_full/power/instances.tsv
+IR_SIGNOFF_POWER_d8c = $(SIGNOFF_OUT)/d8c_full/power/instances.tsv
 IR_SIGNOFF_POWER ?= $(IR_SIGNOFF_POWER_$(VARIANT))
 IR_METHOD_own :=
 IR_METHOD_points := IR_BUMP_POINTS=1.2
@@ -664,7 +737,7 @@ CHECKED_DIR = $(FINAL_DIR)
 CHECKED_DB = $(FINAL_DB)
 CHECKED_SPEF = $(FINAL_SPEF)
 CHECKED_CASE_DIR = $(dir $(CHECKED_DIR:/=))check_cases
-CHECKED_RUN = make $(1)$(if $(filter d8 d8f d8l,$(VARIANT)), VARIANT=$(VARIANT))$(if $(filter b0,$(REV)), REV=b0)$(if $(RUN), RUN=$(RUN)) \
+CHECKED_RUN = make $(1)$(if $(filter d8 d8f d8l d8c,$(VARIANT)), VARIANT=$(VARIANT))$(if $(filter b0,$(REV)), REV=b0)$(if $(RUN), RUN=$(RUN)) \
   at commit $(shell git describe --always --dirty --abbrev=7)
 .PHONY: clock-insertion clock-insertion-bad spare-tiles spare-tiles-bad
 

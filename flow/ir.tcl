@@ -85,6 +85,11 @@ set channel_x {}
 foreach {west east} $rams {
   lappend channel_x [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
 }
+# D8C sits in A0's slot and takes A0's bumps, over A0's channel centrelines.
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "d8c"} {
+  source [file dirname [info script]]/a0_slot.tcl
+  set channel_x $a0_bump_columns
+}
 
 proc strap_centres {net_name} {
   set centres {}

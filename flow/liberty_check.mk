@@ -12,6 +12,7 @@ LIBERTY_CHECK_SDC_a0 := constraints/liberty_parent.sdc
 LIBERTY_CHECK_SDC_d8 := constraints/liberty_parent.sdc
 LIBERTY_CHECK_SDC_d8f := $(FLOW_DIR_d8f)/liberty_parent.sdc
 LIBERTY_CHECK_SDC_d8l := constraints/liberty_parent.sdc
+LIBERTY_CHECK_SDC_d8c := constraints/liberty_parent.sdc
 LIBERTY_CHECK_SDC := $(LIBERTY_CHECK_SDC_$(VARIANT))
 LIBERTY_CHECK_SCRIPTS := scripts/liberty_parent.py scripts/liberty_port_spef.py scripts/liberty_timing.tcl \
                          scripts/liberty_compare.py $(LIBERTY_CHECK_SDC) flow/corners.tcl

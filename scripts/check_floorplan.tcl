@@ -3,6 +3,10 @@
 
 # targets
 set target_utilization 46.0
+# D8C fills A0's die, which sets its utilization (CHECK_TARGET_UTILIZATION)
+if {[info exists ::env(CHECK_TARGET_UTILIZATION)]} {
+  set target_utilization $::env(CHECK_TARGET_UTILIZATION)
+}
 set utilization_tolerance 0.5
 set die_aspect 2.0
 set halo_x 1.08
@@ -230,6 +234,10 @@ set channel_middles {}
 for {set position 1} {$position < [llength $row]} {incr position 2} {
   lappend channel_middles [expr {([um [[[lindex $row [expr {$position - 1}] 1] getBBox] xMax]] + [lindex $row $position 0]) / 2}]
 }
+# D8C's bump columns are A0's (CHECK_BUMP_COLUMNS), not over its own channels.
+if {[info exists ::env(CHECK_BUMP_COLUMNS)]} {
+  set channel_middles $::env(CHECK_BUMP_COLUMNS)
+}
 set queue_channels {}
 foreach inst $queues {
   set box [$inst getBBox]
@@ -244,7 +252,7 @@ if {[llength [lsort -unique $queue_channels]] != [llength $queues]} {
   lappend bad "two queue RAMs stand under one channel"
 }
 report orientation [expr {[llength $bad] == 0}] \
-  [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : [format "%d banks in one row, MY west and R0 east, channels %.3f um, north strip %.2f um, queue RAMs under channel middles at %s um" [llength $channels] $channel_min $north_strip [join [lmap x $queue_channels {format %.2f $x}] " and "]]}]
+  [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : [format "%d banks in one row, MY west and R0 east, channels %.3f um, north strip %.2f um, queue RAMs under bump columns at %s um" [llength $channels] $channel_min $north_strip [join [lmap x $queue_channels {format %.2f $x}] " and "]]}]
 
 # Keep-outs
 # No cell and no row within the halo of a macro.
@@ -344,6 +352,39 @@ proc rail_tie {sbox} {
   }
   return 0
 }
+# D8C (CHECK_CHANNEL_FEEDS=1): the channels under the stripes take a VDD and a VSS strap on
+# M5 inside the stripe, over the whole core height, and M6 bridges 0.16 um wide within the
+# RAM row's height from them to the RAM straps beside the stripe; the core's west and east
+# ends take a VDD and a VSS strap on M7, 0.16 um wide, within 3 um of the core's edge.
+set channel_feeds [expr {[info exists ::env(CHECK_CHANNEL_FEEDS)] && $::env(CHECK_CHANNEL_FEEDS)}]
+set feed_counts {M5 0 M6 0 M7 0}
+proc channel_feed {sbox} {
+  global tie_stripes units channel_feeds feed_counts ram_y ram_top
+  if {!$channel_feeds} {
+    return 0
+  }
+  set layer [[$sbox getTechLayer] getName]
+  # the M7 pairs just inside the core's west and east edges, clear of the stripes
+  global core_x0 core_x1
+  if {$layer eq "M7" && [$sbox getDX] == round(0.16 * $units) \
+        && ([$sbox xMax] <= round(($core_x0 + 3.0) * $units) || [$sbox xMin] >= round(($core_x1 - 3.0) * $units))} {
+    dict incr feed_counts M7
+    return 1
+  }
+  foreach stripe $tie_stripes {
+    lassign $stripe x0 x1
+    if {$layer eq "M5" && [$sbox getDX] == round(0.12 * $units) && [$sbox xMin] >= $x0 && [$sbox xMax] <= $x1} {
+      dict incr feed_counts M5
+      return 1
+    }
+    if {$layer eq "M6" && [$sbox getDY] == round(0.16 * $units) && [$sbox xMin] < $x1 && [$sbox xMax] > $x0 \
+          && [$sbox yMin] >= round($ram_y * $units) && [$sbox yMax] <= round($ram_top * $units)} {
+      dict incr feed_counts M6
+      return 1
+    }
+  }
+  return 0
+}
 set min_layer [$block getMinRoutingLayer]
 set max_layer [$block getMaxRoutingLayer]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
@@ -368,7 +409,7 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       # Via stacks carry small fill pieces of metal, which are no straps.
-      if {[$sbox isVia] || [$sbox getWireShapeType] eq "DRCFILL" || [rail_tie $sbox]} {
+      if {[$sbox isVia] || [$sbox getWireShapeType] eq "DRCFILL" || [rail_tie $sbox] || [channel_feed $sbox]} {
         continue
       }
       set level [[$sbox getTechLayer] getRoutingLevel]
@@ -380,7 +421,7 @@ foreach net [$block getNets] {
   }
 }
 report routing_layers [expr {[llength $bad] == 0}] \
-  [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "signals on $bottom_signal_layer to $top_signal_layer, pins among them, no supply strap on M3 to $top_signal_layer over cells but rail ties under the stripes"}]
+  [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "signals on $bottom_signal_layer to $top_signal_layer, pins among them, no supply strap on M3 to $top_signal_layer over cells but rail ties under the stripes[expr {$channel_feeds ? [format { and the feeds of the channels under them (%d M5 straps, %d M6 bridges) and the M7 straps at the core's ends (%d)} [dict get $feed_counts M5] [dict get $feed_counts M6] [dict get $feed_counts M7]] : {}}]"}]
 
 # M7 bus reservation
 # Stripes of equal width at an even pitch over the full die height, a third of the M7

@@ -1,6 +1,7 @@
 # RAM clock gates of D8L, included after tests/tests.mk
 
-RAM_GATES_VARIANT := d8l
+# D8C's source copy is made as D8L's; its checks run on its own copy.
+RAM_GATES_VARIANT := $(if $(filter d8c,$(VARIANT)),d8c,d8l)
 RAM_GATES_SRC := $(SRC_DIR_$(RAM_GATES_VARIANT))
 RAM_GATES_DIR := $(BUILD)/tests/ram_clock_gates
 RAM_GATES_BAD_PATCH := tests/faults/d8l_bank5_hi_gate_open.patch
