@@ -131,6 +131,13 @@ if {$channel_width < 8.0} {
 # North strip of at least 20 um for host ingress; RAM origins sit on 2.16 um, a multiple
 # of both the row height and the M4 pitch, so that the RAM pins fall on M4 tracks.
 set north_strip 20.0
+# D8C's north strip holds host ingress, much of the banks' datapath and the spare groups of
+# the tiles whose rows begin just over the RAM row's halo. At 20 um (d8c-r3) the RAMs' halo
+# ended 1.2 um below a tile border, and a spare group placed on those rows was legalized
+# across it. One more step of the macro grid gives those tiles 3.4 um of rows.
+if {$variant eq "d8c"} {
+  set north_strip 22.0
+}
 set macro_halo_x 1.08
 set macro_halo_y 2.16
 set macro_grid 2.16

@@ -140,8 +140,9 @@ LAYOUT_SETTINGS_d8f := KEEP_PORT_BUFFERS=1 ECO_SETUP_MARGIN_PS=40
 # port nets are held in the tree stage as D8F's: in d8l-r1 repair replaced the buffer of
 # hw_tuser[6] by one 91 um inside, and its Liberty pin then missed flat timing by 5.3 ps.
 LAYOUT_SETTINGS_d8l := KEEP_PORT_BUFFERS=1 PORT_REFERENCE_CORNER=ss
-# D8C's layout takes D8L's settings.
-LAYOUT_SETTINGS_d8c := $(LAYOUT_SETTINGS_d8l)
+# D8C's layout takes D8L's settings and D8F's ECO setup margin of 40 ps: without it, the ECO
+# stage of d8c-r4 ended at +4.6 ps at SS.
+LAYOUT_SETTINGS_d8c := $(LAYOUT_SETTINGS_d8l) ECO_SETUP_MARGIN_PS=40
 LAYOUT_SETTINGS = $(if $(LAYOUT_SETTINGS_$(VARIANT)), $(LAYOUT_SETTINGS_$(VARIANT)))
 
 # D8F's pins are D8's, as D8's released layout d8-r5 has them. The table is written by
@@ -405,6 +406,14 @@ d8-pin-table: $(FLOW_DIR_d8)/final/askim_rre.def scripts/pin_table.py
 	@run=$$(awk -F, -v sum=$$(sha256sum < $< | cut -d' ' -f1) '$$1 == "askim_rre.def" && $$3 == sum { print $$4 }' runs/views_d8.csv); \
 	  test -n "$$run" || { echo "$< is not the DEF of runs/views_d8.csv"; exit 1; }; \
 	  python3 scripts/pin_table.py $< --source "D8's released layout $$run, as runs/views_d8.csv lists it" --out $(PIN_TABLE_d8f)
+
+# A0's pin table for D8C, from A0's final DEF (make a0-pin-table), which must be the DEF that
+# runs/views_a0.csv lists.
+.PHONY: a0-pin-table
+a0-pin-table: $(FLOW_DIR_a0)/final/askim_rre.def scripts/pin_table.py
+	@run=$$(awk -F, -v sum=$$(sha256sum < $< | cut -d' ' -f1) '$$1 == "askim_rre.def" && $$3 == sum { print $$4 }' runs/views_a0.csv); \
+	  test -n "$$run" || { echo "$< is not the DEF of runs/views_a0.csv"; exit 1; }; \
+	  python3 scripts/pin_table.py $< --source "A0's released layout $$run, as runs/views_a0.csv lists it" --out $(PIN_TABLE_d8c)
 
 # LEF check: pin sides and layers, the open M7 stripes and the M9 supply pins
 # It must pass on the views' LEF and fail on each of three copies with one fault.
