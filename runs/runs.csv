@@ -40,3 +40,10 @@ d8l-r1,2026-12-22,e9716ff with the eco/ patches and eco/d8l_ram_clock_gates.patc
 d8l-r2,2026-12-22,fdd73a0 with the eco/ patches and eco/d8l_ram_clock_gates.patch at NUM_BANKS 8,fdd73a0,build/d8l,final,30.7,0,10.6,0,0,12905.4,"d8l-r1's flow with the port nets held in the tree stage; 81,308 cells, SLVT 6.2%, 193 port hold buffers; Liberty check passes (hw_tuser[6] -4.23 ps); sign-off partial run: setup +23.7 ps at SS, hold +10.6 ps, slack and electrical pass; a clean clone's rebuild matched its views (runs/views_d8l.csv, runs/d8l_r2.rst)"
 d8l-r2 (release 1.3),2026-12-22,6963103 with its eco/ patches and eco/d8l_ram_clock_gates.patch at NUM_BANKS 8,6963103,clean clone of 6963103 (build/d8l),final,30.7,0,10.6,0,0,12905.4,"make signoff-d8l in a clean clone: the same DEF, GDS and views as d8l-r2 (runs/views_d8l.csv), D8's LEF, every own check passes, SIGNOFF PASS with 28 checks, 73.3 mW at TT (goal at most 90), setup +23.7 ps at SS in sign-off (runs/d8l_signoff.rst)"
 d8l-r2 (release 1.3 repeat),2026-12-22,916e49e (6963103's sources) with its eco/ patches and eco/d8l_ram_clock_gates.patch at NUM_BANKS 8,916e49e,clean clone of 916e49e (build/d8l),final,30.7,0,10.6,0,0,12905.4,"make signoff-d8l repeated after the first clone's build was lost: the same views (runs/views_d8l.csv) and 19 recorded figures, every own check passes, SIGNOFF PASS with 27 checks (lock not applicable in that clone); its release run then ended SIGNOFF PASS with 29 checks, lock and record included (runs/d8l_signoff.rst)"
+d8c-fp-row,2026-12-22,646ef68 with its eco/ patches and eco/d8l_ram_clock_gates.patch at NUM_BANKS 8,working tree on 646ef68 (code committed as 326daee),build/d8c,global_route,29.7,0,10.2,0,,,"D8C floorplan study, round 1: one row of eight banks in A0's core, channels 9.42 um, four under the stripes fed by M5 straps and M6 bridges; 3,375 tracks over the adjusted capacity, none short; own IR 2.03% VDD and 2.21% VSS at the spec macro power (runs/d8c_floorplan.rst)"
+d8c-fp-wide,2026-12-22,as d8c-fp-row,working tree on 646ef68 (code committed as 326daee),build/d8c_wide,global_route,4.2,0,10.1,0,,,"D8C floorplan study, round 1: channels under the stripes 10.76 um and the others 8.07 um; 3,446 tracks over the adjusted capacity, none short; own IR 2.10% and 2.46%; round 2 -17.2 ps against row's +3.7 ps; not taken (runs/d8c_floorplan.rst)"
+d8c-r1,2026-12-22,as d8c-fp-row,working tree on 646ef68,build/d8c,final,44.1,0,10.5,0,452,13227.8,"row floorplan to GDS: 452 router markers on the supplies, rect-only M6 where bridges met stack pads and M3 ties beside the channel straps (runs/d8c_closure.rst)"
+d8c-r2,2026-12-22,as d8c-fp-row,working tree on 646ef68,build/d8c,final,17.4,0,10.1,0,0,,"bridges beside the pads, no ties beside the channel straps: 0 markers; sign-off slack +34.4 ps setup, +10.0 ps hold; own IR 2.79% VDD and 3.13% VSS at the core's ends (runs/d8c_closure.rst)"
+d8c-r3,2026-12-22,as d8c-fp-row,326daee,build/d8c,final,26.0,0,10.1,0,0,13191.2,"M7 straps at the core's ends: own IR 1.64% and 1.71%; sign-off setup +32.2 ps, hold +3.7 ps at FF, 74.93 mW, IR 1.75%; every own check passed but the floorplan check's spare tile (5 5) at placement (runs/d8c_closure.rst)"
+d8c-r4,2026-12-22,as d8c-fp-row,f148dbf without the ECO margin,build/d8c_r4,final,4.6,0,9.9,0,0,13272.8,"north strip 22 um: floorplan check passes; sign-off setup -8.2 ps on eg_tready into egress's fold clock gate (runs/d8c_closure.rst)"
+d8c-r5,2026-12-22,as d8c-fp-row,f148dbf,build/d8c_r5,final,15.7,0,9.7,0,0,13267.0,"D8F's ECO setup margin of 40 ps: sign-off slack +1.5 ps setup and +9.6 ps hold; own IR 2.13% VDD and 2.22% VSS; the flow reads 14.2 ps more setup than sign-off (runs/d8c_closure.rst)"
