@@ -922,3 +922,94 @@ Figures are d8l-r2's unless a row names d8l-r1.
      - Sign-off ``power``, ``make power-split VARIANT=d8l``
      - Open as an estimate. The RAMs fall from 62.1 to 22.7 mW and the block from 113.2 to
        73.6 mW, so the real saving would be smaller than 39.6 mW.
+
+D8C review
+----------
+
+D8C is D8L laid out in A0's slot (the integration notes' D8C part). It was reviewed on the
+floorplan study at global route and on the layouts d8c-r1 to d8c-r5, of which ``make
+signoff-d8c`` rebuilt d8c-r5 for release 1.4 (run records *D8C floorplan study at global
+route*, *D8C layouts to GDS* and *D8C sign-off, release 1.4*). Figures are d8c-r5's unless a
+row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 17 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R70
+     - Eight channels in A0's core are 9.4 um wide and four of them lie under A0's stripes,
+       where M7 is lost. The buses from two edges to the RAMs could overflow M5 and M6 in
+       those columns, or the floorplan that gives those channels more width could route
+       worse.
+     - High
+     - Two floorplans judged at global route: ``row`` (equal channels) and
+       ``wide_under_stripes`` (10.76 um under the stripes, 8.07 um elsewhere); ``row`` taken
+     - ``make global-route VARIANT=d8c`` with ``D8C_FLOORPLAN``; the route stage's channel
+       and column counts
+     - Passes. Neither overflows; 1,786 and 1,752 tracks over the adjusted capacity, most
+       on M6; ``row`` read +3.7 ps against -17.2 ps at SS (round 2) and +29.7 against
+       +4.2 ps (round 1). The columns under the stripes use at most 274 of 893 M5 tracks
+       and 53 of 307 M7 tracks.
+   * - R71
+     - A0's pins were placed for six banks. The member port's TUSER pins at x = 160 um sit
+       at the middle of A0's member span, but D8C's placer spreads the logic that reads them
+       wider, so a long port route can break the port budget or the Liberty check.
+     - Medium
+     - Port nets held in the tree stage and port paths repaired against sign-off's
+       reference register, as in D8L
+     - ``scripts/port_routes.py`` on the final DEF, sign-off ``slack``, ``make
+       liberty-check VARIANT=d8c``
+     - Passes. The longest port nets are ``mbr_tuser[10]``, ``[9]`` and ``[7]``, 113 to
+       115 um (A0: 76 um at most). The worst port path is ``eg_tready`` into egress's fold
+       clock gate, +1.5 ps at SS in sign-off. ``mbr_tuser[9]`` is the Liberty check's worst
+       port: setup arc -3.49 ps against the tolerance of 5 ps.
+   * - R72
+     - A via stack from M8 to the rails passes M7, so the channels under A0's stripes have
+       no feed at all, and the RAMs' M5 straps at their pin edges would put stacks into the
+       stripes.
+     - High
+     - M5 straps inside the stripe joined to every rail, M6 bridges to the nearest RAM strap
+       clear of the stripe; a grid of its own for each RAM with its straps clear of the
+       stripes
+     - ``make check-floorplan VARIANT=d8c`` (no supply shape on M7 in a stripe), sign-off
+       ``grid``, ``drc`` and ``ir``
+     - Passes: 8 M5 straps and 304 bridges, no supply shape in a stripe, 33.3% of M7 kept.
+       d8c-r1's first bridges, over the RAM stacks' pads, left 452 router markers.
+   * - R73
+     - A0's bumps lie over A0's channel centrelines: within the RAM row all six columns fall
+       over D8C's RAMs, where their M9 straps have no stack, and A0's outer M9 pairs end 11.9 um inside
+       the core's west and east edges, where D8C puts the clock root and the west pins'
+       buffers.
+     - High
+     - M7 straps 1.2 um inside each edge join M8 to the rails there; the bump points are
+       A0's exactly (``make ir VARIANT=d8c`` writes them and compares them with the
+       configuration)
+     - ``make ir VARIANT=d8c``, sign-off ``ir``
+     - Passes. d8c-r2 read 2.79% and 3.13%, worst at the core's ends; with the edge straps
+       the own estimate reads 2.13% and 2.22%, worst at the clock tap under stripe 3 in the
+       south strip (170.2, 24.6 um). Sign-off: 1.77% on VDD and 1.78% on VSS, at the clock spine's middle under stripe 3 (174.5, 60.1 um).
+   * - R74
+     - The flow must time the ports as sign-off does. D8L's flow read 7.0 ps more setup
+       than sign-off; the goal is 10 ps.
+     - Medium
+     - ``PORT_REFERENCE_CORNER=ss`` as in D8L, and D8F's ECO setup margin of 40 ps
+     - The final stage's ``final.txt`` against sign-off ``slack``
+     - Missed, open. The flow reads +15.7 ps and sign-off +1.5 ps on the same path, 14.2 ps
+       apart: the flow's reference register is clocked at 424.4 ps at SS and sign-off's at
+       439.3 ps. The cause of the 15 ps between the two means was not traced. On d8c-r4
+       the same gap took the path from +4.6 ps in the flow to -8.2 ps in sign-off.
+   * - R75
+     - D8C's tiles differ from D8's: 84 tiles with rows, some with only a sliver of rows
+       above the RAM row's halo, whose group legalization can carry into the next tile.
+     - Medium
+     - North strip 22 um for D8C, so that those tiles hold 3.4 um of rows
+     - ``make check-floorplan``, ``make check-cells``, ``make spare-tiles VARIANT=d8c`` and
+       their bad cases
+     - Passes. 249 groups, 3.15% of the cell area, all 84 tiles covered at placement and in
+       the final layout. On d8c-r3 the placed design lost tile (5, 5).

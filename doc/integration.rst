@@ -11,7 +11,8 @@ specified in the Askim-RRE interface page, and how the block is built in the Ask
 Release 1.1 adds D8, a block of its own with eight banks and B0's function. The D8 section at
 the end gives what differs for it, and the sections before it cover A0 and B0. Release 1.2 adds
 D8F, D8's 1.2 GHz grade, and release 1.3 adds D8L, D8 with its RAM clocks gated for lower power.
-Both have D8's LEF and sections of their own after D8's.
+Both have D8's LEF and sections of their own after D8's. Release 1.4 adds D8C, D8L in A0's slot,
+with A0's LEF byte for byte; its section is the last.
 
 Ports and sides
 ---------------
@@ -811,4 +812,114 @@ with a rebuild. The LEF in it has the SHA-256 of D8's, and ``make check-lef-d8 V
 passes all six items against D8's released LEF. The Liberty views give D8L's own arcs, and
 ``make liberty-check VARIANT=d8l`` passes on them in the small parent, with the worst port
 ``hw_tuser[6]`` (setup arc -4.23 ps and setup slack -4.65 ps at SS, against tolerances of 5
+and 10 ps).
+
+D8C
+---
+
+D8C is D8L in A0's slot, for a chip floorplan that takes either engine without change. It is
+D8L in every way that a parent sees but its place: the same cell name ``askim_rre``, the same
+function at the ports cycle for cycle, eight banks and sixteen slots, so firmware sees D8's
+slot count, the same clock of 1.1 GHz, the same port budgets and D8L's gated RAM clocks.
+Its outline, pins, M7 bus stripes and supply straps are A0's: the LEF is A0's released LEF byte
+for byte (``make check-lef-a0 VARIANT=d8c``), so the die is 347.76 x 173.88 um, every pin
+keeps A0's name, direction, layer, shape and place, the chip's bus crosses the slot on the same
+M7 tracks, and the bumps over A0's channel centrelines feed the same M9 straps. A parent that
+holds A0 or B0 takes D8C in the same slot; it must take D8C's own Liberty views, netlist and
+SPEF, and plan for its clock insertion below.
+
+``make gds VARIANT=d8c`` lays it out into ``build/d8c`` from a source copy made as D8L's (run
+records *D8C floorplan study at global route* and *D8C layouts to GDS*). The released layout is
+d8c-r5. Its functional constraints are D8L's, ``constraints/func_d8l.sdc``.
+
+Inside the slot
+~~~~~~~~~~~~~~~
+
+The sixteen RAMs stand in one row across A0's core, eight banks back to back with channels of
+9.42 um where D8 had 14.5 um. Half the channels lie under A0's M7 stripes, where no stack may
+pass M7: each of those gets a VDD and a VSS strap on M5 inside the stripe, joined to its rails,
+and M6 bridges from them to the nearest RAM straps clear of the stripe. M7 straps just inside
+the core's west and east edges join M8 to the rails beyond A0's outer M9 pairs. None of these
+shapes lies in a stripe, and all of them lie inside the LEF's obstructions, so the chip sees
+A0's block. The queue RAMs stand under A0's two eastern bump columns.
+
+=====================================  ======================================================
+Figure, D8C d8c-r5                     Value
+=====================================  ======================================================
+Clock                                  909 ps in func, 5,000 ps in shift
+Setup at SS, func                      +1.5 ps (sign-off), on ``eg_tready`` into egress's fold
+                                       clock gate; +118.4 ps at TT and +181.0 ps at FF; the
+                                       flow read +15.7 ps at SS
+Hold at SS, TT and FF                  +23.1, +14.7 and +9.6 ps (sign-off)
+Gates and RAM paths, worst slack       gating setup +50.0 ps and hold +151.4 ps, into the RAMs
+                                       +126.3 ps setup at SS and +19.4 ps hold at FF
+                                       (``make ram-gate-timing``, est.)
+Block power at the sign-off workload   75.5 mW at TT (sign-off, est.), against 73.3 mW for D8L;
+                                       the goal is at most 90 mW
+Static IR drop per rail, sign-off      1.77% on VDD and 1.78% on VSS, at A0's bump points
+Static IR drop per rail, own estimate  2.13% on VDD and 2.22% on VSS, both at the
+                                       specification's macro power (1.5 and 0.5 mW) and at
+                                       D8L's gated Liberty power (1.412 and 0.146 mW)
+Standard cells, SLVT share             84,920 cells, 13.9% SLVT (``make check-cells``)
+Spares                                 249 groups over all 84 tiles with rows, 3.15% of the
+                                       cell area, every spare flop on an ungated clock leaf
+                                       and in a chain (``make check-cells``)
+Longest port nets                      ``mbr_tuser[10]``, ``[9]`` and ``[7]``, 113 to 115 um
+                                       from A0's pins at x = 160 um to the tracker and the
+                                       member ingress (A0: 76 um at most), by
+                                       ``scripts/port_routes.py`` on d8c-r5's DEF
+=====================================  ======================================================
+
+The figures are those of ``make signoff-d8c`` in a clean clone of commit 575a10b (run record
+*D8C sign-off, release 1.4*), which rebuilt d8c-r5 byte for byte. Timing through the RAMs,
+power and IR are estimates, as for D8L.
+
+Power by unit
+~~~~~~~~~~~~~
+
+Sign-off's power of the workload at TT, split by ``make power-split VARIANT=d8c`` (D8L's from
+its release 1.3 run, ``runs/power_split_d8l.txt``; D8C's from the clean run,
+``runs/power_split_d8c.txt``).
+
+==========================  =========  =========
+Unit or kind (mW)           D8L        D8C
+==========================  =========  =========
+Host ingress                6.51       6.70
+Member ingress              5.95       6.70
+Stripe tracker              2.66       2.68
+Allocator and crossbar      3.30       3.83
+Eight banks together        39.24      38.98
+CRC                         0.31       0.32
+Egress, queue RAMs in it    2.61       2.67
+Clock tree                  12.33      13.18
+Others                      0.39       0.41
+RAMs, with leakage          22.71      22.74
+Clock network               12.46      13.32
+Registers                   20.39      20.77
+Combinational               17.74      18.66
+Total                       73.30      75.49
+==========================  =========  =========
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+D8C's tree is its own: a chip that holds A0 in this slot and takes D8C must plan D8C's mean.
+The table is ``make clock-insertion VARIANT=d8c`` on d8c-r5, one session a corner:
+
+==================================  ==================  ==================  ==================
+Clock arrival (ps), D8C d8c-r5      SS                  TT                  FF
+==================================  ==================  ==================  ==================
+All registers, early                352 to 400 (377)    281 to 325 (300)    242 to 286 (259)
+All registers, late                 407 to 465 (436)    324 to 377 (346)    276 to 332 (298)
+All registers, midway               380 to 433 (406)    303 to 351 (323)    259 to 309 (279)
+Port registers, midway              387 to 423 (401)    306 to 336 (317)    260 to 289 (271)
+Macro clock pins, midway            368 to 421 (388)    280 to 319 (293)    232 to 263 (242)
+Port registers around their mean    within 22.8         within 19.2         within 17.3
+==================================  ==================  ==================  ==================
+
+Sign-off's ``clocks`` check takes 917 port registers and reads their mean at 408, 325 and 281 ps, all within 13.8, 12.3 and 14.0 ps of it, against its limit of 45.45 ps. D8C's views are the eleven files of A0's, written the same way, and
+``runs/views_d8c.csv`` is their manifest, which ``make check-manifest VARIANT=d8c`` compares
+with a rebuild. The LEF in it is A0's byte for byte. The Liberty views give D8C's own arcs, and
+``make liberty-check VARIANT=d8c`` passes on them in the small parent, with the worst port
+``mbr_tuser[9]`` (setup arc -3.49 ps and setup slack -3.98 ps at SS, against tolerances of 5
 and 10 ps).

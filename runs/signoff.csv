@@ -52,6 +52,25 @@ askim_rre_d8,setup_slack_ns,0.052122
 askim_rre_d8,synth_cells,58853
 askim_rre_d8,timed_endpoints,71388
 askim_rre_d8,wire_length_um,1.19025e+06
+askim_rre_d8c,bench_member_beat_worst_losses,4
+askim_rre_d8c,bench_member_beat_worst_wait_cycles,10
+askim_rre_d8c,bench_member_wait_cycles,10
+askim_rre_d8c,bench_rebuild_cycles,2566
+askim_rre_d8c,bench_sustained_beats_per_kcycle,986
+askim_rre_d8c,bench_workload_member_wait_cycles,2
+askim_rre_d8c,cell_area_um2,13267
+askim_rre_d8c,core_area_um2,58233.7
+askim_rre_d8c,die_area_um2,60468.5
+askim_rre_d8c,excepted_endpoints,16
+askim_rre_d8c,exceptions,6
+askim_rre_d8c,hold_slack_ns,0.009625
+askim_rre_d8c,max_delays_ns,5.909
+askim_rre_d8c,period_ns,0.909
+askim_rre_d8c,power_mw,75.491
+askim_rre_d8c,setup_slack_ns,0.00153
+askim_rre_d8c,synth_cells,59308
+askim_rre_d8c,timed_endpoints,71432
+askim_rre_d8c,wire_length_um,1.1955e+06
 askim_rre_d8f,bench_member_beat_worst_losses,4
 askim_rre_d8f,bench_member_beat_worst_wait_cycles,10
 askim_rre_d8f,bench_member_wait_cycles,10
