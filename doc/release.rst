@@ -1,6 +1,81 @@
 Askim-RRE releases
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 hands over D8C, D8L in A0's slot: D8L's function at the ports cycle for cycle, its
+RTL, clock, port budgets and gated RAM clocks, with A0's outline, pins, M7 bus stripes and
+bumps, so that one chip floorplan takes either engine. Its LEF is A0's released LEF byte for
+byte. Its limits are D8L's with A0's outline goal, at most 60,470 um2. A0, B0, D8, D8F and D8L
+are as in releases 1.0 to 1.3 and rebuild to their manifests.
+
+Commits
+~~~~~~~
+
+The release commit is 575a10b, whose layout is d8c-r5 (run records *D8C floorplan study at
+global route* and *D8C layouts to GDS*). ``make signoff-d8c THREADS=8`` ran once, as one
+command, in a clean clone of it with an empty build folder and the locked limits beside it,
+from 20:24 to 21:18 UTC on 2026-12-22 (54 min on 15 cores; rebuilds of D8L, D8, D8F and B0
+ran beside it in the working checkout until 20:50, the last 14 minutes of them during its
+sign-off run), and rebuilt
+d8c-r5 byte for byte against ``runs/views_d8c.csv`` (``runs/d8c_signoff.rst``). The release
+run followed on the same clone and build, alone on the machine, from 21:23 to 22:00 UTC (37 min), with lock passed and 21 recorded figures matched. D8C has no RTL
+change of its own. Its layout differs from D8L's in its floorplan and grid (A0's die, A0's pins
+from ``flow/a0_pins.txt``, A0's stripes and M9 straps from ``flow/a0_slot.tcl``, a north strip
+of 22 um, feeds for the channels under the stripes and for the core's ends) and in D8F's ECO
+setup margin of 40 ps. The scripts' other variants are unchanged: A0, B0, D8, D8F and D8L
+rebuilt to their manifests at commit 575a10b (``make check-manifest`` for each, 20:24 to 20:52
+UTC in the working checkout).
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 32
+
+   * - Block
+     - Command
+     - Verdict
+   * - D8C (layout d8c-r5)
+     - ``make signoff-d8c`` (own checks, A0's LEF, the RAM clock gates and the power split
+       among them, and ``signoff run signoff/askim_rre_d8c.toml --record``)
+     - SIGNOFF PASS, 28 checks pass, lock and goals included, the outline and power goals among them
+   * - D8C, release bars
+     - ``signoff run signoff/askim_rre_d8c.toml --release``
+     - SIGNOFF PASS, 29 checks pass, lock, goals and record included
+
+D8C's figures: die 60,469 um2 (A0's, goal at most 60,470), power 75.5 mW at TT on the
+workload (D8L 73.3 mW, goal at most 90 mW), setup +1.5 ps at SS (+118.4 at TT, +181.0 at FF)
+where the flow read +15.7 ps, hold +23.1, +14.7 and +9.6 ps at SS, TT and FF, scan shift
++2.49 ns, port registers within 13.8 ps of their mean at SS, clock slew 23.1 ps, IR 1.77% and
+1.78% at A0's bump points (sign-off) and 2.13% and 2.22% (own estimate, at the specification's
+macro power and at D8L's gated Liberty power), SLVT 13.9% of 84,920 cells, spares 3.15% in 249
+groups over all 84 tiles, coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20,
+986 beats per 1,000 cycles. The insertion delay midway between early and late arrival is 380
+to 433 ps at SS (mean 406), 303 to 351 ps at TT (mean 323) and 259 to 309 ps at FF (mean 279)
+over all registers (``make clock-insertion VARIANT=d8c``). Every RAM gate and RAM path meets
+its checks at SS, TT and FF, the worst gating setup +50.0 ps at SS and the worst hold into a
+RAM +19.4 ps at FF (``make ram-gate-timing VARIANT=d8c``, est.). The LEF is A0's byte for byte
+(``make check-lef-a0 VARIANT=d8c``).
+
+Open items
+~~~~~~~~~~
+
+* Setup at SS is +1.5 ps in sign-off, on ``eg_tready`` into egress's fold clock gate, the
+  thinnest margin of the derivatives. The flow reads +15.7 ps on that path, 14.2 ps more than
+  sign-off, against the goal of 10 ps: the two take reference registers clocked 15 ps apart,
+  and why was not traced.
+* The Liberty check's worst port is ``mbr_tuser[9]``, at -3.49 ps on its setup arc against the
+  tolerance of 5 ps; it is one of the longest port nets (113 um), from A0's pin place.
+* The channels under A0's stripes and the core's ends are fed by M5, M6 and M7 shapes that the
+  plan's grid does not have. They lie outside the stripes and inside the LEF's obstructions.
+* The power figure rests on the kit's RAM views, as for D8L, and the RAMs' timing views are
+  typical only, so timing through the RAMs, power and IR are estimates.
+* Mutant survivor 21 stays on its argument, as for D8 and D8L; other mutant draws were not run
+  on D8C, whose RTL is D8L's.
+
 Release 1.3
 -----------
 
@@ -362,8 +437,8 @@ Command                                Result
 ``make check-manifest [REV=b0]``       Rebuilt views and DEF against the manifest
 ``make liberty-check [REV=b0]``        Liberty views against flat timing at a parent
 ``make compare-layers``                A0 against B0 below M1
-``make views VARIANT=d8l``             D8L's views in ``build/d8l/views`` (``d8`` and
-                                       ``d8f`` alike), checked by ``make check-manifest
+``make views VARIANT=d8l``             D8L's views in ``build/d8l/views`` (``d8``, ``d8f``
+                                       and ``d8c`` alike), checked by ``make check-manifest
                                        VARIANT=d8l`` against ``runs/views_d8l.csv``
 =====================================  ==================================================
 

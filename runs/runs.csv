@@ -47,3 +47,4 @@ d8c-r2,2026-12-22,as d8c-fp-row,working tree on 646ef68,build/d8c,final,17.4,0,1
 d8c-r3,2026-12-22,as d8c-fp-row,326daee,build/d8c,final,26.0,0,10.1,0,0,13191.2,"M7 straps at the core's ends: own IR 1.64% and 1.71%; sign-off setup +32.2 ps, hold +3.7 ps at FF, 74.93 mW, IR 1.75%; every own check passed but the floorplan check's spare tile (5 5) at placement (runs/d8c_closure.rst)"
 d8c-r4,2026-12-22,as d8c-fp-row,f148dbf without the ECO margin,build/d8c_r4,final,4.6,0,9.9,0,0,13272.8,"north strip 22 um: floorplan check passes; sign-off setup -8.2 ps on eg_tready into egress's fold clock gate (runs/d8c_closure.rst)"
 d8c-r5,2026-12-22,as d8c-fp-row,f148dbf,build/d8c_r5,final,15.7,0,9.7,0,0,13267.0,"D8F's ECO setup margin of 40 ps: sign-off slack +1.5 ps setup and +9.6 ps hold; own IR 2.13% VDD and 2.22% VSS; the flow reads 14.2 ps more setup than sign-off (runs/d8c_closure.rst)"
+d8c-r5 (release 1.4),2026-12-22,575a10b (f148dbf's layout code) with its eco/ patches and eco/d8l_ram_clock_gates.patch at NUM_BANKS 8,575a10b,clean clone of 575a10b (build/d8c),final,15.7,0,9.7,0,0,13267.0,"make signoff-d8c THREADS=8 in a clean clone: the same DEF, GDS and views as d8c-r5 (runs/views_d8c.csv), A0's LEF byte for byte, every own check passes, SIGNOFF PASS with 28 checks, 75.5 mW at TT (goal at most 90), die 60,469 um2 (goal at most 60,470), setup +1.5 ps at SS in sign-off; its release run ended SIGNOFF PASS with 29 checks, lock and record included (runs/d8c_signoff.rst)"
