@@ -275,3 +275,41 @@ mutant-bench-compare-bad: $(if $(filter d8,$(VARIANT)),$(D8_DESIGN))
 	  else \
 	    echo "bad case $(MUTANT_REPLAY_BAD_NAME): the bench comparison ended with exit $$status, not 1"; exit 1; \
 	  fi
+
+# Sustained workload over several seeds
+# Verilator runs the workload with seeds 1 to 6 on A0's sources at B = 6, 7 and 8 and on B0's
+# source copy at B = 6 and 8, and prints each run's figures. A run that does not pass, or
+# prints no figure, fails the target. The goal of 950 is judged by sign-off, not here.
+WORKLOAD_SEEDS := 1 2 3 4 5 6
+WORKLOAD_SEEDS_DIR := $(BUILD)/tests/workload_seeds
+WORKLOAD_SEEDS_CASES := a0:6 a0:7 a0:8 b0:6 b0:8
+
+.PHONY: workload-seeds
+
+workload-seeds: b0-source
+	@status=0; for case in $(WORKLOAD_SEEDS_CASES); do \
+	  stepping=$${case%%:*}; banks=$${case#*:}; \
+	  if [ $$stepping = a0 ]; then source=.; else source=$(B0_SRC_DIR); fi; \
+	  dir=$(WORKLOAD_SEEDS_DIR)/$$stepping-b$$banks; rm -rf $$dir; mkdir -p $$dir; \
+	  sed -E "s/(localparam int NUM_BANKS = )[0-9]+;/\1$$banks;/" $$source/rtl/rre_pkg.sv > $$dir/rre_pkg.sv; \
+	  grep -q "localparam int NUM_BANKS = $$banks;" $$dir/rre_pkg.sv || { echo "NUM_BANKS not set in $$dir"; exit 1; }; \
+	  files="$$dir/rre_pkg.sv $$(sed -e 's://.*$$::' -e 's:#.*$$::' -e '/^[[:space:]]*$$/d' $$source/rtl/files.f | grep -v 'rre_pkg.sv' | sed "s#^#$$source/#")"; \
+	  models="$$source/model/fakeram_256x128.sv $$source/model/fakeregfile_128x64.sv $$source/model/asap7_cells.sv"; \
+	  $(VERILATOR_BENCH) --top-module askim_rre_tb -Mdir $$dir/obj -o ../bench \
+	    $$files $$models $$source/model/rre_ref_model.sv $$source/tb/askim_rre_tb.sv > $$dir/build.log 2>&1 \
+	    || { tail -n 20 $$dir/build.log; echo "$$case: the bench does not build"; exit 1; }; \
+	  for seed in $(WORKLOAD_SEEDS); do \
+	    log=$$dir/seed$$seed.log; \
+	    $$dir/bench +test=workload +seed=$$seed $(TB_PERIOD) > $$log 2>&1; \
+	    last=$$(grep -v -e '^- ' -e '^\s*$$' $$log | tail -n 1); \
+	    figure=$$(sed -n 's/^FIGURE sustained_beats_per_kcycle //p' $$log); \
+	    window=$$(sed -n 's/^workload: fewest in any 1,000 cycles: \([0-9]*\) member.*/\1/p' $$log); \
+	    host=$$(sed -n 's/^workload: \([0-9]*\) cycles measured, [0-9]* member and \([0-9]*\) host transfers$$/\2 * 1000 \/ \1/p' $$log); \
+	    if [ "$$last" = "BENCH PASS" ] && [ -n "$$figure" ] && [ -n "$$window" ] && [ -n "$$host" ] \
+	       && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	      echo "$$stepping at B = $$banks, seed $$seed: $$figure beats per 1,000 cycles on the slower port, fewest member beats in 1,000 cycles $$window, host beats per 1,000 cycles $$(echo "$$host" | bc)"; \
+	    else \
+	      echo "$$stepping at B = $$banks, seed $$seed: FAIL (see $$log)"; status=1; \
+	    fi; \
+	  done; \
+	done; exit $$status
