@@ -41,9 +41,10 @@ First review
      - High
      - Four-entry request window per inbound port, any entry with a free bank may issue, and a beat
        for a waiting row is XORed into its entry.
-     - ``+test=workload`` (round-robin and random interleave, 950 or more on average)
-     - Passes with 960 to 964 over six seeds (``runs/first_synthesis.rst``). The worst single
-       window of 1,000 cycles is 879, so the goal is stated as an average.
+     - ``+test=workload`` (members at random beat by beat, 950 or more on average)
+     - Open at B = 6: 927 to 934 over six seeds, against 950 (``make workload-seeds`` at commit
+       b460945, ``runs/sustained_random.rst``), and the worst single window of 1,000 cycles
+       is 859. ``signoff/pending`` lists the goal for A0 and B0.
    * - R3
      - Relocation at one beat a cycle needs a read-and-clear and a fold per beat, so demand reached
        the banks' whole capacity at B = 8, and at B = 6 the member port got no grant for 128
@@ -52,7 +53,8 @@ First review
      - Pace the readout so readout and folds take at most B/2 - 2 operations a cycle, and pick
        ``NUM_BANKS`` only where the workload meets its goal.
      - ``+test=workload`` with relocations at B = 6, and ``make sim-banks`` at B = 7 and 8
-     - Passes at 6 (960 to 964), 7 (977 to 979) and 8 (986 to 987)
+     - Passes at 7 (957 to 963) and 8 (974 to 978); open at 6 (927 to 934), where the
+       workload misses its goal (``make workload-seeds`` at commit b460945)
    * - R4
      - A beat that waited four cycles for its bank was granted late. A later beat to the same row
        no longer found it in a window counted from ingress, and its write overwrote the first.
@@ -1013,3 +1015,53 @@ row names another run.
        their bad cases
      - Passes. 249 groups, 3.15% of the cell area, all 84 tiles covered at placement and in
        the final layout. On d8c-r3 the placed design lost tile (5, 5).
+
+Workload and interface review
+-----------------------------
+
+These findings come from the sustained workload with every rebuild's members at random (run
+record *Sustained rate with members at random*) and from the derivation of the interface page's
+latencies (run record *Latency bounds at the ports*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 17 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R76
+     - The sustained workload sent half of its rebuilds round robin, whose 15 beats of a row
+       merge into one operation, and reported the average of all eight, which hid the rate
+       with members at random.
+     - High
+     - Every rebuild's members at random, beat by beat, and the goal judged by sign-off
+       alone
+     - ``+test=workload`` in sign-off, ``make workload-seeds``
+     - Open at B = 6: A0 and B0 take 930 at seed 1, the sign-off bench's run, and 927 to 934
+       over six seeds, against 950. Met at B = 7 (957 to 963) and 8 (974 to 978). A
+       six-entry request window read 990 to 991 on a scratch copy at B = 6 and was not
+       built.
+   * - R77
+     - ``mbr_tready``, ``hw_tready`` and ``eg_tvalid`` fall at any point of the cycle when
+       ``rst_n`` is asserted, so a neighbour's flops can see the fall inside their setup
+       window.
+     - Medium
+     - The interface page and the integration notes ask that ``rst_n`` reset the
+       neighbours' side of the three ports too, as AXI4-Stream's ARESETn does
+     - Documents only
+     - Open at the chip: nothing in the block can check the neighbours' reset.
+   * - R78
+     - The interface page's 16 idle host cycles, after which every host beat error is in a
+       ``COMMAND`` record, are derived for A0 at B = 6 and 7 only. At B = 8 the count allows
+       20, and in B0 a run of member beats for one row holds host beats back for as long as
+       it lasts.
+     - Low
+     - The limits are stated on the interface page
+     - The reference model's 16 cycles in every bench run, and the probe bench of the run
+       record
+     - Open. Every bench run passes with 16 at six and eight banks, and the probe measured
+       at most 10 cycles at B = 8 in A0 and 18 in B0 after a run of 17 beats for one row.

@@ -42,9 +42,11 @@ Clock and reset
 ---------------
 
 ``clk`` is the only clock, in both modes of the plan's Clocks and modes section. ``rst_n`` is
-active low and may be asserted at any time, with no timing against ``clk``. Its assertion drops
-``mbr_tready``, ``hw_tready`` and ``eg_tvalid`` at once through gates, so no transfer completes in
-that cycle. Its release is synchronised inside the block by two flops, so ``clk`` must run while
+active low and is asserted asynchronously. Its assertion drops ``mbr_tready``, ``hw_tready`` and
+``eg_tvalid`` through gates at any point of the cycle, since the constraints bound ``rst_n`` only
+by a maximum delay of one period. The neighbours' flops that sample these outputs can therefore
+see the fall inside their setup window, so the chip must reset the neighbours' side of the three
+ports with the same ``rst_n``, as AXI4-Stream's ARESETn resets both ends of an interface. Its release is synchronised inside the block by two flops, so ``clk`` must run while
 ``rst_n`` is low and for two edges after it rises. The inbound readies rise once the banks have
 been cleared, as the interface page's Reset section states. A chunk cut short on egress by a
 reset is never resent, and the receiver must drop it.

@@ -74,7 +74,8 @@ Bits       Member port         Host-write port     Egress port
 =========  ==================  ==================  ==============================
 
 On the member port, a beat with ``tuser[15]`` high is a configuration packet and the offset,
-member and ``tlast`` fields are ignored. A slot field of 2B or more on any port is treated as a
+member and ``tlast`` fields are ignored. On egress a relocated chunk carries its rebuild slot and
+a flushed chunk its parity slot. A slot field of 2B or more on any port is treated as a
 slot that is not open, so the beat is dropped with the port's slot error.
 
 Address map
@@ -152,6 +153,8 @@ Code    Command           Fields of ``tdata``
 5       ``STATUS_CLEAR``  [31:16] bits of the status register to clear
 ======  ================  ==========================================================
 
+Other bits of ``tdata`` are ignored.
+
 Every packet returns exactly one ``COMMAND`` record when it takes effect or is refused. A packet
 is refused, with no other effect, in these cases:
 
@@ -167,7 +170,9 @@ Command            Refused when                                         Status b
 any other code                                                          ``CMD_BAD``
 =================  ===================================================  =============
 
-A slot field of 2B or more counts as a slot that is not free and not receiving.
+When the slot is not free, an ``OPEN_REBUILD`` is refused with ``OPEN_BUSY`` alone, whatever
+its mask and destination. A slot field of 2B or more counts as a slot that is not free and not
+receiving.
 
 Status register
 ---------------
@@ -188,6 +193,7 @@ Bit   Name                 Set when
 6     ``CMD_BAD``          another command is refused, as in the table above
 7     ``FOLD_SLOT``        a fold finds its destination not a receiving parity slot, or
                            flushed since the rebuild was opened
+8-14  reserved             read zero
 15    reserved             reads zero
 ====  ===================  ==============================================================
 
@@ -224,13 +230,17 @@ Bits          Field
 others        zero
 ============  ==========================================================================
 
+Fields that a record's kind does not use are zero, and so is ``tuser[14:11]`` of a record.
+
 A ``COMMAND`` record carries the status register as its packet found it, before the packet's own
 clear. It therefore holds the errors of every member beat sent ahead of the packet and none of
 those sent after it. Host beats and folds are not ordered against packets: an error of a host
-beat or fold still in flight may or may not appear, but every host beat error appears once the
-host port has been idle for 16 cycles before the packet is accepted, and every fold error of a
-relocation whose record has left. A job record carries the status register as it stood when the
-job ended.
+beat or fold still in flight may or may not appear, but every host beat error appears once
+``hw_tvalid`` has been low for 16 cycles before the packet is accepted, and every fold error of a
+relocation whose record has left. The 16 cycles are derived for A0 at B = 6 and 7. At B = 8 the
+same count allows 20, and in B0 a run of member beats for one row holds host beats back for as
+long as it lasts (Latencies), so there the figure rests on the bench's traffic. A job record carries the status register as it stood when the
+job ended. Whether it shows the errors of member beats still in flight at that time is free.
 
 Records wait in the completion queue while ``eg_tready`` is low. A packet is held, and with it
 the member port, while the queue lacks room for its own record and for the records of every
@@ -260,7 +270,8 @@ Host beat and ``FLUSH`` of its slot           A host beat accepted in a cycle be
 Fold and ``FLUSH`` of its parity slot         A relocation whose ``RELOCATED`` record left
                                               before the flush was accepted is in the parity.
                                               An earlier one's folds may be in it or be
-                                              dropped with ``FOLD_SLOT``: the order is free.
+                                              dropped with ``FOLD_SLOT``, each fold on its
+                                              own: the order is free.
                                               Folds made after the flush took effect are
                                               dropped with ``FOLD_SLOT``, even when the slot
                                               has been opened again for another stripe.
@@ -271,13 +282,80 @@ Beat for a draining slot or a slot in its     Dropped with ``MBR_SLOT`` or ``HW_
 passes
 ============================================  ================================================
 
+Latencies
+---------
+
+With ``eg_tready`` held high the block keeps the bounds below. Cycles count from the transfer,
+the cycle in which ``tvalid`` and ``tready`` are both high, and a beat lands in the cycle in which
+its row is written. The exact figures hold whenever nothing contends. The others are upper
+bounds derived from the RTL. They are loose, and the largest figures measured on a probe bench
+stay well under them (``runs/latency_bounds.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Event
+     - A0
+     - B0
+   * - Beat lands, nothing ahead of it and no contention
+     - 6 cycles after its transfer, exact, so within the 7 cycles that the plan counts from the
+       port register
+     - as A0
+   * - Member beat lands, host port idle
+     - within 53 cycles (B = 6 and 7) or 67 (B = 8)
+     - as A0
+   * - Member beat lands, host beats for its bank
+     - no bound, because the host wins every conflict
+     - within 123 cycles (B = 6 and 7) or 151 (B = 8)
+   * - Host beat lands
+     - within 53 cycles (B = 6 and 7) or 67 (B = 8)
+     - no bound while member beats for one row arrive one a cycle and hold the host off that
+       bank (Member priority below)
+   * - Drained slot's job, no other job queued or running
+     - first row requested 7 cycles after the slot's last beat lands, and granted within 2 more
+     - as A0
+   * - First beat of a flushed chunk on egress, no other job
+     - 15 to 18 cycles after the ``FLUSH`` transfer with the host port idle, within 42 with host
+       beats in flight
+     - as A0 with the host port idle, no bound with host beats in flight
+   * - First relocated beat on egress, no other job
+     - 539, 412 or 285 cycles (B = 6, 7 or 8) after the last member beat's transfer, exact,
+       within 817, 690 or 563 while no host beat takes the bank of a beat of the rebuild in
+       flight, and no bound otherwise
+     - exact as A0, within 873, 746 or 619 with any traffic on other slots
+
+A relocation's time is mostly its verify pass, 128 reads at the read pace below.
+
 Throughput
 ----------
 
-Both inbound ports together sustain one beat a cycle each. With 15 members interleaved beat by
-beat or at random on the member port, host beats at one a cycle and relocations in progress,
-each inbound port accepts on average at least 950 beats per 1,000 cycles over the workload.
-Single windows of 1,000 cycles can fall lower while a relocation and a flush run together.
+Both inbound ports are offered one beat a cycle each. The goal is that the slower of the two
+accepts at least 950 beats per 1,000 cycles on average over this workload:
+
+* 15-member rebuilds, one at a time, into three rebuild slots in turn. Each member sends its 128
+  beats in offset order, and the member of each beat is picked at random.
+* Host writes of whole chunks in offset order at one beat a cycle into three parity slots, which
+  are flushed and opened again throughout.
+* Relocations and flushes in progress, with ``eg_tready`` held high.
+
+The member port is the slower one. Over seeds 1 to 6 (``make workload-seeds`` at commit
+b460945, the same figures for A0's and B0's sources):
+
+===  ===============================  ===============================  ============
+B    Member beats per 1,000 cycles    Fewest member beats in any       Goal of 950
+                                      1,000 cycles
+===  ===============================  ===============================  ============
+6    927 to 934                       859 to 871                       missed
+7    957 to 963                       909 to 930                       met
+8    974 to 978                       920 to 950                       met
+===  ===============================  ===============================  ============
+
+The host port takes 991 to 997 beats per 1,000 cycles at every bank count. At B = 6 the goal is
+missed: the ports and the paced readout ask for about 2.5 new operations a cycle of banks that
+take at most 3, and member beats that fall on their banks at random lose conflicts to fold,
+readout and host often enough to hold the member port about 3% under the goal.
+
 A relocation or flush reads one row every second cycle at B = 8, every third at B = 7 and
 every fourth at B = 6, so a chunk leaves in 512 cycles at B = 6 when ``eg_tready`` stays high
 and no bank conflict delays a read. The verify pass before a relocation takes as long again.
@@ -286,8 +364,11 @@ Reset
 -----
 
 The block has one clock and one reset. Asserting ``rst_n`` drops ``mbr_tready``, ``hw_tready``
-and ``eg_tvalid`` at once, without waiting for a clock edge, so no transfer completes in the
-cycle in which reset is asserted. Reset discards every beat in flight, every queued job and
+and ``eg_tvalid`` without waiting for a clock edge, because each is its register ANDed with the
+reset synchroniser's output, which ``rst_n`` clears asynchronously. The fall can come at any
+point of the cycle, also inside the setup window of the flops that sample these signals outside
+the block, so ``rst_n`` must reset the neighbours' side of the three ports as well, as
+AXI4-Stream's ARESETn resets both ends of an interface. Reset discards every beat in flight, every queued job and
 record, frees every slot and clears the status register. After ``rst_n`` rises, the block clears
 every row of every bank, which takes 256 cycles, and only then raises ``mbr_tready`` and
 ``hw_tready``. Both rise together at the 259th rising edge of ``clk`` after ``rst_n`` rises (two
@@ -422,13 +503,15 @@ B0        10 cycles     Once the request window is full, the member gets two bea
 The B0 figures come from that run on B0 with both changes, in Verilator and in the simulator
 (``make b0-sim-verilator`` and ``make b0-sim``), and the A0 figure from the same testbench on the
 A0 RTL. While a verify pass or a relocation reads or folds into the same bank, the B0 wait reaches
-11 cycles. In the sustained workload, where host writes at one beat a cycle spread over every
+11 cycles at six banks and 14 at eight (``runs/d8_function.rst``; seven banks were not run).
+In the sustained workload, where host writes at one beat a cycle spread over every
 bank, the longest member wait is 4 cycles in both steppings (``FIGURE
 workload_member_wait_cycles``). In the same run a rebuild's last beat, for the bank under host
-writes and followed by 24 member beats for another bank, ends its rebuild 10 or 11 cycles later
-than with the host idle. Its beat loses at most four conflicts in a row and is granted after at
-most 10 grant cycles without a grant (``FIGURE member_beat_worst_losses`` and
+writes and followed by 24 member beats for another bank, loses at most four conflicts in a row
+and is granted after at most 10 grant cycles without a grant (``FIGURE member_beat_worst_losses`` and
 ``member_beat_worst_wait_cycles``, over 64 trials that cover every phase of the host's writes and put the beat in each window entry).
+The rebuild ends later by that wait and by the waits of its verify pass's reads on the banks that
+the ports keep writing, which the Throughput section leaves free.
 
 CRC failure status bit
 ~~~~~~~~~~~~~~~~~~~~~~

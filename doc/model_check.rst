@@ -194,13 +194,13 @@ and the specification should state them.
    operation on that row, the host candidate waits a cycle and merges or starts its own.
 #. The in-flight table holds new operations only, a merge takes no table entry and needs no free
    bank, and the bank-free test looks only at the operation granted two cycles before.
-#. The plan's packet bound (``NUM_SLOTS`` + 1 free entries) and the interface page's (room for
+#. The model's packet bound (``NUM_SLOTS`` + 1 free entries) and the interface page's (room for
    the packet's record and for the record of every slot that is not free) both keep the
    completion queue from overflowing. An open under the interface page's bound can leave the
    queue one entry short of a record for every busy slot, but every rebuild names a receiving
    parity slot, which ends only after a ``FLUSH``, and that packet waits for room. So the
    records that can come first always fit. The run ``slot-life-interface-room`` checks the
-   interface page's wording at the model's size, and the plan's bound is the one the RTL uses.
+   interface page's rule at the model's size, and that rule is the one the RTL uses.
 
 Findings
 --------

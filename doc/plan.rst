@@ -68,18 +68,20 @@ Units
      - Sizes and codes, the address map, wrappers around ``fakeram_256x128``,
        ``fakeregfile_128x64``, ``ICGx1`` and ``TIELOx1``, and the reset synchroniser
 
-The bank count was chosen at the first synthesis, which was run at each bank count from 6 to 8
-(``runs/first_synthesis.rst``). The sustained workload met its goal of 950 beats per 1,000 cycles
-at all three, so the rule of taking the count nearest the planned 50,000 cells gave
-``NUM_BANKS`` = 6.
+The bank count was chosen at the first synthesis, which was run at each bank count from 6 to 8,
+as the count nearest the planned 50,000 cells, which gave ``NUM_BANKS`` = 6. Cells and flops
+below are that synthesis's (``runs/first_synthesis.rst``). The workload column is the sustained
+workload of the interface page's Throughput section on the current sources, seeds 1 to 6
+(``make workload-seeds`` at commit b460945). It misses its goal of 950 beats per 1,000
+cycles at B = 6 and meets it at 7 and 8, so the goal stands open for A0 and B0.
 
 ===  ======  ======  ===========================  ======
 B    Cells   Flops   Workload, beats per 1,000    Macros
                      cycles (six seeds)
 ===  ======  ======  ===========================  ======
-6    52,613  14,325  960 to 964                   12 + 2
-7    56,870  15,371  977 to 979                   14 + 2
-8    58,272  16,417  986 to 987                   16 + 2
+6    52,613  14,325  927 to 934                   12 + 2
+7    56,870  15,371  957 to 963                   14 + 2
+8    58,272  16,417  974 to 978                   16 + 2
 ===  ======  ======  ===========================  ======
 
 At B = 6 the block therefore holds 14 macros, twelve ``fakeram_256x128`` and the two
@@ -288,11 +290,12 @@ banks in every cycle. Without pacing, a relocation at one beat a cycle needs two
 cycle on top of the ports' two, which at B = 6 kept the member port from any grant for 128 cycles
 a chunk.
 
-At B = 6 the paced readout still costs the ports something. Over the whole workload the lower port
-takes 960 to 964 beats per 1,000 cycles, but while a relocation and a flush run together its
-worst single window of 1,000 cycles falls to 879, against 947 at B = 8
-(``runs/first_synthesis.rst``). This is why the interface page's Throughput section states the
-goal as an average over the workload.
+At B = 6 the paced readout still costs the ports something. Over the workload the member port
+takes 927 to 934 beats per 1,000 cycles, under the goal of 950, and its fewest in any window of
+1,000 cycles are 859 to 871, against 974 to 978 and 920 to 950 at B = 8 (``make
+workload-seeds`` at commit b460945). Single windows fall lower while a relocation and a
+flush run together, so the goal is an average over the workload. A slower pace does not help
+at B = 6: a pace of 5 gave 927 to 932 on a scratch copy (``runs/sustained_random.rst``).
 
 Egress output buffer
 --------------------
@@ -331,9 +334,9 @@ Here we give how the block applies them.
 
 A packet is decoded at member D and takes effect at the end of that cycle, in member-port order
 with member beats, and its ``COMMAND`` record is written into the completion queue in the same
-cycle. A packet waits at D while the completion queue has fewer than ``NUM_SLOTS`` + 1 free
-entries, which leaves room for its own record and for the job record of every slot that could be
-busy. This bound is simpler than the interface's and holds a packet a little more often.
+cycle. A packet waits at D while the completion queue lacks room, by the rule of the interface page's
+Completion records section. Egress adds the records in the queue to the slots that are not free
+and takes a packet while the sum is below the queue's 128 entries.
 
 Host beats travel on their own port, so packets are ordered against them by one firmware rule
 and one hardware rule:
@@ -362,7 +365,8 @@ and could not also meet the host port's output budget. ASAP7's scan flops have n
 every other flop is reset synchronously from the synchroniser's output, and every clock gate's
 enable includes reset so that gated registers see it. ``mbr_tready``, ``hw_tready`` and
 ``eg_tvalid`` are their registers ANDed with the synchroniser's output, so they fall as soon as
-``rst_n`` falls and no transfer completes in that cycle.
+``rst_n`` falls, at any point of the cycle, and the neighbours of the three ports must be reset
+with the block (the interface page's Reset section).
 
 After release each bank writes zero to rows 0 to 255, one a cycle, and the inbound readies rise
 when every bank has finished. After ``rst_n`` rises, two edges pass in the synchroniser, one more

@@ -16,7 +16,7 @@ MODEL_SOURCE_slot-life := formal/slot_life.m
 MODEL_SIZE_slot-life :=
 MODEL_SKIP_slot-life :=
 
-# The interface page's room rule for a packet, in place of the plan's
+# The interface page's room rule for a packet, which the RTL uses, in place of the model's default
 MODEL_SOURCE_slot-life-interface-room := formal/slot_life.m
 MODEL_SIZE_slot-life-interface-room :=
 MODEL_SKIP_slot-life-interface-room := packet waits for completion queue room|packet held that the interface room rule would pass
