@@ -43,7 +43,7 @@ First review
        for a waiting row is XORed into its entry.
      - ``+test=workload`` (members at random beat by beat, 950 or more on average)
      - Open at B = 6: 927 to 934 over six seeds, against 950 (``make workload-seeds`` at commit
-       b460945, ``runs/sustained_random.rst``), and the worst single window of 1,000 cycles
+       b460945, run record *Sustained rate with members at random*), and the worst single window of 1,000 cycles
        is 859. ``signoff/pending`` lists the goal for A0 and B0.
    * - R3
      - Relocation at one beat a cycle needs a read-and-clear and a fold per beat, so demand reached

@@ -138,14 +138,15 @@ The macros are taken at their Liberty power, about 3.1 mW for each ``fakeram_256
 =====================================  ======================================================
 Power figure                           Value
 =====================================  ======================================================
-Block power at the sign-off workload   93.17 mW at TT (sign-off ``power``, A0 r21 and B0)
-Static IR drop per rail, sign-off      1.69% on VDD, 1.64% on VSS (A0 r21 and B0)
+Block power at the sign-off workload   95.02 mW at TT for A0 r21, 95.04 mW for B0 (sign-off
+                                       ``power`` on the bench of commit ed30732)
+Static IR drop per rail, sign-off      1.73% on VDD, 1.66% on VSS (A0 r21 and B0, same run)
 Static IR drop per rail, own estimate  1.75% on VDD, 1.61% on VSS at the Liberty power,
                                        1.74% and 1.54% at the specification's (A0 r21)
 =====================================  ======================================================
 
-The worst spots are the trunk's clock buffers: 11.8 mV on VDD at ``clock_spine_88_buffer`` and
-11.5 mV on VSS at ``clock_root_buffer`` on the west edge (sign-off, r21). Until r19 the queue
+The worst spots are 12.1 mV on VDD at the trunk's ``clock_spine_88_buffer`` and 11.6 mV on VSS
+at an input buffer of the south edge (sign-off, r21, on the bench of commit ed30732). Until r19 the queue
 RAMs stood east of the last bump column and dropped 5.1%; they now stand under the bump columns
 of the two eastern bank channels (``runs/power_grid.rst``).
 
@@ -340,8 +341,10 @@ cell name ``askim_rre`` and is built with ``NUM_BANKS`` = 8, so it holds 16 slot
 Its function is B0's, with both changes built in as ordinary logic. Member priority and status
 bit 15 (``CRC_FAILED``) behave as the B0 section describes, and firmware keeps the rules given
 for B0 parts. All 12 bench runs pass on D8's sources in Verilator and in the simulator. In
-``member_priority`` the member port waits at most 10 cycles, as in B0, and the sustained
-workload reads 986 beats per 1,000 cycles (run record *D8 function at eight banks*).
+``member_priority`` the member port waits at most 10 cycles, as in B0 (run record *D8 function
+at eight banks*), and the sustained workload with members at random reads 978 beats per 1,000
+cycles in sign-off's bench at commit ed30732 (run record *Sustained rate with members at
+random*).
 
 The clock, the reset, the two modes, the port budgets, the M7 share and the split of the IR
 limit are A0's, so the sections on clock and reset and on port timing hold for D8 with the
@@ -352,8 +355,11 @@ target named for D8 runs with ``VARIANT=d8``.
 
 D8 ends ``SIGNOFF PASS`` with 28 checks in ``make signoff-d8``, run in a clean clone of commit
 322bb50 for release 1.1.1 with the outline goal in its limits, which rebuilt d8-r5 byte for byte
-(run record *D8 sign-off, release 1.1*, section Release 1.1.1). The RAM
-timing views are typical only, so timing through a RAM is an estimate.
+(run record *D8 sign-off, release 1.1*, section Release 1.1.1). On the bench of commit ed30732,
+whose workload sends every rebuild's members at random, sign-off's function, placement, power,
+IR and goal checks pass on D8 (run record *Sustained rate with members at random*), and its
+power and IR below are from that run. The RAM timing views are typical only, so timing through a
+RAM is an estimate.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -464,9 +470,9 @@ Static IR drop per rail, own estimate  1.16% on VDD, 1.68% on VSS at the Liberty
                                        1.15% and 1.06% at the specification's
 Block power in the estimate            112 mW at the Liberty power, 74.6 mW at the
                                        specification's
-Sign-off ``power`` and ``ir``          113.2 mW at TT; 1.53% on VDD and 1.87% on VSS, with
+Sign-off ``power`` and ``ir``          115.4 mW at TT; 1.54% on VDD and 1.88% on VSS, with
                                        each instance's power from the workload run and the
-                                       bumps at one strap (``make signoff-d8``)
+                                       bumps at one strap (sign-off at commit ed30732)
 =====================================  ======================================================
 
 At the Liberty power the worst VDD spot is the clock buffer ``clkbuf_3_4__f__018621_`` at
@@ -638,8 +644,8 @@ Clock                                  833 ps in func, 5,000 ps in shift
 Setup at SS, func                      +3.2 ps (sign-off), on the host port's slot decode;
                                        +89.6 ps at TT and +136.0 ps at FF
 Hold at SS, TT and FF                  +26.2, +15.7 and +10.2 ps (sign-off)
-Block power at the sign-off workload   124.0 mW at TT, against 113.2 mW for D8 (sign-off)
-Static IR drop per rail, sign-off      1.93% on VDD and 1.97% on VSS, against 1.53% and 1.87%
+Block power at the sign-off workload   126.4 mW at TT, against 115.4 mW for D8 (sign-off)
+Static IR drop per rail, sign-off      1.95% on VDD and 1.99% on VSS, against 1.54% and 1.88%
                                        for D8
 Static IR drop per rail, own estimate  1.57% on VDD and 1.32% on VSS at the specification's
                                        macro power scaled to 1.2 GHz (1.64 and 0.55 mW)
@@ -649,7 +655,9 @@ Spares                                 249 groups over all 112 tiles with rows, 
 =====================================  ======================================================
 
 The figures are those of ``make signoff-d8f`` in a clean clone of commit 60f642d (run record
-*D8F sign-off, release 1.2*), which rebuilt d8f-r5 byte for byte. The RAMs' timing views are
+*D8F sign-off, release 1.2*), which rebuilt d8f-r5 byte for byte. Power and sign-off IR are from
+sign-off's function, placement, power, IR and goal checks on the bench of commit ed30732 (run
+record *Sustained rate with members at random*). The RAMs' timing views are
 typical only, and their power is their Liberty figure, so timing through the RAMs, power and IR
 are estimates.
 
@@ -684,7 +692,7 @@ slack 1.51 ps (setup at SS, ``eg_tdata[62]``).
 D8L
 ---
 
-D8L is D8 at lower power, for parts whose thermal budget does not allow D8's 113.2 mW. It is D8
+D8L is D8 at lower power, for parts whose thermal budget does not allow D8's 115.4 mW. It is D8
 in every way that a parent sees but its power and its timing views: the same cell name
 ``askim_rre``, the same function at the ports cycle for cycle, the same clock of 1.1 GHz and the
 same port budgets, the same outline of 388.80 x 194.40 um and the same LEF, byte for byte, so a
@@ -742,9 +750,9 @@ Hold at SS, TT and FF                  +28.0, +15.6 and +10.6 ps (sign-off)
 Gates and RAM paths, worst slack       gating setup +88.3 ps and hold +151.1 ps, into the
                                        RAMs +182.9 ps setup at SS and +15.3 ps hold at FF
                                        (``make ram-gate-timing``, est.)
-Block power at the sign-off workload   73.3 mW at TT (sign-off, est.), against 113.2 mW for D8;
+Block power at the sign-off workload   78.6 mW at TT (sign-off, est.), against 115.4 mW for D8;
                                        the goal is at most 90 mW
-Static IR drop per rail, sign-off      1.51% on VDD and 1.66% on VSS, against 1.53% and 1.87%
+Static IR drop per rail, sign-off      1.54% on VDD and 1.68% on VSS, against 1.54% and 1.88%
                                        for D8
 Static IR drop per rail, own estimate  1.54% on VDD and 1.32% on VSS at the specification's
                                        macro power (1.5 and 0.5 mW), which the estimate
@@ -757,7 +765,10 @@ Spares                                 247 groups over all 112 tiles with rows, 
 
 The figures are those of ``make signoff-d8l`` in a clean clone of commit 6963103 (run record
 *D8L sign-off, release 1.3*), which rebuilt d8l-r2 byte for byte, and its repeat in a clean
-clone of commit 916e49e gave the same views and figures. The power saving rests on the
+clone of commit 916e49e gave the same views and figures. Power and sign-off IR are from
+sign-off's function, placement, power, IR and goal checks on the bench of commit ed30732, whose
+workload sends every rebuild's members at random (run record *Sustained rate with members at
+random*). The power saving rests on the
 kit's RAM views, which charge a full access at every clock edge: a real memory draws less when
 it is not selected, so its real saving would be smaller. Timing through the RAMs, power and IR
 are estimates, as for D8.
@@ -765,28 +776,28 @@ are estimates, as for D8.
 Power by unit
 ~~~~~~~~~~~~~
 
-Sign-off's power of the workload at TT, split by ``make power-split VARIANT=d8l`` (D8's from its
-release 1.1.1 run, ``runs/power_split_d8.txt``; D8L's from the clean run,
-``runs/power_split_d8l.txt``). Each bank RAM is busy in 42% of the cycles and now draws 1.40 mW
-in place of 3.13 mW, and each queue RAM 0.14 mW in place of 6.05 mW.
+Sign-off's power of the workload at TT, split by ``make power-split`` (``runs/power_split_d8.txt``
+and ``runs/power_split_d8l.txt``, both from the sign-off checks at commit ed30732). Each bank RAM
+is busy in 48% of the cycles and draws 1.58 mW in place of D8's 3.13 mW, and each queue RAM
+0.14 mW in place of 6.05 mW.
 
 ==========================  =========  =========
 Unit or kind (mW)           D8         D8L
 ==========================  =========  =========
-Host ingress                6.76       6.51
-Member ingress              6.25       5.95
-Stripe tracker              2.69       2.66
-Allocator and crossbar      3.17       3.30
-Eight banks together        66.57      39.24
-CRC                         0.31       0.31
-Egress, queue RAMs in it    14.47      2.61
-Clock tree                  12.54      12.33
+Host ingress                6.78       6.53
+Member ingress              6.52       6.27
+Stripe tracker              2.71       2.67
+Allocator and crossbar      3.27       3.42
+Eight banks together        67.94      43.49
+CRC                         0.30       0.30
+Egress, queue RAMs in it    14.51      2.65
+Clock tree                  13.01      12.83
 Others                      0.40       0.39
-RAMs, with leakage          62.08      22.71
-Clock network               12.57      12.46
-Registers                   20.41      20.39
-Combinational               18.12      17.74
-Total                       113.17     73.30
+RAMs, with leakage          62.14      25.63
+Clock network               13.04      12.99
+Registers                   21.23      21.21
+Combinational               19.03      18.73
+Total                       115.44     78.56
 ==========================  =========  =========
 
 Clock insertion
@@ -856,9 +867,9 @@ Hold at SS, TT and FF                  +23.1, +14.7 and +9.6 ps (sign-off)
 Gates and RAM paths, worst slack       gating setup +50.0 ps and hold +151.4 ps, into the RAMs
                                        +126.3 ps setup at SS and +19.4 ps hold at FF
                                        (``make ram-gate-timing``, est.)
-Block power at the sign-off workload   75.5 mW at TT (sign-off, est.), against 73.3 mW for D8L;
+Block power at the sign-off workload   81.1 mW at TT (sign-off, est.), against 78.6 mW for D8L;
                                        the goal is at most 90 mW
-Static IR drop per rail, sign-off      1.77% on VDD and 1.78% on VSS, at A0's bump points
+Static IR drop per rail, sign-off      1.83% on VDD and 1.84% on VSS, at A0's bump points
 Static IR drop per rail, own estimate  2.13% on VDD and 2.22% on VSS, both at the
                                        specification's macro power (1.5 and 0.5 mW) and at
                                        D8L's gated Liberty power (1.412 and 0.146 mW)
@@ -872,34 +883,34 @@ Longest port nets                      ``mbr_tuser[10]``, ``[9]`` and ``[7]``, 1
                                        ``scripts/port_routes.py`` on d8c-r5's DEF
 =====================================  ======================================================
 
-The figures are those of ``make signoff-d8c`` in a clean clone of commit 575a10b (run record
-*D8C sign-off, release 1.4*), which rebuilt d8c-r5 byte for byte. Timing through the RAMs,
+The figures are those of ``make signoff-d8c`` in a clean clone of commit ed30732, whose bench
+sends every rebuild's members at random (run record *Sustained rate with members at random*).
+It rebuilt d8c-r5 byte for byte and ended ``SIGNOFF PASS``. Timing through the RAMs,
 power and IR are estimates, as for D8L.
 
 Power by unit
 ~~~~~~~~~~~~~
 
-Sign-off's power of the workload at TT, split by ``make power-split VARIANT=d8c`` (D8L's from
-its release 1.3 run, ``runs/power_split_d8l.txt``; D8C's from the clean run,
-``runs/power_split_d8c.txt``).
+Sign-off's power of the workload at TT, split by ``make power-split`` (``runs/power_split_d8l.txt``
+and ``runs/power_split_d8c.txt``, both on the bench of commit ed30732).
 
 ==========================  =========  =========
 Unit or kind (mW)           D8L        D8C
 ==========================  =========  =========
-Host ingress                6.51       6.70
-Member ingress              5.95       6.70
-Stripe tracker              2.66       2.68
-Allocator and crossbar      3.30       3.83
-Eight banks together        39.24      38.98
-CRC                         0.31       0.32
-Egress, queue RAMs in it    2.61       2.67
-Clock tree                  12.33      13.18
-Others                      0.39       0.41
-RAMs, with leakage          22.71      22.74
-Clock network               12.46      13.32
-Registers                   20.39      20.77
-Combinational               17.74      18.66
-Total                       73.30      75.49
+Host ingress                6.53       6.71
+Member ingress              6.27       7.24
+Stripe tracker              2.67       2.70
+Allocator and crossbar      3.42       4.05
+Eight banks together        43.49      43.22
+CRC                         0.30       0.32
+Egress, queue RAMs in it    2.65       2.71
+Clock tree                  12.83      13.72
+Others                      0.39       0.42
+RAMs, with leakage          25.63      25.66
+Clock network               12.99      13.87
+Registers                   21.21      21.62
+Combinational               18.73      19.93
+Total                       78.56      81.09
 ==========================  =========  =========
 
 Clock insertion

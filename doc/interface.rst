@@ -289,7 +289,7 @@ With ``eg_tready`` held high the block keeps the bounds below. Cycles count from
 the cycle in which ``tvalid`` and ``tready`` are both high, and a beat lands in the cycle in which
 its row is written. The exact figures hold whenever nothing contends. The others are upper
 bounds derived from the RTL. They are loose, and the largest figures measured on a probe bench
-stay well under them (``runs/latency_bounds.rst``).
+stay well under them (run record *Latency bounds at the ports*).
 
 .. list-table::
    :header-rows: 1
@@ -503,10 +503,10 @@ B0        10 cycles     Once the request window is full, the member gets two bea
 The B0 figures come from that run on B0 with both changes, in Verilator and in the simulator
 (``make b0-sim-verilator`` and ``make b0-sim``), and the A0 figure from the same testbench on the
 A0 RTL. While a verify pass or a relocation reads or folds into the same bank, the B0 wait reaches
-11 cycles at six banks and 14 at eight (``runs/d8_function.rst``; seven banks were not run).
+11 cycles at six banks and 14 at eight (run record *D8 function at eight banks*; seven banks were not run).
 In the sustained workload, where host writes at one beat a cycle spread over every
-bank, the longest member wait is 4 cycles in both steppings (``FIGURE
-workload_member_wait_cycles``). In the same run a rebuild's last beat, for the bank under host
+bank, the longest member wait in B0 is 3 cycles (``FIGURE workload_member_wait_cycles`` in
+sign-off at commit ed30732). In the same run a rebuild's last beat, for the bank under host
 writes and followed by 24 member beats for another bank, loses at most four conflicts in a row
 and is granted after at most 10 grant cycles without a grant (``FIGURE member_beat_worst_losses`` and
 ``member_beat_worst_wait_cycles``, over 64 trials that cover every phase of the host's writes and put the beat in each window entry).

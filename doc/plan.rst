@@ -295,7 +295,7 @@ takes 927 to 934 beats per 1,000 cycles, under the goal of 950, and its fewest i
 1,000 cycles are 859 to 871, against 974 to 978 and 920 to 950 at B = 8 (``make
 workload-seeds`` at commit b460945). Single windows fall lower while a relocation and a
 flush run together, so the goal is an average over the workload. A slower pace does not help
-at B = 6: a pace of 5 gave 927 to 932 on a scratch copy (``runs/sustained_random.rst``).
+at B = 6: a pace of 5 gave 927 to 932 on a scratch copy (run record *Sustained rate with members at random*).
 
 Egress output buffer
 --------------------

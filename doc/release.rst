@@ -1,6 +1,18 @@
 Askim-RRE releases
 ==================
 
+Since release 1.4
+-----------------
+
+The bench of commit ed30732 sends every rebuild's members at random in the sustained workload,
+and change 1's patch no longer tests the rate itself. No RTL, constraint or layout changed, and
+no release was cut. On that bench A0 and B0 take 930 member beats per 1,000 cycles against the
+goal of 950, so ``signoff/pending`` lists the goal for both and neither is signed off. Their
+sign-off runs end ``SIGNOFF OPEN`` with that goal the only item that fails. D8C ends ``SIGNOFF
+PASS``, and D8, D8F and D8L pass sign-off's function, placement, power, IR and goal checks. Every
+view rebuilt to its manifest. The run record *Sustained rate with members at random* gives the
+runs and their figures, and the releases below stand as run at their commits.
+
 Release 1.4
 -----------
 

@@ -44,3 +44,8 @@ Spare groups                   217 (3.61% of cell area), 85 tiles covered
 Placed WNS, TNS at SS (func)   +21.9 ps, 0 (ideal clocks)
 Utilization after placement    48.18%
 =============================  =====================
+
+The workload of commit 6e7a6a6 sent the first half of its rebuilds round robin, beat by beat,
+whose 15 beats of a row merge into one operation. With every rebuild's members at random the
+figures are lower, and six banks miss the goal (run record *Sustained rate with members at
+random*).

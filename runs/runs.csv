@@ -48,3 +48,9 @@ d8c-r3,2026-12-22,as d8c-fp-row,326daee,build/d8c,final,26.0,0,10.1,0,0,13191.2,
 d8c-r4,2026-12-22,as d8c-fp-row,f148dbf without the ECO margin,build/d8c_r4,final,4.6,0,9.9,0,0,13272.8,"north strip 22 um: floorplan check passes; sign-off setup -8.2 ps on eg_tready into egress's fold clock gate (runs/d8c_closure.rst)"
 d8c-r5,2026-12-22,as d8c-fp-row,f148dbf,build/d8c_r5,final,15.7,0,9.7,0,0,13267.0,"D8F's ECO setup margin of 40 ps: sign-off slack +1.5 ps setup and +9.6 ps hold; own IR 2.13% VDD and 2.22% VSS; the flow reads 14.2 ps more setup than sign-off (runs/d8c_closure.rst)"
 d8c-r5 (release 1.4),2026-12-22,575a10b (f148dbf's layout code) with its eco/ patches and eco/d8l_ram_clock_gates.patch at NUM_BANKS 8,575a10b,clean clone of 575a10b (build/d8c),final,15.7,0,9.7,0,0,13267.0,"make signoff-d8c THREADS=8 in a clean clone: the same DEF, GDS and views as d8c-r5 (runs/views_d8c.csv), A0's LEF byte for byte, every own check passes, SIGNOFF PASS with 28 checks, 75.5 mW at TT (goal at most 90), die 60,469 um2 (goal at most 60,470), setup +1.5 ps at SS in sign-off; its release run ended SIGNOFF PASS with 29 checks, lock and record included (runs/d8c_signoff.rst)"
+r21 (bench of ed30732),2026-12-23,"ed30732, the layout run's RTL unchanged",ed30732,clean clone of ed30732,final,17.0,0,10.3,0,0,11398.5,"make signoff-a0 in a clean clone of ed30732: the same views as r21 (runs/views_a0.csv), every own check passes, SIGNOFF OPEN with 27 checks passed and the sustained goal open at 930 beats per 1,000 cycles (listed in signoff/pending), 95.02 mW at TT (runs/sustained_random.rst)"
+r21-b0 (bench of ed30732),2026-12-23,"ed30732, the layout run's RTL unchanged",ed30732,clean clone of ed30732,final,17.0,0,10.3,0,0,11398.5,"make signoff-b0 in a clean clone of ed30732: the same views as B0 (runs/views_b0.csv), all 17 layers below M1 equal to A0, every own check passes, SIGNOFF OPEN with 28 checks passed and the sustained goal open at 930, 95.04 mW at TT (runs/sustained_random.rst)"
+d8-r5 (bench of ed30732),2026-12-23,"ed30732, the layout run's RTL unchanged",ed30732,clean clone of ed30732,final,64.3,0,10.1,0,0,12873.4,"sign-off function, placement, power, IR and goals in a clean clone of ed30732: SIGNOFF PARTIAL with 10 checks passed, 978 beats per 1,000 cycles, 115.4 mW at TT; views as runs/views_d8.csv (runs/sustained_random.rst)"
+d8f-r5 (bench of ed30732),2026-12-23,"ed30732, the layout run's RTL unchanged",ed30732,clean clone of ed30732,final,35.2,0,10.3,0,0,13001.0,"sign-off function, placement, power, IR and goals in a clean clone of ed30732: SIGNOFF PARTIAL with 10 checks passed, 978 beats per 1,000 cycles, 126.4 mW at TT; views as runs/views_d8f.csv (runs/sustained_random.rst)"
+d8l-r2 (bench of ed30732),2026-12-23,"ed30732, the layout run's RTL unchanged",ed30732,clean clone of ed30732,final,30.7,0,10.6,0,0,12905.4,"sign-off function, placement, power, IR and goals in a clean clone of ed30732: SIGNOFF PARTIAL with 10 checks passed, 978 beats per 1,000 cycles, 78.6 mW at TT (goal at most 90); views as runs/views_d8l.csv (runs/sustained_random.rst)"
+d8c-r5 (bench of ed30732),2026-12-23,"ed30732, the layout run's RTL unchanged",ed30732,clean clone of ed30732,final,15.7,0,9.7,0,0,13267.0,"make signoff-d8c in a clean clone of ed30732: the same views as d8c-r5 (runs/views_d8c.csv), every own check passes, SIGNOFF PASS with 28 checks, 978 beats per 1,000 cycles, 81.1 mW at TT (goal at most 90) (runs/sustained_random.rst)"
