@@ -506,8 +506,8 @@ A0 RTL. While a verify pass or a relocation reads or folds into the same bank, t
 11 cycles at six banks and 14 at eight (run record *D8 function at eight banks*; seven banks were not run).
 In the sustained workload, where host writes at one beat a cycle spread over every
 bank, the longest member wait in B0 is 3 cycles (``FIGURE workload_member_wait_cycles`` in
-sign-off at commit ed30732). In the same run a rebuild's last beat, for the bank under host
-writes and followed by 24 member beats for another bank, loses at most four conflicts in a row
+sign-off at commit ed30732). In the ``member_priority`` run a rebuild's last beat, for the bank
+under host writes and followed by 24 member beats for another bank, loses at most four conflicts in a row
 and is granted after at most 10 grant cycles without a grant (``FIGURE member_beat_worst_losses`` and
 ``member_beat_worst_wait_cycles``, over 64 trials that cover every phase of the host's writes and put the beat in each window entry).
 The rebuild ends later by that wait and by the waits of its verify pass's reads on the banks that
