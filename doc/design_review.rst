@@ -1056,12 +1056,17 @@ latencies (run record *Latency bounds at the ports*).
      - Open at the chip: nothing in the block can check the neighbours' reset.
    * - R78
      - The interface page's 16 idle host cycles, after which every host beat error is in a
-       ``COMMAND`` record, are derived for A0 at B = 6 and 7 only. At B = 8 the count allows
-       20, and in B0 a run of member beats for one row holds host beats back for as long as
-       it lasts.
+       ``COMMAND`` record, held for A0 at B = 6 and 7 only. At B = 8 the count is 20, and in
+       B0 a run of member beats for one row holds host beats back for as long as it lasts, so
+       a record taken after 16 cycles of ``hw_tvalid`` low lacked a bad host beat's
+       ``HW_SLOT``.
      - Low
-     - The limits are stated on the interface page
-     - The reference model's 16 cycles in every bench run, and the probe bench of the run
-       record
-     - Open. Every bench run passes with 16 at six and eight banks, and the probe measured
-       at most 10 cycles at B = 8 in A0 and 18 in B0 after a run of 17 beats for one row.
+     - The interface page gives the count per stepping and bank count: 16 and 20 cycles of
+       ``hw_tvalid`` low in A0, and in B0 33 and 45 cycles with ``hw_tvalid`` low and no member
+       beat transferred, the order being free while member beats keep arriving
+     - The derivation and the second probe bench of the run record
+     - Closed on the page. The second probe showed the error at most 9 cycles after the last
+       host beat in A0 and 13 after the later of the last host and member beats in B0, and
+       reproduced the missing ``HW_SLOT``. The reference model keeps 16 cycles after the last
+       host transfer in every configuration, more than the page gives at B = 8 and in B0; the
+       bench runs named in the run records pass with it.

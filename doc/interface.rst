@@ -235,12 +235,34 @@ Fields that a record's kind does not use are zero, and so is ``tuser[14:11]`` of
 A ``COMMAND`` record carries the status register as its packet found it, before the packet's own
 clear. It therefore holds the errors of every member beat sent ahead of the packet and none of
 those sent after it. Host beats and folds are not ordered against packets: an error of a host
-beat or fold still in flight may or may not appear, but every host beat error appears once
-``hw_tvalid`` has been low for 16 cycles before the packet is accepted, and every fold error of a
-relocation whose record has left. The 16 cycles are derived for A0 at B = 6 and 7. At B = 8 the
-same count allows 20, and in B0 a run of member beats for one row holds host beats back for as
-long as it lasts (Latencies), so there the figure rests on the bench's traffic. A job record carries the status register as it stood when the
-job ended. Whether it shows the errors of member beats still in flight at that time is free.
+beat or fold still in flight may or may not appear. Every fold error of a relocation whose record
+has left appears. A host beat's error is certain to appear in the record of a packet when the
+host beat was transferred before a quiet stretch of the ports that lasts at least the cycles
+below and ends with the packet's transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 17 17
+
+   * - Stepping
+     - Quiet means
+     - B = 6 and 7
+     - B = 8
+   * - A0
+     - ``hw_tvalid`` low
+     - 16 cycles
+     - 20 cycles
+   * - B0
+     - ``hw_tvalid`` low, and no member beat transferred (packets may be)
+     - 33 cycles
+     - 45 cycles
+
+In B0 a run of member beats for one row can keep host beats off that row's bank for as long as the
+run lasts (Member priority), so while member beats keep arriving the order of a host beat error
+and a packet is free.
+
+A job record carries the status register as it stood when the job ended. Whether it shows the
+errors of member beats still in flight at that time is free.
 
 Records wait in the completion queue while ``eg_tready`` is low. A packet is held, and with it
 the member port, while the queue lacks room for its own record and for the records of every
@@ -291,6 +313,14 @@ its row is written. The exact figures hold whenever nothing contends. The others
 bounds derived from the RTL. They are loose, and the largest figures measured on a probe bench
 stay well under them (run record *Latency bounds at the ports*).
 
+A packet on the member port can wait before it takes effect, and the port's later beats and
+packets wait behind it. Every packet waits while the completion queue lacks room for its record
+and for the records of every slot that is not free (Completion records), and the bounds below
+hold only while no packet waits for that room. A ``FLUSH`` also waits until every host beat that
+the host port had accepted when the ``FLUSH`` became the oldest item held at the member port has
+been checked against its slot. The member beat rows leave out that wait behind a ``FLUSH`` ahead
+of the beat, and the flush row counts the ``FLUSH``'s own.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
@@ -310,15 +340,18 @@ stay well under them (run record *Latency bounds at the ports*).
      - within 123 cycles (B = 6 and 7) or 151 (B = 8)
    * - Host beat lands
      - within 53 cycles (B = 6 and 7) or 67 (B = 8)
-     - no bound while member beats for one row arrive one a cycle and hold the host off that
-       bank (Member priority below)
+     - no bound, because a run of member beats for one row can keep the host off that row's
+       bank for as long as it lasts (Member priority below)
    * - Drained slot's job, no other job queued or running
      - first row requested 7 cycles after the slot's last beat lands, and granted within 2 more
      - as A0
    * - First beat of a flushed chunk on egress, no other job
-     - 15 to 18 cycles after the ``FLUSH`` transfer with the host port idle, within 42 with host
-       beats in flight
-     - as A0 with the host port idle, no bound with host beats in flight
+     - With no host beat in flight from the ``FLUSH`` transfer until its ``COMMAND`` record
+       leaves: 15 to 22 cycles after the transfer, and 15 to 18 when nothing ahead of the
+       ``FLUSH`` on the member port waits. With host beats in flight: within 42 when nothing
+       ahead of it waits, and no bound behind a member beat that waits, because host beats can
+       keep taking that beat's bank
+     - as A0 without host beats in flight, no bound with them
    * - First relocated beat on egress, no other job
      - 539, 412 or 285 cycles (B = 6, 7 or 8) after the last member beat's transfer, exact,
        within 817, 690 or 563 while no host beat takes the bank of a beat of the rebuild in

@@ -77,7 +77,8 @@ Murphi scalarsets. It leaves out:
   which the interface page's Fold and ``FLUSH`` row allows fold by fold.
 * Packets sent back to back. Firmware waits for each ``COMMAND`` record.
 * The status register, ``STATUS_CLEAR``, the CRC itself (a verify pass matches or not, freely),
-  reset, and the timing rules (the 16 idle host cycles of the interface page).
+  reset, and the timing rules (the quiet cycles after which the interface page makes a host
+  beat error certain in a record).
 
 Read-modify-write pipeline
 --------------------------
