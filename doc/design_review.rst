@@ -1064,9 +1064,9 @@ latencies (run record *Latency bounds at the ports*).
      - The interface page gives the count per stepping and bank count: 16 and 20 cycles of
        ``hw_tvalid`` low in A0, and in B0 33 and 45 cycles with ``hw_tvalid`` low and no member
        beat transferred, the order being free while member beats keep arriving
-     - The derivation and the second probe bench of the run record
+     - The derivation and the second probe bench of the run record, which is not kept
      - Closed on the page. The second probe showed the error at most 9 cycles after the last
        host beat in A0 and 13 after the later of the last host and member beats in B0, and
-       reproduced the missing ``HW_SLOT``. The reference model keeps 16 cycles after the last
-       host transfer in every configuration, more than the page gives at B = 8 and in B0; the
+       reproduced the missing ``HW_SLOT``. The reference model keeps 16 cycles without a host
+       transfer in every configuration, more than the page gives at B = 8 and in B0; the
        bench runs named in the run records pass with it.

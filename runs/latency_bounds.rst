@@ -146,8 +146,8 @@ Host beat errors and packets
 ----------------------------
 
 A host beat's error reaches the status register in the cycle after its check at host D, and a
-``COMMAND`` record takes the register as its packet finds it at member D, at the earliest in the
-cycle after the packet's transfer. A bad beat transferred in cycle a reaches host D behind at
+``COMMAND`` record takes the register as it stands when its packet takes effect at member D, at
+the earliest in the cycle after the packet's transfer. A bad beat transferred in cycle a reaches host D behind at
 most two older beats at its port, each of which needs a host window entry while the window is
 full, so it waits for two host grants. A host grant frees an entry whichever entry it takes.
 
@@ -182,15 +182,15 @@ row end in idle gaps. The traffic held three parity slots written by the host, b
 for a free slot, runs of 1 to 120 member beats for one row, member beats for random rows,
 ``STATUS_CLEAR`` packets, one-member relocations with a good CRC that folded into the parity
 slots (16,380 relocated chunks in all), and flushes of a parity slot. Over 834,758 bad host
-beats in A0 and 699,363 in B0 the error showed at most 9 cycles after the last host beat in A0
-at every bank count. In B0 it showed at most 13 cycles after the later of the last host beat and
+beats in A0 and 699,363 in B0 the status register held the error at most 9 cycles after the last
+host beat in A0 at every bank count. In B0 it held it at most 13 cycles after the later of the last host beat and
 the last member beat, and up to 215 cycles after the last host beat alone. Flush runs: 94,635
 flushes in 144 runs of 300,000 cycles (the six configurations, member beats ahead of the
 ``FLUSH`` on the bank of its slot's first row, on random rows, none, or mixed, host beats in
 flight or none, three seeds each).
 
-The reference model takes a host beat error as certain 16 cycles after the last host transfer in
-every configuration, which is more than the interface page gives at B = 8 and in B0. The bench
+The reference model takes a host beat error as certain once 16 cycles have passed without a host
+transfer, in every configuration, which is more than the interface page gives at B = 8 and in B0. The bench
 runs named in the run records pass with it: their traffic did not meet a case that those 16
 cycles miss (design review row R78).
 
