@@ -29,7 +29,7 @@ SIGNOFF_CORES ?= 10
 all: place
 
 # own tests of single units and of the whole block
-tests: test-map test-crc test-reset-x test-fold-apart sim sim-banks
+tests: test-map test-crc test-reset-x test-reset-drain test-fold-apart sim sim-banks
 
 # CI: function checks, own tests, the flow through global placement, equivalence,
 # early sign-off of the placed design, floorplan check, D8F's constraints against D8's,

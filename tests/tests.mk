@@ -51,6 +51,53 @@ test-reset-x:
 	    echo "bad case ungated_member_ready: the check did not fail on it"; exit 1; \
 	  fi
 
+# Reset while records leave on egress (tests/reset_drain_tb.sv): ten records wait behind a
+# low eg_tready, and each of 30 trials resets the block one edge later after eg_tready rises,
+# so that the resets fall on every step of the completion queue's drain. At the ports, no
+# record may leave after the reset before a packet is sent, one packet must return one
+# record, and the queue must take at least 128 packets behind a low eg_tready and return each
+# record. It runs on the sources named in RESET_DRAIN_CASES: A0's, and the copies of B0, D8,
+# D8F, D8L and D8C. The bad case, A0 with the queue's pending read kept through reset, must
+# fail.
+RESET_DRAIN_DIR := $(BUILD)/tests/reset_drain
+RESET_DRAIN_CASES ?= a0 b0 d8 d8f d8l d8c
+RESET_DRAIN_FAULT := tests/faults/cpl_read_pending_kept.patch
+
+.PHONY: test-reset-drain
+test-reset-drain: $(foreach case,$(filter-out a0,$(RESET_DRAIN_CASES)),$(case)-source)
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not set (tools/tools.mk)"; exit 1; }
+	@rm -rf $(RESET_DRAIN_DIR) && mkdir -p $(RESET_DRAIN_DIR)/fault && cp -r rtl model $(RESET_DRAIN_DIR)/fault/
+	@patch -s -F0 -p1 -d $(RESET_DRAIN_DIR)/fault < $(RESET_DRAIN_FAULT)
+	@status=0; \
+	  for case in $(RESET_DRAIN_CASES) fault; do \
+	    case $$case in \
+	      a0) source=.;; \
+	      b0) source=$(B0_SRC_DIR);; \
+	      fault) source=$(RESET_DRAIN_DIR)/fault;; \
+	      *) source=$(BUILD)/$$case/src;; \
+	    esac; \
+	    log=$(RESET_DRAIN_DIR)/$$case.log; \
+	    test -s $$source/rtl/files.f || { echo "test-reset-drain $$case: no $$source/rtl/files.f"; exit 1; }; \
+	    files="$$(sed -e 's://.*$$::' -e 's:#.*$$::' -e '/^[[:space:]]*$$/d' $$source/rtl/files.f | sed "s#^#$$source/#")"; \
+	    $(SIM_RUN) --timescale 1ns/1ps --top reset_drain_tb $$files $$source/model/fakeram_256x128.sv \
+	      $$source/model/fakeregfile_128x64.sv $$source/model/asap7_cells.sv tests/reset_drain_tb.sv > $$log 2>&1; \
+	    run=$$?; \
+	    result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log); \
+	    reach=$$(sed -n 's/^reset_drain: //p' $$log | paste -sd ';' | sed 's/;/; /g'); \
+	    if [ $$case = fault ]; then \
+	      if [ $$run -eq 0 ] && echo "$$result" | grep -qE ' [1-9][0-9]* failed$$'; then \
+	        echo "bad case cpl_read_pending_kept: $$result, the test fails as it must ($$(grep -m 1 '^FAIL' $$log | sed 's/^FAIL at [0-9]*: //'))"; \
+	      else \
+	        echo "bad case cpl_read_pending_kept: the test did not fail on it ($${result:-no result}, exit $$run), see $$log"; status=1; \
+	      fi; \
+	    elif [ $$run -eq 0 ] && echo "$$result" | grep -q ' 0 failed$$'; then \
+	      echo "test-reset-drain $$case: $$result; $$reach"; \
+	    else \
+	      grep -m 5 '^FAIL' $$log; \
+	      echo "test-reset-drain $$case: $${result:-no result}, exit $$run, see $$log"; status=1; \
+	    fi; \
+	  done; exit $$status
+
 # The fold is not compared with its own operations in X and R, since a fold never shares
 # bank and row with one granted one or two cycles before. The allocator asserts this in
 # every bench run. It must fail on a copy whose fold map puts offset pairs in one row.
