@@ -1070,3 +1070,39 @@ latencies (run record *Latency bounds at the ports*).
        reproduced the missing ``HW_SLOT``. The reference model keeps 16 cycles without a host
        transfer in every configuration, more than the page gives at B = 8 and in B0; the
        bench runs named in the run records pass with it.
+
+Reset test review
+-----------------
+
+This finding is a one-line fault that passed every check of CI. The figures are from ``make
+test-reset-drain`` at commit 9f0cb27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 17 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R79
+     - The egress's completion-queue read, issued in the cycle before ``rst_n`` falls, could
+       be kept through reset with no check failing, because no reset of the bench falls in
+       the cycle after a queue read. Kept, it loads the queue head after the release with
+       the last record read before the reset: that record leaves on egress before the
+       readies rise, the record count drops below zero and the member port then holds every
+       packet.
+     - Medium
+     - A test, no RTL change: ten records wait behind a low ``eg_tready``, and each of 30
+       trials resets the block one edge later after ``eg_tready`` rises. After each reset
+       ``eg_tvalid`` must stay low until a packet is sent, one packet must return one
+       ``COMMAND`` record with a clear status, and the port must take at least 128 packets
+       behind a low ``eg_tready`` and return every record in order
+     - ``make test-reset-drain`` in ``make tests`` and CI, on A0 and the copies of B0, D8,
+       D8F, D8L and D8C; its bad case ``tests/faults/cpl_read_pending_kept.patch``
+     - Closed. 15,703 checks pass in each of the six, and 8 of the 30 resets fall on a
+       pending queue read. The port takes 131 packets before it holds one. The bad case
+       fails 128 checks, the first being ``eg_tvalid`` high before the readies rose in
+       trial 2.
